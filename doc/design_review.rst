@@ -1,0 +1,144 @@
+Gaeta-SER design review
+=======================
+
+The plan was reviewed twice before design work, each time by reviewers who had no part in it
+and who were given only the requirements and the plan. They worked concrete cases through it
+and reported the faults that they could show. R1 to R9 come from the first review and S1 to S6
+from the second, and the Gaeta-SER specification carries every fix.
+
+In the last column a file name is a reference model case in ``tests/cases/``, run by
+``tests/test_model.py``, and ``test=`` names a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight I64 lanes with one-byte tags bring 72 bytes a beat while one 32-byte line leaves
+       each cycle. The staging register of the plan kept 31 bytes, so it overflows on the
+       first such beat, and a beat can bring up to 96 bytes.
+     - High
+     - Staging register of 128 bytes (one 96-byte beat on top of a partial line), with the
+       stall registered from the next cycle's fill.
+     - ``varint_10.json``, ``fixed_width.json``, test=workload
+   * - R2
+     - A 40-byte record followed by an idle input leaves its last 8 bytes in the packer for
+       good. With records back to back the splice cannot tell where one ends.
+     - High
+     - On an idle input the partial line is written padded and rewritten whole when it fills.
+       The write pointer counts bytes, and record ends go through a 32-entry FIFO.
+     - ``record_40_bytes.json``, ``empty_records.json``, test=random (every length from 1 to
+       70 bytes back to back), test=workload
+   * - R3
+     - With ``m_axis_tready`` low, 16,368 bytes of flat records fill the ring, and the next
+       record opens a 21-byte submessage. The plan cut it as a ring overflow, although the
+       ring drains as soon as the DMA takes data again.
+     - High
+     - Ring overflow only when the ring is full and the splice is held at the open head
+       slot's position. In every other full case the input stalls, and the slots and the
+       record-end FIFO follow the same idea.
+     - ``error_ring_overflow.json``, ``error_slot_overflow.json``, test=errors (ring full,
+       slots full and record-end FIFO full with ``m_axis_tready`` low)
+   * - R4
+     - A = {x = 150, y = 1} is opened in one beat and closed in the next by z = 5 in lane 2.
+       The close left out A's bytes that arrive in the closing beat, giving 1A 00 08 96 01 10
+       01 20 05 instead of 1A 05 08 96 01 10 01 20 05.
+     - High
+     - The child's final size takes the bytes ahead of the close. The lane byte sums come a
+       stage earlier and both parent sums are formed in parallel, so the loop is one add and
+       a select.
+     - ``scope_close_r4.json``, test=random, scope loop slack at placement
+   * - R5
+     - Four-bit levels stop at 15. A leaf inside the sixteenth nested submessage can never be
+       present, so that submessage always goes out empty and no error is raised.
+     - High
+     - Five-bit levels and depth. A repetition level above 16 or a definition level above 17
+       is a level error, and an open at depth 16 is a depth error.
+     - ``nesting_16.json``, test=errors
+   * - R6
+     - ``rst_n`` asserted in mid-record with three scopes open finds every stage clock gate
+       closed, so the synchronous reset never reaches the depth, the sizes, the slot pointer
+       or the packer offset. The first beat after the reset closes scopes that no longer
+       exist.
+     - High
+     - Every stage clock gate is also enabled by its domain's synchronized reset.
+     - test=resets (each reset at its minimum length, alone and together, in every cycle of
+       a transfer between the clocks, and a beat or access in the first cycle after), and
+       the four-state reset check
+   * - R7
+     - One repeated item per beat (a LEN lane and then seven I32 fields) closes and opens a
+       submessage in every beat. Each beat took two cycles, which cut the output to about 58%
+       of 35.2 GB/s.
+     - Medium
+     - A close followed by an open in the same lane is one replace step.
+     - ``replace_step.json``, test=workload
+   * - R8
+     - Records of 40 bytes left as one full beat and one 8-byte beat each, which is about 62%
+       of the byte rate.
+     - Medium
+     - Records are packed back to back, ``m_axis_tuser`` marks the last byte of each record,
+       and ``m_axis_tlast`` ends a beat only when no further byte is ready.
+     - test=workload (``out_bytes_per_kcycle`` of at least 32,000 with 40-byte records)
+   * - R9
+     - The cell rails and the M8 straps both run horizontally, so most rows never get a via
+       to the grid, and straight via stacks drift onto the reserved M6 tracks.
+     - High
+     - Via stacks from M2 to M9 wherever an M9 strap crosses a rail of its net, each jogged on
+       M5 so that its M6 pad misses the reserved tracks, and M9 straps placed so that the M7
+       pads miss them too.
+     - First full pass (grid check, static IR drop and the reserved-track count of the rule
+       report)
+   * - S1
+     - A record with no byte left to send has nothing to carry its end mark. This happens for
+       an empty record, for a record whose last byte already left before its
+       ``s_axis_tlast`` beat arrived, and for a cut with nothing after the last sent byte.
+       The DMA then runs that record into the next one.
+     - High
+     - Such a record ends with one beat of zero ``m_axis_tkeep`` and ``m_axis_tlast`` set.
+     - ``empty_records.json``, ``error_level.json``, test=random, test=errors
+   * - S2
+     - With 14-bit byte positions a ring that is exactly full looks the same as an empty one,
+       so the fit check passes and the packer writes over lines the splice has not sent.
+     - High
+     - Positions are 15 bits (14 bits and a wrap bit) in every pointer, stack entry, slot
+       and record-end entry, and the fit rule works on 10-bit line numbers.
+     - ``error_ring_overflow.json``, ``error_size.json``, test=errors, test=workload
+   * - S3
+     - Dropping a cut record's bytes by moving the write pointer back to the cut position
+       makes the packer write that line again from the staging register, which no longer
+       holds the good bytes in front of the cut. They are overwritten with padding.
+     - High
+     - The packer never rewinds. The next record starts at the current write position, and
+       the cut's record-end entry carries the restart position and the next slot, so the
+       splice jumps over the dropped bytes.
+     - ``error_level.json``, ``error_wire_type.json``, ``error_size.json``, test=errors
+   * - S4
+     - The plan took a lane whose definition level equals its column's depth as present. A
+       field missing from a present parent then has no encoding, because a lower level also
+       drops the parent.
+     - High
+     - A present field has definition level depth + 1, and a level equal to the depth is a
+       null under a present parent.
+     - ``nulls.json``, ``nesting_16.json``, test=random
+   * - S5
+     - The plan accepted a beat only when at most 31 bytes would be left after the line write.
+       With 72-byte and 20-byte beats alternating, 40 bytes are left after a 72-byte beat, the
+       20-byte beat is refused, and two cycles later less than a line is held, so an output
+       cycle is lost although the input averages 46 bytes a beat.
+     - Medium
+     - A beat is accepted whenever its actual byte count fits in the 128-byte register after
+       that cycle's line write.
+     - test=workload, test=random
+   * - S6
+     - A replace needs a new slot while it closes the old one. With all 128 slots in use and
+       the head slot being the one it closes, the open waits for a slot that can only be freed
+       after the close, so the input stalls for ever or a false slot overflow is raised.
+     - High
+     - A replace that finds no free slot does its close alone as one step and its open as
+       the next, which stalls until the splice frees a slot.
+     - ``error_slot_overflow.json``, test=errors

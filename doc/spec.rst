@@ -1,0 +1,437 @@
+Gaeta-SER specification
+=======================
+
+Gaeta-SER is the Protocol Buffers serializer tile of the RPC and analytics accelerator, which
+carries eight of them. It takes record-ordered columnar data, one beat of up to ``LANES`` leaf
+values a cycle, and writes every value out as a tagged field in Protocol Buffers wire format.
+A submessage can only be sent once its length is known, so its body waits in a 16 KiB ring
+until it closes, and then leaves behind its length prefix. The tile is one hardened block,
+``gaeta_ser``, built flat in ASAP7. The stream logic runs on ``clk`` at 1.1 GHz and the control
+slave on ``hclk`` at 400 MHz.
+
+``LANES`` is planned at 8 and may be set from 6 to 8 after the first synthesis. The input rate
+scales with it. What is seen at the ports and registers is given in the Gaeta-SER interface
+document, and this document describes how the tile produces it.
+
+Function
+--------
+
+Columns and encoding
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 32 column descriptors holds a field number (1 to 2047), a wire type, a zigzag flag
+and a depth, which is the number of submessages around the field (0 to 16). The tile keeps the
+tag already encoded. The tag is the varint of field number times 8 plus wire type, one byte
+below 128 and two bytes above, so field 15 still has a one-byte tag and field 16 is the first
+with two.
+
+A present lane writes its tag and then its payload:
+
+============  ===============================================================================
+Wire type     Payload
+============  ===============================================================================
+0 VARINT      The 64-bit lane word as a varint of 1 to 10 bytes. With the zigzag flag the
+              word x is first mapped to (x << 1) ^ (x >> 63), the shift being arithmetic.
+1 I64         The eight bytes of the lane word, little endian.
+5 I32         The low four bytes of the lane word, little endian.
+2 LEN         Nothing. The lane opens a submessage and its value is unused.
+3, 4, 6, 7    Invalid. A present lane raises the wire type error.
+============  ===============================================================================
+
+A lane therefore writes at most 12 bytes (a two-byte tag and a ten-byte varint), and a beat at
+most 96.
+
+Levels
+~~~~~~
+
+Each lane carries a repetition level r and a definition level d beside its column id. The tile
+keeps the open depth D, the number of submessages open in the current record, which is 0 at
+the start of every record. A present field at depth c has the definition level c + 1. A lane
+with d = c is a null whose parent is present, and a lower d means that an enclosing
+submessage is absent as well. Either way the lane writes nothing.
+
+Lanes whose valid bit is clear are skipped completely. Every valid lane goes through these
+rules in order, and the first that applies decides the lane:
+
+1. If r is above 16 or d is above 17, the lane raises a level error.
+2. Scopes close while D is greater than r.
+3. If d is at most c, the lane is a null.
+4. If D is not c, the lane raises a level error.
+5. If the wire type is invalid, the lane raises a wire type error.
+6. If the wire type is LEN and c is 16, the lane raises a depth error.
+7. The field is written. A LEN field then opens a scope, and D becomes c + 1.
+
+After the last valid lane of a beat with ``s_axis_tlast``, every open scope closes and the
+record ends. Note that the closes of rule 2 happen even when the lane turns out to be a null.
+
+Every open and every close is a level change, except that the last close of a lane followed
+by an open in the same lane is merged into one replace step. That is the next element of a
+repeated submessage.
+
+As an example, take columns 0 (field 3, LEN, depth 0), 1 (field 1, VARINT, depth 1), 2 (field
+2, VARINT, depth 1) and 3 (field 4, VARINT, depth 0). The beat with lanes (column, r, d, value)
+of (0, 0, 1), (1, 1, 2, 150), (2, 1, 2, 1), (3, 0, 1, 5) and ``s_axis_tlast`` opens field 3,
+writes 08 96 01 and 10 01 into it, closes it at lane 3 because r = 0, and writes 20 05. The
+record is 1A 05 08 96 01 10 01 20 05.
+
+Steps
+~~~~~
+
+The scope stack takes one step a cycle, and each step carries at most one event (a close, an
+open, a replace or an error). A beat with at most one event is one step, so it runs at full
+rate, and each further event costs a cycle. A step ends with its event and holds the lane
+bytes since the previous event of the beat. The last step of a beat also holds the bytes
+after its event. Lanes ahead of an event therefore belong to the old innermost scope and
+lanes after it to the new one. The tag of an opening lane belongs to the parent.
+
+An error step writes nothing, so the lanes from the previous event up to the failing lane are
+dropped with it. For example, a beat whose lane 0 writes 20 05 at depth 0 and whose lane 1 is
+a present lane of an unprogrammed column is one error step. No scope is open, so the cut
+record ends at the current write position and is empty.
+
+Scope stack
+-----------
+
+Every open submessage tracks its body size, and only the innermost one adds bytes each step.
+At a close the child's final size is its size plus the bytes of the step ahead of the close.
+The parent's new size is its old size plus the child's final size, the child's prefix length
+(one byte below 128, two below 16,384) and the bytes after the close. At an open the parent
+takes the bytes up to and including the LEN tag, and the child starts with the bytes after
+it. A replace does both, with the tag going to the parent. The record itself at depth 0 has
+no size limit and no prefix.
+
+The innermost and next entries are kept in dedicated registers, so the 15-bit size add never
+waits on a read of the 16-entry stack. The lane byte sums come from the stage before, and both
+possible parent sums (with a one-byte and a two-byte prefix) are formed in parallel and chosen
+by the child's size. The loop is one add and a select, and it is the tightest path in the
+tile.
+
+Each open allocates a prefix slot in open order, which is also ring position order. Each
+stack level keeps its slot's ring position, because the close writes the whole slot record
+(position and length) in one go.
+
+Limits and errors
+-----------------
+
+A limit holds the input back while progress is still possible and raises an error when it is
+not. The ring and slot rules depend on how far the splice has got. Byte positions are 15 bits
+everywhere (14 bits and a wrap bit), and ring lines are 10 bits with wrap.
+
+=======================================================  =======================================
+Case                                                     Outcome
+=======================================================  =======================================
+A step of b > 0 bytes with line(wptr + b - 1) -          fits
+line(free_ptr) below 512
+Ring does not fit, no scope open or the splice not yet   stall until the splice frees room
+at the oldest open prefix position
+Ring does not fit, a scope open and free_ptr at the      ring overflow error
+oldest open prefix position
+Open with 128 slots in use, head slot closed             stall
+Open with 128 slots in use, head slot open               slot overflow error
+Replace with 128 slots in use                            the close is done alone as one step,
+                                                         and the open follows as the next
+Record end or cut with the record-end FIFO full          stall
+Open at depth 16                                         depth error
+Level or wire type rule of a lane                        level or wire type error
+Submessage of 16,384 bytes or more                       size error
+=======================================================  =======================================
+
+Here ``wptr`` is the ring write position and ``free_ptr`` the oldest byte that the splice still
+needs. A slot is in use from its open until the splice has inserted or skipped it. The size
+error is raised when a submessage's final size at a close, or the innermost size after a step,
+reaches 16,384, because the 14-bit length field cannot hold it.
+
+With an output that never stalls, this means that the outermost open submessage always fits
+when its bytes in the ring, from its prefix position to the newest byte, span at most 16,353
+bytes (a prefix position at the end of its line). From there to 16,383 bytes it depends on
+where in its line the prefix falls.
+
+The ring and slot checks are made before a step and the size check after it. When one step
+fails both ways, the ring or slot overflow is reported. The bytes of the step that raised the
+size error stay in the ring behind the cut position and are never sent.
+
+Each error cuts the record. The tile drops the rest of the record's input up to and including
+the beat with ``s_axis_tlast``, drops the ring bytes from the oldest open prefix position on
+(or from the current write position if no scope is open), and ends the cut record there with
+its end mark, ``m_axis_tuser[32]`` and ``m_axis_tlast``. The cause sets its STATUS bit and
+ERRORS counts one. The next record starts clean at D = 0.
+
+The packer never rewinds. The next record starts at the current write position, and the cut
+record's entry in the record-end FIFO tells the splice where to jump:
+
+=============  =========================  ===================================================
+Field          Good record                Cut record
+=============  =========================  ===================================================
+end_pos        write position after the   the cut position
+               last byte
+restart_pos    same as end_pos            write position after every byte written for the
+                                          record
+cut            0                          1
+slot_next      allocation pointer         allocation pointer after the cut
+=============  =========================  ===================================================
+
+At end_pos the splice marks the end, and for a cut record it moves its read position to
+restart_pos and its head slot to slot_next, which releases the skipped slots. Good bytes of
+the next record that share a line with the dropped bytes are never touched.
+
+Units and pipeline
+------------------
+
+================  ===================  ========================================================
+Stage             Unit                 Work
+================  ===================  ========================================================
+I0                ``ser_ingest``       Two-entry input buffer at the west pins,
+                                       ``s_axis_tready`` from its free count
+I1                ``ser_desc_table``   32 entries in flops, a registered 32:1 read for each
+                                       lane
+E1, E2            ``ser_lane``         Zigzag and varint group flags (E1), continuation bits,
+                                       byte count and tag join into at most 12 bytes (E2)
+E1, E2            ``ser_level_track``  Open depth, closes, nulls, opens, errors and the step
+                                       count of every lane
+P1                ``ser_scope_stack``  Step sequencer, sizes, slot allocation, ring and slot
+                                       checks, record-end entries
+P2, P3, P4        ``ser_packer``       Merge of lane bytes in pairs, quads and the whole beat,
+                                       each level registered
+P5                ``ser_packer``       Rotate to the write offset and append to the 128-byte
+                                       staging register
+R                 ``ser_ring``         Line write into two banks, two-entry write buffer
+S1, S2            ``ser_splice``       Ring and slot reads, prefix insertion, realignment into
+                                       32-byte beats, TKEEP, TUSER and TLAST
+O                 ``ser_egress``       Output register at the east pins
+(hclk)            ``ser_ahb_regs``     AHB-Lite slave, ID, CTRL, SCRATCH, STATE, request side
+                                       of the crossing
+(clk)             ``ser_ctrl_clk``     STATUS, descriptor port, counters and snapshot
+================  ===================  ========================================================
+
+``ser_prefix_slots`` holds the slot records beside P1, and ``ser_recend_fifo`` carries the
+record ends from P1 to the splice. The merge tree joins lanes in pairs, then quads, then the
+whole beat, so no byte shifter spans more than one level in a cycle.
+
+Backpressure never runs combinationally through the pipeline. Two registered enables drive
+it. ``adv`` is made in the packer from the fill that the staging register will have next
+cycle, and while it is high P1 may take a step and P1 to P5 advance. ``front_en`` is made in
+the scope stack and lets I0 to E2 load. It is high only when P1 is sure to finish the beat in
+E2 during that cycle. It is allowed ahead of time only with margins in hand (at least 8 free
+ring lines, 2 free slots and 2 free record-end entries). Without them the front end runs one
+beat at a time, so P1 can decide every stall exactly and nothing deadlocks.
+
+Every stage holds through its own ``ser_clock_gate``, enabled by its valid input and enable,
+or by the domain's synchronized reset. The reset term matters because a synchronous reset
+would otherwise never reach a register whose gate is closed.
+
+Memories
+--------
+
+=================  ====================  =====  ==============================================
+Use                Macro                 Count  Organisation
+=================  ====================  =====  ==============================================
+Ring               ``fakeram_256x64``    8      512 lines of 32 bytes. Line L is in bank L[0]
+                   (16.72 x 42.0 um)            at word L[8:1], and byte slice k (bytes 8k to
+                                                8k+7) of bank b is in RAM 4b+k.
+Prefix slots       ``fakeram7_64x28``    2      128 slots. Slot s is in RAM s[0] at word
+                   (14.63 x 6.0 um)             s[6:1], as position[13:0] in bits 27:14 and
+                                                length[13:0] in bits 13:0.
+=================  ====================  =====  ==============================================
+
+Both macros are single port and are reached only through ``ser_ram_256x64`` and
+``ser_ram_64x28``. Every RAM pin is driven by a flop, so read data returns two cycles after
+the request.
+
+The packer writes one line a cycle and the splice reads one line a cycle. When both want the
+same bank, the read wins and the write waits in the write buffer. The write then falls one
+cycle behind, which puts the two pointers on opposite banks until the next pause, so the
+sustained rate is one line each way per cycle. A read of a line that is still in the buffer
+is answered from the buffer. The prefix slot RAMs follow the same rule.
+
+The rest is kept in flops: the descriptor table (32 entries), the closed bit and the position
+wrap bit of each slot (256 flops), and the record-end FIFO of 32 entries of end_pos, restart_pos,
+the cut flag and slot_next (39 bits each).
+
+The packer writes whole lines. When the input is idle, the partial last line is written padded
+and rewritten whole once it fills, because the RAMs have no write mask. The splice inserts at
+most one prefix and marks at most one record end a cycle.
+
+Throughput
+----------
+
+The tile sends one 32-byte beat a cycle (35.2 GB/s at 1.1 GHz) when the input supplies at
+least 32 bytes a cycle, while each beat has at most one level change and the outermost open
+submessage fits in the ring. It takes up to ``LANES`` values a cycle. Records are packed back
+to back on the output, so short records do not leave partial beats behind them.
+
+The packer accepts a beat whenever the beat's actual byte count fits in the staging register
+after that cycle's line write. A line then leaves every cycle whenever 32 bytes are held.
+
+Clocks and resets
+-----------------
+
+=======  ========  ============  ============  ===========================================
+Clock    Period    Setup unc.    Hold unc.     Use
+=======  ========  ============  ============  ===========================================
+clk      909 ps    27 ps         8 ps          stream pipeline, ring, slots, clk-side
+                                               control registers
+hclk     2.5 ns    75 ps         8 ps          AHB-Lite slave, CTRL, SCRATCH, ID, STATE
+=======  ========  ============  ============  ===========================================
+
+The two clocks are asynchronous. In the ``shift`` mode both run at 10 ns. Only two kinds of
+signal cross. The register accesses go through a four-phase request and acknowledge
+handshake whose fields are held steady while sampled, and the static levels (STREAM_EN and the
+clk reset state) go through two-flop synchronizers (``ser_sync``).
+
+``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each enters its domain
+through ``ser_reset_sync`` (asynchronous assert, two-stage synchronous release) and is then used
+synchronously, because ASAP7 scan flops have no asynchronous reset. ``test_mode`` bypasses the
+synchronized reset with the pin for scan.
+
+``rst_n`` must stay low for at least 16 clk cycles and 4 hclk cycles, and ``hresetn`` for at
+least 4 hclk cycles and 16 clk cycles. Both lengths let the other domain see the reset through
+its synchronizer and bring its own side of the handshake to idle before the reset ends. What a
+reset of one domain alone does at the ports is given in the Gaeta-SER interface document,
+section Resets.
+
+Floorplan and clocking
+----------------------
+
+The outline is a 1.6:1 rectangle, wider than tall, sized so that the scan-inserted netlist's
+cell area plus the macro area fills 50% of the core. It is fixed at RTL freeze.
+
+Data flows from west to east. The input pins span the west edge on M4, with the ingest
+buffer and the descriptor table beside them. The lanes lie as horizontal strips with lane 0 to
+the north. The packer and the scope stack take the middle, the splice the east half and the
+egress register the east edge, with its pins on M4. The AHB slave, the crossings and the hclk
+logic sit along the south edge next to their pins. The clock, reset and test pins are also on
+the south edge, on M5.
+
+The ring sits along the north edge as four pairs, one for each byte slice, so that a pair
+shares its slice's write data and feeds one bank multiplexer. A pair is an R180 and an MX macro
+with their pin edges facing a shared channel and both clock pins at the bottom toward the logic.
+Each channel leaves room for about five hold buffers on every RAM input. The two prefix RAMs
+sit flush with the bottom of the ring row between the packer and the splice.
+
+Cells are fed by horizontal M1 and M2 rails. The grid is vertical M9 straps (about 20 um pitch
+for each net) and horizontal M8 straps. The rails run parallel to M8, so they are joined only
+where an M9 strap of their net crosses them, by via stacks from M2 to M9. Each stack jogs on M5
+so that its M6 pad lands between reserved tracks, and the M9 straps are placed so that the
+stacks' M7 pads miss the reserved M7 tracks. The RAMs' horizontal M4 supply pins are joined the
+same way at every M9 crossing. The IR analysis feeds each net at points on its M9 straps at a
+stated bump pitch, with 3 mW for each ring RAM and 1 mW for each slot RAM.
+
+The clk pin is at the middle of the south edge. Its trunk runs on M7 to the centre of the core
+and branches on M6 and M5 to the leaf buffers. Every net that drives a clock buffer or a clock
+gate is routed on M5 to M7, with lower layers for pin access only. The ten RAM clock pins hang
+on the same tree as the flops and are balanced to them. Insertion delay must stay at or below
+350 ps at every corner, and the registers on the stream ports at both edges stay within
+ASAP7's port skew bar of the mean arrival. The hclk tree stays in the south strip.
+
+A build-time script reads the installed kit and writes the rule set that the flow applies. It
+pads every master with five or more signal pins by one site on each side, marks every fourth
+M6 and M7 track (counted from the first track of each layer's pattern) as reserved, and names
+the layers of the clock trunk nets.
+
+Scan uses 16 chains, 14 in the clk domain and 2 in the hclk domain, balanced in length within
+each domain and never mixing clocks. They are stitched by location after global placement.
+Reset synchronizer flops stay out of the chains, and no chain ends on the first stage of a
+synchronizer.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+===========================================  ============  =========================================
+Item                                         Value         Derivation
+===========================================  ============  =========================================
+Ring macros                                  5,618 um2     8 x 16.72 x 42.0
+Slot macros                                  176 um2       2 x 14.63 x 6.0
+Standard cells after scan (estimate)         9,000 um2     about 54,000 cells, see below
+Core area                                    29,590 um2    (9,000 + 5,794) / 0.5
+Core height                                  136 um        sqrt(29,590 / 1.6)
+Core width                                   218 um        1.6 x 136
+===========================================  ============  =========================================
+
+The ring row uses 42 um of the 136 um height, and the four macro pairs take about 134 um of the
+218 um width before their channels. The cell area is an estimate and is replaced by the first
+synthesis, and the outline then follows from the same formula.
+
+Cell estimates at ``LANES`` = 8, to be replaced by the first synthesis:
+
+=================================  =======
+Unit                               Cells
+=================================  =======
+Ingest and egress                  3,400
+Descriptor table                   6,000
+Encoder lanes                      16,000
+Scope stack and prefix slots       2,800
+Byte packer                        18,000
+Splice                             5,000
+AHB slave, crossings, counters     2,500
+Total                              54,000
+=================================  =======
+
+About 10,000 flops are expected. After the first synthesis ``LANES`` is set, within 6 to 8, to
+the value whose placed count (every standard cell but taps and fill) comes nearest 50,000.
+
+Buffers
+~~~~~~~
+
+========================  ==================  ==============================================
+Buffer                    Size                Derivation
+========================  ==================  ==============================================
+Ring                      16,384 bytes        8 RAMs x 256 words x 8 bytes, 512 lines of 32
+                                              bytes, one line each way per cycle
+Largest sure submessage   16,353 bytes        512 lines from the line of the prefix, less up
+                                              to 31 bytes before the prefix in that line
+Size limit                16,383 bytes        14-bit length field
+Staging register          128 bytes           one beat of up to 96 bytes (8 lanes x 12) on
+                                              top of up to 31 bytes of a partial line, so a
+                                              96-byte beat is taken whenever a line leaves
+Prefix slots              128                 2 RAMs x 64 words
+Record-end FIFO           32 entries          flops
+Byte positions            15 bits             14 bits for 16,384 bytes and a wrap bit, so a
+                                              full ring and an empty one differ
+========================  ==================  ==============================================
+
+Timing
+~~~~~~
+
+==================================================  ========
+Item                                                clk
+==================================================  ========
+Period                                              909 ps
+Setup uncertainty                                   27 ps
+Left for the path                                   882 ps
+After 5% derate (882 / 1.05)                        840 ps
+Flop clock-to-output and setup at SS (estimate)     100 ps
+Kept for skew (estimate)                            40 ps
+Logic and wire per stage                            about 700 ps
+==================================================  ========
+
+The port budgets leave this much for the logic between the pin and the port register:
+
+==========================  ========  ========  ========  ================================
+Port                        Budget    Period    Left      Consequence
+==========================  ========  ========  ========  ================================
+``s_axis_*`` inputs         360 ps    909 ps    450 ps    port register at the west pins
+                                                          with no logic ahead of it
+``m_axis_*`` outputs        450 ps    909 ps    350 ps    every output straight from an
+                                                          egress flop at the east pins,
+                                                          ``s_axis_tready`` included
+``ahb_*`` in and out        1.1 ns    2.5 ns    1.2 ns    one level of decode on each side
+==========================  ========  ========  ========  ================================
+
+"Left" is the period less the budget and the setup uncertainty (75 ps on hclk), after the 5%
+derate, less about 40 ps of setup for an input or 60 ps of clock-to-output for an output. Both RAMs have a typical view only, so
+sign-off derates them by 10%, and figures that rest on them are estimates. The ring's 218 ps
+read is timed with that derate into the splice's first stage.
+
+Verification
+------------
+
+The reference model (``model/gaeta_ser_model.py``) follows the rules above and turns a
+descriptor table and a list of beats into records with their bytes, cut flags and causes. It
+assumes an output that never stalls for the ring and slot limits. Its directed cases in
+``tests/cases/`` give the expected bytes worked out by hand from the wire format, and
+``tests/test_model.py`` runs them. The testbench checks the tile against the same rules. Its
+runs are ``test=workload`` (sustained traffic, throughput and activity for power),
+``test=random``, ``test=errors``, ``test=ahb`` and ``test=resets``.
