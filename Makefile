@@ -1,0 +1,111 @@
+# Gaeta-SER build: synthesis, floorplan, power grid, scan swap and placement
+
+FLOW_HOME ?= /opt/orfs/flow
+include flow/config.mk
+include tools/tools.mk
+
+BUILD := build
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/gaeta_ser_func.sdc
+export SDC := $(FUNC_SDC)
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place picture check-floorplan test FORCE
+synth: $(BUILD)/synth/gaeta_ser.v
+floorplan: $(BUILD)/floorplan/scan.odb
+place: $(BUILD)/place/gaeta_ser.odb
+picture: $(BUILD)/place/gaeta_ser.png
+
+# Stamps
+# A stage reruns when the hash of its inputs' contents and settings changes, not when a date moves:
+# each stamp is rewritten only if its hash differs.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LOAD_SCRIPTS := flow/load.tcl flow/config.mk tools/tools.mk
+KIT := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS)
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl $(LOAD_SCRIPTS) $(SLOW_LIBS),$(DONT_USE_CELLS))
+
+$(BUILD)/synth/gaeta_ser.v: $(BUILD)/synth/inputs.sha
+	@mkdir -p $(@D)/stages
+	$(call run_synth,$@.tmp,$(@D),$(FUNC_SDC),$(RTL))
+	mv $@.tmp $@
+
+# Outline and rule set
+$(BUILD)/floorplan/outline.sha: FORCE $(BUILD)/synth/gaeta_ser.v
+	$(call stamp,$(BUILD)/synth/gaeta_ser.v flow/outline.tcl $(LOAD_SCRIPTS) $(KIT),$(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(SITE))
+
+$(BUILD)/floorplan/outline.tcl: $(BUILD)/floorplan/outline.sha
+	NETLIST=$(BUILD)/synth/gaeta_ser.v OUTLINE=$@ $(call run_layout,flow/outline.tcl,$(@D)/outline.log)
+
+$(BUILD)/rules/inputs.sha: FORCE $(BUILD)/floorplan/outline.tcl
+	$(call stamp,flow/rules.py $(BUILD)/floorplan/outline.tcl $(TECH_LEF) $(CELL_LEFS) $(TRACKS_TCL),)
+
+$(BUILD)/rules/rules.tcl: $(BUILD)/rules/inputs.sha
+	python3 flow/rules.py --tech-lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) \
+	  --tracks $(TRACKS_TCL) --outline $(BUILD)/floorplan/outline.tcl --out $(@D)
+
+# Floorplan, power grid and scan swap, each from the stage before
+$(BUILD)/floorplan/floorplan.sha: FORCE $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl
+	$(call stamp,$(BUILD)/synth/gaeta_ser.v $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl flow/floorplan.tcl flow/padding.tcl $(TRACKS_TCL) $(LOAD_SCRIPTS) $(KIT),$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/floorplan.sha
+	NETLIST=$(BUILD)/synth/gaeta_ser.v OUTLINE=$(BUILD)/floorplan/outline.tcl RULES=$(BUILD)/rules/rules.tcl \
+	OUT_DB=$@ OUT_DEF=$(@D)/floorplan.def $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+$(BUILD)/floorplan/pdn.sha: FORCE $(BUILD)/floorplan/floorplan.odb
+	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(BUILD)/rules/rules.tcl flow/pdn.tcl $(LOAD_SCRIPTS) $(KIT),$(STRAP_PITCH) $(STRAP_WIDTH))
+
+$(BUILD)/floorplan/pdn.odb: $(BUILD)/floorplan/pdn.sha
+	LOAD_DB=$(BUILD)/floorplan/floorplan.odb OUTLINE=$(BUILD)/floorplan/outline.tcl RULES=$(BUILD)/rules/rules.tcl \
+	OUT_DB=$@ OUT_DEF=$(@D)/pdn.def $(call run_layout,flow/pdn.tcl,$(@D)/pdn.log)
+
+$(BUILD)/floorplan/scan.sha: FORCE $(BUILD)/floorplan/pdn.odb
+	$(call stamp,$(BUILD)/floorplan/pdn.odb flow/scan.tcl $(LOAD_SCRIPTS) $(KIT),)
+
+$(BUILD)/floorplan/scan.odb: $(BUILD)/floorplan/scan.sha
+	LOAD_DB=$(BUILD)/floorplan/pdn.odb OUT_DB=$@ OUT_DEF=$(@D)/scan.def $(call run_layout,flow/scan.tcl,$(@D)/scan.log)
+
+# Placement: global, repair, detailed, each from the stage before
+PLACE_SCRIPTS := flow/timing.tcl flow/padding.tcl $(FUNC_SDC) $(RC_TCL) $(LOAD_SCRIPTS) $(KIT)
+
+$(BUILD)/place/global.sha: FORCE $(BUILD)/floorplan/scan.odb
+	$(call stamp,$(BUILD)/floorplan/scan.odb $(BUILD)/rules/rules.tcl flow/place_global.tcl $(PLACE_SCRIPTS),$(PLACE_DENSITY) $(DONT_USE_CELLS))
+
+$(BUILD)/place/global.odb: $(BUILD)/place/global.sha
+	LOAD_DB=$(BUILD)/floorplan/scan.odb RULES=$(BUILD)/rules/rules.tcl \
+	OUT_DB=$@ OUT_DEF=$(@D)/global.def $(call run_layout,flow/place_global.tcl,$(@D)/global.log)
+
+$(BUILD)/place/repair.sha: FORCE $(BUILD)/place/global.odb
+	$(call stamp,$(BUILD)/place/global.odb flow/place_repair.tcl $(PLACE_SCRIPTS),$(DONT_USE_CELLS))
+
+$(BUILD)/place/repair.odb: $(BUILD)/place/repair.sha
+	LOAD_DB=$(BUILD)/place/global.odb OUT_DB=$@ OUT_DEF=$(@D)/repair.def $(call run_layout,flow/place_repair.tcl,$(@D)/repair.log)
+
+$(BUILD)/place/detail.sha: FORCE $(BUILD)/place/repair.odb
+	$(call stamp,$(BUILD)/place/repair.odb $(BUILD)/rules/rules.tcl flow/place_detail.tcl $(PLACE_SCRIPTS),$(DONT_USE_CELLS))
+
+$(BUILD)/place/gaeta_ser.odb: $(BUILD)/place/detail.sha
+	LOAD_DB=$(BUILD)/place/repair.odb RULES=$(BUILD)/rules/rules.tcl \
+	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/place_detail.tcl,$(@D)/detail.log)
+
+# Picture of the placed layout
+$(BUILD)/place/picture.sha: FORCE $(BUILD)/place/gaeta_ser.odb
+	$(call stamp,$(BUILD)/place/gaeta_ser.odb flow/picture.tcl,)
+
+$(BUILD)/place/gaeta_ser.png: $(BUILD)/place/picture.sha
+	PICTURE_DEF=$(BUILD)/place/gaeta_ser.def PICTURE=$@ $(call run_picture,flow/picture.tcl,$(@D)/picture.log)
+
+# Checks
+check-floorplan: $(BUILD)/place/gaeta_ser.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/gaeta_ser.def --rules $(BUILD)/rules/rules.json \
+	  --outline $(BUILD)/floorplan/outline.tcl --config flow/config.mk $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+test:
+	python3 -m pytest -q tests

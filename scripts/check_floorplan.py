@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+"""Hold the placed layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import json
+import re
+import sys
+
+START_UTILIZATION = 50.0
+UTILIZATION_TOLERANCE = 1.0
+ROUTING_LAYERS = [f"M{index}" for index in range(1, 8)]
+PIN_SIDES = [
+    (r"^s_axis_", "west", "M4"),
+    (r"^m_axis_", "east", "M4"),
+    (r"^(ahb_|clk$|hclk$|rst_n$|hresetn$|scan_|test_mode$)", "south", "M5"),
+]
+# DEF names of the orientations: R180 is S and MX is FS
+RING_ORIENTATION = {0: "S", 1: "FS"}
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        sys.exit(f"check_floorplan: cannot read {path}: {error.strerror}")
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", read(path), re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def parse_def(path):
+    text = read(path)
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    components = []
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            components.append({"name": name, "master": master, "x": float(x) / units, "y": float(y) / units, "orient": orient})
+        elif entry.strip().startswith("-"):
+            components.append({"name": entry.split()[1], "master": entry.split()[2], "x": None})
+    pins = []
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", entry):
+            continue
+        if name and place and layer:
+            pins.append({"name": name.group(1), "x": float(place.group(1)) / units, "y": float(place.group(2)) / units, "layer": layer.group(1)})
+    blockages = re.findall(r"-\s+LAYER\s+(\S+)", section(text, "BLOCKAGES"))
+    return die, components, pins, blockages
+
+
+def settings(path):
+    values = {}
+    for line in read(path).splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*)", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+def outline(path):
+    values = {}
+    for line in read(path).splitlines():
+        words = line.split(maxsplit=2)
+        if len(words) == 3 and words[0] == "set":
+            values[words[1]] = [float(value) for value in words[2].strip("{}").split()]
+    return values
+
+
+def layer_span(text):
+    low, high = text.split("-")
+    return ROUTING_LAYERS.index(low), ROUTING_LAYERS.index(high)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+
+    faults = []
+    config = settings(args.config)
+    shape = outline(args.outline)
+    rules = json.loads(read(args.rules))
+    sizes = lef_sizes(args.lef)
+    die, components, pins, blockages = parse_def(args.def_file)
+
+    # Start utilization
+    core = shape["core_area"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    start = 100.0 * (shape["cell_area"][0] + shape["macro_area"][0]) / core_area
+    if float(config.get("CORE_UTILIZATION", 0)) != START_UTILIZATION:
+        faults.append(f"the flow starts at {config.get('CORE_UTILIZATION')}% utilization, not {START_UTILIZATION:g}%")
+    if abs(start - START_UTILIZATION) > UTILIZATION_TOLERANCE:
+        faults.append(f"start utilization {start:.2f}% is off {START_UTILIZATION:g}% by more than {UTILIZATION_TOLERANCE:g}")
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    if abs(ratio - 1.6) > 0.01:
+        faults.append(f"the outline is {ratio:.3f}:1, not 1.6:1")
+
+    # Macros: the ring as R180 and MX pairs along the north edge, the prefix RAMs flush below it
+    unplaced = [item["name"] for item in components if item["x"] is None]
+    if unplaced:
+        faults.append(f"{len(unplaced)} instances are unplaced, such as {unplaced[0]}")
+    placed = [item for item in components if item["x"] is not None]
+    ring = [item for item in placed if item["master"] == "fakeram_256x64"]
+    slots = [item for item in placed if item["master"] == "fakeram7_64x28"]
+    if len(ring) != 8 or len(slots) != 2:
+        faults.append(f"found {len(ring)} ring RAMs and {len(slots)} prefix RAMs, not 8 and 2")
+    ring_bottom = None
+    for item in ring:
+        match = re.search(r"g_bank\\?\[(\d)\\?\]\.g_slice\\?\[(\d)\\?\]", item["name"])
+        if not match:
+            faults.append(f"ring RAM {item['name']} has no bank and slice in its name")
+            continue
+        bank, slice_index = int(match.group(1)), int(match.group(2))
+        width, height = sizes[item["master"]]
+        if item["orient"] != RING_ORIENTATION[bank]:
+            faults.append(f"{item['name']} is {item['orient']}, not {RING_ORIENTATION[bank]}")
+        if abs(item["y"] + height - core[3]) > 0.01:
+            faults.append(f"{item['name']} is not flush with the top of the core")
+        ring_bottom = item["y"]
+        if bank == 0:
+            partner = [other for other in ring if re.search(rf"g_bank\\?\[1\\?\]\.g_slice\\?\[{slice_index}\\?\]", other["name"])]
+            if partner and partner[0]["x"] <= item["x"] + width:
+                faults.append(f"slice {slice_index}: the bank 1 RAM does not face the bank 0 RAM across a channel")
+    for item in slots:
+        width, height = sizes[item["master"]]
+        if item["orient"] not in ("S", "FS"):
+            faults.append(f"{item['name']} is {item['orient']}, so its clock pin is not at the bottom")
+        if ring_bottom is not None and abs(item["y"] + height - ring_bottom) > 0.01:
+            faults.append(f"{item['name']} is not flush with the bottom of the ring row")
+
+    # Keep-outs around the macros
+    halo = float(config.get("MACRO_HALO", 0))
+    macros = ring + slots
+    for item in placed:
+        if item in macros or item["master"] not in sizes:
+            continue
+        width, height = sizes[item["master"]]
+        for macro in macros:
+            macro_width, macro_height = sizes[macro["master"]]
+            if (item["x"] < macro["x"] + macro_width + halo - 1e-3 and item["x"] + width > macro["x"] - halo + 1e-3
+                    and item["y"] < macro["y"] + macro_height + halo - 1e-3 and item["y"] + height > macro["y"] - halo + 1e-3):
+                faults.append(f"{item['name']} lies in the keep-out of {macro['name']}")
+                break
+
+    # Pins by edge and layer
+    edges = {"west": lambda pin: pin["x"] <= die[0] + 0.5, "east": lambda pin: pin["x"] >= die[2] - 0.5,
+             "south": lambda pin: pin["y"] <= die[1] + 0.5}
+    for pin in pins:
+        for pattern, edge, layer in PIN_SIDES:
+            if re.search(pattern, pin["name"]):
+                if not edges[edge](pin) or pin["layer"] != layer:
+                    faults.append(f"pin {pin['name']} is not on the {edge} edge on {layer}")
+                break
+        else:
+            faults.append(f"pin {pin['name']} has no assigned edge")
+    clock = [pin for pin in pins if pin["name"] == "clk"]
+    middle = (die[0] + die[2]) / 2
+    if not clock or abs(clock[0]["x"] - middle) > 0.05 * (die[2] - die[0]):
+        faults.append("clk is not at the middle of the south edge")
+
+    # Scan flops
+    scan = sum(1 for item in components if item["master"].startswith("SDFH"))
+    plain = [item["name"] for item in components if item["master"].startswith("DFFHQN")]
+    if scan == 0:
+        faults.append("no scan flops")
+    if plain:
+        faults.append(f"{len(plain)} plain flops were not swapped, such as {plain[0]}")
+
+    # Routing layers and reserved tracks
+    for key, allowed in (("SIGNAL_LAYERS", ROUTING_LAYERS), ("CLOCK_LAYERS", rules["clock_layers"])):
+        try:
+            low, high = layer_span(config[key])
+        except (KeyError, ValueError):
+            faults.append(f"{key} is not a layer range within M1 to M7")
+            continue
+        if ROUTING_LAYERS[low] not in allowed or ROUTING_LAYERS[high] not in allowed:
+            faults.append(f"{key} {config[key]} leaves {allowed[0]} to {allowed[-1]}")
+    for layer, tracks in rules["reserved"].items():
+        if blockages.count(layer) < len(tracks["coordinates"]):
+            faults.append(f"{blockages.count(layer)} blockages on {layer} for {len(tracks['coordinates'])} reserved tracks")
+
+    for fault in faults:
+        print(f"check_floorplan: FAIL {fault}")
+    print(f"check_floorplan: start utilization {start:.2f}%, {scan} scan flops, {len(pins)} pins, {len(faults)} faults")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

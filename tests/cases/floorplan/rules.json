@@ -1,0 +1,1 @@
+{"clock_layers": ["M5", "M6", "M7"], "reserved": {}}

@@ -1,0 +1,1 @@
+set die_area {0 0 10 6}
