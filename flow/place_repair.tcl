@@ -9,6 +9,11 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # reset path, so their nets are buffered too.
 repair_design -case_ports
 
+# Setup repair at the slow corner, so placement is judged on sized logic rather than on the
+# netlist's first drive strengths
+estimate_parasitics -placement
+repair_timing -setup
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
