@@ -1,10 +1,10 @@
 Gaeta-SER design review
 =======================
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it
-and who were given only the requirements and the plan. They worked concrete cases through it
-and reported the faults that they could show. R1 to R9 come from the first review and S1 to S6
-from the second, and the Gaeta-SER specification carries every fix.
+The plan was reviewed before design work by reviewers who had no part in it and who were
+given only the requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show, R1 to R9 below. S1 to S6 are a second set of cases found later
+by reading the plan and the requirements. The Gaeta-SER specification carries every fix.
 
 In the last column a file name is a reference model case in ``tests/cases/``, run by
 ``tests/test_model.py``, and ``test=`` names a testbench run.

@@ -9,8 +9,8 @@ until it closes, and then leaves behind its length prefix. The tile is one harde
 ``gaeta_ser``, built flat in ASAP7. The stream logic runs on ``clk`` at 1.1 GHz and the control
 slave on ``hclk`` at 400 MHz.
 
-``LANES`` is planned at 8 and may be set from 6 to 8 after the first synthesis. The input rate
-scales with it. What is seen at the ports and registers is given in the Gaeta-SER interface
+``LANES`` was planned at 8 and is set to 6 after the first synthesis (section Sizes and margins).
+The input rate scales with it. What is seen at the ports and registers is given in the Gaeta-SER interface
 document, and this document describes how the tile produces it.
 
 Function
@@ -339,38 +339,65 @@ Sizes and margins
 Outline
 ~~~~~~~
 
+The outline follows from the scan-inserted netlist's cell area and the macro area at 50%
+utilization and an aspect ratio of 1.6. The figures below are from the first synthesis at
+``LANES`` = 6 (run ``synth-lanes`` in ``runs/``), and the outline is fixed at RTL freeze.
+
 ===========================================  ============  =========================================
 Item                                         Value         Derivation
 ===========================================  ============  =========================================
 Ring macros                                  5,618 um2     8 x 16.72 x 42.0
 Slot macros                                  176 um2       2 x 14.63 x 6.0
-Standard cells after scan (estimate)         9,000 um2     about 54,000 cells, see below
-Core area                                    29,590 um2    (9,000 + 5,794) / 0.5
-Core height                                  136 um        sqrt(29,590 / 1.6)
-Core width                                   218 um        1.6 x 136
+Standard cells after scan                    10,347 um2    61,065 cells, flops at their scan size
+Core area                                    32,280 um2    (10,347 + 5,794) / 0.5
+Core height                                  141.75 um     sqrt(32,280 / 1.6), on the row grid
+Core width                                   227.93 um     1.6 x core height, on the site grid
+Die                                          230 x 144 um  core plus 1.08 um on each side
 ===========================================  ============  =========================================
 
-The ring row uses 42 um of the 136 um height, and the four macro pairs take about 134 um of the
-218 um width before their channels. The cell area is an estimate and is replaced by the first
-synthesis, and the outline then follows from the same formula.
+The ring row uses 42 um of the core height, and the four macro pairs take about 134 um of the
+core width, which leaves about 23 um for each channel between the two RAMs of a pair.
 
-Cell estimates at ``LANES`` = 8, to be replaced by the first synthesis:
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The plan estimated 54,000 cells at ``LANES`` = 8. The first synthesis of the full RTL gave
+these counts (every cell of the synthesized netlist, run ``synth-lanes``):
+
+=========  ==========  ==========
+``LANES``  Cells       Registers
+=========  ==========  ==========
+8          66,201      15,652
+7          62,732      15,090
+6          61,065      14,580
+=========  ==========  ==========
+
+Most of the design does not scale with the lane count. The splice, the scope stack, the
+record-end FIFO, the ring and slot logic and the control half keep their size, and the packer's
+staging register and output queue do too. ``LANES`` is therefore set to 6, which comes nearest
+50,000 placed instances. After scan swap and placement repair the placed count (every standard
+cell but taps and fill) is 65,506, about 31% over the planned 50,000. The input rate scales
+with the lane count, so a beat now brings at most 72 bytes, which still covers one 32-byte
+output beat per cycle.
+
+Unit sizes from synthesizing each unit alone, as an indication of where the cells go (these
+runs were at ``LANES`` = 8 where the unit has lanes):
 
 =================================  =======
 Unit                               Cells
 =================================  =======
-Ingest and egress                  3,400
-Descriptor table                   6,000
-Encoder lanes                      16,000
-Scope stack and prefix slots       2,800
-Byte packer                        18,000
-Splice                             5,000
-AHB slave, crossings, counters     2,500
-Total                              54,000
+Byte packer                        24,706
+Splice                             11,928
+Scope stack                        6,454
+Descriptor table                   6,252
+Encoder lanes (each)               775
+Level tracker                      2,236
+Record-end FIFO                    2,257
+AHB slave and clk-domain control   1,584
 =================================  =======
 
-About 10,000 flops are expected. After the first synthesis ``LANES`` is set, within 6 to 8, to
-the value whose placed count (every standard cell but taps and fill) comes nearest 50,000.
+About 14,600 flops are in the netlist, against the plan's 10,000, mostly in the packer's merge
+stages and staging register, the splice's window and queues, and the record-end FIFO.
 
 Buffers
 ~~~~~~~
@@ -386,6 +413,7 @@ Size limit                16,383 bytes        14-bit length field
 Staging register          128 bytes           one beat of up to 96 bytes (8 lanes x 12) on
                                               top of up to 31 bytes of a partial line, so a
                                               96-byte beat is taken whenever a line leaves
+                                              (at six lanes a beat brings at most 72)
 Prefix slots              128                 2 RAMs x 64 words
 Record-end FIFO           32 entries          flops
 Byte positions            15 bits             14 bits for 16,384 bytes and a wrap bit, so a
