@@ -1,0 +1,61 @@
+Gaeta-SER runs
+==============
+
+Every run that decided something is listed here, with a short record beside it. Figures are at
+the slow corner (SS, 0.63 V, 100 C) with the functional constraints. Before the clock tree,
+clocks are ideal and wires are placement estimates. "Cells" counts every standard cell but taps
+and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-lanes
+     - 67f3865
+     - synthesis at LANES 8, 7 and 6
+     - -95 (estimate, LANES 6)
+     - 
+     - not run
+     - 
+     - 
+     - 14,939 um2 of cells, 61,065 cells (LANES 6)
+     - `synth-lanes.rst <synth-lanes.rst>`_
+   * - place-grid
+     - 67f3865
+     - power grid stage failed (PSM-0069)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 230 x 144 um
+     - `place-grid.rst <place-grid.rst>`_
+   * - place-first
+     - 9b54558
+     - detailed placement
+     - -57.5
+     - -742.7
+     - not run
+     - not run
+     - not run
+     - 65,506 cells, 51.6% placed
+     - `place-first.rst <place-first.rst>`_
+   * - place-repair
+     - 47b7406
+     - detailed placement
+     - +53.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 64,915 cells, 10,706 um2
+     - `place-repair.rst <place-repair.rst>`_
