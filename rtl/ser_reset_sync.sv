@@ -19,7 +19,35 @@ module ser_reset_sync (
     end
   end
 
-  // Scan drives the reset from the pin, so the synchronizer flops stay out of the chains
-  assign rst = test_mode ? !rst_n_pin : !stage2_n;
+  // Test mode bypass
+  // Scan drives the reset from the pin, so the synchronizer flops stay out of the chains. The
+  // select is built from kit cells because synthesis folded a behavioural mux into a cell whose
+  // redundant term kept the pin's path live with test_mode held at 0.
+  logic pin_reset;
+  logic sync_reset;
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_L u_pin_invert (
+    .A (rst_n_pin),
+    .Y (pin_reset)
+  );
+
+  INVx1_ASAP7_75t_L u_sync_invert (
+    .A (stage2_n),
+    .Y (sync_reset)
+  );
+
+  INVx1_ASAP7_75t_L u_mode_invert (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_select (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (functional_mode),
+    .B2 (sync_reset),
+    .Y  (rst)
+  );
 
 endmodule
