@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 include flow/config.mk
 include tools/tools.mk
+-include flow/route.mk
 
 BUILD := build
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -10,7 +11,7 @@ FUNC_SDC := constraints/gaeta_ser_func.sdc
 export SDC := $(FUNC_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan test FORCE
+.PHONY: synth floorplan place picture check-floorplan check-place equiv test ci FORCE
 synth: $(BUILD)/synth/gaeta_ser.v
 floorplan: $(BUILD)/floorplan/scan.odb
 place: $(BUILD)/place/gaeta_ser.odb
@@ -72,7 +73,7 @@ $(BUILD)/floorplan/scan.sha: FORCE $(BUILD)/floorplan/pdn.odb
 $(BUILD)/floorplan/scan.odb: $(BUILD)/floorplan/scan.sha
 	LOAD_DB=$(BUILD)/floorplan/pdn.odb OUT_DB=$@ OUT_DEF=$(@D)/scan.def $(call run_layout,flow/scan.tcl,$(@D)/scan.log)
 
-# Placement: global, repair, detailed, each from the stage before
+# Placement: global, scan stitch, repair, detailed, each from the stage before
 PLACE_SCRIPTS := flow/timing.tcl flow/padding.tcl $(FUNC_SDC) $(RC_TCL) $(LOAD_SCRIPTS) $(KIT)
 
 $(BUILD)/place/global.sha: FORCE $(BUILD)/floorplan/scan.odb
@@ -82,11 +83,18 @@ $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 	LOAD_DB=$(BUILD)/floorplan/scan.odb RULES=$(BUILD)/rules/rules.tcl \
 	OUT_DB=$@ OUT_DEF=$(@D)/global.def $(call run_layout,flow/place_global.tcl,$(@D)/global.log)
 
-$(BUILD)/place/repair.sha: FORCE $(BUILD)/place/global.odb
-	$(call stamp,$(BUILD)/place/global.odb flow/place_repair.tcl $(PLACE_SCRIPTS),$(DONT_USE_CELLS))
+$(BUILD)/place/stitch.sha: FORCE $(BUILD)/place/global.odb
+	$(call stamp,$(BUILD)/place/global.odb flow/scan_stitch.tcl $(LOAD_SCRIPTS) $(KIT),)
+
+$(BUILD)/place/stitch.odb: $(BUILD)/place/stitch.sha
+	LOAD_DB=$(BUILD)/place/global.odb CHAIN_FILE=$(@D)/scan_chains.txt \
+	OUT_DB=$@ OUT_DEF=$(@D)/stitch.def $(call run_layout,flow/scan_stitch.tcl,$(@D)/stitch.log)
+
+$(BUILD)/place/repair.sha: FORCE $(BUILD)/place/stitch.odb
+	$(call stamp,$(BUILD)/place/stitch.odb flow/place_repair.tcl $(PLACE_SCRIPTS),$(DONT_USE_CELLS))
 
 $(BUILD)/place/repair.odb: $(BUILD)/place/repair.sha
-	LOAD_DB=$(BUILD)/place/global.odb OUT_DB=$@ OUT_DEF=$(@D)/repair.def $(call run_layout,flow/place_repair.tcl,$(@D)/repair.log)
+	LOAD_DB=$(BUILD)/place/stitch.odb OUT_DB=$@ OUT_DEF=$(@D)/repair.def $(call run_layout,flow/place_repair.tcl,$(@D)/repair.log)
 
 $(BUILD)/place/detail.sha: FORCE $(BUILD)/place/repair.odb
 	$(call stamp,$(BUILD)/place/repair.odb $(BUILD)/rules/rules.tcl flow/place_detail.tcl $(PLACE_SCRIPTS),$(DONT_USE_CELLS))
@@ -94,6 +102,10 @@ $(BUILD)/place/detail.sha: FORCE $(BUILD)/place/repair.odb
 $(BUILD)/place/gaeta_ser.odb: $(BUILD)/place/detail.sha
 	LOAD_DB=$(BUILD)/place/repair.odb RULES=$(BUILD)/rules/rules.tcl \
 	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/place_detail.tcl,$(@D)/detail.log)
+
+# Placed netlist, with the scan flops
+$(BUILD)/place/gaeta_ser.v: $(BUILD)/place/gaeta_ser.odb flow/netlist.tcl $(LOAD_SCRIPTS)
+	LOAD_DB=$< OUT_NETLIST=$@ $(call run_layout,flow/netlist.tcl,$(@D)/netlist.log)
 
 # Picture of the placed layout
 $(BUILD)/place/picture.sha: FORCE $(BUILD)/place/gaeta_ser.odb
@@ -109,3 +121,19 @@ check-floorplan: $(BUILD)/place/gaeta_ser.odb
 
 test:
 	python3 -m pytest -q tests
+
+# Placement checks in each mode: clean constraints, every endpoint timed, legal cells and macros, whole supplies
+check-place: $(BUILD)/place/gaeta_ser.odb
+	LOAD_DB=$< SDC=constraints/gaeta_ser_func.sdc $(call run_layout,flow/check_place.tcl,$(BUILD)/place/check_func.log)
+	LOAD_DB=$< SDC=constraints/gaeta_ser_shift.sdc $(call run_layout,flow/check_place.tcl,$(BUILD)/place/check_shift.log)
+
+# Equivalence of the placed netlist with the RTL
+include tools/equiv.mk
+
+# Scan shift through every chain of the placed netlist
+include tools/scan_sim.mk
+
+# Continuous integration: tests, sign-off of the sources, placement, equivalence, early sign-off, floorplan
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+ci:
+	BUILD=$(BUILD) CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) bash scripts/ci.sh

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# CI sequence, run from the repository root by make ci
+# Every step runs and is timed; a step that needs the placed design is failed without running when
+# placement failed. The last line is the count of passed and failed steps.
+set -uo pipefail
+
+build=${BUILD:-build}
+make_cmd=(make --no-print-directory BUILD="$build")
+checks=${CI_SIGNOFF_CHECKS:-lock,design,bench}
+logs=$build/ci/logs
+mkdir -p "$logs"
+
+passed=0
+failed=0
+placed=1
+summary=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    summary+=("$(printf '%-10s pass %5d s' "$name" $((SECONDS - start)))")
+    tail -3 "$logs/$name.log"
+    return 0
+  fi
+  failed=$((failed + 1))
+  summary+=("$(printf '%-10s FAIL %5d s  (%s)' "$name" $((SECONDS - start)) "$logs/$name.log")")
+  tail -40 "$logs/$name.log"
+  return 1
+}
+
+skip() {
+  failed=$((failed + 1))
+  summary+=("$(printf '%-10s FAIL     0 s  (not run: placement failed)' "$1")")
+  echo "== $1: not run, placement failed"
+}
+
+step tests python3 -m pytest -q tests
+step signoff signoff run signoff/gaeta_ser.toml --only "$checks" --out "$build/ci/signoff"
+step place "${make_cmd[@]}" place check-place || placed=0
+
+if [ $placed -eq 1 ]; then
+  step equiv "${make_cmd[@]}" equiv
+  step early signoff run signoff/gaeta_ser.toml --early "$build/place/gaeta_ser.def" --out "$build/ci/early"
+  step floorplan "${make_cmd[@]}" check-floorplan
+else
+  skip equiv
+  skip early
+  skip floorplan
+fi
+
+echo
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
