@@ -46,10 +46,12 @@ if [ $placed -eq 1 ]; then
   step equiv "${make_cmd[@]}" equiv
   step early signoff run signoff/gaeta_ser.toml --early "$build/place/gaeta_ser.def" --out "$build/ci/early"
   step floorplan "${make_cmd[@]}" check-floorplan
+  step scan "${make_cmd[@]}" scan-sim
 else
   skip equiv
   skip early
   skip floorplan
+  skip scan
 fi
 
 echo
