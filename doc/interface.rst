@@ -123,15 +123,15 @@ These rules hold on every beat:
 * ``m_axis_tkeep`` is contiguous from byte 0. A full beat keeps all 32 bytes, and a beat with a
   partial or zero ``m_axis_tkeep`` has ``m_axis_tlast`` set.
 * ``m_axis_tuser[i]`` is set only on a kept byte and marks it as the last byte of a record. A
-  beat marks at most one record end.
+  beat can mark several record ends when records are short.
 * Every record gets exactly one end indication. It is the marked last byte, or, when the record
   has no byte left to send, one beat with ``m_axis_tkeep`` zero and ``m_axis_tlast`` set. That
   happens for an empty record, for a record whose last byte has already left unmarked, and for
   a cut record with nothing left to send.
 * ``m_axis_tlast`` is set only on a beat that ends a record, and is set on such a beat when no
   further byte is ready.
-* ``m_axis_tuser[32]`` is set only with ``m_axis_tlast`` and says that the record ending in this
-  beat was cut. A cut record always ends its beat.
+* ``m_axis_tuser[32]`` is set only with ``m_axis_tlast`` and says that the last record ending in
+  this beat was cut. A cut record always ends its beat.
 
 Where beats are cut apart is otherwise up to the tile, so a checker compares the byte stream,
 the end marks and the cut flags, and checks the rules above. An idle input always flushes.
