@@ -71,14 +71,11 @@ set_output_delay {*}$ahb_clock -max 1000 [get_ports {scan_out[14] scan_out[15]}]
 set_output_delay {*}$ahb_clock -min 0 [get_ports {scan_out[14] scan_out[15]}]
 
 # Resets
-# test_mode passes rst_n and hresetn straight to the synchronous reset logic. The tester drives them
-# like its other inputs, so they are timed as inputs of their own clock. It holds them steady through
-# a shift, so hold from them does not apply.
-set_input_delay {*}$stream_clock -max 300 [get_ports rst_n]
-set_input_delay {*}$stream_clock -min 0 [get_ports rst_n]
+# test_mode passes rst_n and hresetn straight to the synchronous reset logic, and the tester holds
+# them steady through a shift, so they are bounded like a slow static input and hold does not apply.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}$ahb_clock -max 1000 [get_ports hresetn]
-set_input_delay {*}$ahb_clock -min 0 [get_ports hresetn]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # Crossings between hclk and clk

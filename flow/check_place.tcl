@@ -15,8 +15,36 @@ if {[regexp {WARNING|ERROR|Warning|Error} $messages]} {
 }
 
 # Input delays are left out because the resets are bounded by set_max_delay alone.
-if {![check_setup -verbose -no_output_delay -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+if {![check_setup -verbose -no_output_delay -no_clock -multiple_clock -loops -generated_clocks]} {
   lappend faults "check_setup finds gaps in $::env(SDC)"
+}
+
+# Unconstrained endpoints
+# check_setup also lists an endpoint whose only bound is a set_max_delay from a reset pin, so each
+# listed endpoint is taken as unconstrained only when no path to it carries a finite requirement.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set listed [sta::redirect_string_end]
+foreach line [split $listed "\n"] {
+  set pin_name [string trim $line]
+  if {$pin_name eq "" || [string match "Warning*" $pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  if {$pin eq ""} {
+    lappend faults "unconstrained endpoint list holds $pin_name, which matches no pin"
+    continue
+  }
+  set bounded 0
+  foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+    if {[$path slack] < 1e20} {
+      set bounded 1
+    }
+  }
+  if {!$bounded} {
+    lappend faults "$pin_name is an unconstrained endpoint"
+  }
 }
 
 # Placement
