@@ -56,7 +56,23 @@ set channel [expr {floor($channel / 0.054) * 0.054}]
 if {$channel - 2 * $halo < 14.0} {
   error [format "floorplan: ring channels of %.2f um leave no tapped row; the core is too narrow" $channel]
 }
-set ring_y [expr {$core_y1 - $ram_height}]
+# RAM pins on M4 tracks
+# Every RAM pin lies on M4, and the router reaches it only where it sits on a track. Both flipped
+# orientations put a pin at master height y to placed height (origin + height - y), so a row is moved
+# down until the clock pin's centre lands on an M4 track.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [micron [lindex $m4_tracks 0]]
+set m4_step [micron [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]]
+proc on_m4_track {master y} {
+  global m4_origin m4_step
+  set shape [lindex [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry] 0]
+  set pin_y [micron [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+  set offset [expr {[micron [$master getHeight]] - $pin_y - $m4_origin}]
+  set track [expr {floor(($y + $offset) / $m4_step + 1e-6)}]
+  return [expr {round(($track * $m4_step - $offset) * 1000) / 1000.0}]
+}
+
+set ring_y [on_m4_track $ram_master [expr {$core_y1 - $ram_height}]]
 set pair_pitch [expr {2 * $ram_width + $channel + $pair_gap}]
 for {set slice 0} {$slice < 4} {incr slice} {
   set x [expr {$core_x0 + $slice * $pair_pitch}]
@@ -65,9 +81,11 @@ for {set slice 0} {$slice < 4} {incr slice} {
 }
 
 # Prefix RAMs under the ring row, beside the middle pair gap
-# They hang flush from the bottom of the ring row under the bank 1 RAM of slice 1 and the bank 0 RAM of
+# They hang just below the ring row under the bank 1 RAM of slice 1 and the bank 0 RAM of
 # slice 2, with their pin edges on those slices' channels and their clock pins at the bottom.
-set slot_y [expr {$ring_y - $slot_height}]
+# A gap of ten M4 tracks under the ring row lets the router reach the prefix RAMs' top pins past the
+# ring RAMs' M4 blockage.
+set slot_y [on_m4_track $slot_master [expr {$ring_y - $slot_height - 10 * $m4_step}]]
 set west_x [expr {$core_x0 + $pair_pitch + $ram_width + $channel}]
 set east_x [expr {$core_x0 + 2 * $pair_pitch + $ram_width - $slot_width}]
 place_macro -macro_name [lindex $slots 0] -location [list $west_x $slot_y] -orientation MX -exact

@@ -1,0 +1,64 @@
+# Clock trees for clk and hclk with the RAMs among the register sinks, then timing repair at both corners
+
+source flow/corners.tcl
+source $::env(RULES)
+source flow/timing.tcl
+source flow/padding.tcl
+source flow/report.tcl
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Tree
+# The RAM clock pins stay on clk. This tree builder takes them as sinks of the register tree rather than
+# giving them a tree of their own, and report_ram_clocks below shows where each lands against the
+# register mean. The builder's own rule on the upper levels is left off, since the trunk rule below
+# replaces it.
+estimate_parasitics -placement
+set_cts_config -apply_ndr none
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+report_cts
+
+# Trunk layers
+# Every net that drives a clock buffer, inverter or gate is held to the clock layers, with the lower
+# layers left for pin access.
+set trunks [clock_trunk_nets]
+foreach net $trunks {
+  set_net_routing -layers $::env(CLOCK_LAYERS) [get_nets [$net getName]]
+}
+puts "cts: [llength $trunks] trunk nets held to $::env(CLOCK_LAYERS)"
+
+# Trunk spacing
+# The trunk from the ports down to the clock gates keeps double spacing. The width stays single because
+# the width tables of M5 to M7 allow no double width. Behind the gates the nets keep the default rule:
+# the 32 descriptor entry gates stand together, and their subtrees with double spacing left the router
+# no room on M6 there, so it ran parts of them on M4.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
+set spaced [clock_trunk_nets 0]
+foreach net $spaced {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "cts: [llength $spaced] trunk nets ahead of the clock gates with double spacing"
+
+# Timing after the tree
+# Port delays count from the mean clock arrival at the registers, which only exists now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_corners
+report_clock_arrivals
+report_ram_clocks
+
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners
+report_clock_arrivals
+report_ram_clocks
+report_clock_skew
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)

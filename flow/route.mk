@@ -1,0 +1,73 @@
+# Clock tree, routing, GDS and the rule report, each stage from the database of the stage before
+
+# The Makefile sets BUILD after this file is read, and these rules name it in their targets.
+BUILD ?= build
+
+# Clock tree
+# No inverters keep every register on the clock's own phase. The skew limit leaves the stream port
+# registers within the port bar of 30 ps around the mean arrival.
+export CTS_ARGS := -no_inverters -max_skew 40
+export HOLD_MARGIN := 5
+
+# Routing
+export ROUTE_ADJUSTMENT := 0.25
+export ROUTE_THREADS := 8
+export ROUTE_ITERATIONS := 64
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# GDS
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: cts route gds rule-report
+cts: $(BUILD)/cts/gaeta_ser.odb
+route: $(BUILD)/final/gaeta_ser.odb
+gds: $(BUILD)/final/gaeta_ser.gds
+rule-report: $(BUILD)/final/rule_report.txt
+
+ROUTE_SCRIPTS = flow/route.mk flow/corners.tcl flow/timing.tcl flow/padding.tcl flow/report.tcl \
+  $(FUNC_SDC) $(RC_TCL) $(LOAD_SCRIPTS) $(KIT) $(FAST_LIBS)
+ROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_MARGIN)
+
+# Clock tree and repair at both corners
+$(BUILD)/cts/cts.sha: FORCE $(BUILD)/place/gaeta_ser.odb
+	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/rules/rules.tcl flow/cts.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_ARGS))
+
+$(BUILD)/cts/gaeta_ser.odb: $(BUILD)/cts/cts.sha
+	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl \
+	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
+
+# Global route and repair on the global routes
+$(BUILD)/route/global.sha: FORCE $(BUILD)/cts/gaeta_ser.odb
+	$(call stamp,$(BUILD)/cts/gaeta_ser.odb $(BUILD)/rules/rules.tcl flow/route_global.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(ROUTE_ADJUSTMENT))
+
+$(BUILD)/route/global.odb: $(BUILD)/route/global.sha
+	LOAD_DB=$(BUILD)/cts/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl REPORTS=$(@D) \
+	OUT_DB=$@ OUT_DEF=$(@D)/global.def $(call run_layout,flow/route_global.tcl,$(@D)/global.log)
+
+# Detailed route and fillers, the final database and DEF
+$(BUILD)/final/route.sha: FORCE $(BUILD)/route/global.odb
+	$(call stamp,$(BUILD)/route/global.odb $(BUILD)/rules/rules.tcl flow/route.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(ROUTE_ITERATIONS) $(FILL_CELLS))
+
+$(BUILD)/final/gaeta_ser.odb: $(BUILD)/final/route.sha
+	LOAD_DB=$(BUILD)/route/global.odb RULES=$(BUILD)/rules/rules.tcl REPORTS=$(BUILD)/route \
+	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/route.tcl,$(BUILD)/route/route.log)
+
+# GDS with the kit's cell layouts
+$(BUILD)/final/gds.sha: FORCE $(BUILD)/final/gaeta_ser.odb
+	$(call stamp,$(BUILD)/final/gaeta_ser.odb tools/gds.tcl $(CELL_GDS) $(GDS_TECH) $(LOAD_SCRIPTS),)
+
+$(BUILD)/final/gaeta_ser.gds: $(BUILD)/final/gds.sha
+	LOAD_DB=$(BUILD)/final/gaeta_ser.odb CELL_GDS="$(CELL_GDS)" OUT_GDS=$@ \
+	$(call run_layout,tools/gds.tcl,$(@D)/gds.log)
+
+# Rule report on the final DEF
+$(BUILD)/final/rule_report.sha: FORCE $(BUILD)/final/gaeta_ser.odb
+	$(call stamp,$(BUILD)/final/gaeta_ser.def $(BUILD)/rules/rules.json scripts/rule_report.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),)
+
+$(BUILD)/final/rule_report.txt: $(BUILD)/final/rule_report.sha
+	python3 scripts/rule_report.py --def $(BUILD)/final/gaeta_ser.def --rules $(BUILD)/rules/rules.json \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --json $(@D)/rule_report.json > $@.tmp \
+	  || (cat $@.tmp; rm -f $@.tmp; false)
+	mv $@.tmp $@
+	cat $@

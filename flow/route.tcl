@@ -1,0 +1,49 @@
+# Detailed route on the global routes of the stage before, fillers, and timing on extracted wires
+
+source flow/corners.tcl
+source $::env(RULES)
+set ::clock_tree_built 1
+source flow/timing.tcl
+source flow/padding.tcl
+source flow/report.tcl
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set trunks {}
+foreach net [clock_trunk_nets] {
+  set_net_routing -layers $::env(CLOCK_LAYERS) [get_nets [$net getName]]
+  lappend trunks [$net getName]
+}
+
+# Detailed route
+# The clock trunks go first, so they find their layers before the signal nets fill them.
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -drc_report_iter_step 10 -first_nets $trunks
+
+# Repair on extracted wires
+# Hold at the fast corner moves by a few ps from the global routes to the drawn wires, so the last
+# misses are mended here. The repair routes its own changes, and the closing check makes the router
+# mend whatever the extraction left, since it drops the router's patches.
+repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -hold_args -hold_missed_only \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
+set_thread_count 4
+
+# Fillers
+# Only plain fillers: decap cells carry M1 shapes that could break spacing to the wires already drawn.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_corners
+report_clock_arrivals
+report_ram_clocks
+report_clock_skew
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+report_wire_length -summary
