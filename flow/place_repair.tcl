@@ -14,6 +14,20 @@ repair_design -case_ports
 estimate_parasitics -placement
 repair_timing -setup
 
+# Input ports that still drive more than one cell
+# buffer_ports leaves out rst_n, whose pin drives the reset synchronizer's asynchronous clears, and
+# setup repair may remove a port buffer. Every data input must meet its driver through one buffer.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} continue
+  }
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name port_buffer -net_name port_net
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
