@@ -40,7 +40,7 @@
       "+test=random +seed=2",
       "+test=errors",
       "+test=ahb",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=directed"
     ]
   },

@@ -167,7 +167,9 @@ package gaeta_ser_tb_pkg;
     longint cuts;
     logic [5:0] status;
     int rec_id;
+    // ring write position; unknown after a forced cause, whose writes the bench does not predict
     longint ring_pos;
+    bit ring_pos_known;
     int last_cause;
     bit setup_error;
 
@@ -211,6 +213,7 @@ package gaeta_ser_tb_pkg;
       cuts = 0;
       status = 6'd0;
       ring_pos = 0;
+      ring_pos_known = 1;
       last_cause = -1;
     endfunction
 
@@ -267,6 +270,7 @@ package gaeta_ser_tb_pkg;
     // An error step writes nothing: with no scope open, the bytes since the beat's previous
     // event are dropped along with it
     function void cut_step(int cause, bit last, int event_mark);
+      ring_pos -= stack_bytes.size() - event_mark;
       if (depth == 0)
         while (stack_bytes.size() > event_mark)
           void'(stack_bytes.pop_back());
@@ -283,6 +287,7 @@ package gaeta_ser_tb_pkg;
         return;
       end
       if (b.force_cause != 4'd0) begin
+        ring_pos_known = 0;
         cut(int'(b.force_cause) - 1, b.last);
         return;
       end
@@ -504,12 +509,21 @@ module gaeta_ser_tb;
   rng sink_rng;
   rng misc_rng;
 
+  // At most 40 errors are printed for each case (see case_start)
+  int err_printed = 0;
+
   function automatic void fail(string msg);
     err_count++;
-    if (err_count <= 40)
+    err_printed++;
+    if (err_printed <= 40)
       $display("[%0.3f ns cyc %0d] ERROR: %s", $realtime, cycle, msg);
-    if (err_count == 40)
-      $display("further errors are not printed");
+    if (err_printed == 40)
+      $display("further errors of this case are not printed");
+  endfunction
+
+  function automatic void case_start(string msg);
+    err_printed = 0;
+    $display("[%0.3f ns cyc %0d] %s", $realtime, cycle, msg);
   endfunction
 
   function automatic void note(string msg);
@@ -628,6 +642,7 @@ module gaeta_ser_tb;
   longint sb_records = 0;
   longint sb_cuts = 0;
   longint sb_beats = 0;
+  longint sb_zero_beats = 0;
   int sb_choice[int];
   bit sb_new_seen = 1'b0;
   longint window_bytes = 0;
@@ -779,6 +794,7 @@ module gaeta_ser_tb;
       end
     end
     if (n == 0) begin
+      sb_zero_beats++;
       if (!last)
         fail("zero TKEEP beat without TLAST");
       else if (model.out_q.size() == 0)
@@ -843,7 +859,7 @@ module gaeta_ser_tb;
           if (window_on && !(m_axis_tvalid && m_axis_tready && m_axis_tkeep == 32'hFFFF_FFFF)) begin
             window_short++;
             if (window_short <= 8)
-              note($sformatf("workload: short output cycle in the window: tvalid %0d tready %0d tkeep %08x, s_axis_tready %0d, %0d beats taken, %0d records out",
+              note($sformatf("short output cycle in the measured window: tvalid %0d tready %0d tkeep %08x, s_axis_tready %0d, %0d beats taken, %0d records out",
                              m_axis_tvalid, m_axis_tready, m_axis_tkeep, s_axis_tready, model.beats_in, sb_records));
           end
           prev_stall = m_axis_tvalid && !m_axis_tready;
@@ -984,6 +1000,7 @@ module gaeta_ser_tb;
   end
 
   logic [31:0] tbl[32];
+  logic [31:0] tbl_saved[32];
   int val_cols[LEVELS][32];
   int len_cols[LEVELS][32];
   int val_n[LEVELS];
@@ -1742,6 +1759,8 @@ module gaeta_ser_tb;
       t[9] = mkdesc(2047, 2, 1'b0, 0);
       t[10] = mkdesc(1, 0, 1'b0, 1);
       t[11] = mkdesc(1, 1, 1'b0, 1);
+      t[12] = mkdesc(5, 2, 1'b0, 1);
+      t[13] = mkdesc(6, 0, 1'b0, 2);
       program_table(t, 1'b1);
       ready_pct = 100;
       valid_pct = 100;
@@ -1899,6 +1918,11 @@ module gaeta_ser_tb;
       e = '{8'h1A, 8'h00, 8'h1A, 8'h02, 8'h08, 8'h01, 8'h1A, 8'h02, 8'h08, 8'h02, 8'h1A, 8'h00};
       send_literal(lq, e, "repeated submessage");
       wait_quiet("literals");
+
+      review_s4();
+      review_s1();
+      review_s3();
+      review_s5();
 
       note("directed: short records back to back");
       for (int i = 0; i < 80; i++) begin
@@ -2233,10 +2257,18 @@ module gaeta_ser_tb;
       start_from_reset();
       errors_table(t);
       program_table(t, 1'b1);
+      tbl_saved = t;
       ready_pct = 100;
       valid_pct = 100;
       good_record();
       wait_quiet("first record");
+
+      review_s2(1'b1);
+      review_s2(1'b0);
+      review_s2_repeated();
+      for (int variant = 0; variant < 3; variant++)
+        review_s6(variant);
+      slot_rotation();
 
       note("errors: ring overflow with a huge open submessage");
       lq.delete();
@@ -2337,6 +2369,19 @@ module gaeta_ser_tb;
       end
       wait_quiet("sixteen-deep record");
       check_status("sixteen-deep record");
+      case_start("S4: null with definition level 16 under sixteen present submessages");
+      lq.delete();
+      for (int k = 0; k < 16; k++)
+        lq.push_back(mk_lane(k, k, k + 1, gen_rng.next()));
+      lq.push_back(mk_lane(16, 16, 16, 64'd1));
+      begin
+        logic [7:0] e[$];
+        e = '{8'h0A, 8'h1F, 8'h12, 8'h1D, 8'h1A, 8'h1B, 8'h22, 8'h19, 8'h2A, 8'h17, 8'h32, 8'h15, 8'h3A,
+              8'h13, 8'h42, 8'h11, 8'h4A, 8'h0F, 8'h52, 8'h0D, 8'h5A, 8'h0B, 8'h62, 8'h09, 8'h6A, 8'h07,
+              8'h72, 8'h05, 8'h7A, 8'h03, 8'h82, 8'h01, 8'h00};
+        send_literal(lq, e, "S4 null at depth 16");
+      end
+      wait_quiet("S4 null at depth 16");
       lq.delete();
       for (int k = 0; k < 16; k++)
         lq.push_back(mk_lane(k, k, k + 1, gen_rng.next()));
@@ -2431,6 +2476,535 @@ module gaeta_ser_tb;
 
       check_counters("errors");
       check_status("errors");
+    endtask
+
+    // Review cases S1 to S6
+
+    // Lanes of fields of one depth that add up to exactly n bytes (n >= 2): fixed-width lanes of
+    // fixed_len bytes, topped up by one varint lane of 2 to 11 bytes whose column has a one-byte tag
+    static function void exact_lanes(ref lane_t lq[$], input int n, input int fixed_col, input int fixed_len,
+                                     input int var_col, input int rep, input int def);
+      int count;
+      int rest;
+      count = n / fixed_len;
+      rest = n % fixed_len;
+      if (rest == 1) begin
+        count--;
+        rest += fixed_len;
+      end
+      for (int i = 0; i < count; i++)
+        lq.push_back(mk_lane(fixed_col, rep, def, gen_rng.next()));
+      if (rest > 0)
+        lq.push_back(mk_lane(var_col, rep, def, value_for(var_col, rest - 1)));
+    endfunction
+
+    // Queues lanes as beats of one record that goes on in later beats
+    static function void queue_open(lane_t lq[$]);
+      beat_t b;
+      pack_record(lq, 0, 1'b0, -1, 0);
+      b = in_q.pop_back();
+      b.last = 1'b0;
+      in_q.push_back(b);
+    endfunction
+
+    static function beat_t lanes_beat(lane_t lq[$], bit last);
+      beat_t b;
+      b = '0;
+      for (int k = 0; k < lanes; k++) begin
+        lane_t l;
+        l = (k < lq.size()) ? lq[k] : invalid_lane();
+        b.data[64*k +: 64] = l.data;
+        b.user[16*k +: 16] = l.user;
+      end
+      b.last = last;
+      return b;
+    endfunction
+
+    // Waits until the bytes of the record still arriving have left up to byte n
+    static task wait_sent(int n, int bound, string what);
+      longint start;
+      start = cycle;
+      while (sb_pos < n && cycle - start < bound)
+        @(posedge clk);
+      if (sb_pos < n)
+        fail($sformatf("%s: only %0d of %0d final bytes left within %0d cycles", what, sb_pos, n, bound));
+    endtask
+
+    static task expect_zero_beats(longint zero_before, int expected, string what);
+      if (sb_zero_beats - zero_before != expected)
+        fail($sformatf("%s: %0d zero-TKEEP end beats, expected %0d", what, sb_zero_beats - zero_before, expected));
+      else
+        note($sformatf("%s: %0d zero-TKEEP TLAST beat(s), as expected", what, expected));
+    endtask
+
+    // Pads the ring with a flat record so that the next record starts on a line boundary
+    // (directed table: column 7 is I64 and column 0 a varint, both at depth 0)
+    static task align_ring(int offset, string what);
+      lane_t lq[$];
+      int pad;
+      wait_quiet(what);
+      if (!model.ring_pos_known)
+        fail($sformatf("%s: bench setup: the ring position is not known", what));
+      pad = (offset - int'(model.ring_pos % 32) + 64) % 32;
+      if (pad == 1)
+        pad = 33;
+      if (pad > 0) begin
+        exact_lanes(lq, pad, 7, 9, 0, 0, 1);
+        pack_record(lq, 0, 1'b0, -1, 0);
+        wait_quiet(what);
+      end
+    endtask
+
+    // S1: records with no unsent byte left end with one zero-TKEEP TLAST beat
+    static task review_s1();
+      lane_t lq[$];
+      longint zb;
+      int recs;
+
+      case_start("S1: all-null last beat after exactly 32 bytes that already left as a full beat");
+      align_ring(0, "S1 align");
+      lq.delete();
+      lq.push_back(mk_lane(7, 0, 1, gen_rng.next()));
+      lq.push_back(mk_lane(7, 0, 1, gen_rng.next()));
+      lq.push_back(mk_lane(7, 0, 1, gen_rng.next()));
+      lq.push_back(mk_lane(6, 0, 1, gen_rng.next()));
+      queue_open(lq);
+      wait_sent(32, 300, "S1 32 bytes");
+      zb = sb_zero_beats;
+      recs = sb_records;
+      note($sformatf("S1: %0d bytes of the open record left before its last beat", sb_pos));
+      lq.delete();
+      lq.push_back(mk_lane(4, 0, 0, 64'd5));
+      lq.push_back(mk_lane(7, 0, 0, gen_rng.next()));
+      lq.push_back(mk_lane(2, 0, 1, 64'd7));
+      in_q.push_back(lanes_beat(lq, 1'b1));
+      wait_record_out(1024, "S1 null last beat");
+      expect_zero_beats(zb, 1, "S1 null last beat");
+      if (sb_records != recs + 1)
+        fail($sformatf("S1 null last beat: %0d records ended, expected 1", sb_records - recs));
+
+      case_start("S1: cut on the first lane after 32 bytes that already left");
+      lq.delete();
+      lq.push_back(mk_lane(6, 0, 1, gen_rng.next()));
+      lq.push_back(mk_lane(7, 0, 1, gen_rng.next()));
+      lq.push_back(mk_lane(7, 0, 1, gen_rng.next()));
+      lq.push_back(mk_lane(7, 0, 1, gen_rng.next()));
+      queue_open(lq);
+      wait_sent(32, 300, "S1 cut after 32 bytes");
+      zb = sb_zero_beats;
+      lq.delete();
+      lq.push_back(mk_lane(31, 0, 1, 64'd3));
+      lq.push_back(mk_lane(7, 0, 1, gen_rng.next()));
+      in_q.push_back(lanes_beat(lq, 1'b1));
+      wait_record_out(1024, "S1 cut with nothing unsent");
+      expect_zero_beats(zb, 1, "S1 cut with nothing unsent");
+
+      case_start("S1: good record ending at byte 9 of a beat, then a record cut on its first lane");
+      for (int variant = 0; variant < 3; variant++) begin
+        align_ring(0, "S1 align");
+        zb = sb_zero_beats;
+        lq.delete();
+        if (variant == 1) begin
+          lq.push_back(mk_lane(6, 0, 1, gen_rng.next()));
+          lq.push_back(mk_lane(6, 0, 1, gen_rng.next()));
+        end else begin
+          lq.push_back(mk_lane(7, 0, 1, gen_rng.next()));
+        end
+        in_q.push_back(lanes_beat(lq, 1'b1));
+        lq.delete();
+        // variant 2 fails on a level error (a depth-1 column present at depth 0), the others on a
+        // wire type error
+        if (variant == 2)
+          lq.push_back(mk_lane(2, 0, 2, 64'd3));
+        else
+          lq.push_back(mk_lane(31, 0, 1, 64'd3));
+        lq.push_back(mk_lane(7, 0, 1, gen_rng.next()));
+        in_q.push_back(lanes_beat(lq, 1'b1));
+        if (variant == 2) begin
+          lq.delete();
+          lq.push_back(mk_lane(31, 0, 1, 64'd3));
+          in_q.push_back(lanes_beat(lq, 1'b1));
+        end
+        wait_record_out(1024, $sformatf("S1 %0d-byte record and an empty cut", (variant == 1) ? 10 : 9));
+        expect_zero_beats(zb, (variant == 2) ? 2 : 1, $sformatf("S1 %0d-byte record and %0d empty cut(s)",
+                          (variant == 1) ? 10 : 9, (variant == 2) ? 2 : 1));
+      end
+    endtask
+
+    // S3: a cut whose prefix position lies in a line already written, behind good bytes of that line
+    static task review_s3();
+      lane_t lq[$];
+      logic [7:0] e[$];
+      int first;
+      longint cuts_before;
+      string body_text;
+      string output_text;
+      for (int variant = 0; variant < 3; variant++) begin
+        // 0: body into the next line, output held; 1: body inside the cut line, output held;
+        // 2: as 0 with the output running
+        body_text = (variant == 1) ? "body in the same line" : "body into the next line";
+        output_text = (variant == 2) ? "running" : "held";
+        case_start($sformatf("S3: cut at record byte 101 in a written line, %s, output %s", body_text, output_text));
+        align_ring(0, "S3 align");
+        cuts_before = model.cuts;
+        ready_pct = (variant == 2) ? 100 : 0;
+        lq.delete();
+        exact_lanes(lq, 100, 7, 9, 0, 0, 1);
+        lq.push_back(mk_lane(1, 0, 1, 64'd0));
+        for (int i = 0; i < ((variant == 1) ? 2 : 6); i++)
+          lq.push_back(mk_lane(11, 1, 2, gen_rng.next()));
+        queue_open(lq);
+        while (!input_idle())
+          @(posedge clk);
+        clk_wait(80);
+        lq.delete();
+        lq.push_back(mk_lane(4, 1, 1, 64'd9));
+        lq.push_back(mk_lane(11, 1, 2, gen_rng.next()));
+        in_q.push_back(lanes_beat(lq, 1'b1));
+        // the next record shares the cut line or the line after it with dropped bytes
+        lq.delete();
+        lq.push_back(mk_lane(1, 0, 1, 64'd0));
+        lq.push_back(mk_lane(2, 1, 2, 64'd150));
+        lq.push_back(mk_lane(3, 1, 2, 64'd1));
+        lq.push_back(mk_lane(4, 0, 1, 64'd5));
+        e = '{8'h1A, 8'h05, 8'h08, 8'h96, 8'h01, 8'h10, 8'h01, 8'h20, 8'h05};
+        send_literal(lq, e, "S3 next record");
+        while (!input_idle())
+          @(posedge clk);
+        clk_wait(60);
+        first = model.out_q.size();
+        if (model.cuts != cuts_before + 1 || (variant != 2 && (first != 2 || model.out_q[0].bytes.size() != 101 || !model.out_q[0].cut)))
+          fail("S3: bench setup: the model does not give a 101-byte cut record");
+        ready_pct = 100;
+        wait_quiet("S3");
+        clear_status();
+      end
+    endtask
+
+    // S4: a definition level equal to the column depth is a null, under a present parent and at the top
+    static task review_s4();
+      lane_t lq[$];
+      logic [7:0] e[$];
+      case_start("S4: nulls with definition level = depth, at top level and under a present parent");
+      lq.delete();
+      lq.push_back(mk_lane(4, 0, 0, 64'd5));
+      lq.push_back(mk_lane(4, 0, 1, 64'd7));
+      lq.push_back(mk_lane(1, 0, 0, 64'd0));
+      lq.push_back(mk_lane(6, 0, 0, 64'd1));
+      e = '{8'h20, 8'h07};
+      send_literal(lq, e, "S4 top-level nulls");
+      lq.delete();
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      lq.push_back(mk_lane(2, 1, 1, 64'd150));
+      lq.push_back(mk_lane(3, 1, 2, 64'd1));
+      lq.push_back(mk_lane(12, 1, 1, 64'd0));
+      e = '{8'h1A, 8'h02, 8'h10, 8'h01};
+      send_literal(lq, e, "S4 nulls under a present parent");
+      lq.delete();
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      lq.push_back(mk_lane(2, 1, 1, 64'd9));
+      lq.push_back(mk_lane(4, 0, 1, 64'd5));
+      e = '{8'h1A, 8'h00, 8'h20, 8'h05};
+      send_literal(lq, e, "S4 present parent holding only a null");
+      lq.delete();
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      lq.push_back(mk_lane(12, 1, 2, 64'd0));
+      lq.push_back(mk_lane(13, 2, 2, 64'd3));
+      lq.push_back(mk_lane(12, 1, 2, 64'd0));
+      lq.push_back(mk_lane(13, 2, 3, 64'd3));
+      lq.push_back(mk_lane(13, 2, 2, 64'd4));
+      lq.push_back(mk_lane(2, 1, 1, 64'd4));
+      e = '{8'h1A, 8'h06, 8'h2A, 8'h00, 8'h2A, 8'h02, 8'h30, 8'h03};
+      send_literal(lq, e, "S4 nulls at depth 2 under present parents");
+      wait_quiet("S4");
+    endtask
+
+    // S5: beats of alternating sizes with no level changes must keep one full output beat a cycle
+    static task review_s5();
+      for (int variant = 0; variant < 3; variant++) begin
+        int size_a;
+        int size_b;
+        longint w_start;
+        longint w_cycles;
+        longint figure;
+        int shorts;
+        longint bytes_before;
+        longint beats_before;
+        size_a = (variant == 0) ? 24 : (variant == 1) ? 16 : 46;
+        size_b = (variant == 0) ? 40 : (variant == 1) ? 72 : 54;
+        if (variant < 2)
+          case_start($sformatf("S5: beats of %0d and %0d bytes alternating, no level changes", size_a, size_b));
+        else
+          case_start("S5: two-beat records of 46 and 54 bytes, one submessage each, one level change a beat");
+        wait_quiet("S5 start");
+        bytes_before = sb_bytes;
+        beats_before = model.beats_in;
+        ready_pct = 100;
+        valid_pct = 100;
+        for (int i = 0; i < 600; i++) begin
+          beat_t b;
+          int size;
+          size = (i % 2 == 0) ? size_a : size_b;
+          b = '0;
+          for (int k = 0; k < lanes; k++) begin
+            int col;
+            int len;
+            // 24 = 6 x 4, 40 = 4 x 7 + 2 x 6, 16 = 4 x 3 + 2 x 2, 72 = 6 x 12 (two-byte tags)
+            col = (size == 72) ? 8 : 0;
+            case (size)
+              24: len = 3;
+              40: len = (k < 4) ? 6 : 5;
+              16: len = (k < 4) ? 2 : 1;
+              default: len = 10;
+            endcase
+            b.data[64*k +: 64] = value_for(col, len);
+            b.user[16*k +: 16] = lane_user(col, 0, 1);
+          end
+          b.last = (i % 10 == 9);
+          // variant 2: flat fields and a LEN tag opening a submessage, then its body closed by TLAST
+          if (variant == 2) begin
+            for (int k = 0; k < lanes; k++) begin
+              b.data[64*k +: 64] = gen_rng.next();
+              if (i % 2 == 0)
+                b.user[16*k +: 16] = (k == lanes - 1) ? lane_user(1, 0, 1) : lane_user(7, 0, 1);
+              else
+                b.user[16*k +: 16] = lane_user(11, 1, 2);
+            end
+            b.last = (i % 2 == 1);
+          end
+          in_q.push_back(b);
+        end
+        while (sb_bytes == bytes_before || model.beats_in < beats_before + 40)
+          @(posedge clk);
+        clk_wait(40);
+        window_bytes = 0;
+        shorts = window_short;
+        window_on = 1'b1;
+        w_start = cycle;
+        while (in_q.size() > 0)
+          @(posedge clk);
+        window_on = 1'b0;
+        w_cycles = cycle - w_start;
+        figure = (window_bytes * 1000) / w_cycles;
+        note($sformatf("S5: %0d/%0d bytes: %0d output bytes in %0d cycles, %0d bytes per 1,000 cycles, %0d short cycles",
+                       size_a, size_b, window_bytes, w_cycles, figure, window_short - shorts));
+        if (w_cycles < 200)
+          fail($sformatf("S5: window of only %0d cycles", w_cycles));
+        if (figure < 32000)
+          fail($sformatf("S5: %0d/%0d-byte beats give %0d output bytes per 1,000 cycles, below 32,000",
+                         size_a, size_b, figure));
+        wait_quiet("S5");
+      end
+    endtask
+
+    // Lets the output run and waits for the input to drain; on a hang the failure is reported and
+    // the tile is reset and programmed again, so the later cases still run
+    static task drain_or_recover(int bound, int errors_before, string what);
+      longint start;
+      ready_pct = 100;
+      start = cycle;
+      while (!input_idle() && cycle - start < bound)
+        @(posedge clk);
+      if (!input_idle()) begin
+        fail($sformatf("%s: the input hangs: %0d beats still wait %0d cycles after m_axis_tready rose; %0d beats taken, %0d records ended, %0d bytes of record %0d out",
+                       what, in_q.size() + (cur_valid ? 1 : 0), bound, model.beats_in, sb_records, sb_pos,
+                       (model.out_q.size() > 0) ? model.out_q[0].id : model.rec_id));
+        note($sformatf("%s: resetting the tile to go on with the next cases", what));
+        start_from_reset();
+        program_table(tbl_saved, 1'b1);
+        return;
+      end
+      wait_quiet(what);
+      if (err_count != errors_before) begin
+        note($sformatf("%s: resetting the tile after the failure to go on with the next cases", what));
+        start_from_reset();
+        program_table(tbl_saved, 1'b1);
+      end
+    endtask
+
+    // S2: the ring exactly full (16,384 bytes) with the splice held at ring position 0 and the last
+    // byte a LEN tag. The outermost submessage A of a record is opened with its prefix at position
+    // 16,384 (0 of the ring, with the wrap bit set), which holds the splice there, and its body of
+    // 16,383 bytes runs to position 32,766. The tag of the next A at 32,767 is the ring's last byte,
+    // and its prefix position 32,768 wraps to 0. With m_axis_tready low the next step with bytes must
+    // stall, with no overflow. Errors table: column 0 LEN at depth 0, 22 a varint at depth 0, 29 I64
+    // at depth 0, 23 I64 at depth 1, 25 a varint at depth 1.
+    static task review_s2(bit open_case);
+      lane_t lq[$];
+      longint start;
+      int pad;
+      int waiting;
+      int low_before;
+      longint cuts_before;
+      int errors_before;
+      string kind_text;
+      errors_before = err_count;
+      kind_text = open_case ? "open" : "closed";
+      case_start($sformatf("S2: ring full at 16,384 bytes, splice at position 0, last byte a LEN tag, %s submessage",
+                           kind_text));
+      wait_quiet("S2 start");
+      if (!model.ring_pos_known)
+        fail("S2: bench setup: the ring position is not known");
+      // pad up to position 16,352, so that 31 bytes and the tag of A end at 16,383
+      pad = int'((longint'(16352) - model.ring_pos % 32768 + 32768) % 32768);
+      while (pad > 0) begin
+        int part;
+        part = (pad > 900) ? 864 : pad;
+        if (pad - part == 1)
+          part -= 9;
+        lq.delete();
+        exact_lanes(lq, part, 29, 9, 22, 0, 1);
+        pack_record(lq, 0, 1'b0, -1, 0);
+        pad -= part;
+        wait_input_below(8);
+      end
+      wait_quiet("S2 pad");
+      if (model.ring_pos % 32768 != 16352)
+        fail($sformatf("S2: bench setup: ring position %0d, expected 16,352", model.ring_pos % 32768));
+      cuts_before = model.cuts;
+      ready_pct = 0;
+      lq.delete();
+      exact_lanes(lq, 31, 29, 9, 22, 0, 1);
+      lq.push_back(mk_lane(0, 0, 1, 64'd0));
+      exact_lanes(lq, 16383, 23, 9, 25, 1, 2);
+      // the next A: a replace, closing A and opening at 32,768
+      lq.push_back(mk_lane(0, 0, 1, 64'd0));
+      queue_open(lq);
+      if (open_case) begin
+        lq.delete();
+        for (int i = 0; i < 60; i++)
+          lq.push_back(mk_lane(23, 1, 2, gen_rng.next()));
+        pack_record(lq, 0, 1'b0, -1, 0);
+      end else begin
+        beat_t b;
+        b = in_q.pop_back();
+        b.last = 1'b1;
+        in_q.push_back(b);
+        for (int r = 0; r < 3; r++) begin
+          lq.delete();
+          exact_lanes(lq, 200, 29, 9, 22, 0, 1);
+          pack_record(lq, 0, 1'b0, -1, 0);
+        end
+      end
+      low_before = tready_low_while_valid;
+      start = cycle;
+      while (in_q.size() > 30 && cycle - start < 5000)
+        @(posedge clk);
+      clk_wait(400);
+      waiting = in_q.size() + (cur_valid ? 1 : 0);
+      note($sformatf("S2: %0d beats still wait after 400 cycles with m_axis_tready low; ring position %0d",
+                     waiting, model.ring_pos % 32768));
+      if (waiting == 0 || tready_low_while_valid == low_before)
+        fail("S2: the input did not stall behind the full ring");
+      drain_or_recover(4000, errors_before, open_case ? "S2 open submessage" : "S2 closed submessage");
+      if (model.cuts != cuts_before)
+        fail("S2: bench setup: the model cut a record");
+      check_status(open_case ? "S2 open submessage" : "S2 closed submessage");
+    endtask
+
+    // S2 with the output running: two elements of a repeated outermost submessage of 10,000 bytes
+    // each. Together they exceed the ring, so the first must leave while the second is open.
+    static task review_s2_repeated();
+      lane_t lq[$];
+      longint cuts_before;
+      int errors_before;
+      errors_before = err_count;
+      case_start("S2: repeated outermost submessage, two elements of 10,000 bytes, output running");
+      wait_quiet("S2 repeated start");
+      cuts_before = model.cuts;
+      lq.delete();
+      exact_lanes(lq, 20, 29, 9, 22, 0, 1);
+      for (int element = 0; element < 2; element++) begin
+        lq.push_back(mk_lane(0, 0, 1, 64'd0));
+        exact_lanes(lq, 10000, 23, 9, 25, 1, 2);
+      end
+      exact_lanes(lq, 20, 29, 9, 22, 0, 1);
+      pack_record(lq, 0, 1'b0, -1, 0);
+      drain_or_recover(4000, errors_before, "S2 repeated submessage");
+      if (model.cuts != cuts_before)
+        fail("S2: bench setup: the model cut a record");
+      check_status("S2 repeated submessage");
+    endtask
+
+    // An outermost submessage with 120 children and then 120 fields of its own, in every slot
+    // position. Each record takes 121 slots, so over 128 records the outermost slot lands on every
+    // index, and the outermost stays open for a while after the children 112 and more allocations
+    // newer than it, whose slot indices wrap past its own, have closed.
+    static task slot_rotation();
+      lane_t lq[$];
+      case_start("slots: an outermost submessage with 120 children, at every slot index");
+      for (int r = 0; r < 128; r++) begin
+        lq.delete();
+        lq.push_back(mk_lane(0, 0, 1, 64'd0));
+        for (int c = 0; c < 120; c++) begin
+          lq.push_back(mk_lane(1, 1, 2, 64'd0));
+          lq.push_back(mk_lane(27, 2, 3, 64'(c)));
+        end
+        for (int i = 0; i < 120; i++)
+          lq.push_back(mk_lane(25, 1, 2, 64'(i)));
+        pack_record(lq, 0, 1'b0, -1, 0);
+        wait_input_below(40);
+      end
+      wait_quiet("slot rotation");
+      check_status("slot rotation");
+    endtask
+
+    // S6: a replace of the outermost submessage A with all 128 slots in use (A and 127 closed
+    // children). The close must go alone, and the open must stall until the splice frees a slot.
+    // Errors table: column 0 LEN at depth 0, 1 LEN at depth 1, 27 a varint at depth 2, 25 a varint
+    // at depth 1, 29 I64 at depth 0.
+    static task review_s6(int variant);
+      lane_t lq[$];
+      longint start;
+      int waiting;
+      int low_before;
+      longint cuts_before;
+      string open_text;
+      string output_text;
+      int errors_before;
+      errors_before = err_count;
+      // 0: the replace closes a child and A, output held; 1: the child is closed by a null first, so
+      // the replace closes A alone, output held; 2: as 0 with the output running
+      open_text = (variant == 1) ? "A alone open" : "a child open too";
+      output_text = (variant == 2) ? "running" : "held";
+      case_start($sformatf("S6: replace of the outermost submessage with 128 slots in use, %s, output %s", open_text,
+                     output_text));
+      wait_quiet("S6 start");
+      cuts_before = model.cuts;
+      ready_pct = (variant == 2) ? 100 : 0;
+      lq.delete();
+      // enough bytes ahead of A for the held output to stop the splice before A's prefix
+      exact_lanes(lq, 300, 29, 9, 22, 0, 1);
+      lq.push_back(mk_lane(0, 0, 1, 64'd0));
+      for (int c = 0; c < 127; c++) begin
+        lq.push_back(mk_lane(1, 1, 2, 64'd0));
+        lq.push_back(mk_lane(27, 2, 3, 64'(c)));
+      end
+      if (variant == 1)
+        lq.push_back(mk_lane(25, 1, 1, 64'd0));
+      lq.push_back(mk_lane(0, 0, 1, 64'd0));
+      for (int i = 0; i < 4; i++)
+        lq.push_back(mk_lane(25, 1, 2, 64'(i + 300)));
+      pack_record(lq, 0, 1'b0, -1, 0);
+      for (int r = 0; r < 2; r++) begin
+        lq.delete();
+        exact_lanes(lq, 100, 29, 9, 22, 0, 1);
+        pack_record(lq, 0, 1'b0, -1, 0);
+      end
+      low_before = tready_low_while_valid;
+      start = cycle;
+      while (!input_idle() && cycle - start < 600)
+        @(posedge clk);
+      waiting = in_q.size() + (cur_valid ? 1 : 0);
+      note($sformatf("S6: %0d beats wait after %0d cycles, %0d records still to leave", waiting, cycle - start,
+                     model.out_q.size()));
+      // The open waits only until the splice has read the head slot record, which it may do
+      // before the prefix leaves, so the stall need not reach the input pins
+      note($sformatf("S6: s_axis_tready was low with a beat offered in %0d cycles", tready_low_while_valid - low_before));
+      drain_or_recover(4000, errors_before, "S6");
+      if (model.cuts != cuts_before)
+        fail("S6: bench setup: the model cut a record");
+      check_status("S6");
     endtask
 
     // Control port
@@ -3011,6 +3585,39 @@ module gaeta_ser_tb;
       wait_quiet("after the transfer resets");
       check_counters("after the transfer resets");
       check_status("after the transfer resets");
+
+      case_start("resets: test_mode takes both resets straight from the pins");
+      off_edge();
+      test_mode = 1'b1;
+      hclk_wait(3);
+      ahb_wr(A_SCRATCH, 32'h7E57_0001);
+      exp_scratch = 32'h7E57_0001;
+      ahb_check(A_SCRATCH, exp_scratch, "SCRATCH in test mode");
+      queue_traffic(10);
+      wait_quiet("test mode traffic");
+      check_counters("test mode traffic");
+      reset_pulse(1'b0, 1'b1, rst_min_ns);
+      hclk_wait(5);
+      ahb_check(A_SCRATCH, 32'd0, "SCRATCH after hresetn in test mode");
+      ahb_check_bit0(A_CTRL, 1'b1, "CTRL after hresetn in test mode");
+      ahb_wr(A_SCRATCH, 32'h7E57_0002);
+      exp_scratch = 32'h7E57_0002;
+      ahb_check(A_SCRATCH, exp_scratch, "SCRATCH written after hresetn in test mode");
+      reset_pulse(1'b1, 1'b0, rst_min_ns);
+      wait_state_clear();
+      ahb_check(A_DESC + 12'd4, DESC_RESET, "DESC[1] after rst_n in test mode");
+      check_counters("counters after rst_n in test mode");
+      small_table();
+      queue_traffic(10);
+      wait_quiet("test mode traffic after rst_n");
+      check_counters("test mode traffic after rst_n");
+      off_edge();
+      test_mode = 1'b0;
+      hclk_wait(3);
+      ahb_check(A_SCRATCH, exp_scratch, "SCRATCH after leaving test mode");
+      queue_traffic(10);
+      wait_quiet("after leaving test mode");
+      check_counters("after leaving test mode");
     endtask
 
   endclass
