@@ -586,7 +586,8 @@ module ser_scope_stack #(
       held_bytes <= bytes_step;
       held_full <= slots_full;
       oldest_valid <= (depth_next != 5'd0);
-      if (emit && (kind == KIND_OPEN) && (depth == 5'd0)) begin
+      // A replace of the outermost submessage opens a new oldest slot as well
+      if (emit && (((kind == KIND_OPEN) && (depth == 5'd0)) || ((kind == KIND_REPLACE) && (depth == 5'd1)))) begin
         oldest_pos <= new_slot_pos;
       end else if (recend_push && recend_cut) begin
         oldest_pos <= recend_end_pos;

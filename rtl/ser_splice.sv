@@ -69,11 +69,14 @@ module ser_splice #(
     low = {1'b0, difference[5:0]} - {1'b0, count};
     high_less = difference[14:6] - 9'd1;
     high = low[6] ? high_less : difference[14:6];
-    negative = low[6] ? high_less[8] : difference[14];
     beyond = low[6] ? (|high_less[7:0]) : (|difference[13:6]);
+
+    // A full ring puts a position exactly 16,384 bytes ahead, which has bit 14 set and is still
+    // ahead. Only a difference above 16,384 is a position behind the read pointer.
+    negative = high[8] & (beyond | (|low[5:0]));
     if (negative) begin
       saturated = 6'd0;
-    end else if (beyond) begin
+    end else if (beyond | high[8]) begin
       saturated = 6'd63;
     end else begin
       saturated = low[5:0];
@@ -198,7 +201,7 @@ module ser_splice #(
   assign oldest_line = s2_take ? read_ptr[14:5] : dec_rp[14:5];
   assign fetch_ahead = fetch_line - oldest_line;
   assign written_ahead = written_q - fetched_end;
-  assign fetch_want = (written_ahead != 15'd0) & ~written_ahead[14];
+  assign fetch_want = (written_ahead != 15'd0) & ~(written_ahead[14] & (|written_ahead[13:0]));
   assign fetch_room = fetch_ahead < 10'd4;
 
   // A partial line is read again at most every other cycle. Reading one bank in back to back
