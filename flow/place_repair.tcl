@@ -28,6 +28,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     -buffer_name port_buffer -net_name port_net
 }
 
+# Later repair would take these buffers out again as needless, so they are kept as placed.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
