@@ -134,6 +134,6 @@ include tools/equiv.mk
 include tools/scan_sim.mk
 
 # Continuous integration: tests, sign-off of the sources, placement, equivalence, early sign-off, floorplan
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 ci:
 	BUILD=$(BUILD) CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) bash scripts/ci.sh

@@ -244,3 +244,9 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers for scan, and both resets are held static by the tester while the chains shift"
+
+# AHB-Lite slave inputs that carry nothing for this slave
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]"]
+reason = "the slave serves single word transfers without locking or protection, so HBURST, HPROT and HMASTLOCK are unread, and HTRANS[0] only tells SEQ from NONSEQ"
