@@ -63,18 +63,31 @@ module ser_egress (
 
   ser_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_from_spare | head_from_input),
+    .enable    (head_from_spare | head_from_input | rst),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
+  // TLAST, TUSER and TKEEP are reset, so no control pin is unknown while TVALID is low after a
+  // reset. The data bytes are left alone.
   always_ff @(posedge head_clk) begin
-    if (head_from_spare) begin
-      head_entry <= spare_entry;
+    if (rst) begin
+      head_entry[WIDTH-1:256] <= '0;
+      head_bytes <= '0;
+    end else if (head_from_spare) begin
+      head_entry[WIDTH-1:256] <= spare_entry[WIDTH-1:256];
       head_bytes <= spare_bytes;
     end else begin
-      head_entry <= {i_last, i_user, i_keep, i_data};
+      head_entry[WIDTH-1:256] <= {i_last, i_user, i_keep};
       head_bytes <= input_bytes;
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_spare) begin
+      head_entry[255:0] <= spare_entry[255:0];
+    end else begin
+      head_entry[255:0] <= i_data;
     end
   end
 
