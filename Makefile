@@ -133,6 +133,27 @@ include tools/equiv.mk
 # Scan shift through every chain of the placed netlist
 include tools/scan_sim.mk
 
+# Four-state reset simulation of the RTL and the routed netlist
+include tools/fourstate.mk
+
+# Targets of the routed layout that the sign-off command does not measure
+.PHONY: own-checks check-utilization check-slvt check-insertion signoff
+own-checks: check-utilization check-slvt check-insertion
+
+check-utilization: $(BUILD)/final/gaeta_ser.odb
+	python3 scripts/own_checks.py utilization --start-def $(BUILD)/floorplan/scan.def --def $(BUILD)/final/gaeta_ser.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+check-slvt: $(BUILD)/final/gaeta_ser.odb
+	python3 scripts/own_checks.py slvt --def $(BUILD)/final/gaeta_ser.def
+
+check-insertion: $(BUILD)/final/gaeta_ser.odb
+	python3 scripts/own_checks.py insertion --log $(BUILD)/route/route.log
+
+# Whole sign-off from a clean build folder: the layout to GDS, the own checks and the sign-off command
+signoff:
+	BUILD=$(BUILD) bash scripts/signoff.sh
+
 # Continuous integration: tests, sign-off of the sources, placement, equivalence, early sign-off, floorplan
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 ci:
