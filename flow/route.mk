@@ -71,3 +71,13 @@ $(BUILD)/final/rule_report.txt: $(BUILD)/final/rule_report.sha
 	  || (cat $@.tmp; rm -f $@.tmp; false)
 	mv $@.tmp $@
 	cat $@
+
+# Picture of the routed layout
+.PHONY: picture-routed
+picture-routed: $(BUILD)/final/gaeta_ser.png
+
+$(BUILD)/final/picture.sha: FORCE $(BUILD)/final/gaeta_ser.odb
+	$(call stamp,$(BUILD)/final/gaeta_ser.def flow/picture.tcl,)
+
+$(BUILD)/final/gaeta_ser.png: $(BUILD)/final/picture.sha
+	PICTURE_DEF=$(BUILD)/final/gaeta_ser.def PICTURE=$@ $(call run_picture,flow/picture.tcl,$(@D)/picture.log)

@@ -59,3 +59,23 @@ and fill.
      - not run
      - 64,915 cells, 10,706 um2
      - `place-repair.rst <place-repair.rst>`_
+   * - route-first
+     - cc73f15
+     - GDS and whole sign-off
+     - +25.9 (sign-off)
+     - 0
+     - +3.0 FF
+     - 5 tracks, none short
+     - 0
+     - 70,975 cells, 53% utilization
+     - `signoff-first.rst <signoff-first.rst>`_
+   * - signoff-second
+     - 80ab483
+     - GDS and whole sign-off
+     - +30.7 (sign-off)
+     - 0
+     - +3.8 FF
+     - 5 tracks, none short
+     - 0
+     - 71,068 cells, 53.2% utilization
+     - `signoff-second.rst <signoff-second.rst>`_
