@@ -40,7 +40,7 @@ $(BUILD)/synth/gaeta_ser.v: $(BUILD)/synth/inputs.sha
 
 # Outline and rule set
 $(BUILD)/floorplan/outline.sha: FORCE $(BUILD)/synth/gaeta_ser.v
-	$(call stamp,$(BUILD)/synth/gaeta_ser.v flow/outline.tcl $(LOAD_SCRIPTS) $(KIT),$(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(SITE))
+	$(call stamp,$(BUILD)/synth/gaeta_ser.v flow/outline.tcl $(LOAD_SCRIPTS) $(KIT),$(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(SITE) $(FROZEN_CORE))
 
 $(BUILD)/floorplan/outline.tcl: $(BUILD)/floorplan/outline.sha
 	NETLIST=$(BUILD)/synth/gaeta_ser.v OUTLINE=$@ $(call run_layout,flow/outline.tcl,$(@D)/outline.log)
@@ -155,6 +155,6 @@ signoff:
 	BUILD=$(BUILD) bash scripts/signoff.sh
 
 # Continuous integration: tests, sign-off of the sources, placement, equivalence, early sign-off, floorplan
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	BUILD=$(BUILD) CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) bash scripts/ci.sh

@@ -340,8 +340,15 @@ Outline
 ~~~~~~~
 
 The outline follows from the scan-inserted netlist's cell area and the macro area at 50%
-utilization and an aspect ratio of 1.6. The figures below are from the first synthesis at
-``LANES`` = 6 (run ``synth-lanes`` in ``runs/``), and the outline is fixed at RTL freeze.
+utilization and an aspect ratio of 1.6. The RTL was frozen with the RTL of commit 4e279bf, and
+the outline is fixed from then on at the size that this RTL gives: a core of 227.61 x 141.48 um
+and a die of 229.77 x 143.64 um (33,004 um2). The flow keeps that core whatever a later netlist
+measures, and the floorplan check reports the start utilization that it gives. After the freeze
+an RTL change needs a reason from a report, a review or a failing test.
+
+The derivation below is from the first synthesis at ``LANES`` = 6 (run ``synth-lanes`` in
+``runs/``). At the freeze the scan-inserted cells measure 10,305 um2, which gives the frozen core
+at 49.99% start utilization.
 
 ===========================================  ============  =========================================
 Item                                         Value         Derivation

@@ -37,6 +37,8 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DH
 export CORE_UTILIZATION := 50
 export ASPECT_RATIO     := 1.6
 export CORE_MARGIN      := 1.08
+# Core fixed at RTL freeze (commit 4e279bf): 227.610 x 141.480 um, die 229.770 x 143.640 um
+export FROZEN_CORE      := 227.610 141.480
 export MACRO_HALO       := 1.08
 export SITE             := asap7sc7p5t
 export TAP_CELL         := TAPCELL_ASAP7_75t_L

@@ -40,6 +40,13 @@ set site_width [expr {[$site getWidth] / 1000.0}]
 set row_height [expr {[$site getHeight] / 1000.0}]
 set core_width [expr {round(($ratio * $die_height - 2 * $margin) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+
+# Frozen outline
+# From RTL freeze on the core keeps the size fixed in the settings, and the start utilization that
+# it gives is printed for the floorplan check to judge.
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

@@ -6,6 +6,8 @@ import json
 import re
 import sys
 
+M4_PITCH = 0.048
+SLOT_GAP_TRACKS = 10
 START_UTILIZATION = 50.0
 UTILIZATION_TOLERANCE = 1.0
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 8)]
@@ -115,7 +117,7 @@ def main():
     if abs(ratio - 1.6) > 0.01:
         faults.append(f"the outline is {ratio:.3f}:1, not 1.6:1")
 
-    # Macros: the ring as R180 and MX pairs along the north edge, the prefix RAMs flush below it
+    # Macros: the ring as R180 and MX pairs along the north edge, the prefix RAMs just below it
     unplaced = [item["name"] for item in components if item["x"] is None]
     if unplaced:
         faults.append(f"{len(unplaced)} instances are unplaced, such as {unplaced[0]}")
@@ -134,8 +136,9 @@ def main():
         width, height = sizes[item["master"]]
         if item["orient"] != RING_ORIENTATION[bank]:
             faults.append(f"{item['name']} is {item['orient']}, not {RING_ORIENTATION[bank]}")
-        if abs(item["y"] + height - core[3]) > 0.01:
-            faults.append(f"{item['name']} is not flush with the top of the core")
+        # The row may drop by less than one M4 pitch to put the RAM pins on tracks
+        if not -0.001 <= core[3] - (item["y"] + height) < M4_PITCH + 0.001:
+            faults.append(f"{item['name']} is not at the top of the core")
         ring_bottom = item["y"]
         if bank == 0:
             partner = [other for other in ring if re.search(rf"g_bank\\?\[1\\?\]\.g_slice\\?\[{slice_index}\\?\]", other["name"])]
@@ -145,8 +148,10 @@ def main():
         width, height = sizes[item["master"]]
         if item["orient"] not in ("S", "FS"):
             faults.append(f"{item['name']} is {item['orient']}, so its clock pin is not at the bottom")
-        if ring_bottom is not None and abs(item["y"] + height - ring_bottom) > 0.01:
-            faults.append(f"{item['name']} is not flush with the bottom of the ring row")
+        # Ten M4 tracks under the ring row, and less than one more to put the pins on tracks
+        gap = ring_bottom - (item["y"] + height) if ring_bottom is not None else None
+        if gap is not None and not SLOT_GAP_TRACKS * M4_PITCH - 0.001 <= gap < (SLOT_GAP_TRACKS + 1) * M4_PITCH + 0.001:
+            faults.append(f"{item['name']} is not {SLOT_GAP_TRACKS} M4 tracks below the ring row")
 
     # Keep-outs around the macros
     halo = float(config.get("MACRO_HALO", 0))

@@ -6,7 +6,7 @@ set -uo pipefail
 
 build=${BUILD:-build}
 make_cmd=(make --no-print-directory BUILD="$build")
-checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}
+checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 logs=$build/ci/logs
 mkdir -p "$logs"
 

@@ -11,8 +11,8 @@ COMPONENTS 11 ;
 - g_bank\[1\].g_slice\[1\].u_ram.u_ram fakeram_256x64 + FIXED ( 91800 96920 ) FS ;
 - g_bank\[1\].g_slice\[2\].u_ram.u_ram fakeram_256x64 + FIXED ( 146800 96920 ) FS ;
 - g_bank\[1\].g_slice\[3\].u_ram.u_ram fakeram_256x64 + FIXED ( 201800 96920 ) FS ;
-- g_slot\[0\].u_ram.u_ram fakeram7_64x28 + FIXED ( 90000 90920 ) FS ;
-- g_slot\[1\].u_ram.u_ram fakeram7_64x28 + FIXED ( 120000 90920 ) S ;
+- g_slot\[0\].u_ram.u_ram fakeram7_64x28 + FIXED ( 90000 90440 ) FS ;
+- g_slot\[1\].u_ram.u_ram fakeram7_64x28 + FIXED ( 120000 90440 ) S ;
 - u_reg SDFHx1_ASAP7_75t_L + PLACED ( 5000 5000 ) N ;
 END COMPONENTS
 PINS 1 ;

@@ -18,8 +18,9 @@ The block is routed to GDS and has been through the whole sign-off, which passes
 the static IR drop. It is not signed off: the IR drop stands in `signoff/pending` and the run ends
 in SIGNOFF FAIL without that list, SIGNOFF OPEN with it. Figures are from the sign-off run
 signoff-second at commit 80ab483 (`runs/signoff-second.rst`, table in `runs/README.rst`), and the
-own checks from the same build. RTL freeze has not been declared yet, so the outline (die
-229.82 x 143.64 um, 33,012 um2) is not yet fixed.
+own checks from the same build. The RTL is frozen with the RTL of commit 4e279bf, and the
+outline is fixed at a core of 227.61 x 141.48 um and a die of 229.77 x 143.64 um (33,004 um2).
+After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -49,7 +50,7 @@ Known weaknesses:
   When the first submessage arrives after a long run of flat records, the output stops for four
   cycles while the prefix record reaches the splice; that change-over lies outside both windows.
 - The four-state check found the egress control bits unreset after reset (fixed in commit
-  4e279bf, after the figures above); the flow and sign-off have to be run again on it.
+  4e279bf, after the figures of signoff-second).
 - Counters are only tested below 2^32, so their upper 16 bits and the COUNT_HI carry are checked
   by reasoning and not by simulation.
 
