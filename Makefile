@@ -11,7 +11,7 @@ FUNC_SDC := constraints/gaeta_ser_func.sdc
 export SDC := $(FUNC_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan check-place equiv test ci FORCE
+.PHONY: synth floorplan place picture power-sources check-floorplan check-place equiv test ci FORCE
 synth: $(BUILD)/synth/gaeta_ser.v
 floorplan: $(BUILD)/floorplan/scan.odb
 place: $(BUILD)/place/gaeta_ser.odb
@@ -113,6 +113,15 @@ $(BUILD)/place/picture.sha: FORCE $(BUILD)/place/gaeta_ser.odb
 
 $(BUILD)/place/gaeta_ser.png: $(BUILD)/place/picture.sha
 	PICTURE_DEF=$(BUILD)/place/gaeta_ser.def PICTURE=$@ $(call run_picture,flow/picture.tcl,$(@D)/picture.log)
+
+# Feed points of the IR analysis, from the power grid
+# The chip's bumps are taken 40 um apart for each net, VSS staggered from VDD by half that in x and y, each
+# with a 16 um pad over its nearest M9 strap. The fragment is committed, so rerun this after a grid change.
+BUMP_PITCH := 40
+BUMP_PAD := 16
+power-sources: $(BUILD)/floorplan/pdn.odb
+	python3 scripts/power_sources.py --def $(BUILD)/floorplan/pdn.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+	  --out signoff/gaeta_ser.power.toml
 
 # Checks
 check-floorplan: $(BUILD)/place/gaeta_ser.odb

@@ -308,13 +308,23 @@ with their pin edges facing a shared channel and both clock pins at the bottom t
 Each channel leaves room for about five hold buffers on every RAM input. The two prefix RAMs
 sit flush with the bottom of the ring row between the packer and the splice.
 
-Cells are fed by horizontal M1 and M2 rails. The grid is vertical M9 straps (about 20 um pitch
-for each net) and horizontal M8 straps. The rails run parallel to M8, so they are joined only
-where an M9 strap of their net crosses them, by via stacks from M2 to M9. Each stack jogs on M5
-so that its M6 pad lands between reserved tracks, and the M9 straps are placed so that the
-stacks' M7 pads miss the reserved M7 tracks. The RAMs' horizontal M4 supply pins are joined the
-same way at every M9 crossing. The IR analysis feeds each net at points on its M9 straps at a
-stated bump pitch, with 3 mW for each ring RAM and 1 mW for each slot RAM.
+Cells are fed by horizontal M1 and M2 rails. The grid is vertical M9 straps of 1.6 um (19.968 um
+pitch for each net, with a VDD strap near each core edge) and horizontal M8 straps (9.984 um
+pitch for each net). The rails run parallel to M8, so they are joined only where an M9 strap of
+their net crosses them, by via stacks from M2 to M9. Each stack jogs on M5 so that its M6 pad
+lands between reserved tracks, and the M9 straps are placed so that the stacks' M7 pads miss the
+reserved M7 tracks. A group of rails that runs more than half a strap pitch past its last
+crossing gets an M9 segment of its net. Each RAM gets M9 segments of both nets across it, and
+every RAM supply pin on M4 gets a stack at each column under each M9 shape of its net (seven
+under a full strap), because the current that enters a 96 nm wide M4 pin in its middle otherwise
+meets as much resistance in the pin as in the stack.
+
+The IR analysis feeds each net from bumps every 40 um, on a grid centred on the die, with the
+VSS bumps offset by 20 um in x and y from the VDD bumps (24 bumps for each net). Each bump is
+taken as a 16 um pad over the nearest full M9 strap of its net and feeds it at ten points one
+strap width apart. The figures assume 3 mW for each ring RAM and 1 mW for each slot RAM, added
+to the RAMs' own Liberty power. ``scripts/power_sources.py`` writes these points from the grid's
+DEF (``make power-sources``).
 
 The clk pin is at the middle of the south edge. Its trunk runs on M7 to the centre of the core
 and branches on M6 and M5 to the leaf buffers. Every net that drives a clock buffer or a clock

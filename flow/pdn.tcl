@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M8 and M9 straps, and via stacks from the rails and RAM pins to M9
+# Power grid: M1 and M2 rails, M8 and M9 straps, M9 segments, and via stacks from the rails and RAM pins to M9
 
 source flow/load.tcl
 source $::env(OUTLINE)
@@ -29,7 +29,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -spacing $spacing -offset 4.0
+# M8 carries no signals and its straps need no stacks of their own, so it gets twice the M9 density to
+# spread the current from each bump at less drop.
+add_pdn_stripe -grid core -layer M8 -width $width -pitch [expr {$pitch / 2}] -spacing [expr {$pitch / 4 - $width}] -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -spacing $spacing -offset $m9_offset
 # The deck wants the M8 to M9 cuts further apart than pdngen's default array.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -179,11 +181,10 @@ proc macro_supply_boxes {inst net_name} {
 }
 
 # M9 segments
-# A RAM or a row piece between RAMs can be narrower than the strap pitch and fall between two M9 straps
-# of one net, so its pins or rails of that net would get no stack. Such a group of shapes gets an M9
-# segment of that net over it, on a stack column where it keeps the M9 wide-metal spacing from every
-# other strap. The segment reaches at least one M8 strap of its net and joins each one it crosses with
-# the grid's own M8 to M9 via array.
+# Extra M9 shapes go where the straps leave supply pins or rails too far from an M9 shape of their net.
+# Each one is centred on a stack column, keeps the M9 wide-metal spacing from every other M9 shape,
+# reaches at least one M8 strap of its net and joins each one it crosses with the grid's own M8 to M9
+# via array.
 set strap_width [ord::microns_to_dbu $width]
 set strap_half [expr {$strap_width / 2}]
 set m9_spacing [ord::microns_to_dbu 1.0]
@@ -203,23 +204,10 @@ if {$grid_via eq "NULL"} {
   error "pdn: the grid has no M8 to M9 via array"
 }
 
-# Segment of one net over a group of its shapes, unless a strap's stack column already crosses them all
-proc add_segment {net_name what shapes} {
-  global block core_dbu strap_half m9_spacing m9_layer grid_via m7_first_dbu m7_step_dbu
-  set x0 [tcl::mathfunc::max {*}[lmap shape $shapes { lindex $shape 0 }]]
-  set x1 [tcl::mathfunc::min {*}[lmap shape $shapes { lindex $shape 2 }]]
-  set y0 [tcl::mathfunc::min {*}[lmap shape $shapes { lindex $shape 1 }]]
-  set y1 [tcl::mathfunc::max {*}[lmap shape $shapes { lindex $shape 3 }]]
-  foreach strap [supply_boxes $net_name M9] {
-    lassign $strap sx0 sy0 sx1 sy1
-    set x [stack_column $sx0 $sx1]
-    if {$x - 100 >= $x0 && $x + 100 <= $x1 && $sy0 <= $y0 && $sy1 >= $y1} {
-      return
-    }
-  }
-
-  # Ends: half a micron past the shapes, grown to the nearest M8 strap of the net if none lies in
-  # between, then to the whole of any strap that an end would cut
+# Span of a segment over shapes from y0 to y1: half a micron past them, grown to the nearest M8 strap of
+# the net if none lies in between, then to the whole of any strap that an end would cut
+proc segment_span {net_name y0 y1} {
+  global core_dbu
   set low [expr {$y0 - 500}]
   set high [expr {$y1 + 500}]
   set straps [supply_boxes $net_name M8]
@@ -238,7 +226,7 @@ proc add_segment {net_name what shapes} {
   }
   if {$inside == 0} {
     if {$nearest eq ""} {
-      error "pdn: no M8 strap of $net_name to join over $what"
+      error "pdn: no M8 strap of $net_name to join"
     }
     set low [expr {min($low, [lindex $nearest_strap 1])}]
     set high [expr {max($high, [lindex $nearest_strap 3])}]
@@ -248,63 +236,176 @@ proc add_segment {net_name what shapes} {
     if {$my0 < $low && $my1 > $low} { set low $my0 }
     if {$my0 < $high && $my1 > $high} { set high $my1 }
   }
-  set low [expr {max($low, [lindex $core_dbu 1])}]
-  set high [expr {min($high, [lindex $core_dbu 3])}]
+  return [list [expr {max($low, [lindex $core_dbu 1])}] [expr {min($high, [lindex $core_dbu 3])}]]
+}
 
-  # Stack column with the widest clearance to the straps of both nets
-  set others [concat [supply_boxes VDD M9] [supply_boxes VSS M9]]
-  set best ""
-  set best_clearance 0
-  set half_step [expr {$m7_step_dbu / 2}]
-  set first [expr {int(ceil(double($x0 + 100 - $m7_first_dbu - $half_step) / $m7_step_dbu))}]
-  for {set x [expr {$m7_first_dbu + $half_step + $first * $m7_step_dbu}]} {$x + 100 <= $x1} {incr x $m7_step_dbu} {
-    if {$x - $strap_half < [lindex $core_dbu 0] || $x + $strap_half > [lindex $core_dbu 2]} continue
-    set clearance ""
-    foreach strap $others {
+# Gap from a segment at x, from low to high, to the nearest M9 shape near it. A shape of the same net on
+# the same centre merges with it and does not count.
+proc m9_clearance {net_name x low high} {
+  global strap_half m9_spacing
+  set clearance ""
+  foreach other {VDD VSS} {
+    foreach strap [supply_boxes $other M9] {
       lassign $strap sx0 sy0 sx1 sy1
       if {$sy1 < $low - $m9_spacing || $sy0 > $high + $m9_spacing} continue
+      if {$other eq $net_name && ($sx0 + $sx1) / 2 == $x} continue
       set gap [expr {max($sx0 - $x - $strap_half, $x - $strap_half - $sx1)}]
       if {$clearance eq "" || $gap < $clearance} {
         set clearance $gap
       }
     }
-    if {$clearance >= $m9_spacing && $clearance > $best_clearance} {
-      set best $x
-      set best_clearance $clearance
-    }
   }
-  if {$best eq ""} {
-    error "pdn: no room for an M9 segment of $net_name over $what"
+  if {$clearance eq ""} {
+    return 1000000
   }
+  return $clearance
+}
 
-  set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  odb::dbSBox_create $swire $m9_layer [expr {$best - $strap_half}] $low [expr {$best + $strap_half}] $high STRIPE
-  set joins 0
-  foreach strap $straps {
-    lassign $strap mx0 my0 mx1 my1
-    if {$my0 >= $low && $my1 <= $high && $mx0 <= $best - $strap_half && $mx1 >= $best + $strap_half} {
-      odb::dbSBox_create $swire $grid_via $best [expr {($my0 + $my1) / 2}] STRIPE
-      incr joins
+# Segment of a net at x from low to high. Where a shape of the net on the same centre already covers part
+# of that span, only the rest is drawn, reaching 100 nm into that shape, so no M9 shape or M8 join is doubled.
+proc place_segment {net_name x low high what} {
+  global block strap_half m9_layer grid_via
+  set pieces [list [list $low $high]]
+  set merged 0
+  foreach strap [supply_boxes $net_name M9] {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {($sx0 + $sx1) / 2 != $x || $sy1 < $low || $sy0 > $high} continue
+    set merged 1
+    set rest {}
+    foreach piece $pieces {
+      lassign $piece piece_low piece_high
+      if {$piece_low < $sy0} {
+        lappend rest [list $piece_low [expr {min($piece_high, $sy0 + 100)}]]
+      }
+      if {$piece_high > $sy1} {
+        lappend rest [list [expr {max($piece_low, $sy1 - 100)}] $piece_high]
+      }
     }
+    set pieces $rest
   }
-  if {$joins == 0} {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set joins 0
+  foreach piece $pieces {
+    lassign $piece piece_low piece_high
+    odb::dbSBox_create $swire $m9_layer [expr {$x - $strap_half}] $piece_low [expr {$x + $strap_half}] $piece_high STRIPE
+    foreach strap [supply_boxes $net_name M8] {
+      lassign $strap mx0 my0 mx1 my1
+      if {$my0 >= $piece_low && $my1 <= $piece_high && $mx0 <= $x - $strap_half && $mx1 >= $x + $strap_half} {
+        odb::dbSBox_create $swire $grid_via $x [expr {($my0 + $my1) / 2}] STRIPE
+        incr joins
+      }
+    }
+    puts [format "pdn: %s segment over %s at x %.3f um, y %.3f to %.3f um" $net_name $what \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $piece_low] [ord::dbu_to_microns $piece_high]]
+  }
+  if {$joins == 0 && !$merged} {
     error "pdn: the M9 segment of $net_name over $what meets no M8 strap of its net"
   }
-  puts [format "pdn: %s segment over %s at x %.3f um, y %.3f to %.3f um, %d M8 joins" $net_name $what \
-    [ord::dbu_to_microns $best] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] $joins]
 }
 
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach net_name {VDD VSS} {
-    set pins [macro_supply_boxes $inst $net_name]
-    if {[llength $pins] > 0} {
-      add_segment $net_name [$inst getName] $pins
+# Stack columns from x0 to x1, the points midway between reserved M7 tracks
+proc columns_between {x0 x1} {
+  global m7_first_dbu m7_step_dbu
+  set half [expr {$m7_step_dbu / 2}]
+  set first [expr {int(ceil(double($x0 - $m7_first_dbu - $half) / $m7_step_dbu))}]
+  set columns {}
+  for {set x [expr {$m7_first_dbu + $half + $first * $m7_step_dbu}]} {$x <= $x1} {incr x $m7_step_dbu} {
+    lappend columns $x
+  }
+  return $columns
+}
+
+# Edge straps
+# The straps alternate from the west edge, so the net whose outermost strap lies more than half a strap
+# pitch inside an edge feeds the rails there from one side only. It gets a full-height strap as near that
+# edge as the spacing to the other net allows.
+set half_pitch [expr {[ord::microns_to_dbu $pitch] / 2}]
+lassign $core_dbu core_left core_bottom core_right core_top
+foreach net_name {VDD VSS} {
+  set centres [lmap strap [supply_boxes $net_name M9] { expr {([lindex $strap 0] + [lindex $strap 2]) / 2} }]
+  set west [tcl::mathfunc::min {*}$centres]
+  set east [tcl::mathfunc::max {*}$centres]
+  if {$west - $core_left > $half_pitch} {
+    foreach x [columns_between [expr {$core_left + $strap_half}] $west] {
+      if {[m9_clearance $net_name $x $core_bottom $core_top] >= $m9_spacing} {
+        place_segment $net_name $x $core_bottom $core_top "the west edge"
+        break
+      }
+    }
+  }
+  if {$core_right - $east > $half_pitch} {
+    foreach x [lreverse [columns_between $east [expr {$core_right - $strap_half}]]] {
+      if {[m9_clearance $net_name $x $core_bottom $core_top] >= $m9_spacing} {
+        place_segment $net_name $x $core_bottom $core_top "the east edge"
+        break
+      }
     }
   }
 }
 
-# Rails grouped by their span across the core
+# RAM combs
+# The IR analysis draws a RAM's current at the middle of each M4 supply pin, and a pin is only 96 nm
+# wide, so a few microns of M4 cost as much as a via stack. Each RAM therefore gets M9 segments of both
+# nets across it, alternating and packed at the M9 spacing between the straps that already cross it. The
+# largest RAMs go first, so a smaller RAM's segment that reaches into a larger one's span lines up with
+# its comb.
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set bbox [$inst getBBox]
+    lappend rams [list $inst [expr {double([$bbox getDX]) * [$bbox getDY]}]]
+  }
+}
+foreach entry [lsort -real -decreasing -index 1 $rams] {
+  set inst [lindex $entry 0]
+  set bbox [$inst getBBox]
+  set spans [dict create]
+  foreach net_name {VDD VSS} {
+    dict set spans $net_name [segment_span $net_name [$bbox yMin] [$bbox yMax]]
+  }
+  foreach x [columns_between [expr {[$bbox xMin] + $strap_half}] [expr {[$bbox xMax] - $strap_half}]] {
+    # The net of the nearest shape to the west over this RAM decides which net comes next.
+    set west_net VSS
+    set west_x ""
+    foreach net_name {VDD VSS} {
+      foreach strap [supply_boxes $net_name M9] {
+        lassign $strap sx0 sy0 sx1 sy1
+        set centre [expr {($sx0 + $sx1) / 2}]
+        if {$sy1 < [$bbox yMin] || $sy0 > [$bbox yMax] || $centre > $x} continue
+        if {$west_x eq "" || $centre > $west_x} {
+          set west_x $centre
+          set west_net $net_name
+        }
+      }
+    }
+    set next [expr {$west_net eq "VDD" ? "VSS" : "VDD"}]
+    foreach net_name [list $next $west_net] {
+      lassign [dict get $spans $net_name] low high
+      if {[m9_clearance $net_name $x $low $high] >= $m9_spacing} {
+        place_segment $net_name $x $low $high [$inst getName]
+        break
+      }
+    }
+  }
+}
+
+# Rail segments
+# A rail is fed only where an M9 shape of its net crosses it. Between RAMs a row piece can fall between two
+# shapes of its net, or reach further past the last one than half a strap pitch, or have two crossings
+# more than a pitch apart. Such a group of rails gets segments of its net until none of these holds: a
+# third of the way in from a loose end, or midway in a long gap, on the nearest column with room.
+proc rail_columns {net_name x0 y0 x1 y1} {
+  set columns {}
+  foreach strap [supply_boxes $net_name M9] {
+    lassign $strap sx0 sy0 sx1 sy1
+    set x [stack_column $sx0 $sx1]
+    if {$x - 100 >= $x0 && $x + 100 <= $x1 && $sy0 <= $y0 && $sy1 >= $y1} {
+      lappend columns $x
+    }
+  }
+  return [lsort -integer -unique $columns]
+}
+
 foreach net_name {VDD VSS} {
   set pieces {}
   foreach rail [supply_boxes $net_name M2] {
@@ -312,11 +413,59 @@ foreach net_name {VDD VSS} {
   }
   dict for {span rails} $pieces {
     lassign [split $span ,] x0 x1
-    add_segment $net_name [format "rails from x %.3f to %.3f um" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]] $rails
+    set y0 [tcl::mathfunc::min {*}[lmap rail $rails { lindex $rail 1 }]]
+    set y1 [tcl::mathfunc::max {*}[lmap rail $rails { lindex $rail 3 }]]
+    set what [format "rails from x %.3f to %.3f um" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
+    lassign [segment_span $net_name $y0 $y1] low high
+    set tried {}
+    while {1} {
+      set columns [rail_columns $net_name $x0 $y0 $x1 $y1]
+      set gaps {}
+      if {[llength $columns] == 0} {
+        lappend gaps [list $x0 $x1 [expr {($x0 + $x1) / 2}]]
+      } else {
+        if {[lindex $columns 0] - $x0 > $half_pitch} {
+          lappend gaps [list $x0 [lindex $columns 0] [expr {$x0 + ([lindex $columns 0] - $x0) / 3}]]
+        }
+        if {$x1 - [lindex $columns end] > $half_pitch} {
+          lappend gaps [list [lindex $columns end] $x1 [expr {$x1 - ($x1 - [lindex $columns end]) / 3}]]
+        }
+        foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+          if {$east - $west > 2 * $half_pitch} {
+            lappend gaps [list $west $east [expr {($west + $east) / 2}]]
+          }
+        }
+      }
+      set gap ""
+      foreach candidate $gaps {
+        if {[lsearch $tried $candidate] < 0} {
+          set gap $candidate
+          break
+        }
+      }
+      if {$gap eq ""} break
+      lappend tried $gap
+      lassign $gap gap_west gap_east target
+      set best ""
+      foreach x [columns_between [expr {max($gap_west + 1, $x0 + 100)}] [expr {min($gap_east - 1, $x1 - 100)}]] {
+        if {$x - $strap_half < $core_left || $x + $strap_half > $core_right} continue
+        if {[m9_clearance $net_name $x $low $high] < $m9_spacing} continue
+        if {$best eq "" || abs($x - $target) < abs($best - $target)} {
+          set best $x
+        }
+      }
+      if {$best ne ""} {
+        place_segment $net_name $best $low $high $what
+      } elseif {[llength $columns] == 0} {
+        error "pdn: no room for an M9 segment of $net_name over the $what"
+      }
+    }
   }
 }
 
-# The M8 straps that each net must keep clear of
+# Via stacks
+# A rail gets one stack at the middle of each M9 shape of its net that crosses it. A RAM pin gets one at
+# every stack column under each such shape whose V8 cut stays on the shape, seven under a 1.6 um strap.
 set straps_m8 [dict create VDD [supply_boxes VSS M8] VSS [supply_boxes VDD M8]]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -331,28 +480,33 @@ foreach net_name {VDD VSS} {
   set own_m8 [supply_boxes $net_name M8]
   set count 0
   set joined 0
+  set placed [dict create]
   foreach strap [supply_boxes $net_name M9] {
     lassign $strap sx0 sy0 sx1 sy1
-    set x [stack_column $sx0 $sx1]
-    foreach {shapes from} [list $rails M2 $ram_pins M4] {
+    set centre [stack_column $sx0 $sx1]
+    set under [columns_between [expr {$sx0 + 32}] [expr {$sx1 - 32}]]
+    foreach {shapes from columns} [list $rails M2 [list $centre] $ram_pins M4 $under] {
       foreach shape $shapes {
         lassign $shape x0 y0 x1 y1
-        if {$x - 100 < $x0 || $x + 100 > $x1} continue
         set y [expr {($y0 + $y1) / 2}]
         if {$y < $sy0 || $y > $sy1} continue
-        set pad_y [pad_place $x $y $net_name $sy0 $sy1]
-        if {$pad_y < $sy0 + 100 || $pad_y > $sy1 - 100} continue
-        set join {}
-        foreach m8 $own_m8 {
-          lassign $m8 mx0 my0 mx1 my1
-          if {$x - 100 >= $mx0 && $x + 100 <= $mx1 && $pad_y >= $my0 - 100 && $pad_y <= $my1 + 100} {
-            set join [list $my0 $my1]
+        foreach x $columns {
+          if {$x - 100 < $x0 || $x + 100 > $x1 || [dict exists $placed $x,$y]} continue
+          set pad_y [pad_place $x $y $net_name $sy0 $sy1]
+          if {$pad_y < $sy0 + 100 || $pad_y > $sy1 - 100} continue
+          set join {}
+          foreach m8 $own_m8 {
+            lassign $m8 mx0 my0 mx1 my1
+            if {$x - 100 >= $mx0 && $x + 100 <= $mx1 && $pad_y >= $my0 - 100 && $pad_y <= $my1 + 100} {
+              set join [list $my0 $my1]
+            }
           }
-        }
-        add_stack $swire $x $y $pad_y $from $join
-        incr count
-        if {[llength $join] > 0} {
-          incr joined
+          add_stack $swire $x $y $pad_y $from $join
+          dict set placed $x,$y 1
+          incr count
+          if {[llength $join] > 0} {
+            incr joined
+          }
         }
       }
     }

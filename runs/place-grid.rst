@@ -19,5 +19,5 @@ and adds an M9 segment of the missing net over it, centred between reserved M7 t
 to the M8 straps that it crosses. The M8 straps now run the full core width, so a segment at the
 east edge still finds one. On this outline five segments are added (three ring RAMs and both
 prefix RAMs), and check_power_grid finds both nets in one piece. The same script passed on 21
-other outlines with core widths from 221 to 244 um. No router, DRC or IR analysis has been run
-on the new segments yet.
+other outlines with core widths from 221 to 244 um. The routed block with these segments later
+passed the router, DRC and LVS checks (run signoff-second); its IR drop is in run ir-bumps.

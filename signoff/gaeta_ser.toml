@@ -1,4 +1,4 @@
-include = "signoff/gaeta_ser.limits.toml"
+include = ["signoff/gaeta_ser.limits.toml", "signoff/gaeta_ser.power.toml"]
 design = "design.json"
 patience = 4
 
