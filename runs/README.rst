@@ -79,3 +79,23 @@ and fill.
      - 0
      - 71,068 cells, 53.2% utilization
      - `signoff-second.rst <signoff-second.rst>`_
+   * - ir-bumps
+     - 75005ec
+     - power and IR only
+     - 
+     - 
+     - 
+     - 
+     - 0 router
+     - 2.48% VDD, 2.17% VSS
+     - `ir-bumps.rst <ir-bumps.rst>`_
+   * - signoff-third
+     - 75005ec
+     - make signoff, whole sign-off
+     - +35.7 (sign-off)
+     - 0
+     - +3.9 FF
+     - none short
+     - 30 (M8.S.4)
+     - 70,723 cells, 53.1% utilization
+     - `signoff-third.rst <signoff-third.rst>`_

@@ -47,7 +47,7 @@ skip() {
 # Layout, then the checks that need it
 if step gds "${make_cmd[@]}" gds; then
   step rule_report "${make_cmd[@]}" rule-report
-  step scan_sim "${make_cmd[@]}" scan-sim
+  step scan_sim "${make_cmd[@]}" scan-sim SCAN_NETLIST="$build/final/gaeta_ser.v"
   step fourstate "${make_cmd[@]}" -k fourstate
   step utilization "${make_cmd[@]}" check-utilization
   step slvt_share "${make_cmd[@]}" check-slvt
