@@ -77,3 +77,8 @@ against = "mean"
 [[goal]]
 figure = "bench_out_bytes_per_kcycle"
 min = 32000
+
+# Outline fixed at RTL freeze: die 229.77 x 143.64 um, the 1.6:1 rectangle at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33005
