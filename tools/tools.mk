@@ -5,6 +5,9 @@ SYNTH_EXE   ?= gatesyn
 LAYOUT_EXE  ?= laypnr
 PICTURE_EXE ?= openroad
 
+# Layout steps that need the layout tool's own commands, sourced by the flow's scripts
+export LAYOUT_HOOKS := tools/layout.tcl
+
 # run_synth NETLIST REPORTS SDC RTL
 define run_synth
 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
