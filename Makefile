@@ -26,7 +26,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LOAD_SCRIPTS := flow/load.tcl flow/config.mk tools/tools.mk
+LOAD_SCRIPTS := flow/load.tcl flow/config.mk tools/tools.mk $(LAYOUT_HOOKS)
 KIT := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS)
 
 # Synthesis

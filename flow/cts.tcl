@@ -5,6 +5,7 @@ source $::env(RULES)
 source flow/timing.tcl
 source flow/padding.tcl
 source flow/report.tcl
+source $::env(LAYOUT_HOOKS)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
@@ -15,16 +16,14 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # replaces it.
 estimate_parasitics -placement
 set_cts_config -apply_ndr none
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+build_clock_tree
 report_cts
 
 # Trunk layers
 # Every net that drives a clock buffer, inverter or gate is held to the clock layers, with the lower
 # layers left for pin access.
 set trunks [clock_trunk_nets]
-foreach net $trunks {
-  set_net_routing -layers $::env(CLOCK_LAYERS) [get_nets [$net getName]]
-}
+hold_clock_layers $trunks
 puts "cts: [llength $trunks] trunk nets held to $::env(CLOCK_LAYERS)"
 
 # Trunk spacing
@@ -48,7 +47,7 @@ report_corners
 report_clock_arrivals
 report_ram_clocks
 
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_setup_and_missed_hold
 detailed_placement
 check_placement -verbose
 

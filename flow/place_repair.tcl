@@ -2,12 +2,13 @@
 
 source flow/load.tcl
 source flow/timing.tcl
+source $::env(LAYOUT_HOOKS)
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # scan_en and test_mode sit under case analysis in this mode, yet each drives every scan flop or
 # reset path, so their nets are buffered too.
-repair_design -case_ports
+repair_design_with_case_ports
 
 # Setup repair at the slow corner, so placement is judged on sized logic rather than on the
 # netlist's first drive strengths

@@ -4,9 +4,9 @@
 BUILD ?= build
 
 # Clock tree
-# No inverters keep every register on the clock's own phase. The skew limit leaves the stream port
-# registers within the port bar of 30 ps around the mean arrival.
-export CTS_ARGS := -no_inverters -max_skew 40
+# The skew bound, in ps, leaves the stream port registers within the port bar of 30 ps around the mean
+# arrival.
+export CTS_MAX_SKEW := 40
 export HOLD_MARGIN := 5
 
 # Routing
@@ -31,7 +31,7 @@ ROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_MARGI
 
 # Clock tree and repair at both corners
 $(BUILD)/cts/cts.sha: FORCE $(BUILD)/place/gaeta_ser.odb
-	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/rules/rules.tcl flow/cts.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_ARGS))
+	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/rules/rules.tcl flow/cts.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW))
 
 $(BUILD)/cts/gaeta_ser.odb: $(BUILD)/cts/cts.sha
 	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl \

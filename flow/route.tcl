@@ -6,26 +6,23 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/padding.tcl
 source flow/report.tcl
+source $::env(LAYOUT_HOOKS)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set trunks {}
-foreach net [clock_trunk_nets] {
-  set_net_routing -layers $::env(CLOCK_LAYERS) [get_nets [$net getName]]
-  lappend trunks [$net getName]
-}
+set trunks [clock_trunk_nets]
+hold_clock_layers $trunks
 
 # Detailed route
 # The clock trunks go first, so they find their layers before the signal nets fill them.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -drc_report_iter_step 10 -first_nets $trunks
+route_nets_first [lmap net $trunks {$net getName}] -output_drc $::env(REPORTS)/route_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10
 
 # Repair on extracted wires
 # Hold at the fast corner moves by a few ps from the global routes to the drawn wires, so the last
 # misses are mended here. The repair routes its own changes, and the closing check makes the router
 # mend whatever the extraction left, since it drops the router's patches.
-repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -hold_args -hold_missed_only \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+repair_on_extracted_wires
 detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
 set_thread_count 4
 
@@ -39,7 +36,7 @@ write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing
 report_corners
 report_clock_arrivals
 report_ram_clocks

@@ -6,11 +6,10 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/padding.tcl
 source flow/report.tcl
+source $::env(LAYOUT_HOOKS)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach net [clock_trunk_nets] {
-  set_net_routing -layers $::env(CLOCK_LAYERS) [get_nets [$net getName]]
-}
+hold_clock_layers [clock_trunk_nets]
 
 # Global route
 # The reserved M6 and M7 tracks are routing obstructions from the floorplan, so the router's capacity on
@@ -24,7 +23,7 @@ report_corners
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_setup_and_missed_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
