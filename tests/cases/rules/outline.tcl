@@ -1,1 +1,0 @@
-set die_area {0 0 10 6}

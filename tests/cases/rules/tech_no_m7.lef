@@ -1,17 +1,0 @@
-VERSION 5.8 ;
-UNITS
-  DATABASE MICRONS 1000 ;
-END UNITS
-LAYER M5
-  TYPE ROUTING ;
-  DIRECTION VERTICAL ;
-  PITCH 0.048 ;
-  WIDTH 0.024 ;
-END M5
-LAYER M6
-  TYPE ROUTING ;
-  DIRECTION HORIZONTAL ;
-  PITCH 0.064 ;
-  WIDTH 0.032 ;
-END M6
-END LIBRARY
