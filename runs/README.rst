@@ -99,3 +99,13 @@ and fill.
      - 30 (M8.S.4)
      - 70,723 cells, 53.1% utilization
      - `signoff-third.rst <signoff-third.rst>`_
+   * - hooks-rerun
+     - 27cfd24
+     - GDS, before and after the layout hooks
+     - +30.2 (router's extraction)
+     - 0
+     - +5.1 FF (router's extraction)
+     - 
+     - 0 router
+     - every stage's DEF and the GDS unchanged
+     - `hooks-rerun.rst <hooks-rerun.rst>`_
