@@ -479,4 +479,34 @@ assumes an output that never stalls for the ring and slot limits. Its directed c
 ``tests/cases/`` give the expected bytes worked out by hand from the wire format, and
 ``tests/test_model.py`` runs them. The testbench checks the tile against the same rules. Its
 runs are ``test=workload`` (sustained traffic, throughput and activity for power),
-``test=random``, ``test=errors``, ``test=ahb`` and ``test=resets``.
+``test=random``, ``test=errors``, ``test=ahb``, ``test=resets`` and ``test=directed``.
+
+Mutants the testbench cannot catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutants of the sign-off mutant check survive every run, because neither changes anything
+that the Gaeta-SER interface document fixes. The check's proof cannot remove them either, since
+the first changes when beats leave and the second rests on pipeline latencies across the whole
+tile.
+
+``head_valid`` in ``ser_packer`` stuck at 1 makes the output queue head look full at all times.
+In every cycle without a new line the packer then writes the line it queued last once more. That
+line already holds the newest data and the same end position, so the ring contents and
+``written_ptr`` stay as in the design. The one real change comes when a line is queued while the
+ring holds ``wr_ready`` low. The design loads it into the empty head, but the mutant puts it in
+the skid entry behind the stale head, so it reaches the ring a cycle later and the packer misses
+one line write. The splice then reads its lines in other cycles, and later beats leave a few
+cycles earlier or later. The interface leaves the timing of beats free within the flush bound,
+so the testbench has nothing to compare there.
+
+``hold0`` in ``ser_splice`` stuck at 1 can only add a flush. It matters when no prefix goes in,
+the first slot not yet queued is open, the snapshot of ``open_valid`` is still low and the record
+end lies exactly at ``open_pos``. The export trails the slot allocation by two cycles, so this
+happens just after an open, while ``open_pos`` still holds an older position behind the read
+pointer, and after a cut, when it holds the cut position. After a cut the only end at that
+position is the cut record's own, and a cut always flushes. Just after an open the end must sit
+at the read pointer, so it is marked on a byte that S2 already holds. If the record's last byte
+already carries a mark, the end goes out as an empty beat whatever the flush says. If it does
+not, the record's last bytes were taken before its end entry arrived. The entry leaves the scope
+stack several cycles ahead of any later byte, so nothing beyond the end is written yet and the
+design flushes there as well.

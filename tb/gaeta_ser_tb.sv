@@ -1919,6 +1919,23 @@ module gaeta_ser_tb;
       send_literal(lq, e, "repeated submessage");
       wait_quiet("literals");
 
+      // The splice has taken the LEN tag long before the record ends, so the end and the close of
+      // the empty submessage reach it at the same ring position.
+      note("directed: empty submessage as the last field, TLAST beat 20 cycles later");
+      lq.delete();
+      lq.push_back(mk_lane(4, 0, 1, 64'd5));
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      queue_open(lq);
+      while (!input_idle())
+        @(posedge clk);
+      clk_wait(20);
+      lq.delete();
+      in_q.push_back(lanes_beat(lq, 1'b1));
+      lq.delete();
+      lq.push_back(mk_lane(4, 0, 1, 64'd6));
+      pack_record(lq, 0, 1'b0, -1, 0);
+      wait_quiet("empty submessage last");
+
       review_s4();
       review_s1();
       review_s3();
