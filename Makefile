@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include flow/config.mk
 include tools/tools.mk
 -include flow/route.mk
+-include flow/handoff.mk
 
 BUILD := build
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -46,6 +46,7 @@ skip() {
 
 # Layout, then the checks that need it
 if step gds "${make_cmd[@]}" gds; then
+  step handoff "${make_cmd[@]}" handoff
   step rule_report "${make_cmd[@]}" rule-report
   step scan_sim "${make_cmd[@]}" scan-sim SCAN_NETLIST="$build/final/gaeta_ser.v"
   step fourstate "${make_cmd[@]}" -k fourstate
@@ -56,7 +57,7 @@ if step gds "${make_cmd[@]}" gds; then
   "$signoff_exe" run "$config" --out "$build/signoff/gaeta_ser" "${signoff_args[@]}" > "$logs/signoff.log" 2>&1
   tail -5 "$logs/signoff.log"
 else
-  for key in rule_report scan_sim fourstate utilization slvt_share insertion_delay; do
+  for key in handoff rule_report scan_sim fourstate utilization slvt_share insertion_delay; do
     skip $key
   done
   echo "sign-off command not run: the layout did not reach GDS" > "$logs/signoff.log"
