@@ -72,12 +72,19 @@ $(BUILD)/final/rule_report.txt: $(BUILD)/final/rule_report.sha
 	mv $@.tmp $@
 	cat $@
 
-# Picture of the routed layout
+# Picture of the routed layout, cells coloured by unit
 .PHONY: picture-routed
 picture-routed: $(BUILD)/final/gaeta_ser.png
 
+# The viewer blends the highlight of every cell into its neighbours, which leaves some 24,000 shades
+# and a 700 KB file, so the picture is cut to a small palette.
+PICTURE_COLOURS := 32
+
 $(BUILD)/final/picture.sha: FORCE $(BUILD)/final/gaeta_ser.odb
-	$(call stamp,$(BUILD)/final/gaeta_ser.def flow/picture.tcl,)
+	$(call stamp,$(BUILD)/final/gaeta_ser.def flow/picture_units.tcl flow/route.mk,$(PICTURE_COLOURS))
 
 $(BUILD)/final/gaeta_ser.png: $(BUILD)/final/picture.sha
-	PICTURE_DEF=$(BUILD)/final/gaeta_ser.def PICTURE=$@ $(call run_picture,flow/picture.tcl,$(@D)/picture.log)
+	PICTURE_DEF=$(BUILD)/final/gaeta_ser.def PICTURE=$(@D)/units.png \
+	$(call run_picture,flow/picture_units.tcl,$(@D)/picture.log)
+	magick $(@D)/units.png +dither -colors $(PICTURE_COLOURS) -strip -define png:exclude-chunks=date,time PNG8:$@
+	rm $(@D)/units.png
