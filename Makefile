@@ -11,7 +11,7 @@ FUNC_SDC := constraints/gaeta_ser_func.sdc
 export SDC := $(FUNC_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture power-sources check-floorplan check-place equiv test ci FORCE
+.PHONY: synth floorplan place picture power-sources check-floorplan check-place check-pdn equiv test ci FORCE
 synth: $(BUILD)/synth/gaeta_ser.v
 floorplan: $(BUILD)/floorplan/scan.odb
 place: $(BUILD)/place/gaeta_ser.odb
@@ -61,7 +61,7 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/floorplan.sha
 	OUT_DB=$@ OUT_DEF=$(@D)/floorplan.def $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
 $(BUILD)/floorplan/pdn.sha: FORCE $(BUILD)/floorplan/floorplan.odb
-	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(BUILD)/rules/rules.tcl flow/pdn.tcl $(LOAD_SCRIPTS) $(KIT),$(STRAP_PITCH) $(STRAP_WIDTH))
+	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(BUILD)/rules/rules.tcl flow/pdn.tcl flow/strap_tabs.tcl $(LOAD_SCRIPTS) $(KIT),$(STRAP_PITCH) $(STRAP_WIDTH))
 
 $(BUILD)/floorplan/pdn.odb: $(BUILD)/floorplan/pdn.sha
 	LOAD_DB=$(BUILD)/floorplan/floorplan.odb OUTLINE=$(BUILD)/floorplan/outline.tcl RULES=$(BUILD)/rules/rules.tcl \
@@ -130,6 +130,11 @@ check-floorplan: $(BUILD)/place/gaeta_ser.odb
 
 test:
 	python3 -m pytest -q tests
+
+# Stack pads on M8 against their own net's straps, in any saved database (PDN_DB)
+PDN_DB ?= $(BUILD)/floorplan/pdn.odb
+check-pdn:
+	LOAD_DB=$(PDN_DB) PAD_CLEARANCE=120 $(call run_layout,flow/check_pdn.tcl,$(BUILD)/floorplan/check_pdn.log)
 
 # Placement checks in each mode: clean constraints, every endpoint timed, legal cells and macros, whole supplies
 check-place: $(BUILD)/place/gaeta_ser.odb

@@ -75,42 +75,51 @@ foreach name {M3 M4 M5 M6 M7 M8} {
 }
 
 # Pad place of a stack
-# The pad goes midway between two reserved M6 tracks, as near the pin as it can. Where an M8 strap of
-# the other net lies over that point, the pad moves on, step by step, to the nearer side of the strap.
+# The pad goes midway between two reserved M6 tracks, as near the pin as it can. It keeps 220 nm from any
+# M8 strap of the other net. An M8 strap of its own net it either clears by as much or lies wholly inside
+# with its M8 enclosure, because a pad that stands past a strap's edge leaves a short step whose edges come
+# closer than the deck allows to the next stack's step. With no such place in reach it returns an empty
+# string.
 proc pad_place {x y net_name bottom top} {
-  global m6_first m6_step straps_m8
+  global m6_first m6_step straps_m8 own_straps_m8
   set half [expr {$m6_step / 2}]
-  set pad_y [expr {int($m6_first + $half + $m6_step * round(double($y - $m6_first - $half) / $m6_step))}]
-  while {$pad_y > $top - 100} {
-    incr pad_y -$m6_step
-  }
-  while {$pad_y < $bottom + 100} {
-    incr pad_y $m6_step
-  }
-  foreach strap [dict get $straps_m8 $net_name] {
-    lassign $strap x0 y0 x1 y1
-    if {$x + 300 < $x0 || $x - 300 > $x1} continue
-    set low [expr {$y0 - 240}]
-    set high [expr {$y1 + 240}]
-    if {$pad_y <= $low || $pad_y >= $high} continue
-    set below [expr {int($m6_first + $half + $m6_step * floor(double($low - $m6_first - $half) / $m6_step))}]
-    set above [expr {int($m6_first + $half + $m6_step * ceil(double($high - $m6_first - $half) / $m6_step))}]
-    if {$above > $top - 100 || ($below >= $bottom + 100 && $pad_y - $below < $above - $pad_y)} {
-      set pad_y $below
-    } else {
-      set pad_y $above
+  set nearest [expr {int($m6_first + $half + $m6_step * round(double($y - $m6_first - $half) / $m6_step))}]
+  set places {}
+  for {set pad_y [expr {$nearest - 16 * $m6_step}]} {$pad_y <= $nearest + 16 * $m6_step} {incr pad_y $m6_step} {
+    if {$pad_y >= $bottom + 100 && $pad_y <= $top - 100} {
+      lappend places [list $pad_y [expr {abs($pad_y - $y)}]]
     }
   }
-  return $pad_y
+  foreach place [lsort -integer -index 1 [lsort -integer -index 0 $places]] {
+    set pad_y [lindex $place 0]
+    set fits 1
+    foreach strap [dict get $straps_m8 $net_name] {
+      lassign $strap x0 y0 x1 y1
+      if {$x + 300 < $x0 || $x - 300 > $x1} continue
+      if {$pad_y > $y0 - 240 && $pad_y < $y1 + 240} {
+        set fits 0
+      }
+    }
+    foreach strap [dict get $own_straps_m8 $net_name] {
+      lassign $strap x0 y0 x1 y1
+      if {$x + 300 < $x0 || $x - 300 > $x1} continue
+      set inside [expr {$x - 100 >= $x0 && $x + 100 <= $x1 && $pad_y - 20 >= $y0 && $pad_y + 20 <= $y1}]
+      if {!$inside && $pad_y > $y0 - 240 && $pad_y < $y1 + 240} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      return $pad_y
+    }
+  }
+  return ""
 }
 
 # Stack from a rail or RAM pin at (x, y) to M9
 # The stack climbs to M5 at the pin, jogs on M5 to its pad place and climbs on from there. Each pad is
-# drawn to the layer's least area. Where the pad falls on or beside an M8 strap of its own net (join
-# gives that strap's bottom and top), the strap's via array already reaches M9, and a cut of the stack's
-# own there would break the V8 spacing to that array. The stack then ends on M8 with a tab drawn into
-# the strap, at least a minimum step long where it stands out.
-proc add_stack {swire x y pad_y from join} {
+# drawn to the layer's least area. A pad inside an M8 strap of its own net ends the stack there, since the
+# strap's via array already reaches M9 and a cut of the stack's own would break the V8 spacing to it.
+proc add_stack {swire x y pad_y from joined} {
   global vias layers
   if {$from eq "M2"} {
     odb::dbSBox_create $swire [dict get $vias VIA23] $x $y STRIPE
@@ -132,21 +141,10 @@ proc add_stack {swire x y pad_y from join} {
   odb::dbSBox_create $swire [dict get $vias VIA67] $x $pad_y STRIPE
   odb::dbSBox_create $swire [dict get $layers M7] [expr {$x - 16}] [expr {$pad_y - 40}] [expr {$x + 16}] [expr {$pad_y + 40}] STRIPE
   odb::dbSBox_create $swire [dict get $vias VIA78] $x $pad_y STRIPE
-  if {[llength $join] == 0} {
-    odb::dbSBox_create $swire [dict get $layers M8] [expr {$x - 100}] [expr {$pad_y - 20}] [expr {$x + 100}] [expr {$pad_y + 20}] STRIPE
+  odb::dbSBox_create $swire [dict get $layers M8] [expr {$x - 100}] [expr {$pad_y - 20}] [expr {$x + 100}] [expr {$pad_y + 20}] STRIPE
+  if {!$joined} {
     odb::dbSBox_create $swire [dict get $vias VIA89] $x $pad_y STRIPE
-    return
   }
-  lassign $join strap_low strap_high
-  set low [expr {min($pad_y - 20, $strap_low)}]
-  set high [expr {max($pad_y + 20, $strap_high)}]
-  if {$low < $strap_low} {
-    set low [expr {min($low, $strap_low - 40)}]
-  }
-  if {$high > $strap_high} {
-    set high [expr {max($high, $strap_high + 40)}]
-  }
-  odb::dbSBox_create $swire [dict get $layers M8] [expr {$x - 100}] $low [expr {$x + 100}] $high STRIPE
 }
 
 # RAM supply pins on M4, in the block's coordinates
@@ -467,6 +465,7 @@ foreach net_name {VDD VSS} {
 # A rail gets one stack at the middle of each M9 shape of its net that crosses it. A RAM pin gets one at
 # every stack column under each such shape whose V8 cut stays on the shape, seven under a 1.6 um strap.
 set straps_m8 [dict create VDD [supply_boxes VSS M8] VSS [supply_boxes VDD M8]]
+set own_straps_m8 [dict create VDD [supply_boxes VDD M8] VSS [supply_boxes VSS M8]]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -477,9 +476,9 @@ foreach net_name {VDD VSS} {
       set ram_pins [concat $ram_pins [macro_supply_boxes $inst $net_name]]
     }
   }
-  set own_m8 [supply_boxes $net_name M8]
   set count 0
   set joined 0
+  set missed 0
   set placed [dict create]
   foreach strap [supply_boxes $net_name M9] {
     lassign $strap sx0 sy0 sx1 sy1
@@ -493,25 +492,35 @@ foreach net_name {VDD VSS} {
         foreach x $columns {
           if {$x - 100 < $x0 || $x + 100 > $x1 || [dict exists $placed $x,$y]} continue
           set pad_y [pad_place $x $y $net_name $sy0 $sy1]
-          if {$pad_y < $sy0 + 100 || $pad_y > $sy1 - 100} continue
-          set join {}
-          foreach m8 $own_m8 {
+          if {$pad_y eq ""} {
+            incr missed
+            continue
+          }
+          set join 0
+          foreach m8 [dict get $own_straps_m8 $net_name] {
             lassign $m8 mx0 my0 mx1 my1
-            if {$x - 100 >= $mx0 && $x + 100 <= $mx1 && $pad_y >= $my0 - 100 && $pad_y <= $my1 + 100} {
-              set join [list $my0 $my1]
+            if {$x - 100 >= $mx0 && $x + 100 <= $mx1 && $pad_y - 20 >= $my0 && $pad_y + 20 <= $my1} {
+              set join 1
             }
           }
           add_stack $swire $x $y $pad_y $from $join
           dict set placed $x,$y 1
           incr count
-          if {[llength $join] > 0} {
-            incr joined
-          }
+          incr joined $join
         }
       }
     }
   }
-  puts "pdn: $count via stacks on $net_name, $joined of them ending on its M8 straps"
+  puts "pdn: $count via stacks on $net_name, $joined of them ending inside its M8 straps, $missed left out for want of a pad place"
+}
+
+# Stack pads against the straps
+source flow/strap_tabs.tcl
+dict for {net_name count} [strap_tabs 120] {
+  lassign $count pads inside past near
+  if {$past + $near > 0} {
+    error "pdn: $net_name has stack pads on M8 past a strap's edge or too near it"
+  }
 }
 
 global_connect
