@@ -313,7 +313,10 @@ pitch for each net, with a VDD strap near each core edge) and horizontal M8 stra
 pitch for each net). The rails run parallel to M8, so they are joined only where an M9 strap of
 their net crosses them, by via stacks from M2 to M9. Each stack jogs on M5 so that its M6 pad
 lands between reserved tracks, and the M9 straps are placed so that the stacks' M7 pads miss the
-reserved M7 tracks. A group of rails that runs more than half a strap pitch past its last
+reserved M7 tracks. A stack's M8 pad lies either wholly inside an M8 strap of its own net, where
+the stack ends because the strap's via array already reaches M9, or at least 220 nm clear of
+every M8 strap. A pad that stood past a strap's edge would leave a short step whose sides come
+within 60 nm of the next stack's step, which the deck's M8 spacing rules forbid. A group of rails that runs more than half a strap pitch past its last
 crossing gets an M9 segment of its net. Each RAM gets M9 segments of both nets across it, and
 every RAM supply pin on M4 gets a stack at each column under each M9 shape of its net (seven
 under a full strap), because the current that enters a 96 nm wide M4 pin in its middle otherwise
