@@ -41,7 +41,7 @@ Figure                          signoff-third          pdn-tabs
 DRC markers beyond stock        30 (M8.S.4)            0, 0, 0 (three draws)
 Router violations               0                      0
 Static IR drop                  2.48% VDD, 1.92% VSS   2.53% VDD, 2.23% VSS
-Reserved-track shapes           0                      0 (grid check passed)
+Reserved-track shapes           0                      0 (rule report)       
 Router's slow setup, fast hold  +30.2 ps, +5.1 ps      +30.3 ps, +5.0 ps
 Power (workload)                89.1 mW                89.2 mW
 ==============================  =====================  =====================
