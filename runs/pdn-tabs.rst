@@ -41,12 +41,12 @@ Figure                          signoff-third          pdn-tabs
 DRC markers beyond stock        30 (M8.S.4)            0, 0, 0 (three draws)
 Router violations               0                      0
 Static IR drop                  2.48% VDD, 1.92% VSS   2.53% VDD, 2.23% VSS
-Reserved-track shapes           0                      0 (rule report)       
+Reserved-track shapes           0                      0 (rule report)
 Router's slow setup, fast hold  +30.2 ps, +5.1 ps      +30.3 ps, +5.0 ps
 Power (workload)                89.1 mW                89.2 mW
 ==============================  =====================  =====================
 
 The drop on VSS rose because more stacks now end in the M8 straps rather than climbing to M9
-beside them. Timing, the scan and four-state checks and LVS were not run on this build. The
+beside them. The timing, antenna, scan and four-state checks and LVS were not run on this build. The
 three DRC draws cover 207 window places of 345, with overlaps, so part of the die was still not
 checked by the deck, and the count from the database is what covers the whole grid.
