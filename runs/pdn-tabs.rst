@@ -46,7 +46,8 @@ Router's slow setup, fast hold  +30.2 ps, +5.1 ps      +30.3 ps, +5.0 ps
 Power (workload)                89.1 mW                89.2 mW
 ==============================  =====================  =====================
 
-The drop on VSS rose because more stacks now end in the M8 straps rather than climbing to M9
+The router's figures before the fix come from run hooks-rerun, which built the same layout as
+signoff-third. The drop on VSS rose because more stacks now end in the M8 straps rather than climbing to M9
 beside them. The timing, antenna, scan and four-state checks and LVS were not run on this build. The
 three DRC draws cover 207 window places of 345, with overlaps, so part of the die was still not
 checked by the deck, and the count from the database is what covers the whole grid.
