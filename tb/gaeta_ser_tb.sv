@@ -1018,6 +1018,10 @@ module gaeta_ser_tb;
   bit gen_deep = 1'b0;
   int gen_opens = 0;
 
+  // Directed case plan: beats and the idle input cycles ahead of each
+  beat_t plan_q[$];
+  int plan_gap[$];
+
   // Stimulus sequences, kept in a class so that each is compiled once
   class tb_seq;
 
@@ -1743,6 +1747,7 @@ module gaeta_ser_tb;
       lane_t lq[$];
       logic [7:0] e[$];
       logic [7:0] big[$];
+      int errors_before;
       note("directed: reset and table");
       start_from_reset();
       for (int n = 0; n < 32; n++)
@@ -1761,7 +1766,9 @@ module gaeta_ser_tb;
       t[11] = mkdesc(1, 1, 1'b0, 1);
       t[12] = mkdesc(5, 2, 1'b0, 1);
       t[13] = mkdesc(6, 0, 1'b0, 2);
+      t[14] = mkdesc(7, 2, 1'b0, 2);
       program_table(t, 1'b1);
+      tbl_saved = t;
       ready_pct = 100;
       valid_pct = 100;
 
@@ -1922,6 +1929,7 @@ module gaeta_ser_tb;
       // The splice has taken the LEN tag long before the record ends, so the end and the close of
       // the empty submessage reach it at the same ring position.
       note("directed: empty submessage as the last field, TLAST beat 20 cycles later");
+      errors_before = err_count;
       lq.delete();
       lq.push_back(mk_lane(4, 0, 1, 64'd5));
       lq.push_back(mk_lane(1, 0, 1, 64'd0));
@@ -1934,7 +1942,12 @@ module gaeta_ser_tb;
       lq.delete();
       lq.push_back(mk_lane(4, 0, 1, 64'd6));
       pack_record(lq, 0, 1'b0, -1, 0);
-      wait_quiet("empty submessage last");
+      drain_or_recover(2000, errors_before, "empty submessage last");
+
+      next_record_opens();
+      empty_last_then_open();
+      nested_empty_last();
+      empty_last_then_cut();
 
       review_s4();
       review_s1();
@@ -2811,6 +2824,437 @@ module gaeta_ser_tb;
           fail($sformatf("S5: %0d/%0d-byte beats give %0d output bytes per 1,000 cycles, below 32,000",
                          size_a, size_b, figure));
         wait_quiet("S5");
+      end
+    endtask
+
+    // Record ends at prefix positions
+    // Directed table: column 4 is field 4 (tag 20) and column 1 field 3 LEN (tag 1A) at depth 0,
+    // column 9 field 2047 LEN (tag FA 7F) at depth 0, column 2 a varint (tag 08), column 11 I64
+    // (tag 09) and column 12 LEN (tag 2A) at depth 1, and column 14 LEN (tag 3A) at depth 2.
+
+    static function string hex_text(logic [7:0] q[$]);
+      string s;
+      s = "";
+      foreach (q[i])
+        s = {s, (i == 0) ? "" : " ", $sformatf("%02x", q[i])};
+      return s.toupper();
+    endfunction
+
+    static function string record_text(exp_record r);
+      logic [7:0] q[$];
+      string s;
+      foreach (r.bytes[i])
+        q.push_back(r.bytes[i].val);
+      s = (q.size() == 0) ? "(empty)" : hex_text(q);
+      if (r.cut)
+        s = {s, " (cut)"};
+      return s;
+    endfunction
+
+    static function void plan_beat(lane_t lq[$], bit last, int gap);
+      plan_q.push_back(lanes_beat(lq, last));
+      plan_gap.push_back(gap);
+    endfunction
+
+    // Record 20 vv
+    static function void plan_flat(int value, int gap);
+      lane_t lq[$];
+      lq.push_back(mk_lane(4, 0, 1, 64'(value)));
+      plan_beat(lq, 1'b1, gap);
+    endfunction
+
+    // Record 20 05 1A 00, with its TLAST on the open beat or on an empty beat late cycles later
+    static function void plan_empty_last(int late);
+      lane_t lq[$];
+      lq.push_back(mk_lane(4, 0, 1, 64'd5));
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      plan_beat(lq, late == 0, 0);
+      if (late > 0) begin
+        lq.delete();
+        plan_beat(lq, 1'b1, late);
+      end
+    endfunction
+
+    // Record 1A 02 08 07, a submessage from its first field on
+    static function void plan_short_open();
+      lane_t lq[$];
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      lq.push_back(mk_lane(2, 1, 2, 64'd7));
+      plan_beat(lq, 1'b1, 0);
+    endfunction
+
+    // Record of one submessage of count I64 fields, in beats of all lanes with gap idle cycles
+    // between them; returns the record's bytes as text
+    static function string plan_long_open(int count, int gap);
+      lane_t lq[$];
+      lane_t part[$];
+      logic [7:0] body[$];
+      logic [7:0] whole[$];
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      for (int i = 0; i < count; i++) begin
+        logic [63:0] v;
+        v = gen_rng.next();
+        lq.push_back(mk_lane(11, 1, 2, v));
+        body.push_back(8'h09);
+        for (int j = 0; j < 8; j++)
+          body.push_back(v[8*j +: 8]);
+      end
+      for (int first = 0; first < lq.size(); first += lanes) begin
+        part.delete();
+        for (int k = first; k < first + lanes && k < lq.size(); k++)
+          part.push_back(lq[k]);
+        plan_beat(part, first + lanes >= lq.size(), (first == 0) ? 0 : gap);
+      end
+      whole.push_back(8'h1A);
+      put_varint(whole, 64'(body.size()));
+      foreach (body[i])
+        whole.push_back(body[i]);
+      return hex_text(whole);
+    endfunction
+
+    // The bench model must give exactly the expected records for the plan (split by " / ")
+    static function void plan_expect(string expected, string what);
+      ser_model scratch;
+      string got;
+      scratch = new(lanes);
+      scratch.desc = model.desc;
+      foreach (plan_q[i])
+        scratch.process_beat(plan_q[i]);
+      got = "";
+      foreach (scratch.out_q[i])
+        got = {got, (i == 0) ? "" : " / ", record_text(scratch.out_q[i])};
+      if (scratch.depth != 0 || scratch.stack_bytes.size() != 0)
+        got = {got, " / (still open)"};
+      if (got != expected)
+        fail($sformatf("%s: bench setup: the model gives \"%s\", the case expects \"%s\"", what, got, expected));
+    endfunction
+
+    static task plan_send(int count);
+      for (int i = 0; i < count && plan_q.size() > 0; i++) begin
+        if (plan_gap[0] > 0) begin
+          while (!input_idle())
+            @(posedge clk);
+          clk_wait(plan_gap[0]);
+        end
+        in_q.push_back(plan_q.pop_front());
+        void'(plan_gap.pop_front());
+      end
+    endtask
+
+    // Holds m_axis_tready low behind a 300-byte flat record, so that the splice stops well ahead of
+    // the case's records and reaches them only after the release
+    static task hold_output();
+      lane_t lq[$];
+      ready_pct = 0;
+      exact_lanes(lq, 300, 7, 9, 0, 0, 1);
+      pack_record(lq, 0, 1'b0, -1, 0);
+    endtask
+
+    static task release_output(int idle);
+      while (!input_idle())
+        @(posedge clk);
+      clk_wait(idle);
+      ready_pct = 100;
+    endtask
+
+    // The first count records of the case must be out within the interface bound, while the
+    // record behind them is still open
+    static task wait_ended(longint count, string what);
+      longint start;
+      while (!input_idle())
+        @(posedge clk);
+      start = cycle;
+      while (sb_records < count && cycle - start < 1024)
+        @(posedge clk);
+      if (sb_records < count && model.out_q.size() > 0)
+        fail($sformatf("%s: record %0d has not ended within 1,024 cycles while the record behind it is open; %0d of its %0d bytes are out",
+                       what, model.out_q[0].id, sb_pos, model.out_q[0].bytes.size()));
+      else if (sb_records < count)
+        fail($sformatf("%s: bench setup: %0d records ended, %0d expected, and none is outstanding", what, sb_records, count));
+      else if (model.depth == 0)
+        fail($sformatf("%s: bench setup: the next record is no longer open", what));
+    endtask
+
+    // E1: a record end followed at once by a record whose first field opens a submessage, so its
+    // tag starts at the end position and its prefix position is just behind it
+    static task next_record_opens();
+      lane_t lq[$];
+      string body;
+      string what;
+      int errors_before;
+      longint ended;
+
+      // variant 3 closes by a TLAST beat sent only once the record ahead is out
+      for (int variant = 0; variant < 4; variant++) begin
+        what = (variant == 0) ? "E1: short body, output running" :
+               (variant == 1) ? "E1: short body, output held until after the close" :
+               (variant == 2) ? "E1: short body, next record at a line boundary" :
+                                "E1: short body, output held and released before the close";
+        case_start($sformatf("%s (20 05 / 1A 02 08 07)", what));
+        errors_before = err_count;
+        ended = sb_records + 2;
+        if (variant == 2)
+          align_ring(30, "E1 align");
+        plan_flat(5, 0);
+        if (variant == 3) begin
+          lq.delete();
+          lq.push_back(mk_lane(1, 0, 1, 64'd0));
+          lq.push_back(mk_lane(2, 1, 2, 64'd7));
+          plan_beat(lq, 1'b0, 0);
+          lq.delete();
+          plan_beat(lq, 1'b1, 20);
+        end else begin
+          plan_short_open();
+        end
+        plan_expect("20 05 / 1A 02 08 07", what);
+        if (variant == 1 || variant == 3)
+          hold_output();
+        if (variant == 3) begin
+          plan_send(2);
+          release_output(60);
+          wait_ended(ended, what);
+        end
+        plan_send(plan_q.size());
+        if (variant == 1)
+          release_output(40);
+        drain_or_recover(2000, errors_before, what);
+      end
+
+      // 35 fields make a body of 315 bytes in six beats, with a two-byte prefix
+      for (int variant = 0; variant < 3; variant++) begin
+        what = (variant == 0) ? "E1: long body over six beats, output running" :
+               (variant == 1) ? "E1: long body over six beats, output held until after the close" :
+                                "E1: long body over six beats, output held and released before the close";
+        case_start($sformatf("%s (20 05 / 1A BB 02 ...)", what));
+        errors_before = err_count;
+        ended = sb_records + 1;
+        plan_flat(5, 0);
+        body = plan_long_open(35, 25);
+        plan_expect({"20 05 / ", body}, what);
+        if (variant != 0)
+          hold_output();
+        plan_send(2);
+        if (variant == 2)
+          release_output(60);
+        if (variant != 1)
+          wait_ended(ended + ((variant == 2) ? 1 : 0), what);
+        plan_send(plan_q.size());
+        if (variant == 1)
+          release_output(40);
+        drain_or_recover(2000, errors_before, what);
+      end
+
+      what = "E1: next record holds only an empty submessage with a two-byte tag, TLAST 20 cycles later";
+      case_start($sformatf("%s (20 05 / FA 7F 00)", what));
+      errors_before = err_count;
+      plan_flat(5, 0);
+      lq.push_back(mk_lane(9, 0, 1, 64'd0));
+      plan_beat(lq, 1'b0, 0);
+      lq.delete();
+      plan_beat(lq, 1'b1, 20);
+      plan_flat(6, 0);
+      plan_expect("20 05 / FA 7F 00 / 20 06", what);
+      plan_send(plan_q.size());
+      drain_or_recover(2000, errors_before, what);
+    endtask
+
+    // E2: an empty submessage as a record's last field, whose prefix position is the record end,
+    // followed at once by a record whose first field opens a submessage
+    static task empty_last_then_open();
+      lane_t lq[$];
+      string body;
+      string what;
+      int errors_before;
+      longint ended;
+
+      for (int variant = 0; variant < 4; variant++) begin
+        what = (variant == 0) ? "E2: TLAST 20 cycles later, short body, output running" :
+               (variant == 1) ? "E2: TLAST 20 cycles later, short body, prefix position at a line boundary" :
+               (variant == 2) ? "E2: TLAST on the open beat, short body, output running" :
+                                "E2: TLAST 20 cycles later, short body, output held until after both closes";
+        case_start($sformatf("%s (20 05 1A 00 / 1A 02 08 07)", what));
+        errors_before = err_count;
+        if (variant == 1)
+          align_ring(29, "E2 align");
+        plan_empty_last((variant == 2) ? 0 : 20);
+        plan_short_open();
+        plan_expect("20 05 1A 00 / 1A 02 08 07", what);
+        if (variant == 3)
+          hold_output();
+        plan_send(plan_q.size());
+        if (variant == 3)
+          release_output(40);
+        drain_or_recover(2000, errors_before, what);
+      end
+
+      what = "E2: TLAST 20 cycles later, long body over six beats, output running";
+      case_start($sformatf("%s (20 05 1A 00 / 1A BB 02 ...)", what));
+      errors_before = err_count;
+      ended = sb_records + 1;
+      plan_empty_last(20);
+      body = plan_long_open(35, 25);
+      plan_expect({"20 05 1A 00 / ", body}, what);
+      plan_send(3);
+      wait_ended(ended, what);
+      plan_send(plan_q.size());
+      drain_or_recover(2000, errors_before, what);
+
+      what = "E2: TLAST on the open beat, next record an empty submessage with a two-byte tag";
+      case_start($sformatf("%s (20 05 1A 00 / FA 7F 00)", what));
+      errors_before = err_count;
+      plan_empty_last(0);
+      lq.push_back(mk_lane(9, 0, 1, 64'd0));
+      plan_beat(lq, 1'b1, 0);
+      plan_expect("20 05 1A 00 / FA 7F 00", what);
+      plan_send(plan_q.size());
+      drain_or_recover(2000, errors_before, what);
+
+      what = "E2: three records of one empty submessage, each TLAST 20 cycles later";
+      case_start($sformatf("%s (1A 00 / 1A 00 / 1A 00)", what));
+      errors_before = err_count;
+      for (int r = 0; r < 3; r++) begin
+        lq.delete();
+        lq.push_back(mk_lane(1, 0, 1, 64'd0));
+        plan_beat(lq, 1'b0, 0);
+        lq.delete();
+        plan_beat(lq, 1'b1, 20);
+      end
+      plan_expect("1A 00 / 1A 00 / 1A 00", what);
+      plan_send(plan_q.size());
+      drain_or_recover(2000, errors_before, what);
+    endtask
+
+    // E3: nested empty submessages that all close at the record end, TLAST 20 cycles later
+    static task nested_empty_last();
+      lane_t lq[$];
+      string what;
+      int errors_before;
+
+      what = "E3: depth 2";
+      case_start($sformatf("%s (20 05 1A 02 2A 00 / 20 06)", what));
+      errors_before = err_count;
+      lq.push_back(mk_lane(4, 0, 1, 64'd5));
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      lq.push_back(mk_lane(12, 1, 2, 64'd0));
+      plan_beat(lq, 1'b0, 0);
+      lq.delete();
+      plan_beat(lq, 1'b1, 20);
+      plan_flat(6, 0);
+      plan_expect("20 05 1A 02 2A 00 / 20 06", what);
+      plan_send(plan_q.size());
+      drain_or_recover(2000, errors_before, what);
+
+      what = "E3: depth 3";
+      case_start($sformatf("%s (20 05 1A 04 2A 02 3A 00 / 20 06)", what));
+      errors_before = err_count;
+      lq.delete();
+      lq.push_back(mk_lane(4, 0, 1, 64'd5));
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      lq.push_back(mk_lane(12, 1, 2, 64'd0));
+      lq.push_back(mk_lane(14, 2, 3, 64'd0));
+      plan_beat(lq, 1'b0, 0);
+      lq.delete();
+      plan_beat(lq, 1'b1, 20);
+      plan_flat(6, 0);
+      plan_expect("20 05 1A 04 2A 02 3A 00 / 20 06", what);
+      plan_send(plan_q.size());
+      drain_or_recover(2000, errors_before, what);
+
+      what = "E3: depth 3, one open a beat 10 cycles apart, then a record that opens a submessage";
+      case_start($sformatf("%s (20 05 1A 04 2A 02 3A 00 / 1A 02 08 07)", what));
+      errors_before = err_count;
+      lq.delete();
+      lq.push_back(mk_lane(4, 0, 1, 64'd5));
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      plan_beat(lq, 1'b0, 0);
+      lq.delete();
+      lq.push_back(mk_lane(12, 1, 2, 64'd0));
+      plan_beat(lq, 1'b0, 10);
+      lq.delete();
+      lq.push_back(mk_lane(14, 2, 3, 64'd0));
+      plan_beat(lq, 1'b0, 10);
+      lq.delete();
+      plan_beat(lq, 1'b1, 20);
+      plan_short_open();
+      plan_expect("20 05 1A 04 2A 02 3A 00 / 1A 02 08 07", what);
+      plan_send(plan_q.size());
+      drain_or_recover(2000, errors_before, what);
+
+      what = "E3: depth 2, the inner one empty after a field of the outer";
+      case_start($sformatf("%s (1A 04 08 07 2A 00 / 20 06)", what));
+      errors_before = err_count;
+      lq.delete();
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      lq.push_back(mk_lane(2, 1, 2, 64'd7));
+      lq.push_back(mk_lane(12, 1, 2, 64'd0));
+      plan_beat(lq, 1'b0, 0);
+      lq.delete();
+      plan_beat(lq, 1'b1, 20);
+      plan_flat(6, 0);
+      plan_expect("1A 04 08 07 2A 00 / 20 06", what);
+      plan_send(plan_q.size());
+      drain_or_recover(2000, errors_before, what);
+    endtask
+
+    // E4: an empty submessage as a record's last field, then a cut record or an empty record whose
+    // end lies at the same position
+    static task empty_last_then_cut();
+      lane_t lq[$];
+      string what;
+      int errors_before;
+      longint zero_before;
+
+      // column 31 is unprogrammed, so its lane is a wire type error
+      what = "E4: TLAST 20 cycles later, then a record cut on its first lane";
+      case_start($sformatf("%s (20 05 1A 00 / (empty) (cut) / 20 06)", what));
+      errors_before = err_count;
+      zero_before = sb_zero_beats;
+      plan_empty_last(20);
+      lq.push_back(mk_lane(31, 0, 1, 64'd3));
+      plan_beat(lq, 1'b1, 0);
+      plan_flat(6, 0);
+      plan_expect("20 05 1A 00 / (empty) (cut) / 20 06", what);
+      plan_send(plan_q.size());
+      wait_quiet(what);
+      expect_zero_beats(zero_before, 1, what);
+      check_status(what);
+      clear_status();
+      drain_or_recover(2000, errors_before, what);
+
+      // column 13 sits at depth 2, so its lane inside one open submessage is a level error
+      what = "E4: TLAST 20 cycles later, then a record that opens a submessage and is cut 20 cycles later";
+      case_start($sformatf("%s (20 05 1A 00 / 1A (cut) / 20 06)", what));
+      errors_before = err_count;
+      plan_empty_last(20);
+      lq.delete();
+      lq.push_back(mk_lane(1, 0, 1, 64'd0));
+      plan_beat(lq, 1'b0, 0);
+      lq.delete();
+      lq.push_back(mk_lane(13, 1, 3, 64'd3));
+      plan_beat(lq, 1'b1, 20);
+      plan_flat(6, 0);
+      plan_expect("20 05 1A 00 / 1A (cut) / 20 06", what);
+      plan_send(plan_q.size());
+      wait_quiet(what);
+      check_status(what);
+      clear_status();
+      drain_or_recover(2000, errors_before, what);
+
+      for (int variant = 0; variant < 2; variant++) begin
+        what = (variant == 0) ? "E4: TLAST 20 cycles later, then an empty record" :
+                                "E4: TLAST on the open beat, then an empty record";
+        case_start($sformatf("%s (20 05 1A 00 / (empty) / 20 06)", what));
+        errors_before = err_count;
+        zero_before = sb_zero_beats;
+        plan_empty_last((variant == 0) ? 20 : 0);
+        lq.delete();
+        plan_beat(lq, 1'b1, 0);
+        plan_flat(6, 0);
+        plan_expect("20 05 1A 00 / (empty) / 20 06", what);
+        plan_send(plan_q.size());
+        wait_quiet(what);
+        expect_zero_beats(zero_before, 1, what);
+        drain_or_recover(2000, errors_before, what);
       end
     endtask
 
