@@ -174,6 +174,14 @@ At end_pos the splice marks the end, and for a cut record it moves its read posi
 restart_pos and its head slot to slot_next, which releases the skipped slots. Good bytes of
 the next record that share a line with the dropped bytes are never touched.
 
+A prefix position can equal a good record's end_pos only when the record ends with an empty
+submessage, as in 20 05 1A 00, since a prefix of a later record always comes after a LEN tag
+of the later record. The splice therefore puts a prefix at end_pos ahead of the end mark. The
+end entry can reach the splice a few cycles before the slot's closed bit, and the end then
+waits for the close. This applies only to a slot that is open in the scope stack
+(``open_valid``). A skipped slot of a cut record never closes, and the cut end at its position
+is taken without waiting.
+
 Units and pipeline
 ------------------
 
@@ -484,10 +492,9 @@ runs are ``test=workload`` (sustained traffic, throughput and activity for power
 Mutants the testbench cannot catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two mutants of the sign-off mutant check survive every run, because neither changes anything
-that the Gaeta-SER interface document fixes. The check's proof cannot remove them either, since
-the first changes when beats leave and the second rests on pipeline latencies across the whole
-tile.
+One mutant of the sign-off mutant check survives every run, because it changes nothing that
+the Gaeta-SER interface document fixes. The check's proof cannot remove it either, since it
+changes when beats leave.
 
 ``head_valid`` in ``ser_packer`` stuck at 1 makes the output queue head look full at all times.
 In every cycle without a new line the packer then writes the line it queued last once more. That
@@ -498,15 +505,3 @@ the skid entry behind the stale head, so it reaches the ring a cycle later and t
 one line write. The splice then reads its lines in other cycles, and later beats leave a few
 cycles earlier or later. The interface leaves the timing of beats free within the flush bound,
 so the testbench has nothing to compare there.
-
-``hold0`` in ``ser_splice`` stuck at 1 can only add a flush. It matters when no prefix goes in,
-the first slot not yet queued is open, the snapshot of ``open_valid`` is still low and the record
-end lies exactly at ``open_pos``. The export trails the slot allocation by two cycles, so this
-happens just after an open, while ``open_pos`` still holds an older position behind the read
-pointer, and after a cut, when it holds the cut position. After a cut the only end at that
-position is the cut record's own, and a cut always flushes. Just after an open the end must sit
-at the read pointer, so it is marked on a byte that S2 already holds. If the record's last byte
-already carries a mark, the end goes out as an empty beat whatever the flush says. If it does
-not, the record's last bytes were taken before its end entry arrived. The entry leaves the scope
-stack several cycles ahead of any later byte, so nothing beyond the end is written yet and the
-design flushes there as well.

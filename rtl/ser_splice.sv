@@ -521,16 +521,20 @@ module ser_splice #(
   assign q_has2 = queue_count > 3'd1;
 
   // After a cut open_valid is low but open_pos still holds the cut position, which is where
-  // the oldest skipped slot sits, so open_pos bounds an open slot in both cases. Only a slot
-  // that is really open holds the output and lets a record end flush.
+  // the oldest skipped slot sits, so open_pos bounds an open slot in both cases.
   assign limit_f1 = f_free ? 6'd63 : (f_open ? dist_open : dist_slot0);
   assign limit_f0 = f_free ? 6'd63 : (f_open ? dist_open : 6'd0);
   assign slot_limit1 = q_has2 ? dist_slot1 : limit_f1;
   assign slot_limit0 = q_has1 ? dist_slot0 : limit_f0;
-  assign strict1 = q_has2;
-  assign strict0 = q_has1 | f_unknown;
+
+  // A prefix at a record's end position belongs to that record, since a later record's prefix
+  // follows its own LEN tag. The end entry can arrive before the slot's closed bit, so an end
+  // at a slot that is really open waits for the close. A skipped slot of a cut record never
+  // closes, but open_valid is low for it, so the cut end is taken there.
   assign hold1 = ~q_has2 & f_open & open_valid_q;
   assign hold0 = ~q_has1 & f_open & open_valid_q;
+  assign strict1 = q_has2 | hold1;
+  assign strict0 = q_has1 | f_unknown | hold0;
 
   // Byte count and events for both choices
   // During the cycle after a jump the window counts as empty and no record end is seen.
@@ -627,8 +631,6 @@ module ser_splice #(
   // Choice
   // A record end at the read pointer with a later prefix is marked alone first, because
   // its mark falls on a byte that is already held in S2.
-  logic       hold;
-  logic [5:0] slot_limit;
   logic [5:0] plen;
   logic [5:0] chunk_count;
   logic [5:0] mark_rel;
@@ -639,15 +641,13 @@ module ser_splice #(
   assign ins = q_has1 & head_le_n1 & ~(e0_valid & (dist_e == 6'd0) & (dist_slot0 != 6'd0));
   assign n = ins ? n1 : n0;
   assign proc = ins ? proc1 : proc0;
-  assign hold = ins ? hold1 : hold0;
-  assign slot_limit = ins ? slot_limit1 : slot_limit0;
   assign jump = proc & cut0;
   assign plen = queue_two[0] ? 6'd2 : 6'd1;
   assign chunk_count = n + (ins ? plen : 6'd0);
   assign mark_rel = dist_e - 6'd1 + ((ins && head_le_end) ? plen : 6'd0);
   assign mark_prev = ~ins & proc0 & (dist_e == 6'd0);
   assign mark_end = proc & ~mark_prev & (n == dist_e);
-  assign flush = proc & (n == dist_e) & ((dist_e == dist_written) | (hold & (dist_e == slot_limit)));
+  assign flush = proc & (n == dist_e) & (dist_e == dist_written);
 
   // Next read pointer
   logic [14:0] read_ptr_next;
