@@ -109,3 +109,23 @@ and fill.
      - 0 router
      - every stage's DEF and the GDS unchanged
      - `hooks-rerun.rst <hooks-rerun.rst>`_
+   * - pdn-tabs
+     - a0627e9
+     - GDS; grid, routing, power, IR and DRC checks
+     - +30.3 (router's extraction)
+     - 0
+     - +5.0 FF (router's extraction)
+     - 
+     - 0 (three window draws)
+     - 2.53% VDD, 2.23% VSS drop
+     - `pdn-tabs.rst <pdn-tabs.rst>`_
+   * - signoff-fourth
+     - c852c43
+     - make signoff, whole sign-off
+     - +37.4 (sign-off)
+     - 0
+     - +3.1 FF
+     - none short
+     - 0
+     - 70,737 cells, 53.1% utilization
+     - `signoff-fourth.rst <signoff-fourth.rst>`_
