@@ -33,8 +33,8 @@ Figure                            signoff-third          signoff-fourth
 Setup slack, func, SS             +35.7 ps               +37.4 ps
 Hold slack, func, FF / SS         +3.9 / +10.4 ps        +3.1 / +12.3 ps
 Setup slack, shift, SS            +711.0 ps              +710.9 ps
-clk mean arrival SS / FF          245 / 148 ps           246 / 148 ps
-clk insertion, latest register    251.4 ps SS            252.3 ps SS, 153.9 FF
+clk mean arrival, SS              245 ps                 246 ps (148 ps FF)
+clk insertion, latest register    251.4 ps SS, 153.5 FF  252.3 ps SS, 153.9 FF
 Clock skew, port skew             18.6 ps, 8.0 ps        18.7 ps, 8.2 ps
 Clock pin slew                    30.4 ps                30.2 ps
 Static IR drop                    2.48% VDD, 1.92% VSS   2.53% VDD, 2.23% VSS
