@@ -303,12 +303,15 @@ Floorplan and clocking
 The outline is a 1.6:1 rectangle, wider than tall, sized so that the scan-inserted netlist's
 cell area plus the macro area fills 50% of the core. It is fixed at RTL freeze.
 
-Data flows from west to east. The input pins span the west edge on M4, with the ingest
-buffer and the descriptor table beside them. The lanes lie as horizontal strips with lane 0 to
-the north. The packer and the scope stack take the middle, the splice the east half and the
-egress register the east edge, with its pins on M4. The AHB slave, the crossings and the hclk
-logic sit along the south edge next to their pins. The clock, reset and test pins are also on
-the south edge, on M5.
+Data flows from west to east. The input pins span the west edge on M4 and the output pins the
+east edge, also on M4. The AHB, clock, reset and test pins are on the south edge, on M5. The
+flow places the pins and the macros by script and leaves the standard cells to the
+timing-driven placer, with no fence. The routed layout shows where the units landed: the
+ingest buffer at the west pins with the lanes and the level tracker beside it, the descriptor
+table in the south-west, the packer across the middle under the ring row, the scope stack, slot
+logic and record-end FIFO in the south-east, the splice in the east half below the ring and the
+egress register at the east pins. The lanes form one area rather than a strip for each lane,
+and the AHB slave sits south of the middle.
 
 The ring sits along the north edge as four pairs, one for each byte slice, so that a pair
 shares its slice's write data and feeds one bank multiplexer. A pair is an R180 and an MX macro
