@@ -270,6 +270,22 @@ to back on the output, so short records do not leave partial beats behind them.
 The packer accepts a beat whenever the beat's actual byte count fits in the staging register
 after that cycle's line write. A line then leaves every cycle whenever 32 bytes are held.
 
+The splice sends a beat as soon as it holds 32 bytes. A shorter beat leaves, with
+``m_axis_tlast``, only when the bytes held in S2 contain a record end and nothing can join them
+yet. S1 asks for this flush when it takes the end of a cut record or a record end at the written
+position. Besides that, held bytes with a record end leave in every cycle in which S1 brings no
+byte. They can run on past the end into the next record, which stops at a prefix slot that is
+still open, or at the written position, for as long as its input keeps it open. Without this
+flush the end mark would wait for that record and could miss the flush bound of the Gaeta-SER
+interface document (section Output framing). Such a beat takes a cycle in which no beat would
+leave anyway, so the rate does not suffer.
+
+For example, take the output held behind a 300-byte record, then the record 20 05, and then a
+record whose first field opens a submessage (tag 1A) that closes long after the output is
+released. The splice sends nine full beats and then a beat of 15 bytes, which holds the last 12
+bytes of the long record, 20 05 and 1A, with end marks on bytes 11 and 13 and ``m_axis_tlast``
+set. The prefix and the body follow once the submessage closes.
+
 Clocks and resets
 -----------------
 

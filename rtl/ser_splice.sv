@@ -793,6 +793,7 @@ module ser_splice #(
   logic [7:0]        prefix1;
   logic [63:0][7:0]  joined;
   logic [63:0]       joined_user;
+  logic [31:0]       held_marks;
 
   assign insert_pos = {1'b0, acc_count} + {1'b0, dec_a};
   assign mark_index = acc_count + dec_mark_rel;
@@ -820,6 +821,7 @@ module ser_splice #(
 
       assign below_acc = j < acc_count;
       assign held_user = below_acc & acc_user[j];
+      assign held_marks[j] = held_user;
 
       always_comb begin
         if (below_acc) begin
@@ -862,6 +864,7 @@ module ser_splice #(
   logic       acc_has;
   logic       need_zero;
   logic       ends_here;
+  logic       acc_marked;
   logic       idle_flush;
   logic       flush_req;
   logic       emit;
@@ -879,7 +882,12 @@ module ser_splice #(
   assign acc_has = acc_count != 6'd0;
   assign need_zero = dec_mark_prev & ~prev_mark_ok;
   assign ends_here = dec_mark_end | prev_mark_ok;
-  assign idle_flush = (dec_c == 6'd0) & ~dec_mark_prev & acc_has & ~acc_open;
+  assign acc_marked = |held_marks;
+
+  // Held bytes that contain a record end leave as soon as S1 brings nothing, even when they
+  // run on into the next record. That record can stop at an open prefix slot or at the written
+  // position for as long as its input stays open, and the end mark must not wait for it.
+  assign idle_flush = (dec_c == 6'd0) & ~dec_mark_prev & acc_marked;
   assign flush_req = (ends_here & (dec_flush | dec_cut)) | idle_flush;
 
   always_comb begin
