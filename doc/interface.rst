@@ -33,8 +33,8 @@ Port                         Dir  Width           Meaning
 ``m_axis_tready``            in   1               beat taken at this edge when both are high
 ``m_axis_tdata``             out  256             byte i in bits 8i+7 to 8i, byte 0 first
 ``m_axis_tkeep``             out  32              byte i is kept
-``m_axis_tlast``             out  1               the beat ends a record and nothing follows
-                                                  it yet, see Output framing
+``m_axis_tlast``             out  1               the beat holds a record end and no further
+                                                  byte is ready, see Output framing
 ``m_axis_tuser``             out  33              bit i marks kept byte i as the last byte
                                                   of a record, bit 32 marks a cut record
 ===========================  ===  ==============  ===========================================
@@ -129,7 +129,8 @@ These rules hold on every beat:
   happens for an empty record, for a record whose last byte has already left unmarked, and for
   a cut record with nothing left to send.
 * ``m_axis_tlast`` is set only on a beat that ends a record, and is set on such a beat when no
-  further byte is ready.
+  further byte is ready. Bytes of the next record may follow the last end mark in that beat, for
+  example its first tag when its first submessage is still open.
 * ``m_axis_tuser[32]`` is set only with ``m_axis_tlast`` and says that the last record ending in
   this beat was cut. A cut record always ends its beat.
 
