@@ -514,9 +514,25 @@ runs are ``test=workload`` (sustained traffic, throughput and activity for power
 Mutants the testbench cannot catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One mutant of the sign-off mutant check survives every run, because it changes nothing that
-the Gaeta-SER interface document fixes. The check's proof cannot remove it either, since it
-changes when beats leave.
+Five mutants of the sign-off mutant check's draw survive every run of the testbench. Two are
+equivalent by reading, two change only counter bits that a short simulation cannot reach, and
+one changes only when beats leave.
+
+==========================================  ===============================================================
+Mutant                                      Why no run catches it
+==========================================  ===============================================================
+``e0_valid`` stuck at 1 in ``proc1``        With ``e0_valid`` low, ``dist_e`` is 63, which is above
+(``ser_splice``)                            ``cap1``, so ``end_le_cap1`` already holds ``proc1`` low.
+                                            Equivalent.
+``resync`` stuck at 1 in ``end_held0``      The held distance ``end_dist0`` always equals
+(``ser_splice``)                            ``rec_end[0] - read_ptr``, which the mutant computes afresh
+                                            every cycle. Only a jump needs the fresh value. Equivalent.
+``rst`` in ``snapshot_carry`` and bit 3     Both act only on the upper 16 bits of the 48-bit counters,
+of ``count_high`` (``ser_ctrl_clk``)        which change after 2^32 events. A bench run counts far fewer.
+``head_valid`` stuck at 1 (``ser_packer``)  Changes when beats leave, not what they carry (below).
+==========================================  ===============================================================
+
+The two equivalent mutants were judged by reading, not by a proof.
 
 ``head_valid`` in ``ser_packer`` stuck at 1 makes the output queue head look full at all times.
 In every cycle without a new line the packer then writes the line it queued last once more. That
