@@ -573,6 +573,7 @@ module gaeta_ser_tb;
   bit cur_valid = 1'b0;
   int valid_pct = 100;
   longint last_accept_cycle = 0;
+  longint last_tlast_cycle = 0;
   int tready_low_while_valid = 0;
 
   // +trace_record=N prints every beat taken for record N, with the model's depth after it
@@ -600,6 +601,8 @@ module gaeta_ser_tb;
           trace_beat(cur_beat);
         model.process_beat(cur_beat);
         last_accept_cycle = cycle;
+        if (cur_beat.last)
+          last_tlast_cycle = cycle;
         cur_valid = 1'b0;
       end
       if (rst_n && s_axis_tvalid && !s_axis_tready)
@@ -643,6 +646,7 @@ module gaeta_ser_tb;
   longint sb_cuts = 0;
   longint sb_beats = 0;
   longint sb_zero_beats = 0;
+  longint sb_end_cycle = 0;
   int sb_choice[int];
   bit sb_new_seen = 1'b0;
   longint window_bytes = 0;
@@ -683,6 +687,7 @@ module gaeta_ser_tb;
     if (cut_seen)
       sb_cuts++;
     sb_pos = 0;
+    sb_end_cycle = cycle;
   endfunction
 
   function automatic void sb_check_byte(logic [7:0] got, int lane_index);
@@ -1948,6 +1953,7 @@ module gaeta_ser_tb;
       empty_last_then_open();
       nested_empty_last();
       empty_last_then_cut();
+      next_record_waits();
 
       review_s4();
       review_s1();
@@ -3254,6 +3260,107 @@ module gaeta_ser_tb;
         plan_send(plan_q.size());
         wait_quiet(what);
         expect_zero_beats(zero_before, 1, what);
+        drain_or_recover(2000, errors_before, what);
+      end
+    endtask
+
+    // E5: a complete 300-byte flat record, then the first beat of the next record without TLAST,
+    // and the input idle. The next record stops at the written position, or at its open prefix
+    // slot when the beat ends with a LEN tag. Directed table: column 6 is I32 field 2 (tag 15) and
+    // column 7 I64 field 3 (tag 19), both at depth 0.
+    static task next_record_waits();
+      lane_t lq[$];
+      string what;
+      string expected;
+      string since;
+      int errors_before;
+      longint ended;
+      longint records_before;
+      longint bytes_before;
+      longint released;
+      longint start;
+      bit held;
+      bit opens;
+
+      for (int variant = 0; variant < 4; variant++) begin
+        held = variant < 2;
+        opens = variant % 2;
+        if (opens) begin
+          what = "E5: 300-byte record, next record has flat fields and opens a submessage";
+          expected = "20 05 15 78 56 34 12 19 EF CD AB 89 67 45 23 01 1A 02 08 07";
+        end else begin
+          what = "E5: 300-byte record, next record has flat fields only";
+          expected = "20 05 15 78 56 34 12 19 EF CD AB 89 67 45 23 01 20 06";
+        end
+        if (held) begin
+          what = {what, ", output held and released"};
+          since = "the release";
+        end else begin
+          what = {what, ", output running"};
+          since = "its TLAST beat";
+        end
+        case_start($sformatf("%s (300 bytes / %s)", what, expected));
+        errors_before = err_count;
+        ended = sb_records + 1;
+        records_before = model.records;
+        bytes_before = sb_bytes;
+
+        // the next record: a first beat without TLAST, and its TLAST beat sent later
+        lq.delete();
+        lq.push_back(mk_lane(4, 0, 1, 64'd5));
+        lq.push_back(mk_lane(6, 0, 1, 64'hDEAD_BEEF_1234_5678));
+        lq.push_back(mk_lane(7, 0, 1, 64'h0123_4567_89AB_CDEF));
+        if (opens)
+          lq.push_back(mk_lane(1, 0, 1, 64'd0));
+        plan_beat(lq, 1'b0, 0);
+        lq.delete();
+        if (opens)
+          lq.push_back(mk_lane(2, 1, 2, 64'd7));
+        else
+          lq.push_back(mk_lane(4, 0, 1, 64'd6));
+        plan_beat(lq, 1'b1, 0);
+        plan_expect(expected, what);
+
+        // the 300-byte record, then the first beat at once
+        if (held) begin
+          hold_output();
+        end else begin
+          lq.delete();
+          exact_lanes(lq, 300, 7, 9, 0, 0, 1);
+          pack_record(lq, 0, 1'b0, -1, 0);
+        end
+        plan_send(1);
+        while (!input_idle())
+          @(posedge clk);
+        released = 0;
+        if (held) begin
+          release_output(60);
+          released = cycle;
+        end
+        if (model.records != records_before + 1 || model.stack_bytes.size() != (opens ? 17 : 16))
+          fail($sformatf("%s: bench setup: the model holds %0d records ended and %0d bytes of the open one",
+                         what, model.records - records_before, model.stack_bytes.size()));
+
+        // the bound runs from the TLAST beat, or from the release when the output was held
+        start = (released > last_tlast_cycle) ? released : last_tlast_cycle;
+        while (sb_records < ended && cycle - start < 1100)
+          @(posedge clk);
+        if (sb_records < ended)
+          fail($sformatf("%s: the 300-byte record has not ended %0d cycles after %s while the next record is open; %0d of its 300 bytes are out",
+                         what, cycle - start, since, sb_pos));
+        else if (sb_end_cycle - start > 1024)
+          fail($sformatf("%s: the 300-byte record ended %0d cycles after %s, over the 1,024-cycle bound",
+                         what, sb_end_cycle - start, since));
+        else
+          note($sformatf("%s: the 300-byte record ended %0d cycles after %s, with %0d bytes of the open record out",
+                         what, sb_end_cycle - start, since, sb_pos));
+        if (sb_records >= ended && sb_bytes - bytes_before - sb_pos != 300)
+          fail($sformatf("%s: bench setup: %0d bytes ended the first record, expected 300",
+                         what, sb_bytes - bytes_before - sb_pos));
+        if (model.records != records_before + 1)
+          fail($sformatf("%s: bench setup: the next record is no longer open", what));
+
+        plan_send(plan_q.size());
         drain_or_recover(2000, errors_before, what);
       end
     endtask
