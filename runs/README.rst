@@ -129,3 +129,13 @@ and fill.
      - 0
      - 70,737 cells, 53.1% utilization
      - `signoff-fourth.rst <signoff-fourth.rst>`_
+   * - bench-splice
+     - 3f9beb2 to 8e83cf2
+     - RTL bench, mutants, coverage, placement
+     - +20.9 (placed estimate)
+     - 0
+     - not run
+     - 
+     - 
+     - 60,775 cells synthesized
+     - `bench-splice.rst <bench-splice.rst>`_
