@@ -17,24 +17,35 @@ repair_timing -setup
 
 # Input ports that still drive more than one cell
 # buffer_ports leaves out rst_n, whose pin drives the reset synchronizer's asynchronous clears, and
-# setup repair may remove a port buffer. Every data input must meet its driver through one buffer.
+# setup repair may remove a port buffer or put one of its own there. Every input but the clocks must
+# meet its driver through one buffer.
+set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} continue
   set loads [[$bterm getNet] getITerms]
   if {[llength $loads] == 1} {
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[string match BUF* [$master getName]]} continue
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers $inst
+      continue
+    }
   }
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
     -buffer_name port_buffer -net_name port_net
 }
 
-# Later repair would take these buffers out again as needless, so they are kept as placed.
+# Later repair would take these buffers out again as needless, so they are kept as placed. That
+# holds for a repair buffer that serves as a port's buffer too: one on rst_n was removed after the
+# clock tree in run signoff-fifth, and the sign-off port buffer check failed.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match port_buffer* [$inst getName]]} {
-    $inst setDoNotTouch 1
+    lappend port_buffers $inst
   }
 }
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+puts "place_repair: [llength $port_buffers] port buffers kept"
 
 estimate_parasitics -placement
 report_worst_slack -max
