@@ -139,3 +139,13 @@ and fill.
      - 
      - 60,775 cells synthesized
      - `bench-splice.rst <bench-splice.rst>`_
+   * - signoff-fifth
+     - 8e83cf2
+     - make signoff, whole sign-off
+     - +38.1 (sign-off)
+     - 0
+     - +3.5 FF
+     - none short
+     - 0
+     - 60,765 cells synthesized
+     - `signoff-fifth.rst <signoff-fifth.rst>`_
