@@ -149,3 +149,13 @@ and fill.
      - 0
      - 60,765 cells synthesized
      - `signoff-fifth.rst <signoff-fifth.rst>`_
+   * - signoff-sixth
+     - b9cd0e4
+     - make signoff, SIGNOFF PASS
+     - +38.5 (sign-off)
+     - 0
+     - +2.1 FF
+     - none short
+     - 0
+     - 71,086 cells, 53.2% utilization
+     - `signoff-sixth.rst <signoff-sixth.rst>`_
