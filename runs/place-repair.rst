@@ -31,4 +31,4 @@ output ports keep 110 ps (``m_axis_tvalid``) and 145 ps (``s_axis_tready``), and
 
 Not checked in this run: hold (no clock tree yet), the fast corner, the shift mode, routing
 congestion and the scan chains, which are not yet stitched. The layout picture is
-``placed.png``.
+``placed.png`` (since replaced by the routed picture by unit).
