@@ -4,81 +4,114 @@ Gaeta-SER is the Protocol Buffers serializer tile of a data-center RPC and analy
 accelerator. It takes record-ordered columnar data on a 384-bit AXI4-Stream (six 64-bit leaf
 values a beat with their column ids and levels), encodes every value as a tagged field, holds
 each submessage's body in a 16 KiB ring until its length is known, and sends the result out on a
-256-bit AXI4-Stream with TKEEP. It is one flat block in ASAP7, with the stream logic on `clk` at
-1.1 GHz and an AHB-Lite control slave on `hclk` at 400 MHz.
+256-bit AXI4-Stream with TKEEP. It is one flat block in ASAP7, 229.77 x 143.64 um, with the
+stream logic on `clk` at 1.1 GHz and an AHB-Lite control slave on `hclk` at 400 MHz.
 
-![Placed layout](runs/placed.png)
+![Routed layout, cells coloured by unit](runs/routed-units.png)
 
-The routed layout is in `runs/routed.png`.
+The picture shows the routed block with each unit's cells in one colour, the ten RAMs as
+outlines along the north edge and the pins as markers on the west, east and south edges.
+Supply straps and wires are hidden.
 
-The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
-review findings with their tests are in `doc/design_review.rst`.
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, clk 909 ps | >= 0 | +38.5 ps | signoff-sixth, b9cd0e4 | met |
+| Hold at SS and FF | >= 0 | +12.3 ps SS, +2.1 ps FF | signoff-sixth, b9cd0e4 | met |
+| Scan shift at 100 MHz, setup and hold | >= 0 | +736.8 ps, +2.1 ps | signoff-sixth, b9cd0e4 | met |
+| SLVT share of cells | <= 25% | 5.21% | signoff-sixth, b9cd0e4 | met |
+| clk insertion delay | <= 350 ps | 263 ps SS, 159 ps FF (latest register) | signoff-sixth, b9cd0e4 | met |
+| Static IR drop per rail | <= 3% | 2.53% VDD, 2.13% VSS (40 um bumps) | signoff-sixth, b9cd0e4 | met |
+| Shapes on reserved M6/M7 tracks | 0 | 0 | signoff-sixth, b9cd0e4 | met |
+| Clock trunk wire off M5 to M7 | pin access only | 38.4 um, all within 0.1 um of a pin | signoff-sixth, b9cd0e4 | met |
+| Padding on pin-dense cells | one site each side | 41,502 cells, none without | signoff-sixth, b9cd0e4 | met |
+| Router violations and DRC | 0 | 0 and 0 | signoff-sixth, b9cd0e4 | met |
+| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | signoff-sixth, b9cd0e4 | met |
+| Mutants caught | 85% all, 70% control | 86.7%, 95% | signoff-sixth, b9cd0e4 | met |
+| Line and branch coverage | 90% | 99.0%, 98.9% | signoff-sixth, b9cd0e4 | met |
+| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | signoff-sixth, b9cd0e4 | met |
+| Start utilization | 50% | 49.94% | signoff-sixth, b9cd0e4 | met |
+| Placed instances | about 50,000 | 71,086 at LANES = 6 | signoff-sixth, b9cd0e4 | over, see below |
+| Power on the workload | estimate | 89.1 mW | signoff-sixth, b9cd0e4 | |
 
 ## Status
 
-The frozen RTL is routed to GDS and has been through `make signoff`: every own check and 27 of
-the sign-off command's checks pass, and one DRC rule (M8.S.4, 30 markers at via stacks of the
-power grid over a ring RAM) fails. It is not signed off. That rule stands in `signoff/pending`,
-so the run ends in SIGNOFF OPEN with the list and SIGNOFF FAIL without it. Figures are from run
-signoff-third at commit 75005ec (`runs/signoff-third.rst`, table in `runs/README.rst`). The RTL
-is frozen with the RTL of commit 4e279bf, and the outline is fixed at a core of
-227.61 x 141.48 um and a die of 229.77 x 143.64 um (33,004 um2). After the freeze an RTL change
-needs a reason from a report, a review or a failing test.
+The block is signed off. `make signoff` at commit b9cd0e4 (run signoff-sixth) rebuilt it from an
+empty build folder to GDS, built and read back the hand-off views, passed every own check (rule
+report, scan shift simulation on the routed netlist, four-state check, utilization, SLVT share
+and insertion delay) and ended in SIGNOFF PASS with 28 checks passed and `signoff/pending`
+empty. Every figure in the table comes from that run. The RTL was frozen in commit 3c86ee1 and
+changed after it only in the splice, twice, each for a failing bench case (run bench-splice),
+and the outline stayed fixed at a core of 227.61 x 141.48 um.
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Setup at SS with 5% OCV, clk 909 ps | >= 0 | +35.7 ps | met |
-| Hold at SS and FF | >= 0 | +10.4 ps SS, +3.9 ps FF | met |
-| SLVT share of cells | <= 25% | 5.03% | met |
-| clk insertion delay | <= 350 ps | 251 ps SS, 154 ps FF (latest register) | met |
-| Static IR drop per rail | <= 3% | 2.48% VDD, 1.92% VSS (40 um bumps) | met |
-| Shapes on reserved M6/M7 tracks | 0 | 0 | met |
-| Clock trunk wire off M5 to M7 | pin access only | all within 0.1 um of a pin | met |
-| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | met |
-| Router violations and DRC | 0 | 0 and 30 (M8.S.4) | open |
-| Mutants caught | 85% all, 70% control | 86.7%, 90% | met |
-| Line and branch coverage | 90% | 99.0%, 98.9% | met |
-| Placed instances | about 50,000 | 70,723 at LANES = 6 | over, see below |
-| Start utilization | 50% | 49.99% | met |
+The documents are the [Gaeta-SER specification](doc/spec.rst), the
+[Gaeta-SER interface](doc/interface.rst) with the ports and registers, the
+[design review](doc/design_review.rst) with its findings and tests, and the
+[integration notes](doc/integration.rst) for the chip team. Runs are listed in
+[runs/README.rst](runs/README.rst).
 
-Known weaknesses:
+## Release 1.0
 
-- DRC rule M8.S.4 fails where power grid stacks end on an M8 strap of their own net with a tab
-  past the strap's edge; the deck ran on 69 of 345 windows, so there may be more.
-- The IR figure rests on bumps every 40 um with 16 um pads; with a single feed point a bump the
-  drop reads about 4%.
-- The hand-off views (LEF, Liberty, SPEF, SDC and netlist) are not yet built by the Makefile.
-- The planned 50,000 placed instances are exceeded even at the smallest lane count, because the
-  packer and the splice are much larger than the plan estimated (specification, Sizes and
-  margins).
+Version 1.0 is the design of commit b9cd0e4 with the documents and run records that follow it.
+Its figures come from run signoff-sixth, made by `make signoff` at that commit from an empty
+build folder. The release run of the sign-off command, with its release bars, is recorded in
+runs/ as release-1.0, with the commit that it was run on.
+
+`make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/`: the signed-off
+GDS, the LEF abstract with the reserved tracks open, Liberty timing models at SS and FF, the pin
+order, the routed netlist with and without physical cells, SPEF at SS and FF, stand-alone SDC
+for each mode and corner, and the scan chain description. Each view is read back before the
+target passes. The integration notes say what each one rests on. Figures of the timing models
+and of sign-off on paths through a RAM rest on the RAMs' typical-only views and are estimates.
+
+## Known weaknesses
+
+- The hold slack at FF is 2.1 ps, the thinnest margin of the block. A chip that times the block
+  flat should expect a few ps less.
+- The IR figure rests on bumps every 40 um with 16 um pads, which the chip must provide. Fed from
+  a single point a bump, the grid's drop reads about 4% (run ir-bumps).
+- Both RAM types have a typical timing view only, derated by 10%, and no layout, so every
+  figure through a RAM is an estimate and the GDS holds them as empty cells.
+- The deck checks a fifth of the die's 10 um windows in each run. The grid's stack pads, which
+  broke M8.S.4 before, are counted over the whole grid from the database instead.
 - The workload's throughput figure is measured in two steady windows, one for each traffic mix.
   When the first submessage arrives after a long run of flat records, the output stops for four
   cycles while the prefix record reaches the splice; that change-over lies outside both windows.
 - Counters are only tested below 2^32, so their upper 16 bits and the COUNT_HI carry are checked
-  by reasoning and not by simulation.
+  by reasoning and not by simulation. Two mutants there survive, with two more judged
+  equivalent by reading and one (`head_valid` in the packer) that changes only when beats leave
+  (specification, Verification).
+- The planned 50,000 placed instances are exceeded even at the smallest lane count, because the
+  packer and the splice are much larger than the plan estimated (specification, Sizes and
+  margins).
+- The timing models cover functional mode only and were not compared path by path with flat
+  timing.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's tests and the flow scripts' own
-tests, the sign-off command's design, bench and mutant checks on the RTL, synthesis, floorplan,
-power grid, scan swap and placement with their own checks, the equivalence proof of the placed
-netlist against the RTL, the early sign-off of the placed layout, the floorplan and scan check and
-the scan shift simulation. `.ci/run` installs what the run needs and calls `make ci`.
+The test command is `make ci`. It runs the reference model's tests and the own checks' tests,
+the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, synthesis,
+floorplan, power grid, scan swap and placement with their own checks, the equivalence proof of
+the placed netlist against the RTL, the early sign-off of the placed layout, the floorplan and
+scan check and the scan shift simulation. `.ci/run` installs what the run needs and calls
+`make ci`.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis to `build/synth/gaeta_ser.v` |
 | `make floorplan` | outline, rule set, floorplan, power grid and scan flop swap |
-| `make place` | global placement, repair and detailed placement |
-| `make picture` | the layout picture of the placed design |
+| `make check-pdn` | stack pads on M8 against their own net's straps, from the grid database |
+| `make place` | global placement, scan stitch, repair and detailed placement |
+| `make check-place` | constraints, timed endpoints, legal placement and supplies, in each mode |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops, layers |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make cts`, `make route`, `make gds` | clock tree, routing and the GDS |
 | `make rule-report` | the manufacturability rule report on the routed database |
+| `make handoff` | the hand-off views in `build/handoff/`, each read back |
+| `make picture`, `make picture-routed` | the placed picture, and the routed picture by unit |
 | `make scan-sim` | a shift through all 16 scan chains (placed netlist; `make signoff` uses the routed one) |
 | `make fourstate` | a four-state simulation that no control output is unknown after reset |
 | `make own-checks` | utilization, SLVT share and clk insertion delay |
-| `make signoff` | a clean rebuild to GDS, the own checks and the whole sign-off |
+| `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off |
 | `make test` | the Python tests |
 | `make ci` | the CI sequence |
 
@@ -90,5 +123,6 @@ inputs changes.
 The project needs the machine's `signoff` command, which is the project's sign-off: only
 SIGNOFF PASS is signed off. Synthesis, layout, simulation and equivalence tools are named in
 `tools/README.rst`, with their versions and the step that each runs. OpenROAD draws the
-pictures, and Verilator builds the testbench as sign-off does. Python 3.11 with pytest runs the
-reference model's tests.
+pictures, and ImageMagick's `magick` reduces the routed picture to a small palette. Verilator
+builds the testbench as sign-off does. Python 3.11 with pytest runs the reference model's
+tests.
