@@ -159,3 +159,13 @@ and fill.
      - 0
      - 71,086 cells, 53.2% utilization
      - `signoff-sixth.rst <signoff-sixth.rst>`_
+   * - release-1.0
+     - b98b95c
+     - sign-off with the release bars, on the signoff-sixth build
+     - +38.5 (sign-off)
+     - 0
+     - +2.1 FF
+     - none short
+     - 0
+     - 71,086 cells, 53.2% utilization
+     - `release-1.0.rst <release-1.0.rst>`_

@@ -51,10 +51,11 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 
 ## Release 1.0
 
-Version 1.0 is the design of commit b9cd0e4 with the documents and run records that follow it.
-Its figures come from run signoff-sixth, made by `make signoff` at that commit from an empty
-build folder. The release run of the sign-off command, with its release bars, is recorded in
-runs/ as release-1.0, with the commit that it was run on.
+Version 1.0 is commit b98b95c. Its design is that of commit b9cd0e4, and the commits between
+them change only documents and run records. Its figures come from run signoff-sixth, made by
+`make signoff` at b9cd0e4 from an empty build folder. The sign-off command with its release bars
+passed on the release commit, on that build (run release-1.0, SIGNOFF PASS with 29 checks
+passed and its record check within the bars of `runs/signoff.csv`).
 
 `make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/`: the signed-off
 GDS, the LEF abstract with the reserved tracks open, Liberty timing models at SS and FF, the pin
@@ -84,7 +85,16 @@ and of sign-off on paths through a RAM rest on the RAMs' typical-only views and 
   packer and the splice are much larger than the plan estimated (specification, Sizes and
   margins).
 - The timing models cover functional mode only and were not compared path by path with flat
-  timing.
+  timing. They leave out the crossing bounds, which are exceptions given with `-to`.
+- The abstract's M9 obstruction covers the supply straps, as the layout tool's abstract writer
+  makes it, and the implant layers are obstructed over the whole block.
+- The stand-alone SDC files lose the common clock path credit on output paths, which makes them
+  21 ps (setup) and 10 ps (hold) more pessimistic than sign-off at SS.
+- Most standard cells lose their unit's name in synthesis, so the picture gives each such cell
+  the unit of most of its neighbours, starting from the named registers. Its colours show where
+  each unit lies only approximately.
+- The bench's cases where a complete record must leave while the next one waits always start
+  with the output drained, so a first record whose end lands in a full beat is not run there.
 
 ## Building and testing
 
