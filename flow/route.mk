@@ -7,7 +7,11 @@ BUILD ?= build
 # The skew bound, in ps, leaves the stream port registers within the port bar of 30 ps around the mean
 # arrival.
 export CTS_MAX_SKEW := 40
-export HOLD_MARGIN := 5
+
+# Hold repair margin, in ps
+# The router's extraction reads hold about 3 ps better than sign-off, and timing the block flat in a
+# chip reads it a few ps worse again, so the repair aims at 12 ps. With 5 ps, sign-off read 2.1 ps at FF.
+export HOLD_MARGIN := 12
 
 # Routing
 export ROUTE_ADJUSTMENT := 0.25
