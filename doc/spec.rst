@@ -423,9 +423,10 @@ Most of the design does not scale with the lane count. The splice, the scope sta
 record-end FIFO, the ring and slot logic and the control half keep their size, and the packer's
 staging register and output queue do too. ``LANES`` is therefore set to 6, which comes nearest
 50,000 placed instances. After scan swap and placement repair the placed count (every standard
-cell but taps and fill) is 65,506, about 31% over the planned 50,000. The input rate scales
-with the lane count, so a beat now brings at most 72 bytes, which still covers one 32-byte
-output beat per cycle.
+cell but taps and fill) is 65,506, about 31% over the planned 50,000. After the clock tree, hold
+repair and routing it is 74,877 (run ``signoff-seventh``), about 50% over the plan. The input
+rate scales with the lane count, so a beat now brings at most 72 bytes, which still covers one
+32-byte output beat per cycle.
 
 Unit sizes from synthesizing each unit alone, as an indication of where the cells go (these
 runs were at ``LANES`` = 8 where the unit has lanes):

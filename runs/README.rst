@@ -159,7 +159,7 @@ and fill.
      - 0
      - 71,086 cells, 53.2% utilization
      - `signoff-sixth.rst <signoff-sixth.rst>`_
-   * - release-1.0
+   * - release-first
      - b98b95c
      - sign-off with the release bars, on the signoff-sixth build
      - +38.5 (sign-off)
@@ -168,4 +168,14 @@ and fill.
      - none short
      - 0
      - 71,086 cells, 53.2% utilization
-     - `release-1.0.rst <release-1.0.rst>`_
+     - `release-first.rst <release-first.rst>`_
+   * - signoff-seventh
+     - 46ec5eb
+     - make signoff with a 12 ps hold margin, SIGNOFF PASS
+     - +38.2 (sign-off)
+     - 0
+     - +9.6 FF
+     - none short
+     - 0
+     - 74,877 cells, 53.7% utilization
+     - `signoff-seventh.rst <signoff-seventh.rst>`_

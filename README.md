@@ -15,33 +15,36 @@ Supply straps and wires are hidden.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, clk 909 ps | >= 0 | +38.5 ps | signoff-sixth, b9cd0e4 | met |
-| Hold at SS and FF | >= 0 | +12.3 ps SS, +2.1 ps FF | signoff-sixth, b9cd0e4 | met |
-| Scan shift at 100 MHz, setup and hold | >= 0 | +736.8 ps, +2.1 ps | signoff-sixth, b9cd0e4 | met |
-| SLVT share of cells | <= 25% | 5.21% | signoff-sixth, b9cd0e4 | met |
-| clk insertion delay | <= 350 ps | 263 ps SS, 159 ps FF (latest register) | signoff-sixth, b9cd0e4 | met |
-| Static IR drop per rail | <= 3% | 2.53% VDD, 2.13% VSS (40 um bumps) | signoff-sixth, b9cd0e4 | met |
-| Shapes on reserved M6/M7 tracks | 0 | 0 | signoff-sixth, b9cd0e4 | met |
-| Clock trunk wire off M5 to M7 | pin access only | 38.4 um, all within 0.1 um of a pin | signoff-sixth, b9cd0e4 | met |
-| Padding on pin-dense cells | one site each side | 41,502 cells, none without | signoff-sixth, b9cd0e4 | met |
-| Router violations and DRC | 0 | 0 and 0 | signoff-sixth, b9cd0e4 | met |
-| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | signoff-sixth, b9cd0e4 | met |
-| Mutants caught | 85% all, 70% control | 86.7%, 95% | signoff-sixth, b9cd0e4 | met |
-| Line and branch coverage | 90% | 99.0%, 98.9% | signoff-sixth, b9cd0e4 | met |
-| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | signoff-sixth, b9cd0e4 | met |
-| Start utilization | 50% | 49.94% | signoff-sixth, b9cd0e4 | met |
-| Placed instances | about 50,000 | 71,086 at LANES = 6 | signoff-sixth, b9cd0e4 | over, see below |
-| Power on the workload | estimate | 89.1 mW | signoff-sixth, b9cd0e4 | |
+| Setup at SS with 5% OCV, clk 909 ps | >= 0 | +38.2 ps | signoff-seventh, 46ec5eb | met |
+| Hold at SS and FF | >= 0 | +22.8 ps SS, +9.6 ps FF | signoff-seventh, 46ec5eb | met |
+| Scan shift at 100 MHz, setup and hold | >= 0 | +737.2 ps, +9.6 ps | signoff-seventh, 46ec5eb | met |
+| SLVT share of cells | <= 25% | 5.13% | signoff-seventh, 46ec5eb | met |
+| clk insertion delay | <= 350 ps | 263 ps SS, 160 ps FF (latest register) | signoff-seventh, 46ec5eb | met |
+| Static IR drop per rail | <= 3% | 2.53% VDD, 2.10% VSS (40 um bumps) | signoff-seventh, 46ec5eb | met |
+| Shapes on reserved M6/M7 tracks | 0 | 0 | signoff-seventh, 46ec5eb | met |
+| Clock trunk wire off M5 to M7 | pin access only | 38.1 um, all within 0.1 um of a pin | signoff-seventh, 46ec5eb | met |
+| Padding on pin-dense cells | one site each side | 41,502 cells, none without | signoff-seventh, 46ec5eb | met |
+| Router violations and DRC | 0 | 0 and 0 | signoff-seventh, 46ec5eb | met |
+| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | signoff-seventh, 46ec5eb | met |
+| Mutants caught | 85% all, 70% control | 86.7%, 95% | signoff-seventh, 46ec5eb | met |
+| Line and branch coverage | 90% | 99.0%, 98.9% | signoff-seventh, 46ec5eb | met |
+| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | signoff-seventh, 46ec5eb | met |
+| Start utilization | 50% | 49.94% | signoff-seventh, 46ec5eb | met |
+| Placed instances | about 50,000 | 74,877 at LANES = 6 | signoff-seventh, 46ec5eb | over, see below |
+| Power on the workload | estimate | 89.5 mW | signoff-seventh, 46ec5eb | |
 
 ## Status
 
-The block is signed off. `make signoff` at commit b9cd0e4 (run signoff-sixth) rebuilt it from an
-empty build folder to GDS, built and read back the hand-off views, passed every own check (rule
-report, scan shift simulation on the routed netlist, four-state check, utilization, SLVT share
-and insertion delay) and ended in SIGNOFF PASS with 28 checks passed and `signoff/pending`
-empty. Every figure in the table comes from that run. The RTL was frozen in commit 3c86ee1 and
-changed after it only in the splice, twice, each for a failing bench case (run bench-splice),
-and the outline stayed fixed at a core of 227.61 x 141.48 um.
+The block is signed off. `make signoff` at commit 46ec5eb (run signoff-seventh) rebuilt it from
+an empty build folder to GDS, built and read back the hand-off views, passed every own check
+(rule report, scan shift simulation on the routed netlist, four-state check, utilization, SLVT
+share and insertion delay) and ended in SIGNOFF PASS with 28 checks passed and `signoff/pending`
+empty. Every figure in the table comes from that run. The first SIGNOFF PASS was run
+signoff-sixth at b9cd0e4, with +2.1 ps of hold slack at FF; commit 46ec5eb raised the router's
+hold repair margin from 5 to 12 ps, which cost 3,791 hold buffers and left setup within 0.3 ps.
+The RTL was frozen in commit 3c86ee1 and changed after it only in the splice, twice, each for a
+failing bench case (run bench-splice), and the outline stayed fixed at a core of
+227.61 x 141.48 um.
 
 The documents are the [Gaeta-SER specification](doc/spec.rst), the
 [Gaeta-SER interface](doc/interface.rst) with the ports and registers, the
@@ -51,11 +54,11 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 
 ## Release 1.0
 
-Version 1.0 is commit b98b95c. Its design is that of commit b9cd0e4, and the commits between
-them change only documents and run records. Its figures come from run signoff-sixth, made by
-`make signoff` at b9cd0e4 from an empty build folder. The sign-off command with its release bars
-passed on the release commit, on that build (run release-1.0, SIGNOFF PASS with 29 checks
-passed and its record check within the bars of `runs/signoff.csv`).
+Version 1.0 is the commit that records run release-1.0, the sign-off command with its release
+bars on the build of run signoff-seventh, made by `make signoff` at 46ec5eb from an empty build
+folder. The commits after 46ec5eb change only documents and run records. An earlier release run
+at b98b95c on the signoff-sixth build (run release-first) passed too, but that build's hold
+slack was the reason for the rebuild, and it is not a release.
 
 `make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/`: the signed-off
 GDS, the LEF abstract with the reserved tracks open, Liberty timing models at SS and FF, the pin
@@ -66,7 +69,7 @@ and of sign-off on paths through a RAM rest on the RAMs' typical-only views and 
 
 ## Known weaknesses
 
-- The hold slack at FF is 2.1 ps, the thinnest margin of the block. A chip that times the block
+- The hold slack at FF is 9.6 ps, the thinnest margin of the block. A chip that times the block
   flat should expect a few ps less.
 - The IR figure rests on bumps every 40 um with 16 um pads, which the chip must provide. Fed from
   a single point a bump, the grid's drop reads about 4% (run ir-bumps).
@@ -89,7 +92,7 @@ and of sign-off on paths through a RAM rest on the RAMs' typical-only views and 
 - The abstract's M9 obstruction covers the supply straps, as the layout tool's abstract writer
   makes it, and the implant layers are obstructed over the whole block.
 - The stand-alone SDC files lose the common clock path credit on output paths, which makes them
-  21 ps (setup) and 10 ps (hold) more pessimistic than sign-off at SS.
+  10.2 ps (setup) and 16.2 ps (hold) more pessimistic than sign-off at SS (run signoff-seventh).
 - Most standard cells lose their unit's name in synthesis, so the picture gives each such cell
   the unit of most of its neighbours, starting from the named registers. Its colours show where
   each unit lies only approximately.
