@@ -179,3 +179,13 @@ and fill.
      - 0
      - 74,877 cells, 53.7% utilization
      - `signoff-seventh.rst <signoff-seventh.rst>`_
+   * - release-1.0
+     - 5f71c94
+     - sign-off with the release bars, on the signoff-seventh build
+     - +38.2 (sign-off)
+     - 0
+     - +9.6 FF
+     - none short
+     - 0
+     - 74,877 cells, 53.7% utilization
+     - `release-1.0.rst <release-1.0.rst>`_

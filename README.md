@@ -54,10 +54,12 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 
 ## Release 1.0
 
-Version 1.0 is the commit that records run release-1.0, the sign-off command with its release
-bars on the build of run signoff-seventh, made by `make signoff` at 46ec5eb from an empty build
-folder. The commits after 46ec5eb change only documents and run records. An earlier release run
-at b98b95c on the signoff-sixth build (run release-first) passed too, but that build's hold
+Version 1.0 is commit 5f71c94. Its design is that of commit 46ec5eb, and the one commit between
+them changes only documents and run records. Its figures come from run signoff-seventh, made by
+`make signoff` at 46ec5eb from an empty build folder. The sign-off command with its release bars
+passed on the release commit, on that build (run release-1.0, SIGNOFF PASS with 29 checks passed
+and its record check within the bars of `runs/signoff.csv`). An earlier release run at b98b95c on
+the signoff-sixth build (run release-first) passed too, but that build's +2.1 ps of FF hold
 slack was the reason for the rebuild, and it is not a release.
 
 `make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/`: the signed-off
