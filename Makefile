@@ -85,7 +85,7 @@ $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 	OUT_DB=$@ OUT_DEF=$(@D)/global.def $(call run_layout,flow/place_global.tcl,$(@D)/global.log)
 
 $(BUILD)/place/stitch.sha: FORCE $(BUILD)/place/global.odb
-	$(call stamp,$(BUILD)/place/global.odb flow/scan_stitch.tcl $(LOAD_SCRIPTS) $(KIT),)
+	$(call stamp,$(BUILD)/place/global.odb flow/scan_stitch.tcl flow/scan_procs.tcl $(LOAD_SCRIPTS) $(KIT),)
 
 $(BUILD)/place/stitch.odb: $(BUILD)/place/stitch.sha
 	LOAD_DB=$(BUILD)/place/global.odb CHAIN_FILE=$(@D)/scan_chains.txt \
@@ -152,8 +152,8 @@ include tools/scan_sim.mk
 include tools/fourstate.mk
 
 # Targets of the routed layout that the sign-off command does not measure
-.PHONY: own-checks check-utilization check-slvt check-insertion signoff
-own-checks: check-utilization check-slvt check-insertion
+.PHONY: own-checks check-utilization check-slvt check-insertion check-instances check-hold-buffers signoff
+own-checks: check-utilization check-slvt check-insertion check-instances check-hold-buffers
 
 check-utilization: $(BUILD)/final/gaeta_ser.odb
 	python3 scripts/own_checks.py utilization --start-def $(BUILD)/floorplan/scan.def --def $(BUILD)/final/gaeta_ser.def \
@@ -164,6 +164,13 @@ check-slvt: $(BUILD)/final/gaeta_ser.odb
 
 check-insertion: $(BUILD)/final/gaeta_ser.odb
 	python3 scripts/own_checks.py insertion --log $(BUILD)/route/route.log
+
+check-instances: $(BUILD)/final/gaeta_ser.odb
+	python3 scripts/own_checks.py instances --def $(BUILD)/final/gaeta_ser.def
+
+# Hold buffers by what they serve, on the routed netlist
+check-hold-buffers: $(BUILD)/final/gaeta_ser.v
+	python3 scripts/own_checks.py hold-buffers --netlist $(BUILD)/final/gaeta_ser.v $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 # Whole sign-off from a clean build folder: the layout to GDS, the own checks and the sign-off command
 signoff:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Targets that the sign-off command does not measure: utilization, SLVT share and clk insertion delay."""
+"""Targets that the sign-off command does not measure: utilization, SLVT share, clk insertion delay,
+placed instances and hold buffers by the pins that they serve."""
 
 import argparse
 import re
@@ -9,6 +10,8 @@ START_UTILIZATION = 50.0
 UTILIZATION_TOLERANCE = 1.0
 SLVT_SHARE_MAX = 25.0
 INSERTION_MAX_PS = 350.0
+PLACED_INSTANCES_MAX = 70000
+SCAN_HOLD_BUFFERS_MAX = 500
 CORNERS = ["slow", "fast"]
 
 # Cells without logic: taps, fillers and decaps
@@ -190,6 +193,235 @@ def check_insertion(args):
     return faults
 
 
+def check_instances(args):
+    """Placed standard cells, taps and fillers left out, as the sign-off command counts them."""
+    _, _, components = def_contents(args.def_file)
+    cells = [master for master in components if STANDARD_CELL.search(master) and has_logic(master)]
+    print(f"placed_instances: {len(cells)} standard cells, limit {args.max}")
+    if len(cells) > args.max:
+        return [f"{len(cells)} placed instances are over {args.max}"]
+    return []
+
+
+# Netlist
+
+
+def lef_directions(paths):
+    """{master: {pin: direction}} from the LEF PIN blocks."""
+    directions = {}
+    for path in paths:
+        master = None
+        pin = None
+        for line in read_lines(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                master = words[1]
+                directions[master] = {}
+            elif master and words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+            elif master and pin and words[0] == "DIRECTION" and len(words) > 1:
+                directions[master][pin] = words[1]
+            elif master and words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == master:
+                    master = None
+    return directions
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+INSTANCE = re.compile(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^(){}\s]*)\s*\)")
+
+
+def read_netlist(path, directions):
+    """Instances {name: (master, {pin: net})}, output ports, and each net's driver and loads."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    text = re.sub(r"//[^\n]*", "", text)
+    instances = {}
+    inputs = set()
+    outputs = set()
+    modules = 0
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if not statement or statement == "endmodule":
+            continue
+        if statement.startswith("endmodule"):
+            statement = statement[len("endmodule"):].strip()
+        first = statement.split()[0]
+        if first == "module":
+            modules += 1
+            continue
+        if first in ("input", "output", "inout", "wire"):
+            match = re.match(r"^\w+\s*(\[(\d+):(\d+)\])?\s*(\\\S+|\w+)$", statement, re.S)
+            if not match:
+                raise CheckError(f"{path}: unparsed declaration '{statement[:60]}'")
+            name = net_name(match.group(4))
+            if match.group(1):
+                high, low = int(match.group(2)), int(match.group(3))
+                names = [f"{name}[{bit}]" for bit in range(min(low, high), max(low, high) + 1)]
+            else:
+                names = [name]
+            if first == "input":
+                inputs.update(names)
+            elif first == "output":
+                outputs.update(names)
+            continue
+        match = INSTANCE.match(statement)
+        if not match:
+            raise CheckError(f"{path}: unparsed statement '{statement[:60]}'")
+        master, name, body = match.groups()
+        pins = {}
+        for pin, net in CONNECTION.findall(body):
+            if net.startswith("{"):
+                # A bus pin joined to a concatenation, most significant bit first
+                bits = [bit for bit in net[1:-1].split(",") if bit.strip()]
+                for index, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = net_name(bit)
+            elif net.strip():
+                pins[pin] = net_name(net)
+        if len(re.findall(r"(?:^|[\s,(])\.\w+\s*\(", body)) != len(CONNECTION.findall(body)):
+            raise CheckError(f"{path}: unparsed connection in {name}")
+        instances[net_name(name)] = (master, pins)
+    if modules != 1:
+        raise CheckError(f"{path}: {modules} modules, where one flat module is expected")
+
+    drivers = {net: ("port", net) for net in inputs}
+    loads = {}
+    for name, (master, pins) in instances.items():
+        if master not in directions:
+            raise CheckError(f"{path}: master {master} of {name} is in no LEF")
+        for pin, net in pins.items():
+            direction = directions[master].get(pin)
+            if direction is None:
+                raise CheckError(f"{path}: pin {pin} of {master} is in no LEF")
+            if direction == "OUTPUT":
+                drivers[net] = (name, pin)
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    for port in outputs:
+        loads.setdefault(port, []).append(("port", port))
+    return instances, drivers, loads
+
+
+def check_hold_buffers(args):
+    """Hold buffers of a netlist by what they serve, followed forward through buffers and inverters."""
+    directions = lef_directions(args.lef)
+    instances, drivers, loads = read_netlist(args.netlist, directions)
+
+    def passes(name):
+        return name != "port" and PASS_THROUGH.match(instances[name][0])
+
+    def output_nets(name):
+        master, pins = instances[name]
+        return [net for pin, net in pins.items() if directions[master][pin] == "OUTPUT"]
+
+    def input_net(name):
+        master, pins = instances[name]
+        nets = [net for pin, net in pins.items() if directions[master][pin] != "OUTPUT"]
+        return nets[0] if len(nets) == 1 else None
+
+    def endpoints(name):
+        found = set()
+        pending = list(output_nets(name))
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in loads.get(net, []):
+                if passes(load):
+                    pending.extend(output_nets(load))
+                elif load == "port":
+                    found.add("output port")
+                elif pin == "SI" and instances[load][0].startswith("SDF"):
+                    found.add("scan input")
+                else:
+                    found.add("data input")
+        return found
+
+    def kind(found):
+        if not found:
+            return "no load"
+        if len(found) == 1:
+            return next(iter(found))
+        return "data input" if "data input" in found else "output port"
+
+    hold = [name for name, (master, _) in instances.items()
+            if name.startswith(args.prefix) and HOLD_CELL.match(master)]
+    hold_set = set(hold)
+    by_kind = {}
+    for name in hold:
+        by_kind.setdefault(kind(endpoints(name)), []).append(name)
+
+    # Chains start at a hold buffer whose input is not driven by another hold buffer.
+    chains = {}
+    units = {}
+    for name in hold:
+        net = input_net(name)
+        driver = drivers.get(net, ("none", None))[0] if net else "none"
+        if driver in hold_set:
+            continue
+        start = driver
+        while start not in ("port", "none") and passes(start) and start not in hold_set:
+            net = input_net(start)
+            start = drivers.get(net, ("none", None))[0] if net else "none"
+        start_kind = "input port" if start == "port" else "cell"
+        end_kind = kind(endpoints(name))
+        chains[(start_kind, end_kind)] = chains.get((start_kind, end_kind), 0) + 1
+        if end_kind == "scan input":
+            unit = name_of_unit(next(iter(scan_flops(name, loads, passes, output_nets))))
+            units[unit] = units.get(unit, 0) + 1
+
+    print(f"hold_buffers: {len(hold)} hold buffers in {sum(chains.values())} chains")
+    for kind_name in ("scan input", "data input", "output port", "no load"):
+        print(f"hold_buffers: {len(by_kind.get(kind_name, []))} drive only {kind_name}s"
+              if kind_name != "data input" else
+              f"hold_buffers: {len(by_kind.get(kind_name, []))} reach a data input")
+    for (start_kind, end_kind), count in sorted(chains.items()):
+        print(f"hold_buffers: {count} chains from {'an input port' if start_kind == 'input port' else 'a cell'}"
+              f" to {end_kind}s")
+    for unit, count in sorted(units.items(), key=lambda item: -item[1]):
+        print(f"hold_buffers: {count} scan input chains in {unit}")
+    scan_only = len(by_kind.get("scan input", []))
+    print(f"hold_buffers: {scan_only} drive only scan inputs, limit {args.max_scan}")
+    if not hold:
+        print(f"hold_buffers: note, no instance is named {args.prefix}*")
+    if scan_only > args.max_scan:
+        return [f"{scan_only} hold buffers drive only scan inputs, over {args.max_scan}"]
+    return []
+
+
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+HOLD_CELL = re.compile(r"^(BUF|HB)")
+
+
+def scan_flops(name, loads, passes, output_nets):
+    pending = list(output_nets(name))
+    while pending:
+        net = pending.pop()
+        for load, pin in loads.get(net, []):
+            if passes(load):
+                pending.extend(output_nets(load))
+            elif pin == "SI":
+                yield load
+
+
+def name_of_unit(flop):
+    return flop.split(".")[0] if "." in flop else "top"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     checks = parser.add_subparsers(dest="check", required=True)
@@ -208,6 +440,18 @@ def main():
     parser_insertion.add_argument("--log", required=True, help="log of the route stage")
     parser_insertion.add_argument("--clock", default="clk")
     parser_insertion.set_defaults(run=check_insertion)
+
+    parser_instances = checks.add_parser("instances", help="placed standard cells")
+    parser_instances.add_argument("--def", dest="def_file", required=True, help="DEF of the routed layout")
+    parser_instances.add_argument("--max", type=int, default=PLACED_INSTANCES_MAX)
+    parser_instances.set_defaults(run=check_instances)
+
+    parser_hold = checks.add_parser("hold-buffers", help="hold buffers by the pins that they serve")
+    parser_hold.add_argument("--netlist", required=True, help="routed Verilog netlist")
+    parser_hold.add_argument("--lef", action="append", required=True, help="cell and macro LEF")
+    parser_hold.add_argument("--prefix", default="hold", help="name prefix of the hold repair's buffers")
+    parser_hold.add_argument("--max-scan", type=int, default=SCAN_HOLD_BUFFERS_MAX)
+    parser_hold.set_defaults(run=check_hold_buffers)
 
     args = parser.parse_args()
     try:

@@ -89,3 +89,54 @@ def test_missing_corner_fails(tmp_path):
     result = run("insertion", "--log", log)
     assert result.returncode == 1
     assert "no clk insertion delay for the fast corner" in result.stdout
+
+
+HOLD = CASES / "hold"
+
+
+def hold_buffers(netlist, *extra):
+    return run("hold-buffers", "--netlist", netlist, "--lef", HOLD / "pins.lef", *extra)
+
+
+def test_hold_buffers_counted_by_what_they_serve():
+    result = hold_buffers(HOLD / "netlist.v", "--max-scan", "3")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "5 hold buffers in 4 chains" in result.stdout
+    assert "3 drive only scan inputs" in result.stdout
+    assert "2 reach a data input" in result.stdout
+    assert "1 chains from an input port to data inputs" in result.stdout
+    assert "2 scan input chains in u_unit" in result.stdout
+
+
+def test_scan_hold_buffers_over_limit_fail():
+    result = hold_buffers(HOLD / "netlist.v", "--max-scan", "2")
+    assert result.returncode == 1
+    assert "3 hold buffers drive only scan inputs, over 2" in result.stdout
+
+
+def test_unparsed_netlist_statement_fails(tmp_path):
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text((HOLD / "netlist.v").read_text().replace("endmodule", " assign scan_out = net1;\nendmodule"))
+    result = hold_buffers(netlist)
+    assert result.returncode == 1
+    assert "unparsed" in result.stdout
+
+
+def test_master_without_pins_fails(tmp_path):
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text((HOLD / "netlist.v").read_text().replace("INVx1_ASAP7_75t_L inverter1", "INVx2_ASAP7_75t_L inverter1"))
+    result = hold_buffers(netlist)
+    assert result.returncode == 1
+    assert "master INVx2_ASAP7_75t_L of inverter1 is in no LEF" in result.stdout
+
+
+def test_placed_instances_under_limit_pass():
+    result = run("instances", "--def", CASES / "final.def", "--max", "28")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "28 standard cells" in result.stdout
+
+
+def test_placed_instances_over_limit_fail():
+    result = run("instances", "--def", CASES / "final.def", "--max", "27")
+    assert result.returncode == 1
+    assert "28 placed instances are over 27" in result.stdout
