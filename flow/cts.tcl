@@ -47,6 +47,11 @@ report_corners
 report_clock_arrivals
 report_ram_clocks
 
+# Scan chains in tree order
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+report_corners
+
 repair_setup_and_missed_hold
 detailed_placement
 check_placement -verbose

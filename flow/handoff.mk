@@ -77,11 +77,11 @@ $(HANDOFF)/gaeta_ser_pins.csv: $(HANDOFF_WORK)/pins.sha
 	mv $@.tmp $@
 
 # Scan chains, each flop found in the routed netlist
-$(HANDOFF_WORK)/scan.sha: FORCE $(BUILD)/place/stitch.odb $(HANDOFF)/gaeta_ser.v
-	$(call stamp,$(BUILD)/place/scan_chains.txt $(HANDOFF)/gaeta_ser.v scripts/scan_chains.py,)
+$(HANDOFF_WORK)/scan.sha: FORCE $(BUILD)/cts/gaeta_ser.odb $(HANDOFF)/gaeta_ser.v
+	$(call stamp,$(BUILD)/cts/scan_chains.txt $(HANDOFF)/gaeta_ser.v scripts/scan_chains.py,)
 
 $(HANDOFF)/gaeta_ser_scan.txt: $(HANDOFF_WORK)/scan.sha
-	python3 scripts/scan_chains.py --chains $(BUILD)/place/scan_chains.txt --netlist $(HANDOFF)/gaeta_ser.v --out $@.tmp
+	python3 scripts/scan_chains.py --chains $(BUILD)/cts/scan_chains.txt --netlist $(HANDOFF)/gaeta_ser.v --out $@.tmp
 	mv $@.tmp $@
 
 # Parasitics and functional timing model, one session a corner

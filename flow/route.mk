@@ -35,10 +35,12 @@ ROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_MARGI
 
 # Clock tree and repair at both corners
 $(BUILD)/cts/cts.sha: FORCE $(BUILD)/place/gaeta_ser.odb
-	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/rules/rules.tcl flow/cts.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW))
+	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/place/scan_chains.txt $(BUILD)/rules/rules.tcl flow/cts.tcl \
+	  flow/scan_restitch.tcl flow/scan_procs.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW))
 
 $(BUILD)/cts/gaeta_ser.odb: $(BUILD)/cts/cts.sha
 	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl \
+	PLACE_CHAIN_FILE=$(BUILD)/place/scan_chains.txt CHAIN_FILE=$(@D)/scan_chains.txt \
 	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
 
 # Global route and repair on the global routes

@@ -1,48 +1,11 @@
 # Scan chains stitched by location on the global placement
 
 source flow/load.tcl
+source flow/scan_procs.tcl
 
 set block [ord::get_db_block]
 
 # Clock domains
-# Each scan flop's clock pin is traced back through clock gates and buffers to a clock port.
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match "ICG*" [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-      continue
-    }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set domain_flops [dict create clk {} hclk {}]
 set clock_of_net [dict create]
 set clock_of_flop [dict create]
@@ -202,46 +165,6 @@ foreach clock {clk hclk} {
 set chains [lsort -integer -index 0 $chains]
 
 # Stitching
-# SDFH has only QN, so every link inverts. A flop holds the bit that entered at scan_in inverted once
-# for each flop ahead of it, and scan_out gets one more inversion from the last flop's QN.
-proc output_net {block inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# Tie cells and buffers left with no load are removed behind the port.
-proc remove_unloaded {block net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    set driver [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
-  if {$driver eq "" || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $driver
-  foreach input $inputs {
-    remove_unloaded $block $input
-  }
-}
-
 set description [open $::env(CHAIN_FILE) w]
 puts $description "# chain PORT CLOCK LENGTH SCAN_OUT_PARITY, then flop POSITION PARITY NAME from scan_in on"
 set wire 0

@@ -48,16 +48,18 @@ skip() {
 if step gds "${make_cmd[@]}" gds; then
   step handoff "${make_cmd[@]}" handoff
   step rule_report "${make_cmd[@]}" rule-report
-  step scan_sim "${make_cmd[@]}" scan-sim SCAN_NETLIST="$build/final/gaeta_ser.v"
+  step scan_sim "${make_cmd[@]}" scan-sim SCAN_NETLIST="$build/final/gaeta_ser.v" SCAN_CHAINS="$build/cts/scan_chains.txt"
   step fourstate "${make_cmd[@]}" -k fourstate
   step utilization "${make_cmd[@]}" check-utilization
   step slvt_share "${make_cmd[@]}" check-slvt
   step insertion_delay "${make_cmd[@]}" check-insertion
+  step placed_instances "${make_cmd[@]}" check-instances
+  step hold_buffers "${make_cmd[@]}" check-hold-buffers
   echo "== sign-off command: $signoff_exe run $config ${signoff_args[*]}"
   "$signoff_exe" run "$config" --out "$build/signoff/gaeta_ser" "${signoff_args[@]}" > "$logs/signoff.log" 2>&1
   tail -5 "$logs/signoff.log"
 else
-  for key in handoff rule_report scan_sim fourstate utilization slvt_share insertion_delay; do
+  for key in handoff rule_report scan_sim fourstate utilization slvt_share insertion_delay placed_instances hold_buffers; do
     skip $key
   done
   echo "sign-off command not run: the layout did not reach GDS" > "$logs/signoff.log"

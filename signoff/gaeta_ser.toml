@@ -24,12 +24,12 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.v"]
 
-# Scan chains are stitched after global placement
+# Scan chains are stitched after global placement and again after the clock tree
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement, and again in clock tree order once the tree is built"
 
 # Port drivers and budgets in functional mode
 # The interface budgets are locked. Clocks, resets and test pins get the same driver as every other input.
