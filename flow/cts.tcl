@@ -52,6 +52,11 @@ source flow/scan_restitch.tcl
 estimate_parasitics -placement
 report_corners
 
+# Hold cells
+# From here on hold repair may use the kit's hold buffers. Each gives two to three times the delay of the
+# smallest buffer for about the same area, so a hold miss at a port takes one cell where it took three.
+unset_dont_use $::env(HOLD_CELLS)
+
 repair_setup_and_missed_hold
 detailed_placement
 check_placement -verbose

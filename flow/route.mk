@@ -13,6 +13,9 @@ export CTS_MAX_SKEW := 40
 # chip reads it a few ps worse again, so the repair aims at 12 ps. With 5 ps, sign-off read 2.1 ps at FF.
 export HOLD_MARGIN := 12
 
+# Hold cells, free for hold repair from the clock tree on
+export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # Routing
 export ROUTE_ADJUSTMENT := 0.25
 export ROUTE_THREADS := 8
@@ -31,7 +34,7 @@ rule-report: $(BUILD)/final/rule_report.txt
 
 ROUTE_SCRIPTS = flow/route.mk flow/corners.tcl flow/timing.tcl flow/padding.tcl flow/report.tcl \
   $(FUNC_SDC) $(RC_TCL) $(LOAD_SCRIPTS) $(KIT) $(FAST_LIBS)
-ROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_MARGIN)
+ROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_MARGIN) $(HOLD_CELLS)
 
 # Clock tree and repair at both corners
 $(BUILD)/cts/cts.sha: FORCE $(BUILD)/place/gaeta_ser.odb

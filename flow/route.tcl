@@ -9,6 +9,7 @@ source flow/report.tcl
 source $::env(LAYOUT_HOOKS)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+unset_dont_use $::env(HOLD_CELLS)
 set trunks [clock_trunk_nets]
 hold_clock_layers $trunks
 
