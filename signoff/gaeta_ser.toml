@@ -31,6 +31,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement, and again in clock tree order once the tree is built"
 
+# Area and power recovery of release 1.1
+# Release 1.0 measured 11,508 um2 of cells, 89.5 mW on the workload and 74,877 placed instances. The
+# scan-only hold buffers are counted by make check-hold-buffers, which the sign-off command does not see.
+[[goal]]
+figure = "cell_area_um2"
+max = 11200
+
+[[goal]]
+figure = "power_mw"
+max = 89.49
+
+[[goal]]
+figure = "placed_cells"
+max = 70000
+
 # Port drivers and budgets in functional mode
 # The interface budgets are locked. Clocks, resets and test pins get the same driver as every other input.
 [[timing.port]]
