@@ -142,6 +142,19 @@ check-place: $(BUILD)/place/gaeta_ser.odb
 	LOAD_DB=$< SDC=constraints/gaeta_ser_func.sdc $(call run_layout,flow/check_place.tcl,$(BUILD)/place/check_func.log)
 	LOAD_DB=$< SDC=constraints/gaeta_ser_shift.sdc $(call run_layout,flow/check_place.tcl,$(BUILD)/place/check_shift.log)
 
+# Hold paths after the tree and before repair, for reading: HOLD_MODE func or shift, RESTITCH 1 for the
+# chains in tree order or 0 for the placement's
+HOLD_MODE ?= func
+RESTITCH ?= 1
+HOLD_PATHS = $(BUILD)/hold_paths/$(HOLD_MODE)_$(RESTITCH)
+.PHONY: hold-paths
+hold-paths: $(BUILD)/place/gaeta_ser.odb
+	mkdir -p $(HOLD_PATHS)
+	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl SDC=constraints/gaeta_ser_$(HOLD_MODE).sdc \
+	RESTITCH=$(RESTITCH) PLACE_CHAIN_FILE=$(BUILD)/place/scan_chains.txt CHAIN_FILE=$(HOLD_PATHS)/scan_chains.txt \
+	REPORTS=$(HOLD_PATHS) $(call run_layout,flow/hold_paths.tcl,$(HOLD_PATHS)/hold_paths.log)
+	python3 scripts/hold_paths.py --reports $(HOLD_PATHS) --margin $(HOLD_MARGIN) | tee $(HOLD_PATHS)/summary.txt
+
 # Equivalence of the placed netlist with the RTL
 include tools/equiv.mk
 
