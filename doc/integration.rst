@@ -71,8 +71,8 @@ straps, so the chip's grid must connect to pins under an obstruction.
 The IR analysis assumes that the chip feeds each net from bumps every 40 um in x and y, on a grid
 centred on the die, with the VSS bumps 20 um from the VDD bumps in both directions, and that each
 bump reaches the block through a 16 um pad on the nearest full M9 strap of its net. The chip must
-provide at least that. With it, the static drop at the workload's power was 2.53% on VDD and 2.10%
-on VSS (run signoff-seventh), against the specification's 3% for the block. In a chip the block's drop
+provide at least that. With it, the static drop at the workload's power was 2.52% on VDD and 2.23%
+on VSS (run signoff-eighth), against the specification's 3% for the block. In a chip the block's drop
 adds to the drop of the chip's own grid, so the chip's share of the limit is what is left. Fed from
 a single point a bump, the same grid read about 4% (run ir-bumps).
 
@@ -95,15 +95,16 @@ x = 114.9 um near the middle and hclk at x = 98.7 um. The clk tree runs on M5 to
 ================  ==================================  ==================================
 Corner            clk insertion, registers            hclk insertion, registers
 ================  ==================================  ==================================
-SS                233 to 263 ps, mean 254 ps          68 to 69 ps, mean 69 ps
-FF                138 to 160 ps, mean 153 ps          40 ps, mean 40 ps
+SS                234 to 263 ps, mean 255 ps          68 to 69 ps, mean 69 ps
+FF                137 to 160 ps, mean 153 ps          40 ps, mean 40 ps
 ================  ==================================  ==================================
 
 The column reader and DMA tiles are balanced to the same clk insertion figure. Balance them
-against the mean arrival, 254 ps at SS and 153 ps at FF, because every port budget below counts
-from it. The stream port registers lie within 8 ps of that mean. These figures are the router's
-extraction in run signoff-seventh, where sign-off's own clock check read a mean of 257 ps at SS
-and 155 ps at FF and passed.
+against the mean arrival, 255 ps at SS and 153 ps at FF, because every port budget below counts
+from it. The stream port registers lie within 7 ps of that mean. These figures are the router's
+extraction in run signoff-eighth, where sign-off's own clock check read a mean of 257 ps at SS
+and 155 ps at FF and passed. Sign-off counts the scan chain ends as port registers too, and one of
+them, ``u_ring.g_bank[1].data_register[126]``, lies 16.5 ps before the mean at FF.
 
 Port budgets
 ------------
@@ -128,9 +129,9 @@ only its reset synchronizer, within one period of its clock.
 
 The stand-alone constraint files turn each port delay into numbers from the register nearest the
 mean arrival, early for minimum and late for maximum delays, so they lose the common clock path
-credit that sign-off takes on output paths. At SS in run signoff-seventh that made the worst output
-setup slack 10.2 ps and the worst output hold slack 16.2 ps smaller than signed off in functional
-mode, and at FF 5.8 ps and 12.4 ps. A path from a reset
+credit that sign-off takes on output paths. At SS in run signoff-eighth that made the worst output
+setup slack 10.1 ps and the worst output hold slack 10.8 ps smaller than signed off in functional
+mode, and at FF 5.8 ps and 9.1 ps. A path from a reset
 pin to an output, which only a maximum delay bounds, reads one clock arrival better than signed off.
 The only such path is ``rst_n`` to ``s_axis_tready`` in shift mode.
 
@@ -168,8 +169,15 @@ Chains   Clock      Length              Ports
 Each link is taken from a flop's inverted output, so a chain of odd length delivers its bits
 inverted. ``gaeta_ser_scan.txt`` lists each chain's flops in order from ``scan_in``. The scan
 shift simulation passed a pattern through every chain of the routed netlist in run
-signoff-seventh. No test patterns are delivered, and shift timing is the sign-off's shift mode at
-SS and FF, with 737 ps of setup and 9.6 ps of hold slack.
+signoff-eighth. No test patterns are delivered, and shift timing is the sign-off's shift mode at
+SS and FF, with 741 ps of setup and 10.4 ps of hold slack.
+
+The chains follow the clock tree, not the floorplan. They are stitched by location after the first
+placement and again once the tree is built, so that the flops of one leaf buffer stand together
+and each link between leaves goes from a later to an earlier clock. A chain therefore wanders
+over the part of the die that its subtrees cover, and its ends reach the south-edge ports over
+longer wires. The order of release 1.0 differs, so patterns made for 1.0 do not fit 1.1: take the
+order from ``gaeta_ser_scan.txt`` of the same build.
 
 What was not checked
 --------------------
@@ -181,6 +189,13 @@ What was not checked
 - The IR figures assume the bump and pad feed given above. Electromigration was not checked, as
   the kit gives no current limits.
 - The timing of the block inside a chip, with the chip's own clock tree and wires, is for the
-  chip's flat timing run. The block's hold slack at FF is 9.6 ps (run signoff-seventh), and a
+  chip's flat timing run. The block's hold slack at FF is 10.4 ps (run signoff-eighth), and a
   flat run that reads a few ps less at the block's ports or registers should be expected.
 - The deck checked a fifth of the die's 10 um windows, drawn at random, in each sign-off run.
+- Sign-off's comparison of the RTL with the routed netlist proves 44,748 of its 44,763 compare
+  points. Fifteen register bits, ``u_egress.head_bytes`` and ``u_egress.spare_bytes`` bits 0 to 4
+  and ``u_level_track.e1_steps`` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles with
+  no difference. Their next states are sums of many small terms (the count of the 32 TKEEP bits
+  and the step count over the lanes), which synthesis builds as adder trees of another shape, and
+  the comparison's SAT sweep left them undecided within its conflict limit (run signoff-eighth).
+  The same held in release 1.0.

@@ -363,15 +363,36 @@ on the same tree as the flops and are balanced to them. Insertion delay must sta
 350 ps at every corner, and the registers on the stream ports at both edges stay within
 ASAP7's port skew bar of the mean arrival. The hclk tree stays in the south strip.
 
+Hold is repaired from the tree on, to a margin of 12 ps at FF, and the repair may use the kit's
+hold buffer cells (HB1xp67 to HB4xp67). Each gives two to three times the delay of the smallest
+buffer for about the same area. The misses that remain after the scan stitch below are at the RAM
+inputs, whose typical views ask 50 ps of hold, and behind the stream input ports, whose minimum
+delay of 0 meets a late-derated capture clock with no clock path shared. Each needs 20 to 35 ps,
+one or two such cells.
+
 A build-time script reads the installed kit and writes the rule set that the flow applies. It
 pads every master with five or more signal pins by one site on each side, marks every fourth
 M6 and M7 track (counted from the first track of each layer's pattern) as reserved, and names
 the layers of the clock trunk nets.
 
 Scan uses 16 chains, 14 in the clk domain and 2 in the hclk domain, balanced in length within
-each domain and never mixing clocks. They are stitched by location after global placement.
-Reset synchronizer flops stay out of the chains, and no chain ends on the first stage of a
-synchronizer.
+each domain and never mixing clocks. Reset synchronizer flops stay out of the chains, and no chain
+ends on the first stage of a synchronizer.
+
+The chains are stitched twice. After the first global placement they run by location, so that
+placement and repair see chain wires of about the final length. Once the clock tree is built they
+are stitched again in tree order, because hold on a scan link pays the derates on every clock
+buffer that its two flops do not share: 5% early on the launch side and 5% late on the capture
+side, about 10 ps over the lower half of the tree. With the chains by location, 4,777 of some
+14,500 links missed the 12 ps hold margin at FF before repair, and release 1.0 carried 5,070 hold
+buffers that served only scan inputs (run hold-paths). In tree order each chain walks the tree
+depth first. The flops of one leaf net stay together in nearest-neighbour order, the chain moves
+to the next leaf under the same parent, and among the branches of a net the one with the latest
+mean clock arrival goes first, so a link between leaves is captured no later than it is launched.
+The walk of each clock is cut into chains of equal length within one flop, and the chains are
+matched to the ports from west to east. Shift at 100 MHz has ample setup time for the longer
+wires. For example, a leaf buffer that clocks 23 flops gives 22 links with no unshared clock
+buffer and one link to its sibling with one.
 
 Sizes and margins
 -----------------
@@ -424,9 +445,11 @@ record-end FIFO, the ring and slot logic and the control half keep their size, a
 staging register and output queue do too. ``LANES`` is therefore set to 6, which comes nearest
 50,000 placed instances. After scan swap and placement repair the placed count (every standard
 cell but taps and fill) is 65,506, about 31% over the planned 50,000. After the clock tree, hold
-repair and routing it is 74,877 (run ``signoff-seventh``), about 50% over the plan. The input
-rate scales with the lane count, so a beat now brings at most 72 bytes, which still covers one
-32-byte output beat per cycle.
+repair and routing it was 74,877 in release 1.0 (run ``signoff-seventh``), about 50% over the
+plan, of which 9,541 were hold buffers. With the chains stitched in tree order and the kit's hold
+buffer cells it is 67,993 (run ``signoff-eighth``), 36% over the plan, with 2,410 hold
+buffers. The input rate scales with the lane count, so a beat now brings at most 72 bytes,
+which still covers one 32-byte output beat per cycle.
 
 Unit sizes from synthesizing each unit alone, as an indication of where the cells go (these
 runs were at ``LANES`` = 8 where the unit has lanes):

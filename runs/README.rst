@@ -189,3 +189,23 @@ and fill.
      - 0
      - 74,877 cells, 53.7% utilization
      - `release-1.0.rst <release-1.0.rst>`_
+   * - hold-paths
+     - f4b2006, on the 1.0 placement
+     - clock tree before hold repair, both modes; trial routes
+     - +31.4 (router's extraction, tree-order chains and hold cells)
+     - 0
+     - 6,705 FF endpoints under 12 ps before repair, 1,926 in tree order
+     - 
+     - 
+     - 9,541 hold buffers in 1.0, 2,410 in the trial
+     - `hold-paths.rst <hold-paths.rst>`_
+   * - signoff-eighth
+     - 9354d6e
+     - make signoff with tree-order chains and hold cells, SIGNOFF PASS
+     - +38.3 (sign-off)
+     - 0
+     - +10.4 FF
+     - none short
+     - 0
+     - 67,993 cells, 10,948 um2, 52.0% utilization
+     - `signoff-eighth.rst <signoff-eighth.rst>`_

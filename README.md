@@ -15,36 +15,38 @@ Supply straps and wires are hidden.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, clk 909 ps | >= 0 | +38.2 ps | signoff-seventh, 46ec5eb | met |
-| Hold at SS and FF | >= 0 | +22.8 ps SS, +9.6 ps FF | signoff-seventh, 46ec5eb | met |
-| Scan shift at 100 MHz, setup and hold | >= 0 | +737.2 ps, +9.6 ps | signoff-seventh, 46ec5eb | met |
-| SLVT share of cells | <= 25% | 5.13% | signoff-seventh, 46ec5eb | met |
-| clk insertion delay | <= 350 ps | 263 ps SS, 160 ps FF (latest register) | signoff-seventh, 46ec5eb | met |
-| Static IR drop per rail | <= 3% | 2.53% VDD, 2.10% VSS (40 um bumps) | signoff-seventh, 46ec5eb | met |
-| Shapes on reserved M6/M7 tracks | 0 | 0 | signoff-seventh, 46ec5eb | met |
-| Clock trunk wire off M5 to M7 | pin access only | 38.1 um, all within 0.1 um of a pin | signoff-seventh, 46ec5eb | met |
-| Padding on pin-dense cells | one site each side | 41,502 cells, none without | signoff-seventh, 46ec5eb | met |
-| Router violations and DRC | 0 | 0 and 0 | signoff-seventh, 46ec5eb | met |
-| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | signoff-seventh, 46ec5eb | met |
-| Mutants caught | 85% all, 70% control | 86.7%, 95% | signoff-seventh, 46ec5eb | met |
-| Line and branch coverage | 90% | 99.0%, 98.9% | signoff-seventh, 46ec5eb | met |
-| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | signoff-seventh, 46ec5eb | met |
-| Start utilization | 50% | 49.94% | signoff-seventh, 46ec5eb | met |
-| Placed instances | about 50,000 | 74,877 at LANES = 6 | signoff-seventh, 46ec5eb | over, see below |
-| Power on the workload | estimate | 89.5 mW | signoff-seventh, 46ec5eb | |
+| Setup at SS with 5% OCV, clk 909 ps | >= 0 | +38.3 ps | signoff-eighth, 9354d6e | met |
+| Hold at SS and FF | >= 0 | +24.1 ps SS, +10.4 ps FF | signoff-eighth, 9354d6e | met |
+| Scan shift at 100 MHz, setup and hold | >= 0 | +741.0 ps, +10.4 ps | signoff-eighth, 9354d6e | met |
+| SLVT share of cells | <= 25% | 5.88% | signoff-eighth, 9354d6e | met |
+| clk insertion delay | <= 350 ps | 263 ps SS, 160 ps FF (latest register) | signoff-eighth, 9354d6e | met |
+| Static IR drop per rail | <= 3% | 2.52% VDD, 2.23% VSS (40 um bumps) | signoff-eighth, 9354d6e | met |
+| Shapes on reserved M6/M7 tracks | 0 | 0 | signoff-eighth, 9354d6e | met |
+| Clock trunk wire off M5 to M7 | pin access only | 37.9 um, all within 0.1 um of a pin | signoff-eighth, 9354d6e | met |
+| Padding on pin-dense cells | one site each side | 41,612 cells, none without | signoff-eighth, 9354d6e | met |
+| Router violations and DRC | 0 | 0 and 0 | signoff-eighth, 9354d6e | met |
+| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | signoff-eighth, 9354d6e | met |
+| Mutants caught | 85% all, 70% control | 86.7%, 95% | signoff-eighth, 9354d6e | met |
+| Line and branch coverage | 90% | 99.0%, 98.9% | signoff-eighth, 9354d6e | met |
+| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | signoff-eighth, 9354d6e | met |
+| Start utilization | 50% | 49.94% | signoff-eighth, 9354d6e | met |
+| Cell area (release 1.1 goal) | <= 11,200 um2 | 10,948 um2 (1.0: 11,508) | signoff-eighth, 9354d6e | met |
+| Power on the workload (release 1.1 goal) | < 89.5 mW | 88.3 mW (1.0: 89.5), estimate | signoff-eighth, 9354d6e | met |
+| Placed instances (release 1.1 goal) | <= 70,000 | 67,993 at LANES = 6 (1.0: 74,877) | signoff-eighth, 9354d6e | met |
+| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 77 of 2,410 (1.0: 5,070 of 9,541) | signoff-eighth, 9354d6e | met |
+| Placed instances (plan) | about 50,000 | 67,993 | signoff-eighth, 9354d6e | over, see below |
 
 ## Status
 
-The block is signed off. `make signoff` at commit 46ec5eb (run signoff-seventh) rebuilt it from
-an empty build folder to GDS, built and read back the hand-off views, passed every own check
-(rule report, scan shift simulation on the routed netlist, four-state check, utilization, SLVT
-share and insertion delay) and ended in SIGNOFF PASS with 28 checks passed and `signoff/pending`
-empty. Every figure in the table comes from that run. The first SIGNOFF PASS was run
-signoff-sixth at b9cd0e4, with +2.1 ps of hold slack at FF; commit 46ec5eb raised the router's
-hold repair margin from 5 to 12 ps, which cost 3,791 hold buffers and left setup within 0.3 ps.
-The RTL was frozen in commit 3c86ee1 and changed after it only in the splice, twice, each for a
-failing bench case (run bench-splice), and the outline stayed fixed at a core of
-227.61 x 141.48 um.
+The block is signed off. `make signoff` at commit 9354d6e (run signoff-eighth) rebuilt it from an
+empty build folder to GDS, built and read back the hand-off views, passed every own check (rule
+report, scan shift simulation on the routed netlist, four-state check, utilization, SLVT share,
+insertion delay, placed instances and hold buffers) and ended in SIGNOFF PASS with 28 checks
+passed, the release 1.1 goals among them, and `signoff/pending` empty. Every figure in the table
+comes from that run. The commits after it up to the release change only the hold path reading
+target and documents. The RTL was frozen in commit 3c86ee1 and changed after it only in the
+splice, twice, each for a failing bench case (run bench-splice), and the outline stayed fixed at
+a core of 227.61 x 141.48 um.
 
 The documents are the [Gaeta-SER specification](doc/spec.rst), the
 [Gaeta-SER interface](doc/interface.rst) with the ports and registers, the
@@ -52,15 +54,23 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 [integration notes](doc/integration.rst) for the chip team. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is commit 5f71c94. Its design is that of commit 46ec5eb, and the one commit between
-them changes only documents and run records. Its figures come from run signoff-seventh, made by
-`make signoff` at 46ec5eb from an empty build folder. The sign-off command with its release bars
-passed on the release commit, on that build (run release-1.0, SIGNOFF PASS with 29 checks passed
-and its record check within the bars of `runs/signoff.csv`). An earlier release run at b98b95c on
-the signoff-sixth build (run release-first) passed too, but that build's +2.1 ps of FF hold
-slack was the reason for the rebuild, and it is not a release.
+Release 1.1 recovers the hold buffers that served only scan shift, with the RTL, constraints,
+outline, derates, uncertainties and the 12 ps hold repair margin of 1.0. Its figures come from run
+signoff-eighth. What changed:
+
+- After the clock tree the scan chains are stitched again in tree order, so that neighbours in a
+  chain share their leaf buffer and a link between leaves goes from a later to an earlier clock
+  (run hold-paths). Hold buffers that serve only scan inputs fell from 5,070 to 77, and the chain
+  order in `gaeta_ser_scan.txt` is new.
+- Hold repair may use the kit's hold buffer cells from the tree on, which serve the RAM inputs
+  and the stream input ports with one or two cells where three or four buffers stood.
+- In all, hold buffers fell from 9,541 to 2,410, placed instances from 74,877 to 67,993, cell
+  area from 11,508 to 10,948 um2 and the workload's power from 89.5 to 88.3 mW. Setup and the
+  insertion delay stayed within 0.6 ps, and FF hold rose from 9.6 to 10.4 ps.
+- `make check-instances`, `make check-hold-buffers` and `make hold-paths` are new, and the sign-off
+  configuration carries the goals of the release.
 
 `make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/`: the signed-off
 GDS, the LEF abstract with the reserved tracks open, Liberty timing models at SS and FF, the pin
@@ -69,14 +79,25 @@ for each mode and corner, and the scan chain description. Each view is read back
 target passes. The integration notes say what each one rests on. Figures of the timing models
 and of sign-off on paths through a RAM rest on the RAMs' typical-only views and are estimates.
 
+Version 1.0 is commit 5f71c94, with the figures of run signoff-seventh. To rebuild it, check out
+that commit and run `make signoff` from an empty build folder, as for any release.
+
 ## Known weaknesses
 
-- The hold slack at FF is 9.6 ps, the thinnest margin of the block. A chip that times the block
+- The hold slack at FF is 10.4 ps, the thinnest margin of the block. A chip that times the block
   flat should expect a few ps less.
+- Sign-off's comparison of the RTL with the routed netlist is not a full proof: 15 of its 44,763
+  compare points, `u_egress.head_bytes` and `u_egress.spare_bytes` bits 0 to 4 and
+  `u_level_track.e1_steps` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles without a
+  difference. They are sums of many small terms that synthesis builds as adder trees of another
+  shape, and the comparison left them undecided within its conflict limit. This held in 1.0 too.
 - The IR figure rests on bumps every 40 um with 16 um pads, which the chip must provide. Fed from
   a single point a bump, the grid's drop reads about 4% (run ir-bumps).
 - Both RAM types have a typical timing view only, derated by 10%, and no layout, so every
-  figure through a RAM is an estimate and the GDS holds them as empty cells.
+  figure through a RAM is an estimate and the GDS holds them as empty cells. Their 50 ps hold
+  time takes about 810 of the block's hold cells.
+- The stream input ports' minimum delay of 0 against a capture clock with the late derate and no
+  shared clock path takes about 970 hold cells in front of the ingest registers.
 - The deck checks a fifth of the die's 10 um windows in each run. The grid's stack pads, which
   broke M8.S.4 before, are counted over the whole grid from the database instead.
 - The workload's throughput figure is measured in two steady windows, one for each traffic mix.
@@ -94,12 +115,15 @@ and of sign-off on paths through a RAM rest on the RAMs' typical-only views and 
 - The abstract's M9 obstruction covers the supply straps, as the layout tool's abstract writer
   makes it, and the implant layers are obstructed over the whole block.
 - The stand-alone SDC files lose the common clock path credit on output paths, which makes them
-  10.2 ps (setup) and 16.2 ps (hold) more pessimistic than sign-off at SS (run signoff-seventh).
+  10.1 ps (setup) and 10.8 ps (hold) more pessimistic than sign-off at SS (run signoff-eighth).
 - Most standard cells lose their unit's name in synthesis, so the picture gives each such cell
   the unit of most of its neighbours, starting from the named registers. Its colours show where
   each unit lies only approximately.
 - The bench's cases where a complete record must leave while the next one waits always start
   with the output drained, so a first record whose end lands in a full beat is not run there.
+- Two attempts to clock the RAMs earlier than their data registers, to meet their hold with fewer
+  cells, were tried and not kept: one made the RAMs later, the other cost more setup repair than
+  it saved (run hold-paths).
 
 ## Building and testing
 
@@ -119,13 +143,14 @@ scan check and the scan shift simulation. `.ci/run` installs what the run needs 
 | `make check-place` | constraints, timed endpoints, legal placement and supplies, in each mode |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops, layers |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make cts`, `make route`, `make gds` | clock tree, routing and the GDS |
+| `make cts`, `make route`, `make gds` | clock tree with the scan chains stitched again in tree order, routing and the GDS |
 | `make rule-report` | the manufacturability rule report on the routed database |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back |
 | `make picture`, `make picture-routed` | the placed picture, and the routed picture by unit |
 | `make scan-sim` | a shift through all 16 scan chains (placed netlist; `make signoff` uses the routed one) |
 | `make fourstate` | a four-state simulation that no control output is unknown after reset |
-| `make own-checks` | utilization, SLVT share and clk insertion delay |
+| `make own-checks` | utilization, SLVT share, clk insertion delay, placed instances and hold buffers |
+| `make hold-paths` | fast-corner hold paths of the built tree before repair (`HOLD_MODE`, `RESTITCH`) |
 | `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off |
 | `make test` | the Python tests |
 | `make ci` | the CI sequence |
