@@ -209,3 +209,13 @@ and fill.
      - 0
      - 67,993 cells, 10,948 um2, 52.0% utilization
      - `signoff-eighth.rst <signoff-eighth.rst>`_
+   * - release-1.1
+     - 645a02f
+     - sign-off with the release bars, on the signoff-eighth build
+     - +38.3 (sign-off)
+     - 0
+     - +10.4 FF
+     - none short
+     - 0
+     - 67,993 cells, 10,948 um2, 52.0% utilization
+     - `release-1.1.rst <release-1.1.rst>`_

@@ -100,6 +100,25 @@ Fixes
   latest clock goes first. ``make hold-paths`` with ``RESTITCH=1`` on the same placement leaves 61
   scan inputs under the margin in functional mode and 53 in shift mode. The chains hold 634
   changes of leaf net and 41 mm of wire by distance, against 22 mm.
+
+  ============================  ===================  =====================
+  Clock buffers not shared      Links, by location   Links, in tree order
+                                (under 12 ps)        (under 12 ps)
+  ============================  ===================  =====================
+  0 (same leaf net)             7,798 (17)           13,926 (25)
+  1                             789 (84)             406 (6)
+  2                             921 (310)            127 (10)
+  3                             2,352 (2,076)        63 (14)
+  4 to 6                        2,700 (2,290)        38 (6)
+  ============================  ===================  =====================
+
+  The endpoints under the margin, functional mode at FF, before and after:
+
+  .. code-block:: text
+
+     by location:   4777 scan input endpoints from a register, 12 from an input port
+     in tree order:   61 scan input endpoints from a register,  6 from an input port
+                     561 / 548 RAM input endpoints, 993 / 993 port data endpoints (unchanged)
 - The RAM and port misses come from the RAM views and the port budgets, which this job keeps.
   Each is 20 to 35 ps, which took three or four of the smallest buffers. The kit's hold buffer
   cells (HB1xp67 to HB4xp67, two to three times the delay of BUFx2 for about the same area) are

@@ -56,6 +56,11 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 
 ## Release 1.1
 
+Version 1.1 is commit 645a02f. Its design is that of commit 9354d6e, and the commits between them
+add the hold path reading target and change documents and run records. The sign-off command with
+its release bars passed on the release commit, on the signoff-eighth build (run release-1.1,
+SIGNOFF PASS with 29 checks passed and its record check within the bars of `runs/signoff.csv`).
+
 Release 1.1 recovers the hold buffers that served only scan shift, with the RTL, constraints,
 outline, derates, uncertainties and the 12 ps hold repair margin of 1.0. Its figures come from run
 signoff-eighth. What changed:
