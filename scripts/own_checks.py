@@ -1,10 +1,16 @@
 #!/usr/bin/env python3
 """Targets that the sign-off command does not measure: utilization, SLVT share, clk insertion delay,
-placed instances and hold buffers by the pins that they serve."""
+placed instances, hold buffers by the pins that they serve, spare groups, decap share and scan chains."""
 
 import argparse
+import bisect
+import csv
+import math
 import re
 import sys
+from collections import namedtuple
+
+from scan_chains import ChainError, read_chains
 
 START_UTILIZATION = 50.0
 UTILIZATION_TOLERANCE = 1.0
@@ -13,6 +19,9 @@ INSERTION_MAX_PS = 350.0
 PLACED_INSTANCES_MAX = 70000
 SCAN_HOLD_BUFFERS_MAX = 500
 CORNERS = ["slow", "fast"]
+SPARE_GROUPS_MIN = 30
+SPARE_RADIUS_UM = 20.0
+DECAP_SHARE_MIN = 0.40
 
 # Cells without logic: taps, fillers and decaps
 NO_LOGIC_CLASSES = {"WELLTAP", "SPACER"}
@@ -63,36 +72,70 @@ def lef_masters(paths):
     return masters, sites
 
 
-def def_contents(path):
-    """Distance units, rows (site, x, y, count, step) and the master of every component."""
+Row = namedtuple("Row", "site x y orient columns lines step_x step_y")
+Component = namedtuple("Component", "name master status x y orient")
+
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+
+
+def read_def(path):
+    """Distance units, rows and components of a DEF; reading stops at the end of the components."""
     units = None
     rows = []
     components = []
     in_components = False
+    statement = ""
     for line in read_lines(path):
+        if in_components:
+            text = line.strip()
+            if not statement and text.startswith("END COMPONENTS"):
+                break
+            statement = f"{statement} {text}" if statement else text
+            if statement.endswith(";"):
+                components.append(def_component(path, statement))
+                statement = ""
+            continue
         words = line.split()
         if not words:
             continue
         if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
             units = float(words[3])
         elif words[0] == "ROW":
-            # ROW name site x y orient DO count BY 1 STEP step 0
-            count = int(words[7]) if len(words) > 7 and words[6] == "DO" else 1
-            step = float(words[11]) if len(words) > 11 and words[10] == "STEP" else 0.0
-            rows.append((words[2], float(words[3]), float(words[4]), count, step))
+            # ROW name site x y orient DO columns BY lines STEP step_x step_y
+            columns = int(words[7]) if len(words) > 7 and words[6] == "DO" else 1
+            lines = int(words[9]) if len(words) > 9 and words[8] == "BY" else 1
+            step_x = float(words[11]) if len(words) > 11 and words[10] == "STEP" else 0.0
+            step_y = float(words[12]) if len(words) > 12 and words[10] == "STEP" else 0.0
+            rows.append(Row(words[2], float(words[3]), float(words[4]), words[5], columns, lines, step_x, step_y))
         elif words[0] == "COMPONENTS":
             in_components = True
-        elif in_components and words[0] == "END" and words[1:2] == ["COMPONENTS"]:
-            in_components = False
-        elif in_components and words[0] == "-" and len(words) >= 3:
-            components.append(words[2])
     if units is None:
         raise CheckError(f"{path}: no UNITS DISTANCE MICRONS")
+    if statement:
+        raise CheckError(f"{path}: unfinished component '{statement[:60]}'")
+    return units, rows, components
+
+
+def def_component(path, statement):
+    words = statement.split()
+    if words[0] != "-" or len(words) < 3:
+        raise CheckError(f"{path}: unparsed component '{statement[:60]}'")
+    match = PLACEMENT.search(statement)
+    if not match:
+        return Component(words[1], words[2], "UNPLACED", None, None, None)
+    status, x, y, orient = match.groups()
+    return Component(words[1], words[2], status, int(x), int(y), orient)
+
+
+def def_contents(path):
+    """Distance units, rows (site, x, y, count, step) and the master of every component."""
+    units, rows, components = read_def(path)
     if not rows:
         raise CheckError(f"{path}: no rows")
     if not components:
         raise CheckError(f"{path}: no components")
-    return units, rows, components
+    return units, [(row.site, row.x, row.y, row.columns, row.step_x) for row in rows], \
+        [component.master for component in components]
 
 
 def core_area(rows, units, sites):
@@ -422,6 +465,570 @@ def name_of_unit(flop):
     return flop.split(".")[0] if "." in flop else "top"
 
 
+# Spare groups and decap
+
+
+ROTATED = {"E", "W", "FE", "FW"}
+SPARE_NAME = re.compile(r"^spare_g(\d{2,})_(\w+)_(0|[1-9]\d*)$")
+FAULTS_SHOWN = 20
+
+
+def limited(faults):
+    """The first faults in full and a count of the rest, so that a broken input stays readable."""
+    if len(faults) <= FAULTS_SHOWN:
+        return faults
+    return faults[:FAULTS_SHOWN] + [f"{len(faults) - FAULTS_SHOWN} more faults like these"]
+
+
+def known_masters(path, components, masters):
+    unknown = sorted({component.master for component in components if component.master not in masters})
+    if unknown:
+        raise CheckError(f"{path}: {len(unknown)} masters are in no LEF, such as {unknown[0]}")
+
+
+def placed(path, components):
+    unplaced = [component.name for component in components if component.status == "UNPLACED"]
+    if unplaced:
+        raise CheckError(f"{path}: {len(unplaced)} components are not placed, such as {unplaced[0]}")
+    return components
+
+
+def box(component, masters, units):
+    """Lower-left and upper-right corner of a placed component in database units."""
+    width, height, _ = masters[component.master]
+    if component.orient in ROTATED:
+        width, height = height, width
+    return (component.x, component.y, component.x + round(width * units), component.y + round(height * units))
+
+
+def is_logic(component, masters):
+    cell_class = masters[component.master][2]
+    return (cell_class[:1] == ["CORE"] and not NO_LOGIC_CLASSES.intersection(cell_class)
+            and not component.name.startswith("spare_"))
+
+
+def read_mix(path, masters):
+    """Spare group mix as {role: (cell, count)} in file order."""
+    mix = {}
+    for number, line in enumerate(read_lines(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3 or not re.fullmatch(r"\w+", words[0]) or not re.fullmatch(r"[1-9]\d*", words[2]):
+            raise CheckError(f"{path}:{number}: unparsed line")
+        role, cell, count = words
+        if role in mix:
+            raise CheckError(f"{path}:{number}: role {role} is given twice")
+        if cell not in masters:
+            raise CheckError(f"{path}:{number}: cell {cell} of role {role} is in no LEF")
+        mix[role] = (cell, int(count))
+    if not mix:
+        raise CheckError(f"{path}: no roles")
+    return mix
+
+
+def group_faults(group, members, mix):
+    """Faults of one group against the mix; members are {(role, index): component}."""
+    faults = []
+    for (role, index), component in sorted(members.items()):
+        if role not in mix:
+            faults.append(f"spare group {group}: {component.name} has role {role}, which is not in the mix")
+            continue
+        cell, count = mix[role]
+        if index >= count:
+            faults.append(f"spare group {group}: {component.name} is extra, the mix has {count} {role}")
+        elif component.master != cell:
+            faults.append(f"spare group {group}: {component.name} is a {component.master}, not {cell}")
+    for role, (cell, count) in mix.items():
+        present = {index for member_role, index in members if member_role == role}
+        if not present:
+            faults.append(f"spare group {group}: no {role} cell")
+            continue
+        for index in range(count):
+            if index not in present:
+                faults.append(f"spare group {group}: spare_g{group}_{role}_{index} is missing")
+    return faults
+
+
+def check_spares(args):
+    masters, _ = lef_masters(args.lef)
+    mix = read_mix(args.mix, masters)
+    units, _, components = read_def(args.def_file)
+    start_units, _, start_components = read_def(args.start_def)
+    known_masters(args.def_file, components, masters)
+    faults = []
+
+    # Groups by name
+    groups = {}
+    spares = []
+    for component in components:
+        if not component.name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(component.name)
+        if not match:
+            faults.append(f"{component.name} does not follow spare_gNN_ROLE_I")
+            continue
+        group, role, index = match.group(1), match.group(2), int(match.group(3))
+        groups.setdefault(group, {})[(role, index)] = component
+        spares.append((group, role, index, component))
+    complete = []
+    for group in sorted(groups, key=int):
+        found = group_faults(group, groups[group], mix)
+        faults += found
+        if not found:
+            complete.append(group)
+
+    # Places kept since the start DEF
+    def where(component, scale):
+        return f"({component.x / scale:.3f}, {component.y / scale:.3f}) {component.orient}"
+
+    start = {component.name: component for component in start_components if component.name.startswith("spare_")}
+    for _, _, _, component in spares:
+        if component.status != "FIXED":
+            faults.append(f"{component.name} is {component.status}, not FIXED")
+        before = start.get(component.name)
+        if before is None:
+            faults.append(f"{component.name} is not in the start DEF")
+        elif before.master != component.master:
+            faults.append(f"{component.name} changed from {before.master} to {component.master}")
+        elif where(before, start_units) != where(component, units):
+            faults.append(f"{component.name} moved from {where(before, start_units)} to {where(component, units)}")
+    routed = {component.name for _, _, _, component in spares}
+    for name in sorted(set(start) - routed):
+        faults.append(f"{name} of the start DEF is missing from the routed DEF")
+
+    # Distance from every logic cell to the nearest complete group
+    logic = placed(args.def_file, [component for component in components if is_logic(component, masters)])
+    if not logic:
+        raise CheckError(f"{args.def_file}: no logic cells")
+    centres = []
+    for group in complete:
+        boxes = [box(component, masters, units) for component in groups[group].values()]
+        centres.append((group, (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / units,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / units))
+    print(f"spares: {len(groups)} groups, {len(complete)} complete, {len(spares)} spare instances, "
+          f"at least {args.min_groups} complete groups")
+    if len(complete) < args.min_groups:
+        faults.append(f"{len(complete)} complete spare groups, fewer than {args.min_groups}")
+    if centres:
+        worst = (-1.0, None, None, None, None)
+        total = 0.0
+        for component in logic:
+            left, bottom, right, top = box(component, masters, units)
+            x = (left + right) / 2 / units
+            y = (bottom + top) / 2 / units
+            distance, group = min((math.hypot(x - group_x, y - group_y), group) for group, group_x, group_y in centres)
+            total += distance
+            if distance > worst[0]:
+                worst = (distance, component, group, x, y)
+        distance, component, group, x, y = worst
+        print(f"spares: worst distance {distance:.3f} um from {component.name} ({component.master}) at "
+              f"({x:.3f}, {y:.3f}) to group {group}, limit {args.radius:g} um")
+        print(f"spares: mean distance {total / len(logic):.3f} um over {len(logic)} logic cells")
+        if distance > args.radius:
+            faults.append(f"{component.name} at ({x:.3f}, {y:.3f}) is {distance:.3f} um from the nearest "
+                          f"complete spare group, over {args.radius:g} um")
+    else:
+        print("spares: no complete group to measure distances to")
+
+    # Hand-off list, from a passing layout only
+    if args.list and not faults:
+        order = {role: position for position, role in enumerate(mix)}
+        spares.sort(key=lambda spare: (int(spare[0]), order.get(spare[1], len(order)), spare[1], spare[2]))
+        try:
+            with open(args.list, "w", newline="") as handle:
+                handle.write("# Spare cells of the routed block, generated by scripts/own_checks.py "
+                             "from the routed DEF\n")
+                table = csv.writer(handle)
+                table.writerow(["instance", "cell", "group", "x_um", "y_um", "orientation"])
+                for group, _, _, component in spares:
+                    table.writerow([component.name, component.master, group, f"{component.x / units:.3f}",
+                                    f"{component.y / units:.3f}", component.orient])
+        except OSError as error:
+            raise CheckError(f"cannot write {args.list}: {error.strerror}")
+        print(f"spares: {len(spares)} spares listed in {args.list}")
+    return limited(faults)
+
+
+class RowArea:
+    """Row rectangles in database units, sorted by their bottom edge for overlap queries."""
+
+    def __init__(self, rows, units, sites):
+        self.rectangles = []
+        self.area = 0.0
+        for row in rows:
+            if row.site not in sites:
+                raise CheckError(f"site {row.site} is in no LEF")
+            width, height = (round(size * units) for size in sites[row.site])
+            right = row.x + (row.columns - 1) * row.step_x + width
+            top = row.y + (row.lines - 1) * row.step_y + height
+            self.rectangles.append((row.y, row.x, right, top))
+            self.area += row.columns * row.lines * width * height
+        self.rectangles.sort()
+        self.bottoms = [rectangle[0] for rectangle in self.rectangles]
+        self.tallest = max((top - bottom for bottom, _, _, top in self.rectangles), default=0)
+
+    def overlap(self, left, bottom, right, top):
+        first = bisect.bisect_left(self.bottoms, bottom - self.tallest)
+        last = bisect.bisect_left(self.bottoms, top)
+        area = 0
+        for row_bottom, row_left, row_right, row_top in self.rectangles[first:last]:
+            width = min(right, row_right) - max(left, row_left)
+            height = min(top, row_top) - max(bottom, row_bottom)
+            if width > 0 and height > 0:
+                area += width * height
+        return area
+
+
+def read_cap_table(path):
+    """Capacitance per decap master in fF."""
+    table = {}
+    for number, line in enumerate(read_lines(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if len(words) != 2:
+                raise ValueError
+            table[words[0]] = float(words[1])
+        except ValueError:
+            raise CheckError(f"{path}:{number}: unparsed line")
+    return table
+
+
+def check_decap(args):
+    masters, sites = lef_masters(args.lef)
+    units, rows, components = read_def(args.def_file)
+    if not rows:
+        raise CheckError(f"{args.def_file}: no rows")
+    known_masters(args.def_file, components, masters)
+    placed(args.def_file, components)
+    rows = RowArea(rows, units, sites)
+    square = units * units
+
+    # Decap cells and what else takes row sites
+    decaps = {}
+    decap_area = 0.0
+    taken = 0
+    for component in components:
+        if component.master.startswith("FILLER"):
+            continue
+        if component.master.startswith("DECAP"):
+            width, height, _ = masters[component.master]
+            decaps[component.master] = decaps.get(component.master, 0) + 1
+            decap_area += width * height
+            continue
+        taken += rows.overlap(*box(component, masters, units))
+    row_area = rows.area / square
+    free_area = row_area - taken / square
+    if free_area <= 0:
+        raise CheckError(f"{args.def_file}: no free row area")
+    share = decap_area / free_area
+
+    for master, count in sorted(decaps.items()):
+        print(f"decap: {count} {master}")
+    print(f"decap: {sum(decaps.values())} decap cells, decap area {decap_area:.3f} um2")
+    print(f"decap: row area {row_area:.3f} um2, free row area {free_area:.3f} um2")
+    print(f"decap: share {share:.3f} of the free row area, at least {args.min_share:g}")
+    faults = []
+    if not decaps:
+        faults.append("no decap cells (DECAP*) are placed")
+    elif share < args.min_share:
+        faults.append(f"decap share {share:.3f} is under {args.min_share:g}")
+
+    if args.cap_table:
+        table = read_cap_table(args.cap_table)
+        missing = sorted(master for master in decaps if master not in table)
+        for master in missing:
+            faults.append(f"decap master {master} has no entry in {args.cap_table}")
+        total = sum(count * table.get(master, 0.0) for master, count in decaps.items())
+        print(f"decap: capacitance estimate {total / 1000:.4g} pF from {args.cap_table}"
+              f"{', leaving out masters without an entry' if missing else ''}")
+    return faults
+
+
+# Scan chains
+
+
+# The timing repair also links scan flops through inverter pairs, whose first inverter can drive logic
+# as well, so an even number of inverters counts as a buffer.
+SCAN_BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_TREE_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+FIRST_STAGE = re.compile(r"^(.*sync.*)stage1(.*)$")
+SECOND_STAGE = re.compile(r"^(.*sync.*)stage2(.*)$")
+CELL_TYPE_SUFFIX = re.compile(r"\$_\w+_$")
+
+
+def synchronizer(name, stage):
+    """Name of the synchronizer of a first or second stage flop, without the stage and the cell type suffix."""
+    match = (FIRST_STAGE if stage == 1 else SECOND_STAGE).match(name)
+    if not match:
+        return None
+    return match.group(1) + "stage" + CELL_TYPE_SUFFIX.sub("", match.group(2))
+
+
+def port_ranges(text):
+    """Ports of a list like 0-13 or 0,2,4-6."""
+    ports = set()
+    for part in text.split(","):
+        match = re.fullmatch(r"(\d+)(?:-(\d+))?", part.strip())
+        if not match:
+            raise CheckError(f"unparsed port list '{text}'")
+        low = int(match.group(1))
+        high = int(match.group(2)) if match.group(2) else low
+        if high < low:
+            raise CheckError(f"unparsed port list '{text}'")
+        ports.update(range(low, high + 1))
+    return ports
+
+
+def ranges_text(ports):
+    parts = []
+    for port in sorted(ports):
+        if parts and parts[-1][1] == port - 1:
+            parts[-1][1] = port
+        else:
+            parts.append([port, port])
+    return ",".join(f"{low}" if low == high else f"{low}-{high}" for low, high in parts) or "none"
+
+
+def read_clock_ports(items):
+    """{clock: ports} from items like clk=0-13."""
+    clocks = {}
+    owner = {}
+    for item in items:
+        clock, _, text = item.partition("=")
+        if not clock or not text:
+            raise CheckError(f"unparsed clock ports '{item}', expected CLOCK=PORTS")
+        ports = port_ranges(text)
+        for port in ports:
+            if port in owner:
+                raise CheckError(f"scan port {port} is given for {owner[port]} and {clock}")
+            owner[port] = clock
+        clocks.setdefault(clock, set()).update(ports)
+    return clocks
+
+
+def check_chains(args):
+    directions = lef_directions(args.lef)
+    instances, drivers, loads = read_netlist(args.netlist, directions)
+    try:
+        chains = read_chains(args.chains)
+    except ChainError as error:
+        raise CheckError(str(error))
+    clocks = read_clock_ports(args.clock_ports)
+    faults = []
+
+    def pin_nets(name, direction):
+        master, pins = instances[name]
+        return [net for pin, net in pins.items() if directions[master].get(pin) == direction]
+
+    def hop(net):
+        """Scan inputs and scan_out ports that a net reaches through buffers and inverters, each with
+        the number of inverters on the way modulo two."""
+        ends = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inverted = pending.pop()
+            if (net, inverted) in seen:
+                continue
+            seen.add((net, inverted))
+            for load, pin in loads.get(net, []):
+                if load == "port":
+                    if pin.startswith("scan_out["):
+                        ends.append((pin, inverted))
+                    continue
+                master = instances[load][0]
+                if pin == "SI" and master.startswith("SDF"):
+                    ends.append((load, inverted))
+                elif SCAN_BUFFER.match(master):
+                    pending.extend((output, inverted) for output in pin_nets(load, "OUTPUT"))
+                elif INVERTER.match(master):
+                    pending.extend((output, 1 - inverted) for output in pin_nets(load, "OUTPUT"))
+        return ends
+
+    def scan_input_source(flop):
+        """What drives a flop's SI, looking back through buffers and inverters."""
+        net = instances[flop][1].get("SI")
+        for _ in range(len(instances) + 1):
+            if net is None:
+                return "nothing"
+            driver = drivers.get(net)
+            if driver is None:
+                return f"the undriven net {net}"
+            name, pin = driver
+            if name == "port":
+                return f"port {net}"
+            master = instances[name][0]
+            if not SCAN_BUFFER.match(master) and not INVERTER.match(master):
+                return f"{master} {name} ({pin})"
+            inputs = pin_nets(name, "INPUT")
+            net = inputs[0] if len(inputs) == 1 else None
+        return "a loop"
+
+    # Chains traced in the netlist
+    listed = {}
+    ports = {}
+    for chain in chains:
+        port = chain["port"]
+        if port in ports:
+            faults.append(f"chain {port} is listed twice")
+            continue
+        ports[port] = chain
+        if len(chain["flops"]) != chain["length"]:
+            faults.append(f"chain {port} lists {len(chain['flops'])} flops, not its length {chain['length']}")
+        for flop in chain["flops"]:
+            if flop in listed:
+                faults.append(f"flop {flop} is on chains {listed[flop]} and {port}")
+            listed.setdefault(flop, port)
+            if flop not in instances:
+                faults.append(f"flop {flop} of chain {port} is not in the netlist")
+            elif not instances[flop][0].startswith("SDF"):
+                faults.append(f"flop {flop} of chain {port} is a {instances[flop][0]}, not a scan flop")
+            if flop.startswith("spare_"):
+                faults.append(f"spare flop {flop} is on chain {port}")
+
+        start = f"scan_in[{port}]"
+        if drivers.get(start) != ("port", start):
+            faults.append(f"chain {port}: the netlist has no input port {start}")
+            continue
+        traced = []
+        net = start
+        source = start
+        while True:
+            ends = hop(net)
+            if len(ends) > 1:
+                faults.append(f"chain {port}: {source} reaches {len(ends)} scan inputs or outputs "
+                              f"({', '.join(sorted(end for end, _ in ends)[:3])})")
+                break
+            if not ends:
+                text = f"chain {port}: {source} reaches no scan input and no scan_out through buffers and inverters"
+                if len(traced) < len(chain["flops"]) and chain["flops"][len(traced)] in instances:
+                    expected = chain["flops"][len(traced)]
+                    text += f", and the SI of the listed {expected} is driven by {scan_input_source(expected)}"
+                faults.append(text)
+                break
+            end, inverted = ends[0]
+            if inverted:
+                faults.append(f"chain {port}: {source} reaches {end} through an odd number of inverters")
+                break
+            if end.startswith("scan_out["):
+                if end != f"scan_out[{port}]":
+                    faults.append(f"chain {port}: {source} reaches {end}")
+                traced.append(None)
+                break
+            if end in traced:
+                faults.append(f"chain {port}: {source} loops back to {end}")
+                break
+            traced.append(end)
+            outputs = [net for pin, net in instances[end][1].items() if pin == "QN"]
+            if not outputs:
+                faults.append(f"chain {port}: QN of {end} is open")
+                break
+            net = outputs[0]
+            source = end
+
+        # Order against the list; None stands for scan_out
+        expected = chain["flops"] + [None]
+        for position, flop in enumerate(traced):
+            if flop != expected[position]:
+                faults.append(f"chain {port}: position {position} is {flop or 'scan_out'} in the netlist and "
+                              f"{expected[position] or 'scan_out'} in the chain list")
+                break
+
+    # Chains by clock
+    by_clock = {}
+    for chain in ports.values():
+        by_clock.setdefault(chain["clock"], []).append(chain)
+    for clock in sorted(set(by_clock) - set(clocks)):
+        faults.append(f"chains {ranges_text(chain['port'] for chain in by_clock[clock])} shift on {clock}, "
+                      f"for which no ports are given")
+    for clock, given in sorted(clocks.items()):
+        found = {chain["port"] for chain in by_clock.get(clock, [])}
+        if found != given:
+            faults.append(f"{clock}: {len(found)} chains on ports {ranges_text(found)}, where {len(given)} ports "
+                          f"are given ({ranges_text(given)})")
+
+    # Clock of every chain flop, back through the tree to a port
+    sources = {}
+
+    def clock_source(net):
+        path = []
+        result = None
+        while result is None:
+            if net in sources:
+                result = sources[net]
+                break
+            if net is None or len(path) > len(instances):
+                result = "an open or looped clock net"
+                break
+            path.append(net)
+            driver = drivers.get(net)
+            if driver is None:
+                result = f"the undriven net {net}"
+                break
+            name, pin = driver
+            if name == "port":
+                result = f"port {net}"
+                break
+            master, pins = instances[name]
+            if CLOCK_TREE_CELL.match(master):
+                inputs = pin_nets(name, "INPUT")
+                net = inputs[0] if len(inputs) == 1 else None
+            elif master.startswith("ICG") and pin == "GCLK":
+                net = pins.get("CLK")
+            else:
+                result = f"{master} {name}"
+        for step in path:
+            sources[step] = result
+        return result
+
+    wrong_clocks = {}
+    for chain in ports.values():
+        for flop in chain["flops"]:
+            if flop not in instances:
+                continue
+            source = clock_source(instances[flop][1].get("CLK"))
+            if source != f"port {chain['clock']}":
+                wrong_clocks.setdefault((chain["clock"], source), []).append(flop)
+    for (clock, source), flops in sorted(wrong_clocks.items()):
+        faults.append(f"{len(flops)} flops of {clock} chains are clocked from {source}, such as {flops[0]}")
+
+    # Synchronizer pairs and balance
+    pairs = {}
+    for chain in ports.values():
+        flops = chain["flops"]
+        for position, flop in enumerate(flops):
+            first = synchronizer(flop, 1)
+            if first is None:
+                continue
+            if position == len(flops) - 1:
+                faults.append(f"chain {chain['port']} ends on the synchronizer first stage {flop}")
+            elif synchronizer(flops[position + 1], 2) != first:
+                faults.append(f"chain {chain['port']}: the synchronizer first stage {flop} is followed by "
+                              f"{flops[position + 1]}, not by its own second stage")
+            else:
+                pairs[chain["clock"]] = pairs.get(chain["clock"], 0) + 1
+    for clock, clock_chains in sorted(by_clock.items()):
+        lengths = [len(chain["flops"]) for chain in clock_chains]
+        allowed = 1 + pairs.get(clock, 0)
+        print(f"chains: {clock} {len(clock_chains)} chains of {min(lengths)} to {max(lengths)} flops, "
+              f"{pairs.get(clock, 0)} synchronizer pairs")
+        if max(lengths) - min(lengths) > allowed:
+            faults.append(f"{clock}: chain lengths {min(lengths)} to {max(lengths)} differ by more than {allowed}")
+
+    # Every scan flop on a chain, spares left out
+    scan_flops = [name for name, (master, _) in instances.items() if master.startswith("SDF")]
+    spares = [name for name in scan_flops if name.startswith("spare_") and name not in listed]
+    unchained = [name for name in scan_flops if name not in listed and not name.startswith("spare_")]
+    if unchained:
+        faults.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
+    print(f"chains: {len(listed)} scan flops on {len(ports)} chains, {len(spares)} spare scan flops left out")
+    return limited(faults)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     checks = parser.add_subparsers(dest="check", required=True)
@@ -452,6 +1059,32 @@ def main():
     parser_hold.add_argument("--prefix", default="hold", help="name prefix of the hold repair's buffers")
     parser_hold.add_argument("--max-scan", type=int, default=SCAN_HOLD_BUFFERS_MAX)
     parser_hold.set_defaults(run=check_hold_buffers)
+
+    parser_spares = checks.add_parser("spares", help="spare gate groups for metal-only fixes")
+    parser_spares.add_argument("--def", dest="def_file", required=True, help="DEF of the routed layout")
+    parser_spares.add_argument("--start-def", required=True, help="DEF of the stage that placed the spares")
+    parser_spares.add_argument("--mix", required=True, help="roles, cells and counts of a group")
+    parser_spares.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser_spares.add_argument("--min-groups", type=int, default=SPARE_GROUPS_MIN)
+    parser_spares.add_argument("--radius", type=float, default=SPARE_RADIUS_UM,
+                               help="largest distance in um from a logic cell to a complete group")
+    parser_spares.add_argument("--list", help="CSV of the spares for the hand-off")
+    parser_spares.set_defaults(run=check_spares)
+
+    parser_decap = checks.add_parser("decap", help="decap share of the free row area")
+    parser_decap.add_argument("--def", dest="def_file", required=True, help="DEF of the routed layout")
+    parser_decap.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser_decap.add_argument("--min-share", type=float, default=DECAP_SHARE_MIN)
+    parser_decap.add_argument("--cap-table", help="capacitance in fF of each decap master")
+    parser_decap.set_defaults(run=check_decap)
+
+    parser_chains = checks.add_parser("chains", help="scan chains traced in the routed netlist")
+    parser_chains.add_argument("--netlist", required=True, help="routed Verilog netlist")
+    parser_chains.add_argument("--chains", required=True, help="chain list of the scan stitch")
+    parser_chains.add_argument("--lef", action="append", required=True, help="cell and macro LEF")
+    parser_chains.add_argument("--clock-ports", action="append", required=True,
+                               help="scan ports that shift on a clock, such as clk=0-13")
+    parser_chains.set_defaults(run=check_chains)
 
     args = parser.parse_args()
     try:
