@@ -74,7 +74,7 @@ $(BUILD)/floorplan/scan.sha: FORCE $(BUILD)/floorplan/pdn.odb
 $(BUILD)/floorplan/scan.odb: $(BUILD)/floorplan/scan.sha
 	LOAD_DB=$(BUILD)/floorplan/pdn.odb OUT_DB=$@ OUT_DEF=$(@D)/scan.def $(call run_layout,flow/scan.tcl,$(@D)/scan.log)
 
-# Placement: global, scan stitch, repair, detailed, each from the stage before
+# Placement: global, scan stitch, repair, spare gates, detailed, each from the stage before
 PLACE_SCRIPTS := flow/timing.tcl flow/padding.tcl $(FUNC_SDC) $(RC_TCL) $(LOAD_SCRIPTS) $(KIT)
 
 $(BUILD)/place/global.sha: FORCE $(BUILD)/floorplan/scan.odb
@@ -97,11 +97,17 @@ $(BUILD)/place/repair.sha: FORCE $(BUILD)/place/stitch.odb
 $(BUILD)/place/repair.odb: $(BUILD)/place/repair.sha
 	LOAD_DB=$(BUILD)/place/stitch.odb OUT_DB=$@ OUT_DEF=$(@D)/repair.def $(call run_layout,flow/place_repair.tcl,$(@D)/repair.log)
 
-$(BUILD)/place/detail.sha: FORCE $(BUILD)/place/repair.odb
-	$(call stamp,$(BUILD)/place/repair.odb $(BUILD)/rules/rules.tcl flow/place_detail.tcl $(PLACE_SCRIPTS),$(DONT_USE_CELLS))
+$(BUILD)/place/spares.sha: FORCE $(BUILD)/place/repair.odb
+	$(call stamp,$(BUILD)/place/repair.odb flow/spares.tcl $(SPARE_MIX) $(LOAD_SCRIPTS) $(KIT),$(SPARE_SETTINGS))
+
+$(BUILD)/place/spares.odb: $(BUILD)/place/spares.sha
+	LOAD_DB=$(BUILD)/place/repair.odb OUT_DB=$@ OUT_DEF=$(@D)/spares.def $(call run_layout,flow/spares.tcl,$(@D)/spares.log)
+
+$(BUILD)/place/detail.sha: FORCE $(BUILD)/place/spares.odb
+	$(call stamp,$(BUILD)/place/spares.odb $(BUILD)/rules/rules.tcl flow/place_detail.tcl $(PLACE_SCRIPTS),$(DONT_USE_CELLS))
 
 $(BUILD)/place/gaeta_ser.odb: $(BUILD)/place/detail.sha
-	LOAD_DB=$(BUILD)/place/repair.odb RULES=$(BUILD)/rules/rules.tcl \
+	LOAD_DB=$(BUILD)/place/spares.odb RULES=$(BUILD)/rules/rules.tcl \
 	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/place_detail.tcl,$(@D)/detail.log)
 
 # Placed netlist, with the scan flops
@@ -165,8 +171,10 @@ include tools/scan_sim.mk
 include tools/fourstate.mk
 
 # Targets of the routed layout that the sign-off command does not measure
-.PHONY: own-checks check-utilization check-slvt check-insertion check-instances check-hold-buffers signoff
-own-checks: check-utilization check-slvt check-insertion check-instances check-hold-buffers
+.PHONY: own-checks check-utilization check-slvt check-insertion check-instances check-hold-buffers check-spares \
+  check-decap check-chains signoff
+own-checks: check-utilization check-slvt check-insertion check-instances check-hold-buffers check-spares check-decap \
+  check-chains
 
 check-utilization: $(BUILD)/final/gaeta_ser.odb
 	python3 scripts/own_checks.py utilization --start-def $(BUILD)/floorplan/scan.def --def $(BUILD)/final/gaeta_ser.def \
@@ -184,6 +192,21 @@ check-instances: $(BUILD)/final/gaeta_ser.odb
 # Hold buffers by what they serve, on the routed netlist
 check-hold-buffers: $(BUILD)/final/gaeta_ser.v
 	python3 scripts/own_checks.py hold-buffers --netlist $(BUILD)/final/gaeta_ser.v $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+
+# Spare groups: mix, places kept since the spare stage, distance from every logic cell to a whole group
+check-spares: $(BUILD)/final/gaeta_ser.odb
+	python3 scripts/own_checks.py spares --def $(BUILD)/final/gaeta_ser.def --start-def $(BUILD)/place/spares.def \
+	  --mix $(SPARE_MIX) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+# Decap area against the free row area
+check-decap: $(BUILD)/final/gaeta_ser.odb
+	python3 scripts/own_checks.py decap --def $(BUILD)/final/gaeta_ser.def\
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+# Chains as routed, traced from port to port against the chain list of the stitch after the tree
+check-chains: $(BUILD)/final/gaeta_ser.v
+	python3 scripts/own_checks.py chains --netlist $(BUILD)/final/gaeta_ser.v --chains $(BUILD)/cts/scan_chains.txt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --clock-ports clk=0-13 --clock-ports hclk=14-15
 
 # Whole sign-off from a clean build folder: the layout to GDS, the own checks and the sign-off command
 signoff:

@@ -52,3 +52,13 @@ export STRAP_WIDTH := 1.6
 
 # Placement
 export PLACE_DENSITY := 0.62
+
+# Spare gates
+# An 8 by 4 grid below the RAM ring puts every site within 19 um of a grid point, and the rows of the
+# grid that continue into the ring give each channel between its RAMs two groups.
+export SPARE_MIX         := flow/spare_mix.txt
+export SPARE_COLUMNS     := 8
+export SPARE_GRID_ROWS   := 4
+export SPARE_GROUP_ROWS  := 4
+export SPARE_EDGE_MARGIN := 5
+SPARE_SETTINGS := $(SPARE_COLUMNS) $(SPARE_GRID_ROWS) $(SPARE_GROUP_ROWS) $(SPARE_EDGE_MARGIN) $(MACRO_HALO)

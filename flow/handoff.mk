@@ -22,7 +22,7 @@ corner_of = $(lastword $(subst _, ,$(1)))
 HANDOFF_STEMS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_CORNER_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/gaeta_ser_$(corner),.lib .spef))
 HANDOFF_VIEWS := $(HANDOFF)/gaeta_ser.gds $(HANDOFF)/gaeta_ser.lef $(HANDOFF)/gaeta_ser_pins.csv $(HANDOFF)/gaeta_ser.v \
-  $(HANDOFF)/gaeta_ser_physical.v $(HANDOFF)/gaeta_ser_scan.txt $(HANDOFF_CORNER_VIEWS) \
+  $(HANDOFF)/gaeta_ser_physical.v $(HANDOFF)/gaeta_ser_scan.txt $(HANDOFF)/gaeta_ser_spares.csv $(HANDOFF_CORNER_VIEWS) \
   $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF)/gaeta_ser_$(stem).sdc)
 HANDOFF_CHECKS := $(HANDOFF_WORK)/check_gds.txt $(HANDOFF_WORK)/check_netlist.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_abstract_$(corner).txt) \
@@ -82,6 +82,15 @@ $(HANDOFF_WORK)/scan.sha: FORCE $(BUILD)/cts/gaeta_ser.odb $(HANDOFF)/gaeta_ser.
 
 $(HANDOFF)/gaeta_ser_scan.txt: $(HANDOFF_WORK)/scan.sha
 	python3 scripts/scan_chains.py --chains $(BUILD)/cts/scan_chains.txt --netlist $(HANDOFF)/gaeta_ser.v --out $@.tmp
+	mv $@.tmp $@
+
+# Spare gates: instance, cell, group and place, from the routed DEF
+$(HANDOFF_WORK)/spares.sha: FORCE $(BUILD)/final/gaeta_ser.odb
+	$(call stamp,$(BUILD)/final/gaeta_ser.def $(BUILD)/place/spares.def $(SPARE_MIX) scripts/own_checks.py,)
+
+$(HANDOFF)/gaeta_ser_spares.csv: $(HANDOFF_WORK)/spares.sha
+	python3 scripts/own_checks.py spares --def $(BUILD)/final/gaeta_ser.def --start-def $(BUILD)/place/spares.def \
+	  --mix $(SPARE_MIX) $(addprefix --lef ,$(CELL_VIEWS)) --list $@.tmp
 	mv $@.tmp $@
 
 # Parasitics and functional timing model, one session a corner

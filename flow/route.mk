@@ -16,6 +16,13 @@ export HOLD_MARGIN := 12
 # Hold cells, free for hold repair from the clock tree on
 export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
+# Decap
+# The L cells: the kit's Liberty gives decap cells no leakage, and the estimate in the specification,
+# section Decoupling, finds the flavours alike (see there). Bins of 10 um rank the regions by power.
+export DECAP_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+export DECAP_BIN := 10
+export DECAP_SHARE := 0.6
+
 # Routing
 export ROUTE_ADJUSTMENT := 0.25
 export ROUTE_THREADS := 8
@@ -54,12 +61,21 @@ $(BUILD)/route/global.odb: $(BUILD)/route/global.sha
 	LOAD_DB=$(BUILD)/cts/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl REPORTS=$(@D) \
 	OUT_DB=$@ OUT_DEF=$(@D)/global.def $(call run_layout,flow/route_global.tcl,$(@D)/global.log)
 
+# Decap in the free sites
+$(BUILD)/route/decap.sha: FORCE $(BUILD)/route/global.odb
+	$(call stamp,$(BUILD)/route/global.odb $(BUILD)/rules/rules.tcl flow/decap.tcl flow/route.mk flow/timing.tcl \
+	  $(FUNC_SDC) $(RC_TCL) $(LOAD_SCRIPTS) $(KIT),$(DECAP_CELLS) $(DECAP_BIN) $(DECAP_SHARE) $(FILL_CELLS))
+
+$(BUILD)/route/decap.odb: $(BUILD)/route/decap.sha
+	LOAD_DB=$(BUILD)/route/global.odb RULES=$(BUILD)/rules/rules.tcl \
+	OUT_DB=$@ OUT_DEF=$(@D)/decap.def $(call run_layout,flow/decap.tcl,$(@D)/decap.log)
+
 # Detailed route and fillers, the final database and DEF
-$(BUILD)/final/route.sha: FORCE $(BUILD)/route/global.odb
-	$(call stamp,$(BUILD)/route/global.odb $(BUILD)/rules/rules.tcl flow/route.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(ROUTE_ITERATIONS) $(FILL_CELLS))
+$(BUILD)/final/route.sha: FORCE $(BUILD)/route/decap.odb
+	$(call stamp,$(BUILD)/route/decap.odb $(BUILD)/rules/rules.tcl flow/route.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(ROUTE_ITERATIONS) $(FILL_CELLS))
 
 $(BUILD)/final/gaeta_ser.odb: $(BUILD)/final/route.sha
-	LOAD_DB=$(BUILD)/route/global.odb RULES=$(BUILD)/rules/rules.tcl REPORTS=$(BUILD)/route \
+	LOAD_DB=$(BUILD)/route/decap.odb RULES=$(BUILD)/rules/rules.tcl REPORTS=$(BUILD)/route \
 	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/route.tcl,$(BUILD)/route/route.log)
 
 # GDS with the kit's cell layouts

@@ -73,6 +73,8 @@ proc scan_flops_on {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
+    # Spare flops hang on the tree but belong to no chain
+    if {[string match "spare_*" [$inst getName]]} continue
     if {[string match "SDFH*" $master] && $pin eq "CLK"} {
       lappend flops $inst
     } elseif {[regexp {^(BUF|INV|ICG)} $master]} {

@@ -55,11 +55,15 @@ if step gds "${make_cmd[@]}" gds; then
   step insertion_delay "${make_cmd[@]}" check-insertion
   step placed_instances "${make_cmd[@]}" check-instances
   step hold_buffers "${make_cmd[@]}" check-hold-buffers
+  step spares "${make_cmd[@]}" check-spares
+  step decap "${make_cmd[@]}" check-decap
+  step chains "${make_cmd[@]}" check-chains
   echo "== sign-off command: $signoff_exe run $config ${signoff_args[*]}"
   "$signoff_exe" run "$config" --out "$build/signoff/gaeta_ser" "${signoff_args[@]}" > "$logs/signoff.log" 2>&1
   tail -5 "$logs/signoff.log"
 else
-  for key in handoff rule_report scan_sim fourstate utilization slvt_share insertion_delay placed_instances hold_buffers; do
+  for key in handoff rule_report scan_sim fourstate utilization slvt_share insertion_delay placed_instances hold_buffers \
+    spares decap chains; do
     skip $key
   done
   echo "sign-off command not run: the layout did not reach GDS" > "$logs/signoff.log"
