@@ -113,3 +113,16 @@ $(BUILD)/final/gaeta_ser.png: $(BUILD)/final/picture.sha
 	$(call run_picture,flow/picture_units.tcl,$(@D)/picture.log)
 	magick $(@D)/units.png +dither -colors $(PICTURE_COLOURS) -strip -define png:exclude-chunks=date,time PNG8:$@
 	rm $(@D)/units.png
+
+# Picture of the routed layout with the spare groups and the decap cells
+.PHONY: picture-spares
+picture-spares: $(BUILD)/final/spares.png
+
+$(BUILD)/final/picture_spares.sha: FORCE $(BUILD)/final/gaeta_ser.odb
+	$(call stamp,$(BUILD)/final/gaeta_ser.def flow/picture_spares.tcl flow/route.mk,$(PICTURE_COLOURS))
+
+$(BUILD)/final/spares.png: $(BUILD)/final/picture_spares.sha
+	PICTURE_DEF=$(BUILD)/final/gaeta_ser.def PICTURE=$(@D)/spares_full.png \
+	$(call run_picture,flow/picture_spares.tcl,$(@D)/picture_spares.log)
+	magick $(@D)/spares_full.png +dither -colors $(PICTURE_COLOURS) -strip -define png:exclude-chunks=date,time PNG8:$@
+	rm $(@D)/spares_full.png
