@@ -46,6 +46,13 @@ max = 89.49
 figure = "placed_cells"
 max = 70000
 
+# Release 1.2 keeps these with the spare gates counted. The clk insertion cap of the specification
+# binds the latest register, which make check-insertion reads; the sign-off command measures the
+# mean clock arrival, which is held to the same cap here.
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.35
+
 # Port drivers and budgets in functional mode
 # The interface budgets are locked. Clocks, resets and test pins get the same driver as every other input.
 [[timing.port]]
