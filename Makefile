@@ -200,8 +200,13 @@ check-spares: $(BUILD)/final/gaeta_ser.odb
 
 # Decap area against the free row area
 check-decap: $(BUILD)/final/gaeta_ser.odb
-	python3 scripts/own_checks.py decap --def $(BUILD)/final/gaeta_ser.def\
+	python3 scripts/own_checks.py decap --def $(BUILD)/final/gaeta_ser.def --cap-table flow/decap_cells.txt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+# Capacitance and leakage of the kit's decap cells, estimated by circuit simulation; the table is committed
+.PHONY: decap-table
+decap-table:
+	python3 scripts/decap_estimate.py --out flow/decap_cells.txt
 
 # Chains as routed, traced from port to port against the chain list of the stitch after the tree
 check-chains: $(BUILD)/final/gaeta_ser.v

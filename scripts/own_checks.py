@@ -681,14 +681,14 @@ class RowArea:
 
 
 def read_cap_table(path):
-    """Capacitance per decap master in fF."""
+    """Capacitance per decap master in fF, the second field of each line; later fields are other figures."""
     table = {}
     for number, line in enumerate(read_lines(path), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
         try:
-            if len(words) != 2:
+            if len(words) < 2:
                 raise ValueError
             table[words[0]] = float(words[1])
         except ValueError:

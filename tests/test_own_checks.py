@@ -285,6 +285,23 @@ def test_decap_master_missing_from_cap_table_fails(tmp_path):
     assert "decap master DECAPx1_ASAP7_75t_L has no entry" in result.stdout
 
 
+def test_decap_cap_table_with_later_figures_passes(tmp_path):
+    # The estimate's table carries leakage and a second corner after the capacitance.
+    table = edited(tmp_path, "decap/caps.txt", lambda text: text.replace("DECAPx1_ASAP7_75t_L 0.2\n",
+                                                                        "DECAPx1_ASAP7_75t_L 0.2 0.17 0.002\n"))
+    result = decap(DECAP / "final.def", "--cap-table", table)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "capacitance estimate 0.0172 pF" in result.stdout
+
+
+def test_decap_cap_table_line_without_capacitance_fails(tmp_path):
+    table = edited(tmp_path, "decap/caps.txt", lambda text: text.replace("DECAPx1_ASAP7_75t_L 0.2\n",
+                                                                        "DECAPx1_ASAP7_75t_L\n"))
+    result = decap(DECAP / "final.def", "--cap-table", table)
+    assert result.returncode == 1
+    assert "unparsed line" in result.stdout
+
+
 def test_decap_without_site_fails(tmp_path):
     lef = edited(tmp_path, "decap/cells.lef", lambda text: text.replace("coresite", "othersite"))
     result = run("decap", "--def", DECAP / "final.def", "--lef", lef)
