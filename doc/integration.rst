@@ -19,7 +19,7 @@ File                          Contents and what it rests on
 ============================  ===================================================================
 ``gaeta_ser.gds``             the signed-off GDS, byte for byte. The RAMs are empty cells, since
                               the kit has no layout for them. ASAP7 has no metal fill rules, so
-                              there is no fill, and every row is filled with filler cells.
+                              there is no fill, and every free site holds a decap or filler cell.
 ``gaeta_ser.lef``             abstract: size, every signal pin with its layer and shape, VDD and
                               VSS pins on the M9 straps, and obstructions over M1 to M9 with the
                               reserved M6 and M7 tracks left open
@@ -28,7 +28,7 @@ File                          Contents and what it rests on
                               parasitics and a constraint set without driving cells
 ``gaeta_ser_pins.csv``        every signal pin by edge in order, with layer, centre and shape
 ``gaeta_ser.v``               routed netlist without fillers and taps
-``gaeta_ser_physical.v``      routed netlist with fillers, taps and supply connections
+``gaeta_ser_physical.v``      routed netlist with decap, fillers, taps and supply connections
 ``gaeta_ser_ss.spef``,        extracted parasitics at each corner. The kit has one extraction rule
 ``gaeta_ser_ff.spef``         set, so both files carry the same wires.
 ``gaeta_ser_func_ss.sdc``,    stand-alone constraints for each mode and corner, with the clock
@@ -36,6 +36,8 @@ File                          Contents and what it rests on
 ``gaeta_ser_shift_ss.sdc``,
 ``gaeta_ser_shift_ff.sdc``
 ``gaeta_ser_scan.txt``        each scan chain's ports, clock, length and flops in order
+``gaeta_ser_spares.csv``      every spare cell with its cell, group, lower-left corner and
+                              orientation
 ============================  ===================================================================
 
 Both RAM types (``fakeram_256x64`` and ``fakeram7_64x28``) have a typical view only, which both
@@ -71,8 +73,8 @@ straps, so the chip's grid must connect to pins under an obstruction.
 The IR analysis assumes that the chip feeds each net from bumps every 40 um in x and y, on a grid
 centred on the die, with the VSS bumps 20 um from the VDD bumps in both directions, and that each
 bump reaches the block through a 16 um pad on the nearest full M9 strap of its net. The chip must
-provide at least that. With it, the static drop at the workload's power was 2.52% on VDD and 2.23%
-on VSS (run signoff-eighth), against the specification's 3% for the block. In a chip the block's drop
+provide at least that. With it, the static drop at the workload's power was 2.53% on VDD and 2.14%
+on VSS (run signoff-ninth), against the specification's 3% for the block. In a chip the block's drop
 adds to the drop of the chip's own grid, so the chip's share of the limit is what is left. Fed from
 a single point a bump, the same grid read about 4% (run ir-bumps).
 
@@ -90,21 +92,23 @@ Clocks
 
 ``clk`` (909 ps) and ``hclk`` (2.5 ns) are asynchronous. Both enter on the south edge, clk at
 x = 114.9 um near the middle and hclk at x = 98.7 um. The clk tree runs on M5 to M7 and reaches
-14,471 registers and the ten RAM clock pins.
+14,549 registers, 78 spare flops among them, and the ten RAM clock pins. The hclk tree reaches 121
+registers, two of them spare flops.
 
 ================  ==================================  ==================================
 Corner            clk insertion, registers            hclk insertion, registers
 ================  ==================================  ==================================
-SS                234 to 263 ps, mean 255 ps          68 to 69 ps, mean 69 ps
-FF                137 to 160 ps, mean 153 ps          40 ps, mean 40 ps
+SS                220 to 239 ps, mean 231 ps          74 to 75 ps, mean 74 ps
+FF                129 to 147 ps, mean 139 ps          45 to 46 ps, mean 45 ps
 ================  ==================================  ==================================
 
 The column reader and DMA tiles are balanced to the same clk insertion figure. Balance them
-against the mean arrival, 255 ps at SS and 153 ps at FF, because every port budget below counts
-from it. The stream port registers lie within 7 ps of that mean. These figures are the router's
-extraction in run signoff-eighth, where sign-off's own clock check read a mean of 257 ps at SS
-and 155 ps at FF and passed. Sign-off counts the scan chain ends as port registers too, and one of
-them, ``u_ring.g_bank[1].data_register[126]``, lies 16.5 ps before the mean at FF.
+against the mean arrival, 231 ps at SS and 139 ps at FF, because every port budget below counts
+from it. The stream port registers lie within 8 ps of that mean. These figures are the router's
+extraction in run signoff-ninth, where sign-off's own clock check read a mean of 233 ps at SS
+and 140 ps at FF and passed, with every port register (the scan chain ends among them) within
+8.6 ps of the mean. The tree of release 1.1 was 25 ps longer, so a chip balanced to 1.1 must be
+balanced again.
 
 Port budgets
 ------------
@@ -129,9 +133,9 @@ only its reset synchronizer, within one period of its clock.
 
 The stand-alone constraint files turn each port delay into numbers from the register nearest the
 mean arrival, early for minimum and late for maximum delays, so they lose the common clock path
-credit that sign-off takes on output paths. At SS in run signoff-eighth that made the worst output
-setup slack 10.1 ps and the worst output hold slack 10.8 ps smaller than signed off in functional
-mode, and at FF 5.8 ps and 9.1 ps. A path from a reset
+credit that sign-off takes on output paths. At SS in run signoff-ninth that made the worst output
+setup slack and the worst output hold slack 10.2 ps smaller than signed off in functional mode,
+and at FF 12.5 ps and 5.5 ps. A path from a reset
 pin to an output, which only a maximum delay bounds, reads one clock arrival better than signed off.
 The only such path is ``rst_n`` to ``s_axis_tready`` in shift mode.
 
@@ -169,15 +173,55 @@ Chains   Clock      Length              Ports
 Each link is taken from a flop's inverted output, so a chain of odd length delivers its bits
 inverted. ``gaeta_ser_scan.txt`` lists each chain's flops in order from ``scan_in``. The scan
 shift simulation passed a pattern through every chain of the routed netlist in run
-signoff-eighth. No test patterns are delivered, and shift timing is the sign-off's shift mode at
-SS and FF, with 741 ps of setup and 10.4 ps of hold slack.
+signoff-ninth. No test patterns are delivered, and shift timing is the sign-off's shift mode at
+SS and FF, with 739 ps of setup and 8.4 ps of hold slack.
 
 The chains follow the clock tree, not the floorplan. They are stitched by location after the first
 placement and again once the tree is built, so that the flops of one leaf buffer stand together
 and each link between leaves goes from a later to an earlier clock. A chain therefore wanders
 over the part of the die that its subtrees cover, and its ends reach the south-edge ports over
-longer wires. The order of release 1.0 differs, so patterns made for 1.0 do not fit 1.1: take the
-order from ``gaeta_ser_scan.txt`` of the same build.
+longer wires. The order follows each build's tree, and releases 1.0, 1.1 and 1.2 all differ, so
+patterns fit only the release that they were made for: take the order from ``gaeta_ser_scan.txt``
+of the same build. ``make check-chains`` traces every chain in the routed netlist from port to
+port and holds it to that list.
+
+Spare gates
+-----------
+
+The block carries 40 groups of spare cells for fixes that change only the metal layers, one
+on each point of a grid of about 28 by 25 um, and two in each channel between the ring RAMs. Every
+logic cell is within 19.0 um of the centre of a group (run signoff-ninth). A group holds two
+INVx1, an INVx3, two BUFx2, a BUFx3, an HB1xp67 hold cell, two NAND2x1, two NOR2x1, an AOI21x1,
+an OAI21x1, an XOR2x2, an XNOR2x2, two SDFHx1 scan flops, a TIELOx1 and a TIEHIx1.
+``gaeta_ser_spares.csv`` lists them, and the specification's section Spare gates gives the
+reasons for the mix.
+
+Every input of a group is tied to its TIELOx1 (net ``spare_gNN_low``), and every output but the
+TIELOx1's is open. The spare flops are already on the clock tree and timed: those of group 03
+(beside the AHB slave) on hclk, all others on clk. Their SI and SE are tied low, and they are on
+no scan chain. A fix works like this:
+
+1. Take the nearest group from the list, and the cells that the fix needs from it.
+2. Disconnect each input that the fix uses from ``spare_gNN_low`` and connect it to its new net,
+   and connect the output to the pins that it now drives. A flop needs only D and QN, and SE
+   stays tied low unless the fix also relinks a chain through the flop.
+3. Route only the changed nets again, on the existing cells, and extract and time the block at
+   both corners in both modes. Hold on a new short path can take the group's HB1xp67.
+4. Run the sign-off with a [frozen] table that keeps the base layers, so that it proves no cell
+   was added, removed or moved.
+
+The spares, their tie nets and the decap cells are dont_touch or fixed in the database, so repair
+in a fix does not move them. The tie nets are short and run on M2 to M4 inside their group.
+
+Decoupling
+----------
+
+Decap cells fill 60% of the free row area, about 8,600 um2 in 46,434 cells of the kit's L
+flavour, placed where the timer's estimate of the switching power is highest (the clock tree's
+leaves, the packer and the lanes). Their capacitance is estimated at 136 pF between VDD and VSS
+at TT by circuit simulation of the kit's cells, since the kit's Liberty gives none. The chip's
+dynamic drop analysis can take that figure, as an estimate. The decap cells' leakage is below
+1 uW, and they carry no Liberty view, so the power figures leave them out.
 
 What was not checked
 --------------------
@@ -189,13 +233,15 @@ What was not checked
 - The IR figures assume the bump and pad feed given above. Electromigration was not checked, as
   the kit gives no current limits.
 - The timing of the block inside a chip, with the chip's own clock tree and wires, is for the
-  chip's flat timing run. The block's hold slack at FF is 10.4 ps (run signoff-eighth), and a
+  chip's flat timing run. The block's hold slack at FF is 8.4 ps (run signoff-ninth), and a
   flat run that reads a few ps less at the block's ports or registers should be expected.
 - The deck checked a fifth of the die's 10 um windows, drawn at random, in each sign-off run.
+- No metal-only fix was made with the spare cells, and no dynamic drop analysis was run with the
+  decap. The decap's capacitance and leakage are estimates from the kit's transistor models.
 - Sign-off's comparison of the RTL with the routed netlist proves 44,748 of its 44,763 compare
   points. Fifteen register bits, ``u_egress.head_bytes`` and ``u_egress.spare_bytes`` bits 0 to 4
   and ``u_level_track.e1_steps`` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles with
   no difference. Their next states are sums of many small terms (the count of the 32 TKEEP bits
   and the step count over the lanes), which synthesis builds as adder trees of another shape, and
-  the comparison's SAT sweep left them undecided within its conflict limit (run signoff-eighth).
-  The same held in release 1.0.
+  the comparison's SAT sweep left them undecided within its conflict limit (run signoff-ninth).
+  The same held in releases 1.0 and 1.1.

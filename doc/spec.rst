@@ -394,6 +394,111 @@ matched to the ports from west to east. Shift at 100 MHz has ample setup time fo
 wires. For example, a leaf buffer that clocks 23 flops gives 22 links with no unshared clock
 buffer and one link to its sibling with one.
 
+Spare gates
+-----------
+
+The block carries spare gates for fixes that change only the metal layers. A group of 19 cells
+lies on a grid over the standard-cell area, so that every logic cell is within 20 um of a
+complete group. A fix takes the cells of the nearest group, disconnects their inputs from the
+group's tie net and wires them into the logic on the existing cells' metal.
+
+The mix follows from the logic that a fix is most likely to touch. The event counters in
+``ser_ctrl_clk`` are a 32-bit increment with a registered carry into a 16-bit high part, so a
+fix to a count condition needs a sum or compare bit (XOR2, XNOR2) and a carry or enable term
+(NAND2, NOR2, AOI21, OAI21). The descriptor table writes an entry when ``desc_we`` and the index
+decode agree, and a fix in that decode or in a read select needs two-input gates, a three-input
+AOI or OAI with an inverter as a 2:1 select, and buffers to drive the 32 entries. The splice's
+control is a pipeline of registered decisions, so a fix that adds a state bit or moves a
+condition by a cycle needs a flop, and one that shortens a path may need a hold cell. Each
+group therefore holds:
+
+=======  ======================  =====  ===========================================
+Role     Cell                    Count  Use in a fix
+=======  ======================  =====  ===========================================
+inv1     INVx1                   2      polarity, select inversion
+inv3     INVx3                   1      polarity with drive
+buf2     BUFx2                   2      isolation, short wires
+buf3     BUFx3                   1      longer wires, fanout
+hold1    HB1xp67                 1      hold on a shortened path
+nand2    NAND2x1                 2      decode, enable terms
+nor2     NOR2x1                  2      decode, enable terms
+aoi21    AOI21x1                 1      carry term, 2:1 select
+oai21    OAI21x1                 1      carry term, 2:1 select
+xor2     XOR2x2                  1      sum bit, compare
+xnor2    XNOR2x2                 1      sum bit, compare
+sdfh     SDFHx1                  2      new state bit, retiming register
+tielo    TIELOx1                 1      ties the group's inputs low
+tiehi    TIEHIx1                 1      constant 1 for a fix
+=======  ======================  =====  ===========================================
+
+The drive strengths are those that the flow uses most. In the routed netlist of run
+``signoff-eighth`` the cells that repair inserted were mostly BUFx2 (865), HB1xp67 (864),
+INVx1 (591), INVx3 (350) and BUFx3 (239), apart from BUFx12f for long nets, and the logic
+gates are mostly NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, XNOR2x2 and SDFHx1 (the kit's
+smaller sizes are on the dont-use list). The mix is in ``flow/spare_mix.txt``. A group measures
+2.17 um2 and 8.05 um of row.
+
+The grid has 8 columns and 4 rows over the rows below the ring (core y from 1.08 to 99.46 um),
+a pitch of 28.45 by 24.60 um, so every site there is within 18.8 um of its grid point. The grid
+rows continue into the ring row at the same pitch. A point that falls on a RAM moves sideways to
+the middle of the nearest row piece at its height, which gives each of the four channels between
+the ring RAMs two groups, 40 groups and 760 cells in all. Each group is set in four rows around
+its point, widest cells first, with one free site on each side of every cell, which is the
+padding that the rule set asks for the spare flops. A group keeps clear of taps, of the RAM
+halos, of the M2 pads of the grid's via stacks (the scan flops have M2 shapes of their own) and
+of a 5 um strip along the core edges, where the port buffers sit. No group uses M6 or M7, so the
+reserved tracks are untouched.
+
+The groups are placed after global placement and placement repair, and before detailed
+placement, which then moves the logic off them. They are fixed and dont_touch from then on, so
+repair, the clock tree, routing and fill leave them where they are, and the tie nets are
+dont_touch too. Each group's TIELOx1 drives its 30 spare inputs, the outputs are left open, and
+the TIEHIx1 output is free.
+
+The spare flops are on the clock tree from the start. The tree balances them with the logic, so
+a flop that a fix takes has a clock that is already timed at every corner, and the fix only
+wires its D and QN. Connecting a clock pin by a metal change would instead hang an unbalanced
+load on a leaf net and leave its skew and hold to be found after the fix. The group nearest the
+middle of the hclk flops (group 03, south of the middle, beside the AHB slave) has its flops on
+hclk, and every other group's flops are on clk, 78 clk sinks in all. The spare flops are on no
+scan chain, since their SI and SE are tied low, and the stitch after the clock tree passes over
+them. A fix that keeps a spare flop as a working register leaves it out of the chains unless
+the fix also relinks a chain through it.
+
+Decoupling
+----------
+
+Decap cells fill the free row sites where the switching is highest, before detailed routing.
+After the repairs on the global routes, the core is divided into 10 um bins, and each bin is
+ranked by the dynamic power that the timer estimates for its cells with its default activities.
+The bins with the clock tree's leaves, the packer and the lanes come first. Gaps are filled from
+the highest bin down, each with the widest decap cells that fit, until the decap area reaches 60%
+of the free row area (the row area less every other cell). The site beside each pin-dense cell
+stays free, because the rule set's padding holds for decap as for any cell. The lowest bins stay
+free for the hold buffers of the repair on extracted wires, and fillers take all that is left
+after routing. The decap cells are fixed. The ends of a gap that are too narrow for a decap get
+fillers at once, because the repair on extracted wires refills the sites that it takes from
+spacer cells with the kit cells already placed, and with decap alone it stopped on a gap of an
+odd number of sites.
+
+The decap cells are of the L flavour. The kit's Liberty gives decap cells neither capacitance nor
+leakage, so both are estimated by circuit simulation of the kit's extracted cell netlists with its
+transistor models (``make decap-table`` writes ``flow/decap_cells.txt``). A decap cell holds one n
+and one p transistor that hold each other on, so no channel carries current, and its leakage is
+the gate tunnelling of the models. Per fF at TT and 25 C the R flavour leaks 3.1 pW, L 4.1 pW and
+SL 5.5 pW (at SS and 100 C, 4.2, 5.7 and 7.6 pW), and the capacitance differs by under 2%. R would
+save about 0.15 uW over the block's 136 pF of decap, against 88 mW of workload power, but would
+bring a third library's LEF and GDS into the flow and the sign-off for this one cell type, so the
+flow takes L, the lower-leaking of the two flavours that it loads. The method is checked on INVx1,
+whose simulated input capacitance of 0.48 fF matches its Liberty range, which starts at 0.476 fF.
+All these figures are estimates, since the models' gate-current parameters are predictive.
+
+The 46,434 decap cells of run ``signoff-ninth`` cover 8,617 um2, 60.0% of the free row area of
+14,362 um2, and give an estimated 136 pF between VDD and VSS at TT (about 16 fF for each um2 of
+decap). A droop of 5% (35 mV) draws 4.8 pC from it, about 4% of the 114 pC that the block takes
+in one clk cycle at its workload power of 88 mW and 0.7 V. The cells' own capacitance and that of
+the grid come on top, and no dynamic drop analysis was run.
+
 Sizes and margins
 -----------------
 
@@ -448,8 +553,10 @@ cell but taps and fill) is 65,506, about 31% over the planned 50,000. After the 
 repair and routing it was 74,877 in release 1.0 (run ``signoff-seventh``), about 50% over the
 plan, of which 9,541 were hold buffers. With the chains stitched in tree order and the kit's hold
 buffer cells it is 67,993 (run ``signoff-eighth``), 36% over the plan, with 2,410 hold
-buffers. The input rate scales with the lane count, so a beat now brings at most 72 bytes,
-which still covers one 32-byte output beat per cycle.
+buffers. Release 1.2 adds 760 spare cells (section Spare gates), which gives 68,963 in run
+``signoff-ninth``, 38% over the plan. Decap cells, like taps and fillers, are not counted. The
+input rate scales with the lane count, so a beat now brings at most 72 bytes, which still covers
+one 32-byte output beat per cycle.
 
 Unit sizes from synthesizing each unit alone, as an indication of where the cells go (these
 runs were at ``LANES`` = 8 where the unit has lanes):

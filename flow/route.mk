@@ -17,8 +17,8 @@ export HOLD_MARGIN := 12
 export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Decap
-# The L cells: the kit's Liberty gives decap cells no leakage, and the estimate in the specification,
-# section Decoupling, finds the flavours alike (see there). Bins of 10 um rank the regions by power.
+# The L cells leak less than the SL cells, by the estimate in the specification, section Decoupling.
+# Bins of 10 um rank the regions by power.
 export DECAP_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
 export DECAP_BIN := 10
 export DECAP_SHARE := 0.6

@@ -3,8 +3,8 @@ Gaeta-SER runs
 
 Every run that decided something is listed here, with a short record beside it. Figures are at
 the slow corner (SS, 0.63 V, 100 C) with the functional constraints. Before the clock tree,
-clocks are ideal and wires are placement estimates. "Cells" counts every standard cell but taps
-and fill.
+clocks are ideal and wires are placement estimates. "Cells" counts every standard cell but taps,
+decap and fill.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +219,13 @@ and fill.
      - 0
      - 67,993 cells, 10,948 um2, 52.0% utilization
      - `release-1.1.rst <release-1.1.rst>`_
+   * - signoff-ninth
+     - df7fbf1
+     - make signoff from an empty build folder: GDS, hand-off views, own checks, SIGNOFF PASS
+     - +44.4 (sign-off)
+     - 0
+     - +8.4 FF
+     - none short
+     - 0
+     - 68,963 cells (760 spares), 11,042 um2, 52.3% utilization; decap on 60% of the free rows
+     - `signoff-ninth.rst <signoff-ninth.rst>`_

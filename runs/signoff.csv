@@ -3,16 +3,16 @@ gaeta_ser,bench_cycles,4117
 gaeta_ser,bench_out_bytes_per_kcycle,32000
 gaeta_ser,bench_window_end_ns,4020
 gaeta_ser,bench_window_start_ns,437
-gaeta_ser,cell_area_um2,10947.6
+gaeta_ser,cell_area_um2,11042.4
 gaeta_ser,core_area_um2,32202.3
 gaeta_ser,die_area_um2,33004.2
 gaeta_ser,excepted_endpoints,22982
 gaeta_ser,exceptions,20
-gaeta_ser,hold_slack_ns,0.010368
+gaeta_ser,hold_slack_ns,0.008428
 gaeta_ser,max_delays_ns,8.409
 gaeta_ser,period_ns,0.909
-gaeta_ser,power_mw,88.3113
-gaeta_ser,setup_slack_ns,0.038321
+gaeta_ser,power_mw,88.7073
+gaeta_ser,setup_slack_ns,0.044422
 gaeta_ser,synth_cells,60765
 gaeta_ser,timed_endpoints,60238
-gaeta_ser,wire_length_um,525371
+gaeta_ser,wire_length_um,526404
