@@ -229,3 +229,13 @@ decap and fill.
      - 0
      - 68,963 cells (760 spares), 11,042 um2, 52.3% utilization; decap on 60% of the free rows
      - `signoff-ninth.rst <signoff-ninth.rst>`_
+   * - release-1.2
+     - 232bcef
+     - sign-off with the release bars, on the signoff-ninth build
+     - +44.4 (sign-off)
+     - 0
+     - +8.4 FF
+     - none short
+     - 0
+     - 68,963 cells (760 spares), 11,042 um2, 52.3% utilization; decap on 60% of the free rows
+     - `release-1.2.rst <release-1.2.rst>`_

@@ -59,6 +59,12 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 
 ## Release 1.2
 
+Version 1.2 is commit 232bcef. Its design is that of commit df7fbf1, and the commits between them
+add the decap capacitance table to the decap check and change comments, documents and run records.
+The sign-off command with its release bars passed on the release commit, on the signoff-ninth
+build (run release-1.2, SIGNOFF PASS with 29 checks passed and its record check within the bars
+of `runs/signoff.csv`).
+
 Release 1.2 adds spare gates for metal-only fixes and decap in the base layers, with the RTL,
 constraints, outline, derates, uncertainties and the 12 ps hold repair margin of 1.1. Its figures
 come from run signoff-ninth. What changed:
