@@ -452,7 +452,7 @@ reserved tracks are untouched.
 The groups are placed after global placement and placement repair, and before detailed
 placement, which then moves the logic off them. They are fixed and dont_touch from then on, so
 repair, the clock tree, routing and fill leave them where they are, and the tie nets are
-dont_touch too. Each group's TIELOx1 drives its 30 spare inputs, the outputs are left open, and
+dont_touch too. Each group's TIELOx1 drives its 31 spare inputs, the outputs are left open, and
 the TIEHIx1 output is free.
 
 The spare flops are on the clock tree from the start. The tree balances them with the logic, so
@@ -474,9 +474,9 @@ ranked by the dynamic power that the timer estimates for its cells with its defa
 The bins with the clock tree's leaves, the packer and the lanes come first. Gaps are filled from
 the highest bin down, each with the widest decap cells that fit, until the decap area reaches 60%
 of the free row area (the row area less every other cell). The site beside each pin-dense cell
-stays free, because the rule set's padding holds for decap as for any cell. The lowest bins stay
-free for the hold buffers of the repair on extracted wires, and fillers take all that is left
-after routing. The decap cells are fixed. The ends of a gap that are too narrow for a decap get
+stays free, because the rule set's padding holds for decap as for any cell. The lowest bins and
+the short gaps stay free for the buffers of the repair on extracted wires, and fillers take all
+that is left after routing. The decap cells are fixed. The ends of a gap that are too narrow for a decap get
 fillers at once, because the repair on extracted wires refills the sites that it takes from
 spacer cells with the kit cells already placed, and with decap alone it stopped on a gap of an
 odd number of sites.
