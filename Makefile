@@ -5,6 +5,7 @@ include flow/config.mk
 include tools/tools.mk
 -include flow/route.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 BUILD := build
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

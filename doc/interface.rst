@@ -221,12 +221,22 @@ Bits   Name        Meaning
 =====  ==========  ======================================================================
 0      CLK_RESET   1 while the clk domain is in reset, as seen in hclk through a
                    two-flop synchronizer.
-31:1               Read as 0.
+3:1                Read as 0.
+7:4    REVISION    The design revision: 0 in revision A, 1 in revision B. It is a
+                   constant and reads the same in and out of either reset.
+31:8               Read as 0.
 =====  ==========  ======================================================================
 
 STATUS holds one sticky bit for each error cause. A bit is set when the error is raised and
 stays set until a write with a 1 in that position clears it. A write of 0 leaves a bit as
 it is.
+
+Revision B adds bit 6, OVERRUN, which tells software that an error was lost behind an earlier
+one. It is set when an error is raised while any of bits 5:0 is already set, whether the new
+error has the same cause or another. "Already set" means the value before the clk edge at
+which the new error's bit is set, so a clearing write that lands at that same edge does not
+prevent it. OVERRUN is cleared by a write with a 1 in bit 6 and by a clk reset. An hclk reset
+leaves it, as it leaves the other bits. In revision A bit 6 reads as 0.
 
 =====  =================  ===============================================================
 Bit    Cause              Raised by
@@ -237,7 +247,8 @@ Bit    Cause              Raised by
 3      Size               a submessage of 16,384 bytes or more
 4      Ring overflow      the ring full with the splice held at the oldest open prefix
 5      Slot overflow      128 slots in use with the head slot open
-31:6                      Read as 0, ignored on write.
+6      Overrun            an error raised while any of bits 5:0 is set (revision B)
+31:7                      Read as 0, ignored on write.
 =====  =================  ===============================================================
 
 DESC[n] describes column n.
@@ -416,6 +427,19 @@ A COUNT_LO read while events are counted               The snapshot holds the ev
                                                        cycle N-2, as in Counter snapshot.
 A STATUS clearing write and a new error of the same    The bit stays set.
 cause in the same clk cycle
+A STATUS write that clears bits 5:0 and a new error    The new error's bit is set and the
+in the same clk cycle (revision B)                     other written bits clear. OVERRUN is
+                                                       set if any of bits 5:0 was set before
+                                                       the write, the ones being cleared
+                                                       included, and stays as it was if none
+                                                       was.
+A STATUS write that clears bit 6 and a new error in    OVERRUN stays set if any of bits 5:0
+the same clk cycle (revision B)                        was set before the write, and clears
+                                                       if none was.
+A STATUS write of 0x40 while bits 5:0 are set          OVERRUN clears and bits 5:0 stay.
+(revision B)
+A new error while only OVERRUN is set (revision B)     The cause's bit is set and OVERRUN
+                                                       stays set.
 A clk-domain access while clk is in reset              ERROR, with no effect.
 A clk-domain access pending when clk enters reset      ERROR. A write may or may not have
                                                        landed before the reset, which clears
