@@ -21,3 +21,65 @@ $(ECO_SRC)/patched.txt: $(ECO)/src.sha
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	echo "$(ECO_PATCHES) applied to copies of $(ECO_COPIED)" > $@
+
+# Synthesis of the patched RTL
+# This is the sign-off's reference netlist for revision B. The layout is never built from it: the
+# change is made by hand on revision A's routed database with spare cells.
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/gaeta_ser.v
+
+$(ECO)/synth/inputs.sha: FORCE $(ECO_SRC)/patched.txt
+	$(call stamp,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl $(LOAD_SCRIPTS) $(SLOW_LIBS),$(DONT_USE_CELLS))
+
+$(ECO)/synth/gaeta_ser.v: $(ECO)/synth/inputs.sha
+	@mkdir -p $(@D)/stages
+	$(call run_synth,$@.tmp,$(@D),$(FUNC_SDC),$(ECO_RTL))
+	mv $@.tmp $@
+
+# Netlist change on revision A's routed database
+# Spares are rewired by the gate map, the overrun register joins a scan chain, and every changed net
+# loses its wires.
+.PHONY: eco-patch
+eco-patch: $(ECO)/patch/patched.def
+
+$(ECO)/patch/inputs.sha: FORCE $(BUILD)/final/gaeta_ser.odb
+	$(call stamp,$(BUILD)/final/gaeta_ser.odb $(BUILD)/cts/scan_chains.txt eco/patch.tcl eco/gates.tcl $(LOAD_SCRIPTS) $(KIT),)
+
+$(ECO)/patch/patched.def: $(ECO)/patch/inputs.sha
+	mkdir -p $(@D) $(ECO)/cts
+	LOAD_DB=$(BUILD)/final/gaeta_ser.odb ECO_PATCH=$(@D) CHAIN_FILE=$(BUILD)/cts/scan_chains.txt \
+	OUT_CHAIN_FILE=$(ECO)/cts/scan_chains.txt $(call run_layout,eco/patch.tcl,$(@D)/patch.log)
+
+# Changed nets routed in a scratch session, with every other net held as fixed metal
+$(ECO)/route/inputs.sha: FORCE $(ECO)/patch/patched.def
+	$(call stamp,$(ECO)/patch/patched.def $(ECO)/patch/changed_nets.txt eco/route.tcl $(KIT),$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+
+$(ECO)/route/routed.def: $(ECO)/route/inputs.sha
+	mkdir -p $(@D)
+	ECO_PATCH=$(ECO)/patch ECO_ROUTE=$(@D) $(call run_layout,eco/route.tcl,$(@D)/route.log)
+
+# The routed changed nets spliced into the patched DEF, whose other nets keep revision A's wires
+$(ECO)/route/spliced.def: $(ECO)/route/routed.def eco/splice.py
+	python3 eco/splice.py --patched $(ECO)/patch/patched.def --routed $(ECO)/route/routed.def \
+	  --changed $(ECO)/patch/changed_nets.txt --out $@.tmp
+	mv $@.tmp $@
+
+# Revision B's database and DEF, with timing on extracted wires in each mode
+.PHONY: eco-route eco-gds
+eco-route: $(ECO)/final/gaeta_ser.odb $(ECO)/final/shift.log
+eco-gds: $(ECO)/final/gaeta_ser.gds
+
+$(ECO)/final/gaeta_ser.odb: $(ECO)/route/spliced.def eco/final.tcl flow/timing.tcl flow/report.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	ECO_DEF=$< OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,eco/final.tcl,$(@D)/final.log)
+
+$(ECO)/final/shift.log: $(ECO)/final/gaeta_ser.odb constraints/gaeta_ser_shift.sdc
+	LOAD_DB=$< SDC=constraints/gaeta_ser_shift.sdc $(call run_layout,eco/final.tcl,$@)
+
+$(ECO)/final/gaeta_ser.gds: $(ECO)/final/gaeta_ser.odb tools/gds.tcl $(CELL_GDS) $(GDS_TECH)
+	LOAD_DB=$< CELL_GDS="$(CELL_GDS)" OUT_GDS=$@ $(call run_layout,tools/gds.tcl,$(@D)/gds.log)
+
+$(ECO)/final/gaeta_ser.v: $(ECO)/final/gaeta_ser.odb flow/netlist.tcl $(LOAD_SCRIPTS)
+	LOAD_DB=$< OUT_NETLIST=$@ $(call run_layout,flow/netlist.tcl,$(@D)/netlist.log)
