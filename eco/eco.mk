@@ -3,6 +3,7 @@
 # The Makefile sets BUILD after this file is read, and these rules name it in their targets.
 BUILD ?= build
 ECO := $(BUILD)/eco
+GATE_MAP ?= eco/gates.tcl
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_COPIED := rtl tb model tests
@@ -45,11 +46,11 @@ $(ECO)/synth/gaeta_ser.v: $(ECO)/synth/inputs.sha
 eco-patch: $(ECO)/patch/patched.def
 
 $(ECO)/patch/inputs.sha: FORCE $(BUILD)/final/gaeta_ser.odb
-	$(call stamp,$(BUILD)/final/gaeta_ser.odb $(BUILD)/cts/scan_chains.txt eco/patch.tcl eco/gates.tcl $(LOAD_SCRIPTS) $(KIT),)
+	$(call stamp,$(BUILD)/final/gaeta_ser.odb $(BUILD)/cts/scan_chains.txt eco/patch.tcl $(GATE_MAP) $(LOAD_SCRIPTS) $(KIT),)
 
 $(ECO)/patch/patched.def: $(ECO)/patch/inputs.sha
 	mkdir -p $(@D) $(ECO)/cts
-	LOAD_DB=$(BUILD)/final/gaeta_ser.odb ECO_PATCH=$(@D) CHAIN_FILE=$(BUILD)/cts/scan_chains.txt \
+	LOAD_DB=$(BUILD)/final/gaeta_ser.odb GATE_MAP=$(GATE_MAP) ECO_PATCH=$(@D) CHAIN_FILE=$(BUILD)/cts/scan_chains.txt \
 	OUT_CHAIN_FILE=$(ECO)/cts/scan_chains.txt $(call run_layout,eco/patch.tcl,$(@D)/patch.log)
 
 # Changed nets routed in a scratch session, with every other net held as fixed metal

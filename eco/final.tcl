@@ -37,6 +37,7 @@ report_clock_skew
 set changed [get_nets eco_*]
 report_checks -through $changed -path_delay max -scenes slow -group_path_count 12 -format end
 report_checks -through $changed -path_delay min -scenes fast -group_path_count 12 -format end
+report_checks -to [get_pins {spare_*/D spare_*/SI}] -path_delay min -scenes fast -group_path_count 4 -format end
 report_checks -through $changed -path_delay max -scenes slow -fields {cap slew fanout}
 report_checks -through $changed -path_delay min -scenes fast -fields {cap slew fanout}
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end

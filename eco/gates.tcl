@@ -16,22 +16,16 @@
 
 # STATE.REVISION, hclk domain
 # A local STATE read loads ahb_rdata in the address phase. T, the condition of that load, is the
-# product of five existing terms of the read data decode: T = !a & !b & !c & d & e, where e is !hrst.
-# Bit 4 of STATE is the only bit of REVISION = 1 that is set, and it reads 0 in revision A, so
-# ahb_rdata[4] takes d4 | T.
-eco_gate state_select_n   nor2  state {A {u_ahb_regs.ahb_rdata[2]/D /B1 /A /B} B {u_ahb_regs.ahb_rdata[4]/D /A /B2 /C /A}}
+# product of six existing terms of the read data decode: T = !a & !b & !c & !f & d & e, where e is
+# !hrst and f holds address bits 4 and 5. Bit 4 is the only bit of REVISION = 1 that is set, and it
+# reads 0 on a STATE read in revision A, so ahb_rdata[4] takes d4 | T.
+eco_gate state_low_n      nor2  state {A {u_ahb_regs.ahb_rdata[2]/D /B1 /A /B} B {u_ahb_regs.ahb_rdata[4]/D /A /B2 /C /A}}
+eco_gate state_high_n     nor2  state {A {u_ahb_regs.ahb_rdata[0]/D /A2 /A /C} B {u_ahb_regs.ahb_rdata[4]/D /A /B2 /A}}
+eco_gate state_select_n   nand2 state {A state_low_n B state_high_n}
 eco_gate state_enable_n   nand2 state {A {u_ahb_regs.ahb_rdata[4]/D /B /A /A} B {u_ahb_regs.ahb_rdata[0]/D /A1}}
-eco_gate state_enable     nor2  state {A {u_ahb_regs.ahb_rdata[0]/D /A2 /A /C} B state_enable_n}
-eco_gate state_bit4_n     aoi21 state {A1 state_select_n A2 state_enable B {u_ahb_regs.ahb_rdata[4]/D}}
-eco_gate state_bit4       inv1  state {A state_bit4_n}
+eco_gate state_other_n    inv1  state {A {u_ahb_regs.ahb_rdata[4]/D}}
+eco_gate state_bit4       oai21 state {A1 state_select_n A2 state_enable_n B state_other_n}
 eco_move u_ahb_regs.ahb_rdata[4]/D state_bit4
-
-# STATUS read of OVERRUN, clk domain
-# cross_rdata[6] reads 0 on a STATUS read in revision A, so it takes d6 | (en & acs & ov).
-eco_gate read_status_n    nand2 read {A {u_ctrl_clk.cross_rdata[6]/D /B1} B {u_ctrl_clk.status[3]/D /B2 /A2 /A /A}}
-eco_gate read_other_n     inv1  read {A {u_ctrl_clk.cross_rdata[6]/D}}
-eco_gate read_bit6        oai21 read {A1 read_status_n A2 overrun_n B read_other_n}
-eco_move u_ctrl_clk.cross_rdata[6]/D read_bit6
 
 # OVERRUN, clk domain
 # overrun_n is the spare flop's QN. Its next state is !rst & ((ee & any of s0 to s5) | (ov & !(wr & wd6))).
@@ -46,7 +40,14 @@ eco_gate reset            inv1  overrun {A {u_ctrl_clk.status[3]/D /A1}}
 eco_gate overrun_next     aoi21 overrun {A1 overrun_set_n A2 overrun_hold_n B reset}
 eco_gate overrun_n        sdfh  overrun {D overrun_next}
 
-# The overrun register shifts on clk, in the shortest chain of that clock. Its scan input comes
-# through a spare hold cell: without one, its hold slack at FF was 7.8 ps on extracted wires, under
-# the 12 ps that repair gave every other register.
-eco_scan overrun_n clk hold1
+# STATUS read of OVERRUN, clk domain
+# cross_rdata[6] reads 0 on a STATUS read in revision A, so it takes d6 | (en & acs & ov).
+eco_gate read_status_n    nand2 read {A {u_ctrl_clk.cross_rdata[6]/D /B1} B {u_ctrl_clk.status[3]/D /B2 /A2 /A /A}}
+eco_gate read_other_n     inv1  read {A {u_ctrl_clk.cross_rdata[6]/D}}
+eco_gate read_bit6        oai21 read {A1 read_status_n A2 overrun_n B read_other_n}
+eco_move u_ctrl_clk.cross_rdata[6]/D read_bit6
+
+# The overrun register shifts on clk, in the shortest chain of that clock. Its scan input needs no
+# spare hold cell: on extracted wires its hold slack at FF is 14.9 ps without one, above the 12 ps
+# that repair gave every register of revision A (eco_scan takes a hold role as a third word).
+eco_scan overrun_n clk

@@ -132,6 +132,32 @@ proc clock_root {net} {
   return ""
 }
 
+# A net whose wires reach V5 or above can't be routed again without changing those masks.
+proc wired_above_m5 {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return 0
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || $via eq ""} {
+        set via [$shape getVia]
+      }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] > 5} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Gate map
 set gates {}
 set moves {}
@@ -150,7 +176,7 @@ proc eco_scan {gate clock {hold_role ""}} {
   set scan_clock $clock
   set scan_hold_role $hold_role
 }
-source eco/gates.tcl
+source $::env(GATE_MAP)
 
 set gate_names [lmap gate $gates {lindex $gate 0}]
 set sources [dict create]
@@ -190,8 +216,9 @@ dict for {cluster points} $cluster_points {
 
 # Spares, from the nearest group with a free cell of the role
 # A gate aims at the mean of the cells it connects to that are known so far: the drivers of its
-# existing nets, the registers it feeds and the spares already taken for its inputs; a gate with none
-# of these aims at its cluster's anchor.
+# existing nets, the registers it feeds and the spares already taken for its inputs, and also at the
+# spares already taken for its cluster, which keeps a cluster in few groups. A gate with none of these
+# aims at its cluster's anchor.
 set complete {}
 foreach group [dict keys $group_cells] {
   if {[complete_group $group]} {
@@ -214,6 +241,11 @@ foreach gate $gates {
   foreach move $moves {
     if {[lindex $move 1] eq $name} {
       lappend points [inst_center [[dict get $move_pins [lindex $move 0]] getInst]]
+    }
+  }
+  foreach other [dict keys $spare_of] {
+    if {[lindex [lsearch -inline -index 0 $gates $other] 2] eq $cluster} {
+      lappend points [inst_center [dict get $spare_of $other]]
     }
   }
   if {$points eq ""} {
@@ -345,7 +377,7 @@ dict for {chain info} $chains {
 set least [lindex [lsort -integer -index 1 $shortest] 0 1]
 set scan_inst [dict get $spare_of $scan_gate]
 lassign [inst_center $scan_inst] fx fy
-set best {}
+set candidates {}
 foreach entry $shortest {
   lassign $entry chain length
   if {$length != $least} {
@@ -356,10 +388,22 @@ foreach entry $shortest {
     lassign [inst_center [$block findInst [lindex $flops $index]]] ax ay
     lassign [inst_center [$block findInst [lindex $flops $index+1]]] bx by
     set cost [expr {hypot($fx - $ax, $fy - $ay) + hypot($fx - $bx, $fy - $by) - hypot($bx - $ax, $by - $ay)}]
-    if {$best eq "" || $cost < [lindex $best 2]} {
-      set best [list $chain [expr {$index + 1}] $cost]
-    }
+    lappend candidates [list $chain [expr {$index + 1}] $cost]
   }
+}
+
+# The link and the enable of the chosen place are routed again, so both must lie below V5.
+set best {}
+foreach candidate [lsort -real -index 2 $candidates] {
+  lassign $candidate chain position
+  set flop [$block findInst [lindex [dict get $chains $chain flops] $position]]
+  if {![wired_above_m5 [[$flop findITerm SI] getNet]] && ![wired_above_m5 [[$flop findITerm SE] getNet]]} {
+    set best $candidate
+    break
+  }
+}
+if {$best eq ""} {
+  error "no place in a chain of $scan_clock whose link and enable lie below V5"
 }
 lassign $best scan_chain scan_position scan_cost
 set next_flop [$block findInst [lindex [dict get $chains $scan_chain flops] $scan_position]]
@@ -427,6 +471,11 @@ foreach object $guarded {
 }
 
 # Wires of the changed nets
+foreach name [lsort [dict keys $changed]] {
+  if {[wired_above_m5 [dict get $changed $name]]} {
+    error "changed net $name has wires on V5 or above"
+  }
+}
 set changed_out [open $out/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
   set net [dict get $changed $name]
