@@ -469,6 +469,7 @@ def name_of_unit(flop):
 
 
 ROTATED = {"E", "W", "FE", "FW"}
+NET_PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SPARE_NAME = re.compile(r"^spare_g(\d{2,})_(\w+)_(0|[1-9]\d*)$")
 FAULTS_SHOWN = 20
 
@@ -550,6 +551,49 @@ def group_faults(group, members, mix):
     return faults
 
 
+def spare_connections(path):
+    """The nets on each spare instance's pins, from the NETS section of a DEF."""
+    pins = {}
+    inside = False
+    found = False
+    statement = ""
+    for line in read_lines(path):
+        text = line.strip()
+        if not inside:
+            if text.startswith("NETS "):
+                inside = found = True
+            continue
+        if not statement and text.startswith("END NETS"):
+            break
+        statement = f"{statement} {text}" if statement else text
+        if not statement.endswith(";"):
+            continue
+        words = statement.split()
+        statement = ""
+        if words[0] != "-" or len(words) < 2:
+            raise CheckError(f"{path}: unparsed net '{' '.join(words)[:60]}'")
+        net = words[1]
+        for instance, pin in NET_PIN.findall(" ".join(words).split(" + ")[0]):
+            if instance.startswith("spare_"):
+                pins.setdefault(instance, {})[pin] = net
+    if not found:
+        raise CheckError(f"{path}: no NETS section")
+    return pins
+
+
+def read_fix(path):
+    """Spare instances that a fix uses, by gate: lines of gate, role, cluster and instance."""
+    uses = {}
+    for number, line in enumerate(read_lines(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            raise CheckError(f"{path}:{number}: unparsed line")
+        uses[words[3].replace("\\", "")] = words[0]
+    return uses
+
+
 def check_spares(args):
     masters, _ = lef_masters(args.lef)
     mix = read_mix(args.mix, masters)
@@ -557,6 +601,26 @@ def check_spares(args):
     start_units, _, start_components = read_def(args.start_def)
     known_masters(args.def_file, components, masters)
     faults = []
+
+    # Spares in use: an input off its group's tie net, or a driven output; clock pins do not count
+    connections = spare_connections(args.def_file)
+    fix = read_fix(args.fix) if args.fix else {}
+    used = {}
+    for instance, pins in connections.items():
+        match = SPARE_NAME.match(instance)
+        if not match or match.group(2) in ("tielo", "tiehi"):
+            continue
+        tie = connections.get(f"spare_g{match.group(1)}_tielo_0", {}).get("L")
+        wired = sorted(f"{pin}={net}" for pin, net in pins.items() if pin != "CLK" and net != tie)
+        if wired:
+            used[instance] = wired
+    for instance in sorted(used):
+        if instance in fix:
+            print(f"spares: {instance} used by the fix as {fix[instance]}, {' '.join(used[instance])}")
+        else:
+            faults.append(f"{instance} is wired ({' '.join(used[instance])}) but no fix names it")
+    for instance in sorted(set(fix) - set(used)):
+        faults.append(f"{instance} is named by the fix as {fix[instance]} but is not wired")
 
     # Groups by name
     groups = {}
@@ -575,7 +639,7 @@ def check_spares(args):
     for group in sorted(groups, key=int):
         found = group_faults(group, groups[group], mix)
         faults += found
-        if not found:
+        if not found and not any(component.name in used for component in groups[group].values()):
             complete.append(group)
 
     # Places kept since the start DEF
@@ -607,7 +671,7 @@ def check_spares(args):
         centres.append((group, (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / units,
                         (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / units))
     print(f"spares: {len(groups)} groups, {len(complete)} complete, {len(spares)} spare instances, "
-          f"at least {args.min_groups} complete groups")
+          f"{len(used)} used, at least {args.min_groups} complete groups")
     if len(complete) < args.min_groups:
         faults.append(f"{len(complete)} complete spare groups, fewer than {args.min_groups}")
     if centres:
@@ -622,10 +686,12 @@ def check_spares(args):
             if distance > worst[0]:
                 worst = (distance, component, group, x, y)
         distance, component, group, x, y = worst
+        # The radius holds the reserve before any fix; a fix uses up groups, so it is only reported then.
+        limit = f"limit {args.radius:g} um" if not fix else "not held to a limit after a fix"
         print(f"spares: worst distance {distance:.3f} um from {component.name} ({component.master}) at "
-              f"({x:.3f}, {y:.3f}) to group {group}, limit {args.radius:g} um")
+              f"({x:.3f}, {y:.3f}) to group {group}, {limit}")
         print(f"spares: mean distance {total / len(logic):.3f} um over {len(logic)} logic cells")
-        if distance > args.radius:
+        if distance > args.radius and not fix:
             faults.append(f"{component.name} at ({x:.3f}, {y:.3f}) is {distance:.3f} um from the nearest "
                           f"complete spare group, over {args.radius:g} um")
     else:
@@ -640,10 +706,11 @@ def check_spares(args):
                 handle.write("# Spare cells of the routed block, generated by scripts/own_checks.py "
                              "from the routed DEF\n")
                 table = csv.writer(handle)
-                table.writerow(["instance", "cell", "group", "x_um", "y_um", "orientation"])
+                table.writerow(["instance", "cell", "group", "x_um", "y_um", "orientation", "use"])
                 for group, _, _, component in spares:
                     table.writerow([component.name, component.master, group, f"{component.x / units:.3f}",
-                                    f"{component.y / units:.3f}", component.orient])
+                                    f"{component.y / units:.3f}", component.orient,
+                                    fix.get(component.name, "free")])
         except OSError as error:
             raise CheckError(f"cannot write {args.list}: {error.strerror}")
         print(f"spares: {len(spares)} spares listed in {args.list}")
@@ -1069,6 +1136,7 @@ def main():
     parser_spares.add_argument("--radius", type=float, default=SPARE_RADIUS_UM,
                                help="largest distance in um from a logic cell to a complete group")
     parser_spares.add_argument("--list", help="CSV of the spares for the hand-off")
+    parser_spares.add_argument("--fix", help="spares used by a metal-only fix: gate, role, cluster and instance")
     parser_spares.set_defaults(run=check_spares)
 
     parser_decap = checks.add_parser("decap", help="decap share of the free row area")

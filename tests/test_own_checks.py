@@ -160,9 +160,50 @@ def test_spares_in_place_pass_and_are_listed(tmp_path):
     assert "mean distance 4.184 um over 4 logic cells" in result.stdout
     lines = listing.read_text().splitlines()
     assert lines[0].startswith("# ") and "scripts/own_checks.py" in lines[0]
-    assert lines[1] == "instance,cell,group,x_um,y_um,orientation"
-    assert lines[2] == "spare_g00_inv1_0,INVx1_ASAP7_75t_L,00,2.000,1.080,N"
-    assert lines[-1] == "spare_g01_tielo_0,TIELOx1_ASAP7_75t_L,01,12.324,8.100,FS"
+    assert lines[1] == "instance,cell,group,x_um,y_um,orientation,use"
+    assert lines[2] == "spare_g00_inv1_0,INVx1_ASAP7_75t_L,00,2.000,1.080,N,free"
+    assert lines[-1] == "spare_g01_tielo_0,TIELOx1_ASAP7_75t_L,01,12.324,8.100,FS,free"
+
+
+def rewired(text):
+    # spare_g01_inv1_0 drives the buffer's input in place of the flop
+    text = text.replace("( spare_g01_tielo_0 L ) ( spare_g01_inv1_0 A )", "( spare_g01_tielo_0 L )")
+    text = text.replace("- n_flop ( u_flop_0 QN ) ( u_buffer_0 A )", "- n_flop ( u_flop_0 QN ) ( spare_g01_inv1_0 A )")
+    return text.replace("NETS 4 ;", "NETS 5 ;\n    - eco_fix ( spare_g01_inv1_0 Y ) ( u_buffer_0 A ) + USE SIGNAL ;")
+
+
+def test_wired_spare_without_a_fix_fails(tmp_path):
+    result = spares(edited(tmp_path, "spares/final.def", rewired))
+    assert result.returncode == 1
+    assert "spare_g01_inv1_0 is wired (A=n_flop Y=eco_fix) but no fix names it" in result.stdout
+
+
+def test_spares_of_a_fix_are_reported_and_listed(tmp_path):
+    fix = tmp_path / "fix.txt"
+    fix.write_text("# gate role cluster instance\nflop_inverse inv1 fix spare_g01_inv1_0\n")
+    listing = tmp_path / "spares.csv"
+    result = spares(edited(tmp_path, "spares/final.def", rewired), SPARES / "start.def", "--min-groups", "1",
+                    "--fix", fix, "--list", listing)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spare_g01_inv1_0 used by the fix as flop_inverse, A=n_flop Y=eco_fix" in result.stdout
+    assert "2 groups, 1 complete, 6 spare instances, 1 used" in result.stdout
+    assert "not held to a limit after a fix" in result.stdout
+    assert "spare_g01_inv1_0,INVx1_ASAP7_75t_L,01,12.000,8.100,FS,flop_inverse" in listing.read_text()
+
+
+def test_spare_named_by_a_fix_but_not_wired_fails(tmp_path):
+    fix = tmp_path / "fix.txt"
+    fix.write_text("flop_inverse inv1 fix spare_g00_inv1_1\n")
+    result = spares(SPARES / "final.def", SPARES / "start.def", "--fix", fix)
+    assert result.returncode == 1
+    assert "spare_g00_inv1_1 is named by the fix as flop_inverse but is not wired" in result.stdout
+
+
+def test_spares_without_nets_fail(tmp_path):
+    final = edited(tmp_path, "spares/final.def", lambda text: re.sub(r"NETS 4 ;.*END NETS\n", "", text, flags=re.S))
+    result = spares(final)
+    assert result.returncode != 0
+    assert "no NETS section" in result.stdout + result.stderr
 
 
 def test_logic_cell_beyond_radius_fails(tmp_path):

@@ -60,4 +60,11 @@ COMPONENTS 14 ;
     - spare_g01_inv1_1 INVx1_ASAP7_75t_L + FIXED ( 12162 8100 ) FS ;
     - spare_g01_tielo_0 TIELOx1_ASAP7_75t_L + FIXED ( 12324 8100 ) FS ;
 END COMPONENTS
+NETS 4 ;
+    - spare_g00_low ( spare_g00_tielo_0 L ) ( spare_g00_inv1_0 A ) ( spare_g00_inv1_1 A ) + USE SIGNAL ;
+    - spare_g01_low ( spare_g01_tielo_0 L ) ( spare_g01_inv1_0 A )
+      ( spare_g01_inv1_1 A ) + USE SIGNAL ;
+    - n_buffer ( u_buffer_0 Y ) ( u_buffer_1 A ) + USE SIGNAL ;
+    - n_flop ( u_flop_0 QN ) ( u_buffer_0 A ) + USE SIGNAL ;
+END NETS
 END DESIGN
