@@ -1,6 +1,13 @@
 # Gaeta-SER build: synthesis, floorplan, power grid, scan swap and placement
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# The routed design that the hand-off views and own checks read: revision A's by default, and revision
+# B's when make signoff names the ECO stage's folders
+FINAL ?= $(BUILD)/final
+CHAIN_LIST ?= $(BUILD)/cts/scan_chains.txt
+ROUTE_REPORT ?= $(BUILD)/route/route.log
+SPARE_FIX ?=
 include flow/config.mk
 include tools/tools.mk
 -include flow/route.mk
@@ -177,31 +184,31 @@ include tools/fourstate.mk
 own-checks: check-utilization check-slvt check-insertion check-instances check-hold-buffers check-spares check-decap \
   check-chains
 
-check-utilization: $(BUILD)/final/gaeta_ser.odb
-	python3 scripts/own_checks.py utilization --start-def $(BUILD)/floorplan/scan.def --def $(BUILD)/final/gaeta_ser.def \
+check-utilization: $(FINAL)/gaeta_ser.odb
+	python3 scripts/own_checks.py utilization --start-def $(BUILD)/floorplan/scan.def --def $(FINAL)/gaeta_ser.def \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
-check-slvt: $(BUILD)/final/gaeta_ser.odb
-	python3 scripts/own_checks.py slvt --def $(BUILD)/final/gaeta_ser.def
+check-slvt: $(FINAL)/gaeta_ser.odb
+	python3 scripts/own_checks.py slvt --def $(FINAL)/gaeta_ser.def
 
-check-insertion: $(BUILD)/final/gaeta_ser.odb
-	python3 scripts/own_checks.py insertion --log $(BUILD)/route/route.log
+check-insertion: $(FINAL)/gaeta_ser.odb
+	python3 scripts/own_checks.py insertion --log $(ROUTE_REPORT)
 
-check-instances: $(BUILD)/final/gaeta_ser.odb
-	python3 scripts/own_checks.py instances --def $(BUILD)/final/gaeta_ser.def
+check-instances: $(FINAL)/gaeta_ser.odb
+	python3 scripts/own_checks.py instances --def $(FINAL)/gaeta_ser.def
 
 # Hold buffers by what they serve, on the routed netlist
-check-hold-buffers: $(BUILD)/final/gaeta_ser.v
-	python3 scripts/own_checks.py hold-buffers --netlist $(BUILD)/final/gaeta_ser.v $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+check-hold-buffers: $(FINAL)/gaeta_ser.v
+	python3 scripts/own_checks.py hold-buffers --netlist $(FINAL)/gaeta_ser.v $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 # Spare groups: mix, places kept since the spare stage, distance from every logic cell to a whole group
-check-spares: $(BUILD)/final/gaeta_ser.odb
-	python3 scripts/own_checks.py spares --def $(BUILD)/final/gaeta_ser.def --start-def $(BUILD)/place/spares.def \
-	  --mix $(SPARE_MIX) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+check-spares: $(FINAL)/gaeta_ser.odb
+	python3 scripts/own_checks.py spares --def $(FINAL)/gaeta_ser.def --start-def $(BUILD)/place/spares.def \
+	  --mix $(SPARE_MIX) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(if $(SPARE_FIX),--fix $(SPARE_FIX))
 
 # Decap area against the free row area
-check-decap: $(BUILD)/final/gaeta_ser.odb
-	python3 scripts/own_checks.py decap --def $(BUILD)/final/gaeta_ser.def --cap-table flow/decap_cells.txt \
+check-decap: $(FINAL)/gaeta_ser.odb
+	python3 scripts/own_checks.py decap --def $(FINAL)/gaeta_ser.def --cap-table flow/decap_cells.txt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
 # Capacitance and leakage of the kit's decap cells, estimated by circuit simulation; the table is committed
@@ -210,8 +217,8 @@ decap-table:
 	python3 scripts/decap_estimate.py --out flow/decap_cells.txt
 
 # Chains as routed, traced from port to port against the chain list of the stitch after the tree
-check-chains: $(BUILD)/final/gaeta_ser.v
-	python3 scripts/own_checks.py chains --netlist $(BUILD)/final/gaeta_ser.v --chains $(BUILD)/cts/scan_chains.txt \
+check-chains: $(FINAL)/gaeta_ser.v
+	python3 scripts/own_checks.py chains --netlist $(FINAL)/gaeta_ser.v --chains $(CHAIN_LIST) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --clock-ports clk=0-13 --clock-ports hclk=14-15
 
 # Whole sign-off from a clean build folder: the layout to GDS, the own checks and the sign-off command

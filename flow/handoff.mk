@@ -2,7 +2,7 @@
 
 # The Makefile sets BUILD after this file is read, and these rules name it in their targets.
 BUILD ?= build
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 
 # Corners and modes
@@ -41,20 +41,20 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 
 # GDS
 # The file that sign-off reads, byte for byte. The kit has no metal fill rules, so there is no fill step.
-$(HANDOFF_WORK)/gds.sha: FORCE $(BUILD)/final/gaeta_ser.gds
-	$(call stamp,$(BUILD)/final/gaeta_ser.gds,)
+$(HANDOFF_WORK)/gds.sha: FORCE $(FINAL)/gaeta_ser.gds
+	$(call stamp,$(FINAL)/gaeta_ser.gds,)
 
 $(HANDOFF)/gaeta_ser.gds: $(HANDOFF_WORK)/gds.sha
-	cp $(BUILD)/final/gaeta_ser.gds $@.tmp
+	cp $(FINAL)/gaeta_ser.gds $@.tmp
 	mv $@.tmp $@
 
 # Abstract as the layout tool writes it, netlists with and without fillers and taps, and a wrapper netlist
-$(HANDOFF_WORK)/views.sha: FORCE $(BUILD)/final/gaeta_ser.odb
-	$(call stamp,$(BUILD)/final/gaeta_ser.odb flow/handoff_views.tcl $(HANDOFF_SCRIPTS) $(LOAD_SCRIPTS) $(KIT),)
+$(HANDOFF_WORK)/views.sha: FORCE $(FINAL)/gaeta_ser.odb
+	$(call stamp,$(FINAL)/gaeta_ser.odb flow/handoff_views.tcl $(HANDOFF_SCRIPTS) $(LOAD_SCRIPTS) $(KIT),)
 
 $(HANDOFF_WORK)/gaeta_ser_raw.lef $(HANDOFF)/gaeta_ser.v $(HANDOFF)/gaeta_ser_physical.v $(HANDOFF_WORK)/counts.txt \
   $(HANDOFF_WORK)/wrapper.v &: $(HANDOFF_WORK)/views.sha
-	LOAD_DB=$(BUILD)/final/gaeta_ser.odb OUT_RAW_LEF=$(HANDOFF_WORK)/gaeta_ser_raw.lef \
+	LOAD_DB=$(FINAL)/gaeta_ser.odb OUT_RAW_LEF=$(HANDOFF_WORK)/gaeta_ser_raw.lef \
 	OUT_NETLIST=$(HANDOFF)/gaeta_ser.v OUT_PHYSICAL_NETLIST=$(HANDOFF)/gaeta_ser_physical.v \
 	OUT_COUNTS=$(HANDOFF_WORK)/counts.txt OUT_WRAPPER=$(HANDOFF_WORK)/wrapper.v \
 	$(call run_layout,flow/handoff_views.tcl,$(HANDOFF_WORK)/views.log)
@@ -69,49 +69,49 @@ $(HANDOFF)/gaeta_ser.lef: $(HANDOFF_WORK)/lef.sha
 	mv $@.tmp $@
 
 # Pin order by edge
-$(HANDOFF_WORK)/pins.sha: FORCE $(BUILD)/final/gaeta_ser.odb
-	$(call stamp,$(BUILD)/final/gaeta_ser.def scripts/pin_order.py,)
+$(HANDOFF_WORK)/pins.sha: FORCE $(FINAL)/gaeta_ser.odb
+	$(call stamp,$(FINAL)/gaeta_ser.def scripts/pin_order.py,)
 
 $(HANDOFF)/gaeta_ser_pins.csv: $(HANDOFF_WORK)/pins.sha
-	python3 scripts/pin_order.py --def $(BUILD)/final/gaeta_ser.def --out $@.tmp
+	python3 scripts/pin_order.py --def $(FINAL)/gaeta_ser.def --out $@.tmp
 	mv $@.tmp $@
 
 # Scan chains, each flop found in the routed netlist
 $(HANDOFF_WORK)/scan.sha: FORCE $(BUILD)/cts/gaeta_ser.odb $(HANDOFF)/gaeta_ser.v
-	$(call stamp,$(BUILD)/cts/scan_chains.txt $(HANDOFF)/gaeta_ser.v scripts/scan_chains.py,)
+	$(call stamp,$(CHAIN_LIST) $(HANDOFF)/gaeta_ser.v scripts/scan_chains.py,)
 
 $(HANDOFF)/gaeta_ser_scan.txt: $(HANDOFF_WORK)/scan.sha
-	python3 scripts/scan_chains.py --chains $(BUILD)/cts/scan_chains.txt --netlist $(HANDOFF)/gaeta_ser.v --out $@.tmp
+	python3 scripts/scan_chains.py --chains $(CHAIN_LIST) --netlist $(HANDOFF)/gaeta_ser.v --out $@.tmp
 	mv $@.tmp $@
 
 # Spare gates: instance, cell, group and place, from the routed DEF
-$(HANDOFF_WORK)/spares.sha: FORCE $(BUILD)/final/gaeta_ser.odb
-	$(call stamp,$(BUILD)/final/gaeta_ser.def $(BUILD)/place/spares.def $(SPARE_MIX) scripts/own_checks.py,)
+$(HANDOFF_WORK)/spares.sha: FORCE $(FINAL)/gaeta_ser.odb
+	$(call stamp,$(FINAL)/gaeta_ser.def $(BUILD)/place/spares.def $(SPARE_MIX) scripts/own_checks.py,)
 
 $(HANDOFF)/gaeta_ser_spares.csv: $(HANDOFF_WORK)/spares.sha
-	python3 scripts/own_checks.py spares --def $(BUILD)/final/gaeta_ser.def --start-def $(BUILD)/place/spares.def \
-	  --mix $(SPARE_MIX) $(addprefix --lef ,$(CELL_VIEWS)) --list $@.tmp
+	python3 scripts/own_checks.py spares --def $(FINAL)/gaeta_ser.def --start-def $(BUILD)/place/spares.def \
+	  --mix $(SPARE_MIX) $(addprefix --lef ,$(CELL_VIEWS)) $(if $(SPARE_FIX),--fix $(SPARE_FIX)) --list $@.tmp
 	mv $@.tmp $@
 
 # Parasitics and functional timing model, one session a corner
-$(HANDOFF_WORK)/corner_%.sha: FORCE $(BUILD)/final/gaeta_ser.odb
-	$(call stamp,$(BUILD)/final/gaeta_ser.odb flow/handoff_corner.tcl $(HANDOFF_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl \
+$(HANDOFF_WORK)/corner_%.sha: FORCE $(FINAL)/gaeta_ser.odb
+	$(call stamp,$(FINAL)/gaeta_ser.odb flow/handoff_corner.tcl $(HANDOFF_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl \
 	  $(CELL_VIEWS) $(HANDOFF_LIBS_$*) $(RCX_RULES),$*)
 
 $(HANDOFF)/gaeta_ser_%.spef $(HANDOFF)/gaeta_ser_%.lib: $(HANDOFF_WORK)/corner_%.sha
-	CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" LOAD_DB=$(BUILD)/final/gaeta_ser.odb SDC=$(FUNC_SDC) WORK=$(HANDOFF_WORK) \
+	CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" LOAD_DB=$(FINAL)/gaeta_ser.odb SDC=$(FUNC_SDC) WORK=$(HANDOFF_WORK) \
 	OUT_SPEF=$(HANDOFF)/gaeta_ser_$*.spef OUT_LIB=$(HANDOFF)/gaeta_ser_$*.lib \
 	$(call run_layout,flow/handoff_corner.tcl,$(HANDOFF_WORK)/corner_$*.log)
 
 # Stand-alone constraints of each mode and corner, with the signed-off figures for their read-back
-$(HANDOFF_WORK)/sdc_%.sha: FORCE $(BUILD)/final/gaeta_ser.odb $(HANDOFF_CORNER_VIEWS)
-	$(call stamp,$(BUILD)/final/gaeta_ser.odb $(HANDOFF)/gaeta_ser_$(call corner_of,$*).spef flow/handoff_sdc.tcl \
+$(HANDOFF_WORK)/sdc_%.sha: FORCE $(FINAL)/gaeta_ser.odb $(HANDOFF_CORNER_VIEWS)
+	$(call stamp,$(FINAL)/gaeta_ser.odb $(HANDOFF)/gaeta_ser_$(call corner_of,$*).spef flow/handoff_sdc.tcl \
 	  $(HANDOFF_SCRIPTS) $(HANDOFF_SDC_$(call mode_of,$*)) /opt/signoff/sdc.tcl $(CELL_VIEWS) \
 	  $(HANDOFF_LIBS_$(call corner_of,$*)),$*)
 
 $(HANDOFF)/gaeta_ser_%.sdc $(HANDOFF_WORK)/%.figures: $(HANDOFF_WORK)/sdc_%.sha
 	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) CORNER_LIBS="$(HANDOFF_LIBS_$(call corner_of,$*))" \
-	LOAD_DB=$(BUILD)/final/gaeta_ser.odb SDC=$(HANDOFF_SDC_$(call mode_of,$*)) \
+	LOAD_DB=$(FINAL)/gaeta_ser.odb SDC=$(HANDOFF_SDC_$(call mode_of,$*)) \
 	SPEF=$(HANDOFF)/gaeta_ser_$(call corner_of,$*).spef WORK=$(HANDOFF_WORK) \
 	OUT_SDC=$(HANDOFF)/gaeta_ser_$*.sdc OUT_FIGURES=$(HANDOFF_WORK)/$*.figures \
 	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
@@ -121,10 +121,10 @@ $(HANDOFF)/gaeta_ser_%.sdc $(HANDOFF_WORK)/%.figures: $(HANDOFF_WORK)/sdc_%.sha
 handoff_summary = grep -E '^(check|figure|model):' $(1) > $(2)
 
 $(HANDOFF_WORK)/check_gds.sha: FORCE $(HANDOFF)/gaeta_ser.gds
-	$(call stamp,$(HANDOFF)/gaeta_ser.gds $(BUILD)/final/gaeta_ser.gds,)
+	$(call stamp,$(HANDOFF)/gaeta_ser.gds $(FINAL)/gaeta_ser.gds,)
 
 $(HANDOFF_WORK)/check_gds.txt: $(HANDOFF_WORK)/check_gds.sha
-	cmp $(HANDOFF)/gaeta_ser.gds $(BUILD)/final/gaeta_ser.gds
+	cmp $(HANDOFF)/gaeta_ser.gds $(FINAL)/gaeta_ser.gds
 	echo "check: $(HANDOFF)/gaeta_ser.gds is the signed-off GDS byte for byte" > $@
 
 $(HANDOFF_WORK)/check_netlist.sha: FORCE $(HANDOFF)/gaeta_ser_physical.v

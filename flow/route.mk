@@ -37,7 +37,7 @@ GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 cts: $(BUILD)/cts/gaeta_ser.odb
 route: $(BUILD)/final/gaeta_ser.odb
 gds: $(BUILD)/final/gaeta_ser.gds
-rule-report: $(BUILD)/final/rule_report.txt
+rule-report: $(FINAL)/rule_report.txt
 
 ROUTE_SCRIPTS = flow/route.mk flow/corners.tcl flow/timing.tcl flow/padding.tcl flow/report.tcl \
   $(FUNC_SDC) $(RC_TCL) $(LOAD_SCRIPTS) $(KIT) $(FAST_LIBS)
@@ -87,11 +87,11 @@ $(BUILD)/final/gaeta_ser.gds: $(BUILD)/final/gds.sha
 	$(call run_layout,tools/gds.tcl,$(@D)/gds.log)
 
 # Rule report on the final DEF
-$(BUILD)/final/rule_report.sha: FORCE $(BUILD)/final/gaeta_ser.odb
-	$(call stamp,$(BUILD)/final/gaeta_ser.def $(BUILD)/rules/rules.json scripts/rule_report.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),)
+$(FINAL)/rule_report.sha: FORCE $(FINAL)/gaeta_ser.odb
+	$(call stamp,$(FINAL)/gaeta_ser.def $(BUILD)/rules/rules.json scripts/rule_report.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),)
 
-$(BUILD)/final/rule_report.txt: $(BUILD)/final/rule_report.sha
-	python3 scripts/rule_report.py --def $(BUILD)/final/gaeta_ser.def --rules $(BUILD)/rules/rules.json \
+$(FINAL)/rule_report.txt: $(FINAL)/rule_report.sha
+	python3 scripts/rule_report.py --def $(FINAL)/gaeta_ser.def --rules $(BUILD)/rules/rules.json \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --json $(@D)/rule_report.json > $@.tmp \
 	  || (cat $@.tmp; rm -f $@.tmp; false)
 	mv $@.tmp $@
