@@ -84,3 +84,20 @@ $(ECO)/final/gaeta_ser.gds: $(ECO)/final/gaeta_ser.odb tools/gds.tcl $(CELL_GDS)
 
 $(ECO)/final/gaeta_ser.v: $(ECO)/final/gaeta_ser.odb flow/netlist.tcl $(LOAD_SCRIPTS)
 	LOAD_DB=$< OUT_NETLIST=$@ $(call run_layout,flow/netlist.tcl,$(@D)/netlist.log)
+
+# Masks that revision B changes, from a per-layer comparison of the two GDS files
+# Only M1 to M5 and V1 to V4 may change; the run fails on any other layer.
+ECO_LAYERS := M1,M2,M3,M4,M5,V1,V2,V3,V4
+
+.PHONY: eco-masks
+eco-masks: $(ECO)/handoff/gaeta_ser_masks.txt
+
+$(ECO)/handoff/gaeta_ser_masks.txt: $(BUILD)/final/gaeta_ser.gds $(ECO)/final/gaeta_ser.gds scripts/gds_layers.py
+	mkdir -p $(@D)
+	python3 scripts/gds_layers.py --before $(BUILD)/final/gaeta_ser.gds --after $(ECO)/final/gaeta_ser.gds \
+	  --allow $(ECO_LAYERS) --out $@.tmp
+	mv $@.tmp $@
+
+# Revision B's design as the own checks and hand-off read it
+ECO_CHECK_VARS = FINAL=$(ECO)/final CHAIN_LIST=$(ECO)/cts/scan_chains.txt ROUTE_REPORT=$(ECO)/final/final.log \
+  SPARE_FIX=$(ECO)/patch/spares_used.txt HANDOFF=$(ECO)/handoff

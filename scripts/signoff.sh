@@ -69,6 +69,55 @@ else
   echo "sign-off command not run: the layout did not reach GDS" > "$logs/signoff.log"
 fi
 
+# Revision B: the ECO stage on revision A's routed database, its own checks and its sign-off
+eco=$build/eco
+eco_config=${SIGNOFF_ECO_CONFIG:-signoff/gaeta_ser_eco.toml}
+eco_steps=$logs/eco_steps.txt
+: > "$eco_steps"
+eco_make=("${make_cmd[@]}" FINAL="$eco/final" CHAIN_LIST="$eco/cts/scan_chains.txt" ROUTE_REPORT="$eco/final/final.log"
+  SPARE_FIX="$eco/patch/spares_used.txt" HANDOFF="$eco/handoff")
+eco_keys=(eco_handoff eco_masks eco_rule_report eco_scan_sim eco_fourstate eco_utilization eco_slvt_share
+  eco_insertion_delay eco_placed_instances eco_hold_buffers eco_spares eco_decap eco_chains)
+
+eco_step() {
+  steps=$eco_steps step "$@"
+}
+
+if [ -s "$build/final/gaeta_ser.gds" ] && eco_step eco_gds "${make_cmd[@]}" eco-synth eco-gds "$eco/final/gaeta_ser.v"; then
+  eco_step eco_handoff "${eco_make[@]}" handoff
+  eco_step eco_masks "${make_cmd[@]}" eco-masks
+  eco_step eco_rule_report "${eco_make[@]}" rule-report
+  eco_step eco_scan_sim "${make_cmd[@]}" scan-sim SCAN_NETLIST="$eco/final/gaeta_ser.v" SCAN_CHAINS="$eco/cts/scan_chains.txt" \
+    SCAN_SIM_DIR="$eco/scan_sim"
+  eco_step eco_fourstate "${make_cmd[@]}" -k fourstate FOURSTATE_RTL='$(ECO_RTL)' FOURSTATE_NETLIST="$eco/final/gaeta_ser.v" \
+    FOURSTATE_DIR="$eco/fourstate"
+  eco_step eco_utilization "${eco_make[@]}" check-utilization
+  eco_step eco_slvt_share "${eco_make[@]}" check-slvt
+  eco_step eco_insertion_delay "${eco_make[@]}" check-insertion
+  eco_step eco_placed_instances "${eco_make[@]}" check-instances
+  eco_step eco_hold_buffers "${eco_make[@]}" check-hold-buffers
+  eco_step eco_spares "${eco_make[@]}" check-spares
+  eco_step eco_decap "${eco_make[@]}" check-decap
+  eco_step eco_chains "${eco_make[@]}" check-chains
+  echo "== sign-off command: $signoff_exe run $eco_config ${signoff_args[*]}"
+  "$signoff_exe" run "$eco_config" --out "$build/signoff/gaeta_ser_eco" "${signoff_args[@]}" > "$logs/signoff_eco.log" 2>&1
+  tail -5 "$logs/signoff_eco.log"
+else
+  for key in "${eco_keys[@]}"; do
+    echo "$key fail not run, revision B did not reach GDS" >> "$eco_steps"
+    echo "== $key: not run"
+  done
+  echo "sign-off command not run: revision B did not reach GDS" > "$logs/signoff_eco.log"
+fi
+
 echo
+echo "Revision A ($config)"
 python3 scripts/signoff_summary.py --steps "$steps" --signoff-log "$logs/signoff.log" \
   --pending signoff/pending --config "$config" --build "$build" | tee "$logs/summary.txt"
+status_a=${PIPESTATUS[0]}
+echo
+echo "Revision B ($eco_config)"
+python3 scripts/signoff_summary.py --steps "$eco_steps" --signoff-log "$logs/signoff_eco.log" \
+  --pending signoff/pending --config "$eco_config" --build "$build" | tee "$logs/summary_eco.txt"
+status_b=${PIPESTATUS[0]}
+[ "$status_a" -eq 0 ] && [ "$status_b" -eq 0 ]
