@@ -218,7 +218,7 @@ decap-table:
 
 # Chains as routed, traced from port to port against the chain list of the stitch after the tree
 check-chains: $(FINAL)/gaeta_ser.v
-	python3 scripts/own_checks.py chains --netlist $(FINAL)/gaeta_ser.v --chains $(CHAIN_LIST) \
+	python3 scripts/own_checks.py chains --netlist $(FINAL)/gaeta_ser.v --chains $(CHAIN_LIST) $(if $(SPARE_FIX),--fix $(SPARE_FIX)) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --clock-ports clk=0-13 --clock-ports hclk=14-15
 
 # Whole sign-off from a clean build folder: the layout to GDS, the own checks and the sign-off command

@@ -879,6 +879,7 @@ def read_clock_ports(items):
 
 def check_chains(args):
     directions = lef_directions(args.lef)
+    fix = read_fix(args.fix) if args.fix else {}
     instances, drivers, loads = read_netlist(args.netlist, directions)
     try:
         chains = read_chains(args.chains)
@@ -954,7 +955,7 @@ def check_chains(args):
                 faults.append(f"flop {flop} of chain {port} is not in the netlist")
             elif not instances[flop][0].startswith("SDF"):
                 faults.append(f"flop {flop} of chain {port} is a {instances[flop][0]}, not a scan flop")
-            if flop.startswith("spare_"):
+            if flop.startswith("spare_") and flop not in fix:
                 faults.append(f"spare flop {flop} is on chain {port}")
 
         start = f"scan_in[{port}]"
@@ -1089,7 +1090,7 @@ def check_chains(args):
     # Every scan flop on a chain, spares left out
     scan_flops = [name for name, (master, _) in instances.items() if master.startswith("SDF")]
     spares = [name for name in scan_flops if name.startswith("spare_") and name not in listed]
-    unchained = [name for name in scan_flops if name not in listed and not name.startswith("spare_")]
+    unchained = [name for name in scan_flops if name not in listed and (name in fix or not name.startswith("spare_"))]
     if unchained:
         faults.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
     print(f"chains: {len(listed)} scan flops on {len(ports)} chains, {len(spares)} spare scan flops left out")
@@ -1152,6 +1153,7 @@ def main():
     parser_chains.add_argument("--lef", action="append", required=True, help="cell and macro LEF")
     parser_chains.add_argument("--clock-ports", action="append", required=True,
                                help="scan ports that shift on a clock, such as clk=0-13")
+    parser_chains.add_argument("--fix", help="spares used by a metal-only fix, whose flops join the chains")
     parser_chains.set_defaults(run=check_chains)
 
     args = parser.parse_args()

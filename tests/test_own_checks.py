@@ -355,9 +355,9 @@ CHAIN_NETLIST = CHAINS / "netlist.v"
 CHAIN_LIST = CHAINS / "scan_chains.txt"
 
 
-def chains(netlist=CHAIN_NETLIST, chain_list=CHAIN_LIST, clock_ports=("clk=0-1", "hclk=2")):
+def chains(netlist=CHAIN_NETLIST, chain_list=CHAIN_LIST, clock_ports=("clk=0-1", "hclk=2"), extra=()):
     ports = [word for item in clock_ports for word in ("--clock-ports", item)]
-    return run("chains", "--netlist", netlist, "--chains", chain_list, "--lef", CHAINS / "pins.lef", *ports)
+    return run("chains", "--netlist", netlist, "--chains", chain_list, "--lef", CHAINS / "pins.lef", *ports, *extra)
 
 
 def test_chains_traced_in_the_netlist_pass():
@@ -460,6 +460,23 @@ def test_spare_flop_on_a_chain_fails(tmp_path):
     result = chains(netlist, chain_list)
     assert result.returncode == 1
     assert "spare flop spare_g01_sdfh_0 is on chain 0" in result.stdout
+
+
+def test_spare_flop_of_a_fix_on_a_chain_passes(tmp_path):
+    netlist = edited(tmp_path, "chains/netlist.v", lambda text: text.replace("u_core.flag$_DFF_P_", "spare_g01_sdfh_0"))
+    chain_list = edited(tmp_path, "chains/scan_chains.txt", lambda text: text.replace("u_core.flag$_DFF_P_", "spare_g01_sdfh_0"))
+    fix = tmp_path / "fix.txt"
+    fix.write_text("# gate role cluster instance\nflag sdfh fix spare_g01_sdfh_0\n")
+    result = chains(netlist, chain_list, extra=("--fix", fix))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_spare_flop_of_a_fix_off_the_chains_fails(tmp_path):
+    fix = tmp_path / "fix.txt"
+    fix.write_text("flag sdfh fix spare_g00_sdfh_0\n")
+    result = chains(extra=("--fix", fix))
+    assert result.returncode == 1
+    assert "1 scan flops are on no chain, such as spare_g00_sdfh_0" in result.stdout
 
 
 def test_chain_ending_on_a_first_stage_fails(tmp_path):
