@@ -61,7 +61,8 @@
       "+test=errors",
       "+test=ahb",
       "+test=resets +verilator+rand+reset+2",
-      "+test=directed"
+      "+test=directed",
+      "+test=overrun"
     ]
   },
   "spec": "doc/spec.rst",
