@@ -101,3 +101,13 @@ $(ECO)/handoff/gaeta_ser_masks.txt: $(BUILD)/final/gaeta_ser.gds $(ECO)/final/ga
 # Revision B's design as the own checks and hand-off read it
 ECO_CHECK_VARS = FINAL=$(ECO)/final CHAIN_LIST=$(ECO)/cts/scan_chains.txt ROUTE_REPORT=$(ECO)/final/final.log \
   SPARE_FIX=$(ECO)/patch/spares_used.txt HANDOFF=$(ECO)/handoff
+
+# Picture of the used spares and the changed nets' wires
+.PHONY: eco-picture
+eco-picture: $(ECO)/final/spares_used.png
+
+$(ECO)/final/spares_used.png: $(ECO)/final/gaeta_ser.odb eco/picture.tcl
+	PICTURE_DEF=$(ECO)/final/gaeta_ser.def ECO_PATCH=$(ECO)/patch PICTURE=$(@D)/spares_used_full.png \
+	$(call run_picture,eco/picture.tcl,$(@D)/picture.log)
+	magick $(@D)/spares_used_full.png +dither -colors $(PICTURE_COLOURS) -strip -define png:exclude-chunks=date,time PNG8:$@
+	rm $(@D)/spares_used_full.png
