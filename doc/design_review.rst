@@ -142,3 +142,114 @@ In the last column a file name is a reference model case in ``tests/cases/``, ru
      - A replace that finds no free slot does its close alone as one step and its open as
        the next, which stalls until the splice frees a slot.
      - ``error_slot_overflow.json``, test=errors
+
+Revision B
+----------
+
+The change of revision B (the specification's section Revision B) was reviewed before the ECO
+script was written, by a reviewer who had no part in it and was given only the requirements, the
+interface text of the change, the patched RTL and the planned gate map. The reviewer worked the
+gate equations through truth tables and the meeting rows through concrete register values, and
+found no fault of high severity. B1 to B10 are the faults shown, and the last rows are the cases
+worked and found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The meeting rows contradicted each other. With STATUS 0x40, a write of 0x7F and an
+       error of cause 2 in one cycle give 0x44 by the row for bits 5:0 and 0x04 by the row for
+       bit 6, and the RTL gives 0x04. Two more cases (0x41 with a write of 0x40 and cause 1,
+       0x40 with a write of 0x40 and cause 0) split the same way.
+     - Medium
+     - Each row now names the value of bit 6 in the write, or that no other request meets it.
+     - test=overrun (the meeting sweep and the six cases beside it)
+   * - B2
+     - The row for a clear of bit 6 that meets an error said OVERRUN "stays set", though it may
+       have been 0 (0x01, a write of 0x40 and cause 3 give 0x49).
+     - Low
+     - The row says "is set".
+     - test=overrun
+   * - B3
+     - An error held for two cycles by one event would now set OVERRUN with no second error.
+     - Medium
+     - The interface states that each error is raised in one clk cycle. The scope stack
+       registers ``err_valid`` from one step's decision, so an event lasts one cycle.
+     - test=errors, test=overrun (two errors of one record's cause give 0x42 only when two
+       records fail)
+   * - B4
+     - Two causes in one cycle, and cause values 6 and 7, were not described; cause 6 with
+       STATUS 0x01 would give 0x41 and no cause bit.
+     - Medium
+     - The interface states one error a cycle with one cause. The scope stack's causes are 0 to
+       5 and the ECO's set term uses ``error_event`` as the RTL does, which the equivalence
+       check ties together.
+     - equiv and rtl of the sign-off on revision B
+   * - B5
+     - The STATE read condition T was found by simulating the netlist, so it could hold for
+       other words as well.
+     - Medium
+     - It did: the first map with five terms also loaded bit 4 on words 6, 7 and 11, and the
+       equivalence check of revision B failed on ``ahb_rdata[4]``. The map now has six terms,
+       and the check passes.
+     - equiv of the sign-off on revision B (run eco-trials in runs/)
+   * - B6
+     - Hold on the paths from the overrun register through one gate into ``cross_rdata[6]``, and
+       on the scan links into and out of it, was unchecked.
+     - Medium
+     - The ECO stage times both modes at both corners on extracted wires, and the map takes a
+       spare hold cell for the scan input when its slack is under the 12 ps repair margin.
+     - eco/final.tcl reports, slack of the sign-off on revision B
+   * - B7
+     - The chain with the new register is one flop longer, so every bit behind it shifts one
+       cycle later and inverted once more; revision A's patterns do not fit.
+     - Medium
+     - The chain list that ships follows the change, and the integration notes say so.
+     - scan shift simulation and chains check on revision B
+   * - B8
+     - A spare flop on a gated clock leaf would miss OVERRUN updates.
+     - Medium
+     - The ECO stage takes only a spare flop whose clock pin reaches the clk port through
+       buffers alone.
+     - eco/patch.tcl, gatesim of the sign-off on revision B
+   * - B9
+     - The plan needs three OAI21 and so more than two spare groups.
+     - Medium
+     - The stage takes each gate from the nearest group that has the cell, and four groups are
+       used (03, 04, 11, 12).
+     - check-spares on revision B
+   * - B10
+     - No row said what a STATUS read returns when it meets an error.
+     - Medium
+     - Row added: the value before the error.
+     - test=overrun
+   * - B11
+     - "Constant in and out of either reset" can't be observed during an hclk reset, since no
+       transfer is accepted then.
+     - Low
+     - REVISION is stated for every STATE read, also while clk is in reset and in the first
+       transfer after an hclk reset.
+     - test=overrun
+   * - B12
+     - An error of an already flagged cause that lands between software's read of STATUS and
+       its clearing write is lost with the clear. Write-1-to-clear can't avoid this, and a
+       metal-only change can't add a register for it.
+     - Low
+     - The interface gives a handler sequence that leaves only OVERRUN as the record of it.
+     - test=overrun (a write of 0x3F leaves OVERRUN)
+   * - B13
+     - Worked and found correct: each gate equation of the map; errors of one and of two causes
+       with and without clears; the rows with the values above; a clk reset with OVERRUN set;
+       an hclk reset; an error at the first edge after a clk reset; OVERRUN crossing to hclk
+       with bits 5:0; STATE during a clk reset, back-to-back STATE reads and a STATE read after
+       another local read; the overrun register shifting inverted like every scan flop.
+     - None
+     - None needed.
+     - test=overrun, test=ahb, test=resets, gatesim of the sign-off on revision B
+

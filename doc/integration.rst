@@ -213,6 +213,28 @@ no scan chain. A fix works like this:
 The spares, their tie nets and the decap cells are dont_touch or fixed in the database, so repair
 in a fix does not move them. The tie nets are short and run on M2 to M4 inside their group.
 
+Revision B
+----------
+
+Revision B is a metal-only revision of the block (the specification's section Revision B, and
+the interface's STATUS and STATE fields). Its base layers, cells, places, fill, pins, outline and
+clock tree are those of revision A, and so are its masks from V5 up. A chip that has taken
+revision A replaces, for revision B:
+
+* the GDS, and in the chip's mask set only the layers that ``gaeta_ser_masks.txt`` names as
+  changed, which are M2, M3, M4, M5 and V1 to V4 (run signoff-tenth),
+* the netlists with and without physical cells, the SPEF at SS and FF and the Liberty timing
+  models, whose cell counts and arcs are unchanged but whose delays on the changed nets moved,
+* the scan chain description, since chain 9 now has 1,033 flops and every bit behind the overrun
+  register leaves one cycle later and inverted once more, so scan patterns of revision A do not
+  fit revision B,
+* the list of spares, which marks the 19 cells that the fix uses by the name of their gate.
+
+The LEF abstract, the pin order and the stand-alone SDC files are written again from revision
+B's database and read back, but their content is that of revision A: the reserved tracks, pins
+and obstructions above M5 did not change. Software tells the two revisions apart by STATE bits
+7:4.
+
 Decoupling
 ----------
 

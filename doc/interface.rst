@@ -222,8 +222,9 @@ Bits   Name        Meaning
 0      CLK_RESET   1 while the clk domain is in reset, as seen in hclk through a
                    two-flop synchronizer.
 3:1                Read as 0.
-7:4    REVISION    The design revision: 0 in revision A, 1 in revision B. It is a
-                   constant and reads the same in and out of either reset.
+7:4    REVISION    The design revision: 0 in revision A, 1 in revision B. Every STATE
+                   read returns it, also while clk is in reset and in the first
+                   transfer after an hclk reset.
 31:8               Read as 0.
 =====  ==========  ======================================================================
 
@@ -237,6 +238,14 @@ error has the same cause or another. "Already set" means the value before the cl
 which the new error's bit is set, so a clearing write that lands at that same edge does not
 prevent it. OVERRUN is cleared by a write with a 1 in bit 6 and by a clk reset. An hclk reset
 leaves it, as it leaves the other bits. In revision A bit 6 reads as 0.
+
+Each error is raised in one clk cycle with one cause, since the scope stack raises at most one
+error a step, so two errors never arrive together. An error of a cause whose bit is already set
+changes nothing but OVERRUN. To see every lost error, software reads STATUS, writes back bits 5:0
+as it read them with bit 6 at 0, and reads STATUS again. OVERRUN set in the second read means that
+at least one error arrived while an earlier one was flagged, and a write of 0x40 then clears it.
+An error of an already flagged cause that arrives between the read and the write-back is cleared
+with the others, and only OVERRUN records it.
 
 =====  =================  ===============================================================
 Bit    Cause              Raised by
@@ -427,19 +436,22 @@ A COUNT_LO read while events are counted               The snapshot holds the ev
                                                        cycle N-2, as in Counter snapshot.
 A STATUS clearing write and a new error of the same    The bit stays set.
 cause in the same clk cycle
-A STATUS write that clears bits 5:0 and a new error    The new error's bit is set and the
-in the same clk cycle (revision B)                     other written bits clear. OVERRUN is
+A STATUS write with bit 6 at 0 that clears bits 5:0,   The new error's bit is set and the
+and a new error in the same clk cycle (revision B)     other written bits clear. OVERRUN is
                                                        set if any of bits 5:0 was set before
                                                        the write, the ones being cleared
-                                                       included, and stays as it was if none
-                                                       was.
-A STATUS write that clears bit 6 and a new error in    OVERRUN stays set if any of bits 5:0
-the same clk cycle (revision B)                        was set before the write, and clears
-                                                       if none was.
-A STATUS write of 0x40 while bits 5:0 are set          OVERRUN clears and bits 5:0 stay.
-(revision B)
-A new error while only OVERRUN is set (revision B)     The cause's bit is set and OVERRUN
-                                                       stays set.
+                                                       included, and otherwise keeps its
+                                                       value.
+A STATUS write with bit 6 at 1 and a new error in      OVERRUN is set if any of bits 5:0 was
+the same clk cycle (revision B)                        set before the write, and clears if
+                                                       none was.
+A STATUS write of 0x40 while bits 5:0 are set, with    OVERRUN clears and bits 5:0 stay.
+no error in that cycle (revision B)
+A new error while only OVERRUN is set, with no         The cause's bit is set and OVERRUN
+STATUS write in that cycle (revision B)                stays set.
+A STATUS read and a new error in the same clk cycle    The read returns STATUS as it was
+                                                       before the error, OVERRUN included.
+                                                       The next read shows the new bits.
 A clk-domain access while clk is in reset              ERROR, with no effect.
 A clk-domain access pending when clk enters reset      ERROR. A write may or may not have
                                                        landed before the reset, which clears

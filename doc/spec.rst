@@ -499,6 +499,91 @@ decap). A droop of 5% (35 mV) draws 4.8 pC from it, about 4% of the 114 pC that 
 in one clk cycle at its workload power of 88 mW and 0.7 V. The cells' own capacitance and that of
 the grid come on top, and no dynamic drop analysis was run.
 
+Revision B
+----------
+
+Revision B adds two fields that software asked for after revision A was released: STATUS bit 6,
+OVERRUN, which tells that an error was raised while an earlier one was still flagged, and STATE
+bits 7:4, REVISION, which read 1 (the Gaeta-SER interface, sections Fields and Requests that
+meet). It is made as a chip takes such a change, in the metal layers alone: every cell, place and
+fill of revision A stays, the masks from V5 up stay, and the new logic is built from the spare
+gates.
+
+The RTL, the testbench and the reference model of revision A are not changed, so ``make`` still
+rebuilds revision A exactly. The changes to them are patches in ``eco/`` that make applies to
+copies under ``build/eco/src``. The patched RTL is synthesized only as the reference netlist for
+the sign-off of revision B. The layout is changed by the ECO stage on revision A's routed
+database:
+
+1. ``eco/patch.tcl`` reads the gate map ``eco/gates.tcl``, finds each existing net that the map
+   names by a path from a register of revision A, takes every gate from the nearest spare group
+   with a free cell of its kind and rewires the spares, links the new register into a scan chain
+   and removes the wires of every net whose pins changed.
+2. ``eco/route.tcl`` routes those nets in a scratch session from the patched DEF. Every other
+   net is turned into special wiring with its drawn shapes, so the router can neither move nor
+   rip it up, and the changed nets may use M2 to M5 only, with M1 for pin access.
+3. ``eco/splice.py`` puts the routed nets into the patched DEF, whose other nets keep revision
+   A's wires, and ``eco/final.tcl`` builds the database and times it on extracted wires in both
+   modes.
+
+The patch stage stops when a net that it must route again has wires on V5 or above. In the
+first trial the scan enable net at the chosen chain position had a via to M6, which the frozen
+check of the sign-off found, so the stage now chooses among chain positions by added wire and
+takes the first whose link and enable lie below V5.
+
+The new logic, in revision A's signals, with the spares of run ``signoff-tenth``:
+
+=================  =======  =========  ===================================================
+Net                Cell     Spare      Function
+=================  =======  =========  ===================================================
+state_low_n        NOR2     g03        !a & !b, two terms of the STATE read decode
+state_high_n       NOR2     g03        !c & !f (f holds address bits 4 and 5)
+state_select_n     NAND2    g03        !(state_low_n & state_high_n)
+state_enable_n     NAND2    g03        !(d & !hrst)
+state_other_n      INV      g03        !d4, the D input of ``ahb_rdata[4]`` in revision A
+state_bit4         OAI21    g03        d4 | T, the new D input of ``ahb_rdata[4]``
+status_low_a_n     NOR2     g04        !(status[0] | status[1])
+status_low_b_n     NOR2     g04        !(status[2] | status[3])
+status_low         NAND2    g04        status[0] | ... | status[3]
+status_high        NAND2    g04        status[4] | status[5], from the flops' QN
+overrun_set_n      OAI21    g04        !(error_event & any of STATUS bits 5:0)
+overrun            INV      g04        OVERRUN, from the register's QN
+overrun_hold_n     OAI21    g12        !(OVERRUN & !(STATUS write with bit 6 at 1))
+reset              INV      g04        rst, from the reset net of the STATUS flops
+overrun_next       AOI21    g04        !rst & (set | hold)
+overrun_n          SDFH     g04        the OVERRUN register, on clk, QN out
+read_status_n      NAND2    g11        !(busy & !access_write & access_word == STATUS)
+read_other_n       INV      g11        !d6, the D input of ``cross_rdata[6]`` in revision A
+read_bit6          OAI21    g11        d6 | (STATUS read & OVERRUN)
+=================  =======  =========  ===================================================
+
+T, the condition under which a local STATE read loads ``ahb_rdata``, is the product of six
+existing terms of the synthesized read data decode. They were found by simulating the cone of
+the read data registers against the RTL with random and biased inputs. A first map took five
+terms, which also held for words 6, 7 and 11 (offsets 0x018, 0x01C and 0x02C), so the equivalence
+check failed on ``ahb_rdata[4]``. The sixth term brings in address bits 4 and 5, and the check
+then passed. Both ``d4`` and ``d6`` read 0 in revision A in the cases that the new terms add,
+which is why an OR is enough.
+
+The overrun register is the spare flop ``spare_g04_sdfh_0``, already on the clk tree. It joins
+scan chain 9, one of the three clk chains of 1,032 flops, at the place that adds the least wire
+(6.4 um), so the clk chains have 1,032 or 1,033 flops. Its scan enable is that of the flop after
+it, and the chain list that ships follows. Its scan input needs no hold cell: the hold slack
+there is 14.7 ps at FF on extracted wires, above the 12 ps that repair gave every register. In
+an earlier position with a longer link it was 7.8 ps, and the stage can take the group's spare
+hold cell for the link when the map asks for it.
+
+Groups 03, 04, 11 and 12 are used, 19 cells in all, and 37 groups stay complete. The change
+touches 45 nets: 19 new ones, the four tie nets and 22 existing nets that gain or lose a pin,
+all of whose wires lay below V5 in revision A. The router drew 825 um of wire on M2 to M5.
+
+The new paths have wide margins. On extracted wires in the ECO stage, setup at SS is +91.4 ps
+into ``cross_rdata[6]``, whose read mux lies 22 um away in group 11, +245.0 ps into the overrun
+register and +904.9 ps into ``ahb_rdata[4]`` (hclk). Hold at FF is +14.7 ps on the overrun
+register's scan input, +25.1 ps on the link out of it, +40.4 ps into its D input, +47.8 ps into
+``cross_rdata[6]`` and +37.1 ps into ``ahb_rdata[4]``. The worst slacks of the block are those
+of revision A.
+
 Sizes and margins
 -----------------
 
@@ -641,6 +726,13 @@ assumes an output that never stalls for the ring and slot limits. Its directed c
 ``tests/test_model.py`` runs them. The testbench checks the tile against the same rules. Its
 runs are ``test=workload`` (sustained traffic, throughput and activity for power),
 ``test=random``, ``test=errors``, ``test=ahb``, ``test=resets`` and ``test=directed``.
+Revision B's bench, a patch in ``eco/`` like its model, keeps every run with STATUS and STATE
+checked in full and adds ``test=overrun``. That run finds the cycle in which a clearing write
+lands by sweeping the error's beat over eleven offsets from the write, then runs each meeting row
+of the interface at that offset and one cycle on either side. The sign-off's mutant draw put no
+mutant in the new logic, so 17 hand-made mutants of the OVERRUN and REVISION lines were run on
+scratch copies, and the bench catches all of them. Two are caught only by the cases where a
+write and an error meet.
 
 Mutants the testbench cannot catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

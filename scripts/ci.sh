@@ -42,6 +42,11 @@ step tests python3 -m pytest -q tests
 step signoff signoff run signoff/gaeta_ser.toml --only "$checks" --out "$build/ci/signoff"
 step place "${make_cmd[@]}" place check-place || placed=0
 
+# Revision B: the patches apply to copies, the patched model passes its tests and the patched bench
+# passes on the patched RTL
+step eco bash -c "${make_cmd[*]} eco-src && (cd $build/eco/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py) \
+  && signoff run signoff/gaeta_ser_eco.toml --only design,bench --out $build/ci/eco"
+
 if [ $placed -eq 1 ]; then
   step equiv "${make_cmd[@]}" equiv
   step early signoff run signoff/gaeta_ser.toml --early "$build/place/gaeta_ser.def" --out "$build/ci/early"
