@@ -1,5 +1,5 @@
 eco-trials: revision B's ECO stage before its map was final
-==========================================================
+===========================================================
 
 Three trials of the ECO stage (``make eco-route eco-gds``) ran on the signoff-ninth database of
 revision A, each followed by ``signoff run signoff/gaeta_ser_eco.toml --only frozen,equiv,rtl``.
