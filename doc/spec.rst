@@ -573,7 +573,7 @@ there is 14.7 ps at FF on extracted wires, above the 12 ps that repair gave ever
 an earlier position with a longer link it was 7.8 ps, and the stage can take the group's spare
 hold cell for the link when the map asks for it.
 
-Groups 03, 04, 11 and 12 are used, 19 cells in all, and 37 groups stay complete. The change
+Groups 03, 04, 11 and 12 are used, 19 cells in all, and the other 36 groups stay complete. The change
 touches 45 nets: 19 new ones, the four tie nets and 22 existing nets that gain or lose a pin,
 all of whose wires lay below V5 in revision A. The router drew 825 um of wire on M2 to M5.
 

@@ -239,3 +239,23 @@ decap and fill.
      - 0
      - 68,963 cells (760 spares), 11,042 um2, 52.3% utilization; decap on 60% of the free rows
      - `release-1.2.rst <release-1.2.rst>`_
+   * - eco-trials
+     - d06027b, 61bac5b
+     - revision B's ECO stage and its frozen, equivalence and RTL checks, three trials
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 19 spare cells, 45 nets changed
+     - `eco-trials.rst <eco-trials.rst>`_
+   * - signoff-tenth
+     - 4174a3b
+     - make signoff from an empty build folder: revision A and revision B (ECO), SIGNOFF PASS for both
+     - +44.4 (sign-off, both)
+     - 0
+     - +8.4 FF (both)
+     - none short
+     - 0
+     - 68,963 cells, 11,042 um2 in both; revision B changes 45 nets on M2 to M5
+     - `signoff-tenth.rst <signoff-tenth.rst>`_

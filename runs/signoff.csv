@@ -16,3 +16,20 @@ gaeta_ser,setup_slack_ns,0.044422
 gaeta_ser,synth_cells,60765
 gaeta_ser,timed_endpoints,60238
 gaeta_ser,wire_length_um,526404
+gaeta_ser_eco,bench_cycles,4117
+gaeta_ser_eco,bench_out_bytes_per_kcycle,32000
+gaeta_ser_eco,bench_window_end_ns,4020
+gaeta_ser_eco,bench_window_start_ns,437
+gaeta_ser_eco,cell_area_um2,11042.4
+gaeta_ser_eco,core_area_um2,32202.3
+gaeta_ser_eco,die_area_um2,33004.2
+gaeta_ser_eco,excepted_endpoints,22984
+gaeta_ser_eco,exceptions,20
+gaeta_ser_eco,hold_slack_ns,0.008428
+gaeta_ser_eco,max_delays_ns,8.409
+gaeta_ser_eco,period_ns,0.909
+gaeta_ser_eco,power_mw,88.7085
+gaeta_ser_eco,setup_slack_ns,0.04442
+gaeta_ser_eco,synth_cells,61132
+gaeta_ser_eco,timed_endpoints,60242
+gaeta_ser_eco,wire_length_um,527009

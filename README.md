@@ -13,43 +13,52 @@ The picture shows the routed block with each unit's cells in one colour, the ten
 outlines along the north edge and the pins as markers on the west, east and south edges.
 Supply straps and wires are hidden.
 
-| Target | Limit | Measured | Run, commit | State |
+Revision A is the block as released in 1.2, and revision B the metal-only change of release 1.3
+(STATUS.OVERRUN and STATE.REVISION) made with its spare gates. Both columns come from run
+signoff-tenth at commit 4174a3b, which rebuilt revision A from an empty build folder and made
+revision B from it.
+
+| Target | Limit | Revision A | Revision B | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, clk 909 ps | >= 0 | +44.4 ps | signoff-ninth, df7fbf1 | met |
-| Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | signoff-ninth, df7fbf1 | met |
-| Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | signoff-ninth, df7fbf1 | met |
-| SLVT share of cells | <= 25% | 6.04% | signoff-ninth, df7fbf1 | met |
-| clk insertion delay | <= 350 ps | 239 ps SS, 147 ps FF (latest register) | signoff-ninth, df7fbf1 | met |
-| Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | signoff-ninth, df7fbf1 | met |
-| Shapes on reserved M6/M7 tracks | 0 | 0 | signoff-ninth, df7fbf1 | met |
-| Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | signoff-ninth, df7fbf1 | met |
-| Padding on pin-dense cells | one site each side | 41,582 cells, none without | signoff-ninth, df7fbf1 | met |
-| Router violations and DRC | 0 | 0 and 0 | signoff-ninth, df7fbf1 | met |
-| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | signoff-ninth, df7fbf1 | met |
-| Mutants caught | 85% all, 70% control | 86.7%, 95% | signoff-ninth, df7fbf1 | met |
-| Line and branch coverage | 90% | 99.0%, 98.9% | signoff-ninth, df7fbf1 | met |
-| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | signoff-ninth, df7fbf1 | met |
-| Start utilization | 50% | 49.94% | signoff-ninth, df7fbf1 | met |
-| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | signoff-ninth, df7fbf1 | met |
-| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | signoff-ninth, df7fbf1 | met |
-| Cell area (release 1.1 goal) | <= 11,200 um2 | 11,042 um2 with spares (1.1: 10,948) | signoff-ninth, df7fbf1 | met |
-| Power on the workload (release 1.1 goal) | < 89.5 mW | 88.7 mW (1.1: 88.3), estimate | signoff-ninth, df7fbf1 | met |
-| Placed instances (release 1.1 goal) | <= 70,000 | 68,963 with 760 spares (1.1: 67,993) | signoff-ninth, df7fbf1 | met |
-| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 (1.1: 77 of 2,410) | signoff-ninth, df7fbf1 | met |
-| Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | signoff-ninth, df7fbf1 | over, see below |
+| Setup at SS with 5% OCV, clk 909 ps | >= 0 | +44.4 ps | +44.4 ps | met |
+| Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | met |
+| Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | met |
+| SLVT share of cells | <= 25% | 6.04% | 6.04% | met |
+| clk insertion delay | <= 350 ps | 239 ps SS, 147 ps FF (latest register) | 239 ps SS, 147 ps FF | met |
+| Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | 2.53% VDD, 2.14% VSS | met |
+| Shapes on reserved M6/M7 tracks | 0 | 0 | 0 | met |
+| Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | the same | met |
+| Padding on pin-dense cells | one site each side | 41,582 cells, none without | the same | met |
+| Router violations and DRC | 0 | 0 and 0 | 0 and 0 | met |
+| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | 32,000 | met |
+| Mutants caught | 85% all, 70% control | 86.7%, 95% | 86.7%, 95% | met |
+| Line and branch coverage | 90% | 99.0%, 98.9% | 99.0%, 98.9% | met |
+| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | the same | met |
+| Start utilization | 50% | 49.94% | the same | met |
+| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | 36 complete, 19 cells of 4 groups used; worst 44.4 um to a complete group | met in A; B reported |
+| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | the same | met |
+| Cell area (release 1.1 goal) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | met |
+| Power on the workload (release 1.1 goal) | < 89.5 mW | 88.707 mW, estimate | 88.709 mW, estimate | met |
+| Placed instances (release 1.1 goal) | <= 70,000 | 68,963 with 760 spares | 68,963 | met |
+| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 | 83 of 2,421 | met |
+| Cells added, removed, moved, resized (release 1.3 goal) | 0 | | 0, 0, 0, 0 | met |
+| Nets rerouted (release 1.3 goal) | <= 80 | | 45 | met |
+| Masks changed (release 1.3) | none above M5 and V4 | | M2 to M5, V1 to V4 | met |
+| Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | over, see below |
 
 ## Status
 
-The block is signed off. `make signoff` at commit df7fbf1 (run signoff-ninth) rebuilt it from an
-empty build folder to GDS, built and read back the hand-off views, passed every own check (rule
-report, scan shift simulation on the routed netlist, four-state check, utilization, SLVT share,
-insertion delay, placed instances, hold buffers, spare groups, decap share and the scan chains as
-routed) and ended in SIGNOFF PASS with 28 checks passed, the six goals among them, and
-`signoff/pending` empty. Every figure in the table comes from that run, and the decap capacitance
-from `make check-decap` on its build. The commits after it up to the release change only the
-decap capacitance table and its check, comments and documents. The RTL was frozen in commit
+Both revisions are signed off. `make signoff` at commit 4174a3b (run signoff-tenth) rebuilt
+revision A from an empty build folder to GDS, built and read back its hand-off views, passed
+every own check and ended in SIGNOFF PASS with 28 checks passed. It then made revision B by the
+ECO stage on revision A's routed database, built and read back revision B's views, compared the
+two GDS files layer by layer, passed every own check on revision B and ended in SIGNOFF PASS for
+`signoff/gaeta_ser_eco.toml` with 29 checks passed, its [frozen] table and its eleven goals among
+them. `signoff/pending` is empty. Every figure in the table comes from that run. Revision A's
+figures equal those of run signoff-ninth, so it rebuilds exactly. The RTL was frozen in commit
 3c86ee1 and changed after it only in the splice, twice, each for a failing bench case (run
-bench-splice), and the outline stayed fixed at a core of 227.61 x 141.48 um.
+bench-splice). Revision B changes no file of revision A's RTL, bench or model: its changes are
+the patches in `eco/`.
 
 The documents are the [Gaeta-SER specification](doc/spec.rst), the
 [Gaeta-SER interface](doc/interface.rst) with the ports and registers, the
@@ -57,34 +66,37 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 [integration notes](doc/integration.rst) for the chip team. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
-## Release 1.2
+## Release 1.3 (revision B)
 
-Version 1.2 is commit 232bcef. Its design is that of commit df7fbf1, and the commits between them
-add the decap capacitance table to the decap check and change comments, documents and run records.
-The sign-off command with its release bars passed on the release commit, on the signoff-ninth
-build (run release-1.2, SIGNOFF PASS with 29 checks passed and its record check within the bars
-of `runs/signoff.csv`).
+Release 1.3 is revision B, a change of the metal layers alone with the spare gates of release
+1.2. It adds STATUS bit 6, OVERRUN, set when an error is raised while an earlier one is still
+flagged, and STATE bits 7:4, REVISION, which read 1 (revision A reads 0 there). What changed:
 
-Release 1.2 adds spare gates for metal-only fixes and decap in the base layers, with the RTL,
-constraints, outline, derates, uncertainties and the 12 ps hold repair margin of 1.1. Its figures
-come from run signoff-ninth. What changed:
+- `eco/` holds the RTL, bench and model changes as patches that make applies to copies under
+  `build/eco/src`, the gate map onto spare cells (`eco/gates.tcl`) with its equations, and the
+  ECO stage: the netlist change on revision A's routed database, the routing of the 45 changed
+  nets on M2 to M5 in a scratch session with every other net held as fixed metal, the splice of
+  their wires into the patched DEF, and timing in both modes.
+- 19 spare cells of groups 03, 04, 11 and 12 are used. The overrun register is the spare flop
+  `spare_g04_sdfh_0`, already on the clk tree, now in scan chain 9. No cell is added, removed,
+  moved or resized, and the masks from V5 up are those of revision A. `runs/spares-used.png`
+  shows the used cells and the new wires.
+- `signoff/gaeta_ser_eco.toml` includes the same locked limits with the patched design, the
+  resynthesized patched RTL as the reference netlist and revision B's layout, a [frozen] table
+  from revision A's routed DEF, and goals of no cell change and at most 80 rerouted nets. Both
+  configurations share their modes, ports, crossings and release 1.2 goals.
+- `make signoff` builds and signs off revision A, then revision B. Revision B's hand-off views,
+  with the list of spares marking the used cells and `gaeta_ser_masks.txt` naming the changed
+  masks (M2 to M5, V1 to V4), are in `build/eco/handoff/`. The integration notes say what a chip
+  replaces for revision B.
 
-- 40 groups of 19 spare cells (inverters, buffers, a hold cell, NAND2, NOR2, AOI21, OAI21, XOR2,
-  XNOR2, two scan flops and two tie cells) stand on a grid of about 28 by 25 um and in the
-  channels between the ring RAMs, placed after placement repair and fixed from then on. Every
-  logic cell is within 19.0 um of a group. Inputs are tied low, outputs are open, and the spare
-  flops are on the clock tree (two on hclk, beside the AHB slave) and on no scan chain. The
-  hand-off views gain `gaeta_ser_spares.csv`, and the integration notes say how a fix uses them.
-- Decap cells of the L flavour fill 60% of the free row area before detailed routing, the bins of
-  highest estimated switching power first, about 136 pF by an estimate from circuit simulation of
-  the kit's cells (`make decap-table`). Fillers take the rest after routing, as before.
-- `make check-spares`, `make check-decap` and `make check-chains` join `make signoff`. The last
-  traces every scan chain in the routed netlist and holds it to the chain list that ships.
-  `make picture-spares` draws the groups and the decap (`runs/spares-decap.png`).
-- Against 1.1: cell area 10,948 to 11,042 um2, placed instances 67,993 to 68,963, workload power
-  88.3 to 88.7 mW, setup +38.3 to +44.4 ps, FF hold +10.4 to +8.4 ps. The new clock tree is 25 ps
-  shorter at SS, and the scan chain order is new again. The sign-off configuration adds a goal on
-  the mean clk arrival.
+![Used spares and the new wires of revision B](runs/spares-used.png)
+
+Version 1.2 is commit 232bcef, with the figures of run signoff-ninth and its design of commit
+df7fbf1. Version 1.1 is commit 645a02f (run signoff-eighth, design of 9354d6e) and version 1.0
+is commit 5f71c94 (run signoff-seventh). To rebuild any of them, check out its commit and run
+`make signoff` from an empty build folder. From 1.3 on, that run builds revision A and then
+revision B.
 
 `make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/`: the signed-off
 GDS, the LEF abstract with the reserved tracks open, Liberty timing models at SS and FF, the pin
@@ -93,11 +105,6 @@ for each mode and corner, the scan chain description and the list of spare cells
 read back before the target passes. The integration notes say what each one rests on. Figures of
 the timing models and of sign-off on paths through a RAM rest on the RAMs' typical-only views and
 are estimates.
-
-Version 1.1 is commit 645a02f, with the figures of run signoff-eighth and its design of commit
-9354d6e. Version 1.0 is commit 5f71c94, with the figures of run signoff-seventh. To rebuild
-either, check out its commit and run `make signoff` from an empty build folder, as for any
-release.
 
 ## Known weaknesses
 
@@ -108,8 +115,8 @@ release.
   compare points, `u_egress.head_bytes` and `u_egress.spare_bytes` bits 0 to 4 and
   `u_level_track.e1_steps` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles without a
   difference. They are sums of many small terms that synthesis builds as adder trees of another
-  shape, and the comparison left them undecided within its conflict limit. This held in 1.0 and
-  1.1 too.
+  shape, and the comparison left them undecided within its conflict limit. This held in 1.0,
+  1.1 and 1.2 too, and holds for revision B (15 of 44,766).
 - The IR figure rests on bumps every 40 um with 16 um pads, which the chip must provide. Fed from
   a single point a bump, the grid's drop reads about 4% (run ir-bumps).
 - Both RAM types have a typical timing view only, derated by 10%, and no layout, so every
@@ -135,9 +142,22 @@ release.
   makes it, and the implant layers are obstructed over the whole block.
 - The stand-alone SDC files lose the common clock path credit on output paths, which makes them
   10.2 ps (setup and hold) more pessimistic than sign-off at SS (run signoff-ninth).
-- No metal-only fix has been made with the spare cells, and no dynamic drop analysis was run with
-  the decap. The decap's capacitance and leakage are estimates, since the kit's Liberty gives
-  neither.
+- No dynamic drop analysis was run with the decap. The decap's capacitance and leakage are
+  estimates, since the kit's Liberty gives neither.
+- Revision B's STATE read term was found by simulating revision A's read data decode, not derived
+  from it. A first map of five terms also matched words 6, 7 and 11, which only the equivalence
+  check caught (run eco-trials). The map of six terms passes that check, which is the proof.
+- After revision B, four spare groups are no longer complete, and the cells around them are up to
+  44.4 um from a complete group (19.0 um before). The spares check reports that distance after a
+  fix and does not hold it to the 20 um of release 1.2.
+- Revision B's hand-off SPEF and timing models come from a database read back from DEF, which
+  extracts 14% to 31% more wire resistance than revision A's database for the same wires, so they
+  are a few ps more pessimistic than revision A's (run eco-trials). The sign-off reads the DEF in
+  both revisions and is not affected.
+- The scan patterns of revision A do not fit revision B: chain 9 is one flop longer.
+- The sign-off's mutant draw put no mutant in revision B's new logic. 17 hand-made mutants of it,
+  run on scratch copies, were all caught by the bench, but they are not part of any check that
+  make runs.
 - The spare flops are clocked by the tree from the start, which costs about 0.26 mW of clock
   power, and a fix in the hclk domain away from group 03 would have to move a spare flop's clock
   pin to an hclk net by a metal change.
@@ -154,10 +174,11 @@ release.
 
 The test command is `make ci`. It runs the reference model's tests and the own checks' tests,
 the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, synthesis,
-floorplan, power grid, scan swap and placement with their own checks, the equivalence proof of
-the placed netlist against the RTL, the early sign-off of the placed layout, the floorplan and
-scan check and the scan shift simulation. `.ci/run` installs what the run needs and calls
-`make ci`.
+floorplan, power grid, scan swap and placement with their own checks, the revision B patches
+applied to copies with the patched model's tests and the sign-off command's design and bench
+checks on the patched RTL, the equivalence proof of the placed netlist against the RTL, the
+early sign-off of the placed layout, the floorplan and scan check and the scan shift simulation.
+`.ci/run` installs what the run needs and calls `make ci`.
 
 | Target | What it does |
 |---|---|
@@ -177,12 +198,17 @@ scan check and the scan shift simulation. `.ci/run` installs what the run needs 
 | `make own-checks` | utilization, SLVT share, clk insertion delay, placed instances, hold buffers, spare groups, decap share and the routed scan chains |
 | `make decap-table` | capacitance and leakage of the kit's decap cells by circuit simulation, into `flow/decap_cells.txt` |
 | `make hold-paths` | fast-corner hold paths of the built tree before repair (`HOLD_MODE`, `RESTITCH`) |
-| `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off |
+| `make eco-src`, `make eco-synth` | revision B's patched RTL, bench and model under `build/eco/src`, and its synthesized netlist |
+| `make eco-route`, `make eco-gds` | revision B by the ECO stage on revision A's routed database, its timing in both modes and its GDS |
+| `make eco-masks`, `make eco-picture` | the masks that revision B changes, and a picture of the used spares and new wires |
+| `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for revision A and then revision B |
 | `make test` | the Python tests |
 | `make ci` | the CI sequence |
 
 `build/` holds every result and is not committed. A stage reruns only when the content of its
-inputs changes.
+inputs changes. The hand-off, rule report and own-check targets read revision A unless `FINAL`,
+`CHAIN_LIST`, `ROUTE_REPORT`, `SPARE_FIX` and `HANDOFF` name revision B's folders under
+`build/eco`, as `make signoff` does.
 
 ## Tools
 
