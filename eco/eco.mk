@@ -70,7 +70,7 @@ $(ECO)/route/spliced.def: $(ECO)/route/routed.def eco/splice.py
 # Revision B's database and DEF, with timing on extracted wires in each mode
 .PHONY: eco-route eco-gds
 eco-route: $(ECO)/final/gaeta_ser.odb $(ECO)/final/shift.log
-eco-gds: $(ECO)/final/gaeta_ser.gds
+eco-gds: $(ECO)/final/gaeta_ser.gds $(ECO)/final/shift.log
 
 $(ECO)/final/gaeta_ser.odb: $(ECO)/route/spliced.def eco/final.tcl flow/timing.tcl flow/report.tcl $(FUNC_SDC)
 	mkdir -p $(@D)
