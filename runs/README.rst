@@ -259,3 +259,13 @@ decap and fill.
      - 0
      - 68,963 cells, 11,042 um2 in both; revision B changes 45 nets on M2 to M5
      - `signoff-tenth.rst <signoff-tenth.rst>`_
+   * - release-1.3
+     - 96adbd7
+     - sign-off with the release bars on both revisions, on the signoff-tenth build
+     - +44.4 (sign-off, both)
+     - 0
+     - +8.4 FF (both)
+     - none short
+     - 0
+     - 68,963 cells, 11,042 um2 in both; revision B changes 45 nets on M2 to M5
+     - `release-1.3.rst <release-1.3.rst>`_

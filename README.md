@@ -68,6 +68,13 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 
 ## Release 1.3 (revision B)
 
+Version 1.3 is commit 96adbd7. Its design and flow are those of commit 4174a3b, and the commits
+between them add the run records and documents and make `eco-gds` also write the ECO stage's
+shift-mode report. The sign-off command with its release bars passed on the release commit for
+both configurations, on the signoff-tenth build (run release-1.3, SIGNOFF PASS with 29 checks
+passed for revision A and 30 for revision B, each record check within the bars of
+`runs/signoff.csv`).
+
 Release 1.3 is revision B, a change of the metal layers alone with the spare gates of release
 1.2. It adds STATUS bit 6, OVERRUN, set when an error is raised while an earlier one is still
 flagged, and STATE bits 7:4, REVISION, which read 1 (revision A reads 0 there). What changed:
