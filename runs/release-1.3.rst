@@ -1,5 +1,5 @@
 release-1.3: the release bars on both revisions, on the signoff-tenth build
-==========================================================================
+===========================================================================
 
 ``signoff run signoff/gaeta_ser.toml --release -j 8`` and then
 ``signoff run signoff/gaeta_ser_eco.toml --release -j 8`` ran at commit 96adbd7, the release
