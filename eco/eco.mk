@@ -111,3 +111,38 @@ $(ECO)/final/spares_used.png: $(ECO)/final/gaeta_ser.odb eco/picture.tcl
 	$(call run_picture,eco/picture.tcl,$(@D)/picture.log)
 	magick $(@D)/spares_used_full.png +dither -colors $(PICTURE_COLOURS) -strip -define png:exclude-chunks=date,time PNG8:$@
 	rm $(@D)/spares_used_full.png
+
+# Parasitics and clock arrivals of the two revisions' hand-off views, compared
+# The hand-off SPEF of each revision is compared net by net, the changed nets left out. Both layouts are
+# also extracted again with the changed nets' wires taken out, and those two extractions must agree on
+# every other net to the last digit: what differs in the hand-off SPEF then comes from the changed wires.
+# The stand-alone constraints of both revisions must give the same clock arrivals within 1 ps.
+ECO_SPEF := $(ECO)/spef
+
+.PHONY: eco-spef
+eco-spef: $(ECO_SPEF)/compare.txt
+
+$(ECO_SPEF)/a_stripped.spef: $(BUILD)/final/gaeta_ser.def $(ECO)/patch/changed_nets.txt flow/handoff_extract.tcl \
+  $(HANDOFF_ICG_LIBS)
+	mkdir -p $(@D)
+	DEF=$(BUILD)/final/gaeta_ser.def STRIP_NETS=$(ECO)/patch/changed_nets.txt CORNER_LIBS="$(HANDOFF_LIBS_ss)" \
+	RCX_RULES=$(RCX_RULES) OUT_SPEF=$@.tmp $(call run_openroad,flow/handoff_extract.tcl,$(@D)/a_stripped.log)
+	mv $@.tmp $@
+
+$(ECO_SPEF)/b_stripped.spef: $(ECO)/final/gaeta_ser.def $(ECO)/patch/changed_nets.txt flow/handoff_extract.tcl \
+  $(HANDOFF_ICG_LIBS)
+	mkdir -p $(@D)
+	DEF=$(ECO)/final/gaeta_ser.def STRIP_NETS=$(ECO)/patch/changed_nets.txt CORNER_LIBS="$(HANDOFF_LIBS_ss)" \
+	RCX_RULES=$(RCX_RULES) OUT_SPEF=$@.tmp $(call run_openroad,flow/handoff_extract.tcl,$(@D)/b_stripped.log)
+	mv $@.tmp $@
+
+ECO_SDC_PAIRS = $(foreach stem,$(HANDOFF_STEMS),--pair $(BUILD)/handoff/gaeta_ser_$(stem).sdc $(ECO)/handoff/gaeta_ser_$(stem).sdc)
+
+$(ECO_SPEF)/compare.txt: $(BUILD)/handoff/gaeta_ser_ss.spef $(ECO)/handoff/gaeta_ser_ss.spef $(ECO_SPEF)/a_stripped.spef \
+  $(ECO_SPEF)/b_stripped.spef $(ECO)/patch/changed_nets.txt scripts/spef_compare.py scripts/clock_arrivals.py
+	python3 scripts/spef_compare.py --before $(BUILD)/handoff/gaeta_ser_ss.spef --after $(ECO)/handoff/gaeta_ser_ss.spef \
+	  --changed $(ECO)/patch/changed_nets.txt > $(@D)/handoff.txt || (cat $(@D)/handoff.txt; false)
+	python3 scripts/spef_compare.py --exact --before $(ECO_SPEF)/a_stripped.spef --after $(ECO_SPEF)/b_stripped.spef \
+	  --changed $(ECO)/patch/changed_nets.txt > $(@D)/stripped.txt || (cat $(@D)/stripped.txt; false)
+	python3 scripts/clock_arrivals.py $(ECO_SDC_PAIRS) --bar 1.0 > $(@D)/arrivals.txt || (cat $(@D)/arrivals.txt; false)
+	cat $(@D)/handoff.txt $(@D)/stripped.txt $(@D)/arrivals.txt > $@

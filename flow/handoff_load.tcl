@@ -1,6 +1,7 @@
-# Kit views at one corner and the design, for views that must see that corner alone
+# Kit views at one corner and the routed design, for views that must see that corner alone
 # With both corners loaded, a view written for the fast corner takes the slow clock-to-output, which
-# hides hold misses at the chip level.
+# hides hold misses at the chip level. The design is read from the routed DEF into a fresh database,
+# as sign-off reads it, or from a netlist.
 
 define_corners $::env(CORNER)
 
@@ -12,8 +13,8 @@ foreach lib $::env(CORNER_LIBS) {
   read_liberty -corner $::env(CORNER) $lib
 }
 
-if {[info exists ::env(LOAD_DB)]} {
-  read_db $::env(LOAD_DB)
+if {[info exists ::env(DEF)]} {
+  read_def $::env(DEF)
 } else {
   read_verilog $::env(NETLIST)
   link_design gaeta_ser

@@ -8,6 +8,8 @@ config=${SIGNOFF_CONFIG:-signoff/gaeta_ser.toml}
 signoff_exe=${SIGNOFF_EXE:-signoff}
 read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 make_cmd=(make --no-print-directory BUILD="$build")
+# The hand-off's timing sessions (models, their comparison with flat timing) run side by side.
+handoff_jobs=${HANDOFF_JOBS:-8}
 
 # A clean build: the folder itself stays, since it may be a link
 if [ "${SIGNOFF_CLEAN:-1}" = 1 ]; then
@@ -46,7 +48,7 @@ skip() {
 
 # Layout, then the checks that need it
 if step gds "${make_cmd[@]}" gds; then
-  step handoff "${make_cmd[@]}" handoff
+  step handoff "${make_cmd[@]}" -j "$handoff_jobs" handoff
   step rule_report "${make_cmd[@]}" rule-report
   step scan_sim "${make_cmd[@]}" scan-sim SCAN_NETLIST="$build/final/gaeta_ser.v" SCAN_CHAINS="$build/cts/scan_chains.txt"
   step fourstate "${make_cmd[@]}" -k fourstate
@@ -76,7 +78,7 @@ eco_steps=$logs/eco_steps.txt
 : > "$eco_steps"
 eco_make=("${make_cmd[@]}" FINAL="$eco/final" CHAIN_LIST="$eco/cts/scan_chains.txt" ROUTE_REPORT="$eco/final/final.log"
   SPARE_FIX="$eco/patch/spares_used.txt" HANDOFF="$eco/handoff")
-eco_keys=(eco_handoff eco_masks eco_rule_report eco_scan_sim eco_fourstate eco_utilization eco_slvt_share
+eco_keys=(eco_handoff eco_spef eco_masks eco_rule_report eco_scan_sim eco_fourstate eco_utilization eco_slvt_share
   eco_insertion_delay eco_placed_instances eco_hold_buffers eco_spares eco_decap eco_chains)
 
 eco_step() {
@@ -84,7 +86,8 @@ eco_step() {
 }
 
 if [ -s "$build/final/gaeta_ser.gds" ] && eco_step eco_gds "${make_cmd[@]}" eco-synth eco-gds "$eco/final/gaeta_ser.v"; then
-  eco_step eco_handoff "${eco_make[@]}" handoff
+  eco_step eco_handoff "${eco_make[@]}" -j "$handoff_jobs" handoff
+  eco_step eco_spef "${make_cmd[@]}" eco-spef
   eco_step eco_masks "${make_cmd[@]}" eco-masks
   eco_step eco_rule_report "${eco_make[@]}" rule-report
   eco_step eco_scan_sim "${make_cmd[@]}" scan-sim SCAN_NETLIST="$eco/final/gaeta_ser.v" SCAN_CHAINS="$eco/cts/scan_chains.txt" \
