@@ -23,14 +23,18 @@ File                          Contents and what it rests on
 ``gaeta_ser.lef``             abstract: size, every signal pin with its layer and shape, VDD and
                               VSS pins on the M9 straps, and obstructions over M1 to M9 with the
                               reserved M6 and M7 tracks left open
-``gaeta_ser_ss.lib``,         timing models in functional mode at SS (0.63 V, 100 C) and FF, each
-``gaeta_ser_ff.lib``          written in a session with that corner alone, from the extracted
-                              parasitics and a constraint set without driving cells
+``gaeta_ser_func_ss.lib``,    timing models of each mode at each corner: functional mode and
+``gaeta_ser_func_ff.lib``,    scan shift at 100 MHz, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+``gaeta_ser_shift_ss.lib``,   each measured by the static timer on the routed netlist and the SPEF
+``gaeta_ser_shift_ff.lib``    below, with that corner alone loaded (section Timing models)
 ``gaeta_ser_pins.csv``        every signal pin by edge in order, with layer, centre and shape
 ``gaeta_ser.v``               routed netlist without fillers and taps
 ``gaeta_ser_physical.v``      routed netlist with decap, fillers, taps and supply connections
-``gaeta_ser_ss.spef``,        extracted parasitics at each corner. The kit has one extraction rule
-``gaeta_ser_ff.spef``         set, so both files carry the same wires.
+``gaeta_ser_ss.spef``,        extracted parasitics, made as sign-off makes them: the routed DEF
+``gaeta_ser_ff.spef``         read into a fresh database with the kit's LEF views, the platform's
+                              via resistances, and OpenROAD's extraction with the platform's rules
+                              at their first process corner. The kit has one rule set, so both
+                              files carry the same wires.
 ``gaeta_ser_func_ss.sdc``,    stand-alone constraints for each mode and corner, with the clock
 ``gaeta_ser_func_ff.sdc``,    arrival that the port delays count from written out as numbers
 ``gaeta_ser_shift_ss.sdc``,
@@ -96,19 +100,28 @@ x = 114.9 um near the middle and hclk at x = 98.7 um. The clk tree runs on M5 to
 registers, two of them spare flops.
 
 ================  ==================================  ==================================
-Corner            clk insertion, registers            hclk insertion, registers
+Corner            clk arrival at the registers        hclk arrival at the registers
 ================  ==================================  ==================================
-SS                220 to 239 ps, mean 231 ps          74 to 75 ps, mean 74 ps
-FF                129 to 147 ps, mean 139 ps          45 to 46 ps, mean 45 ps
+SS                200.8 to 254.1 ps, mean 232.8 ps    57.9 to 68.4 ps, mean 73.9 ps
+FF                121.0 to 159.0 ps, mean 140.4 ps    38.1 to 45.2 ps, mean 45.1 ps
 ================  ==================================  ==================================
 
-The column reader and DMA tiles are balanced to the same clk insertion figure. Balance them
-against the mean arrival, 231 ps at SS and 139 ps at FF, because every port budget below counts
-from it. The stream port registers lie within 8 ps of that mean. These figures are the router's
-extraction in run signoff-ninth, where sign-off's own clock check read a mean of 233 ps at SS
-and 140 ps at FF and passed, with every port register (the scan chain ends among them) within
-8.6 ps of the mean. The tree of release 1.1 was 25 ps longer, so a chip balanced to 1.1 must be
-balanced again.
+The ranges are the timing models' minimum and maximum clock tree path arcs at a 20 ps slew on the
+clock pin: the earliest arrival with the early derate and the latest with the late derate, over
+every register of the clock, the RAMs' clock pins not among them. The arcs give them over clock slews of 5 to
+80 ps. The means are the mean of each register's early and late arrival with a
+``BUFx2_ASAP7_75t_L`` driving the clock pin, as the block's constraints and sign-off take it;
+that driver adds about 11 ps to clk and 17 ps to hclk at SS, against an ideal pin. Revision A's
+hand-off read 232.81 ps for clk at SS, revision B's 232.75 ps, and sign-off's clock check
+232.83 ps (run signoff-eleventh).
+
+The column reader and DMA tiles are balanced to the same clk arrival. Balance them against the
+mean, because every port budget below counts from it. The stream port registers lie within 8 ps
+of that mean, and sign-off's clock check found every port register (the scan chain ends among
+them) within 8.6 ps of it. The tree of release 1.1 was 25 ps longer, so a chip balanced to 1.1
+must be balanced again. Release 1.3's stand-alone SDC files read 230.6 ps (revision A) and
+235.4 ps (revision B) for the same tree, from parasitics that the layout tool extracted
+differently (run handoff-extraction); those of 1.4 read sign-off's figure.
 
 Port budgets
 ------------
@@ -138,6 +151,96 @@ setup slack and the worst output hold slack 10.2 ps smaller than signed off in f
 and at FF 12.5 ps and 5.5 ps. A path from a reset
 pin to an output, which only a maximum delay bounds, reads one clock arrival better than signed off.
 The only such path is ``rst_n`` to ``s_axis_tready`` in shift mode.
+
+Timing models
+-------------
+
+Each model is one Liberty cell, ``gaeta_ser``, measured by the static timer (OpenSTA, as sign-off
+times) on the routed netlist and the hand-off SPEF, with one corner loaded and the kit's
+sequential libraries in a run-time copy whose clock-gate arcs hold no condition, as sign-off reads
+them. The constraints are the stand-alone file of the mode and corner less what the chip gives:
+port delays, drivers, loads, clock uncertainty, and the bounds that count without clock latency
+(the crossings and the reset bounds). Each port is timed against one clock at a time, with the
+paths between the clocks cut.
+
+=====================  ================================================================
+Arcs                   What they hold
+=====================  ================================================================
+inputs                 setup and hold to each clock whose registers the input reaches,
+                       over clock slew (5 to 80 ps) and input slew (5 to 160 ps)
+outputs                a late and an early clock-to-output arc, over clock slew and load
+                       (0.5 to 32 fF), with the output slews; the early arc carries
+                       ``sdf_cond : "1'b1"`` so that a timer keeps the two apart, and it
+                       takes the larger for late paths and the smaller for early ones
+input to output        the same pair of arcs, over input slew and load, where an input
+                       reaches an output without a register
+``clk``, ``hclk``      minimum and maximum clock tree path: the earliest and the latest
+                       arrival at the clock's registers, over clock slew
+=====================  ================================================================
+
+The arcs count from the block's pins and hold the block's own clock tree, its derates (0.95 and
+1.05 on cells and wires, 0.90 and 1.10 on the RAMs) and nothing else. The chip adds its source
+latency up to the clock pins, its clock uncertainty and its derates on its own cells and wires,
+and takes the model cell out of its derates, since they are inside already::
+
+    set model [get_lib_cells gaeta_ser_*/gaeta_ser]
+    set_timing_derate -cell_delay -early 1.0 $model
+    set_timing_derate -cell_delay -late 1.0 $model
+    set_timing_derate -cell_check -early 1.0 $model
+    set_timing_derate -cell_check -late 1.0 $model
+
+Outside the tables' range a timer extrapolates; ``max_transition`` on the inputs (160 ps) and
+``max_capacitance`` on the outputs (32 fF) mark it.
+
+The functional models hold ``scan_en`` and ``test_mode`` at 0, so those pins have no arcs there.
+The shift models run both clocks at 10 ns and leave ``scan_en`` and ``test_mode`` free, so that
+both get setup and hold arcs to clk and hclk: the tester switches ``scan_en`` between shift and
+capture, and every capture path is then timed at 100 MHz as well. In the shift models ``rst_n`` and
+``test_mode`` reach ``s_axis_tready`` and ``m_axis_tvalid`` without a register, through the reset
+bypass that ``test_mode`` selects, and have input-to-output arcs there.
+
+The models leave out exceptions given with ``-to``, and the bounds that count without clock
+latency. The chip applies them itself:
+
+- between clk and hclk, a maximum delay of 909 ps without clock latency both ways, and no hold
+  check, on every path that starts in one clock and ends in the other. A chip path that launches
+  on one clock and reaches an arc of the other at a model pin is such a path.
+- ``rst_n`` and ``hresetn``: the block's constraints bound each by a maximum delay from the pin
+  without clock latency (909 ps and 2.5 ns in functional mode, 5 ns in shift mode) and check no
+  hold. The models give each instead a setup (recovery) arc to its clock, with the clock tree
+  inside, and no hold arc. A chip that keeps the block's bound applies it on its own wire up to
+  the pin.
+
+Model comparison
+~~~~~~~~~~~~~~~~
+
+``make handoff`` compares every model with flat timing of the routed netlist in a small context:
+each input driven by a ``BUFx2_ASAP7_75t_L`` from a top-level port with the stand-alone input
+delay, each output loaded by a ``DFFHQNx1_ASAP7_75t_L`` clocked at the early and late clock arrival
+that the stand-alone constraints name,
+and clk and hclk with 100 ps of source latency and a 20 ps slew. The flat view has the block's
+netlist flattened into the context, with the SPEF's port nodes made the context cells' pins so
+that each driver and load sits on the routed wire. Both views are timed with the same constraints
+at two variants of wire load, 2 fF and 12 fF on every input and output net, which give input slews
+of about 16 to 29 ps and 56 to 89 ps at SS. A port fails when its setup or hold slack through the
+model is more than 5 ps from flat or more than 2 ps better. The worst
+figures of run signoff-eleventh, model slack minus flat slack (positive where the model is
+optimistic), over all 937 signal ports and both variants:
+
+===========  ==================  ==================  ==================  ==================
+Revision     functional SS       functional FF       shift SS            shift FF
+===========  ==================  ==================  ==================  ==================
+A, setup     -1.51 to +1.47 ps   -1.54 to +1.12 ps   -1.51 to +1.47 ps   -1.72 to +1.12 ps
+A, hold      -1.46 to +1.18 ps   -1.25 to +1.18 ps   -1.46 to +1.18 ps   -1.25 to +1.18 ps
+B, setup     -1.51 to +1.47 ps   -1.54 to +1.12 ps   -1.51 to +1.47 ps   -1.72 to +1.12 ps
+B, hold      -1.46 to +1.18 ps   -1.25 to +1.18 ps   -1.46 to +1.18 ps   -1.25 to +1.18 ps
+===========  ==================  ==================  ==================  ==================
+
+Forty port checks are untimed in both views in each mode: both checks of the nine inputs that
+reach no register in the routed netlist (``ahb_mastlock``, ``ahb_burst``, ``ahb_prot`` and
+``ahb_trans[0]``) and the resets' hold. In functional mode ``scan_en`` and ``test_mode`` are
+held by case analysis, and the timer gives such a pin a slack of 0.000 in both views, which the
+comparison counts as agreeing. The work folder's ``compare_*/table.txt`` lists every port.
 
 Resets
 ------
@@ -223,17 +326,47 @@ revision A replaces, for revision B:
 
 * the GDS, and in the chip's mask set only the layers that ``gaeta_ser_masks.txt`` names as
   changed, which are M2, M3, M4, M5 and V1 to V4 (run signoff-tenth),
-* the netlists with and without physical cells, the SPEF at SS and FF and the Liberty timing
-  models, whose cell counts and arcs are unchanged but whose delays on the changed nets moved,
+* the netlists with and without physical cells, the SPEF at SS and FF and the four timing
+  models, whose pins and arcs are unchanged but whose figures on the changed paths moved (the
+  AHB inputs into the new read terms lose up to 84 ps of setup slack at SS, and keep at least
+  795 ps in the comparison's context),
 * the scan chain description, since chain 9 now has 1,033 flops and every bit behind the overrun
   register leaves one cycle later and inverted once more, so scan patterns of revision A do not
   fit revision B,
 * the list of spares, which marks the 19 cells that the fix uses by the name of their gate.
 
-The LEF abstract, the pin order and the stand-alone SDC files are written again from revision
-B's database and read back, but their content is that of revision A: the reserved tracks, pins
-and obstructions above M5 did not change. Software tells the two revisions apart by STATE bits
+The LEF abstract and the pin order are written again from revision B's database and read back,
+but their content is that of revision A: the reserved tracks, pins and obstructions above M5 did
+not change. The stand-alone SDC files differ only in the clock arrivals they name, by at most
+0.6 ps (run signoff-eleventh). Revision B's SPEF equals revision A's in resistance on every net
+that the change did not rewire, and in capacitance except on 2,339 nets beside the new wires (up
+to 0.78 fF). Software tells the two revisions apart by STATE bits
 7:4.
+
+Power
+-----
+
+Every figure here is an estimate: the RAMs have a typical view only, and the kit's Liberty is the
+only source of cell power.
+
+=============================================  ================  ================  =============
+Figure                                         Revision A        Revision B        Source
+=============================================  ================  ================  =============
+Power on the workload, TT (0.7 V, 25 C)        88.71 mW          88.71 mW          sign-off
+of which the RAMs                              57.14 mW          57.14 mW          sign-off
+of which the clock network                     5.67 mW           5.67 mW           sign-off
+Leakage, TT, on the workload run               1.42 mW           1.42 mW           sign-off
+Leakage, SS (0.63 V, 100 C)                    2.34 mW           2.34 mW           hand-off
+Leakage, FF (0.77 V, 0 C)                      1.36 mW           1.36 mW           hand-off
+=============================================  ================  ================  =============
+
+Sign-off's power check times the routed netlist at TT with the activity of the bench's workload
+run (``test=workload``) at the functional clock periods (run signoff-eleventh). The leakage at SS
+and FF is the static timer's power report on the routed netlist and SPEF at that corner alone
+(``flow/handoff_leakage.tcl``, files ``leakage_ss.txt`` and ``leakage_ff.txt`` in the hand-off's
+work folder); it needs no activity. The RAMs' typical views give 1.29 mW of leakage at every
+corner, most of the total. The decap cells have no Liberty view and are left out; their leakage
+is below 1 uW.
 
 Decoupling
 ----------
@@ -250,20 +383,38 @@ What was not checked
 
 - The RAMs are black boxes with a typical timing view only, and the GDS has no layout for them.
   Their timing is derated by 10%, and every figure through them is an estimate.
-- The timing models cover functional mode only. They were checked for their pins, arcs and
-  constraints, and not compared path by path with flat timing of the block in a chip.
+- The timing models were compared port by port with flat timing of the routed netlist in the
+  context of section Model comparison, at a clock slew of 20 ps and two wire loads. Other points of
+  their tables rest on the timer's measurements at those points and on interpolation between them,
+  and were not compared with flat timing.
+- The models and the comparison use the static timer that sign-off uses. Another timer may read
+  the early clock-to-output arcs, which are told apart only by their ``sdf_cond``, as one arc.
 - The IR figures assume the bump and pad feed given above. Electromigration was not checked, as
   the kit gives no current limits.
 - The timing of the block inside a chip, with the chip's own clock tree and wires, is for the
   chip's flat timing run. The block's hold slack at FF is 8.4 ps (run signoff-ninth), and a
   flat run that reads a few ps less at the block's ports or registers should be expected.
 - The deck checked a fifth of the die's 10 um windows, drawn at random, in each sign-off run.
-- No metal-only fix was made with the spare cells, and no dynamic drop analysis was run with the
-  decap. The decap's capacitance and leakage are estimates from the kit's transistor models.
-- Sign-off's comparison of the RTL with the routed netlist proves 44,748 of its 44,763 compare
-  points. Fifteen register bits, ``u_egress.head_bytes`` and ``u_egress.spare_bytes`` bits 0 to 4
-  and ``u_level_track.e1_steps`` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles with
-  no difference. Their next states are sums of many small terms (the count of the 32 TKEEP bits
-  and the step count over the lanes), which synthesis builds as adder trees of another shape, and
-  the comparison's SAT sweep left them undecided within its conflict limit (run signoff-ninth).
-  The same held in releases 1.0 and 1.1.
+- No dynamic drop analysis was run with the decap. The decap's capacitance and leakage are
+  estimates from the kit's transistor models.
+- Equivalence is proved three times, each over a different pair and with its own limits:
+
+  * sign-off's equiv check compares the routed netlist with the synthesized netlist (the patched
+    RTL's, for revision B): the same port bits, and every output (358), every register's next
+    state, clock and reset (14,580) and every RAM input (674) proved equal, with ``scan_en`` at 0
+    and without the scan outputs (run signoff-eleventh).
+  * sign-off's rtl check compares the routed netlist with the RTL, with ``scan_en`` at 0 and without
+    the scan outputs, and proves all other outputs, RAM inputs, clocks and resets and 14,562 of
+    14,577 registers' next states. Fifteen register bits,
+    ``u_egress.head_bytes`` and ``u_egress.spare_bytes`` bits 0 to 4 and ``u_level_track.e1_steps``
+    bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles with no difference. Their next states
+    are sums of many small terms (the count of the 32 TKEEP bits and the step count over the lanes),
+    which synthesis builds as adder trees of another shape, and the comparison's SAT sweep left them
+    undecided within its conflict limit (run signoff-eleventh). The same held in releases 1.0 to 1.3.
+  * ``make equiv`` (and CI) compares the placed netlist, before the clock tree and routing, with
+    the RTL, with ``scan_en`` held at 0 and the scan outputs left out, on both clocks with the rule
+    on glitches and crossings off. It proves functional mode only, and says nothing of the
+    routed netlist or of scan.
+
+  None of the three proves the scan paths; the scan shift simulation of every chain on the routed
+  netlist stands in for them.

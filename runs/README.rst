@@ -269,3 +269,23 @@ decap and fill.
      - 0
      - 68,963 cells, 11,042 um2 in both; revision B changes 45 nets on M2 to M5
      - `release-1.3.rst <release-1.3.rst>`_
+   * - handoff-extraction
+     - 4174a3b build, then f55c56b
+     - trials of the hand-off's extraction and timing models on the signoff-tenth build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - hand-off SPEF equal to sign-off's; models within 1.5 ps of flat
+     - `handoff-extraction.rst <handoff-extraction.rst>`_
+   * - signoff-eleventh
+     - 1717942
+     - make signoff from an empty build folder: revision A and revision B (ECO) with the hand-off of release 1.4, SIGNOFF PASS for both
+     - +44.4 (sign-off, both)
+     - 0
+     - +8.4 FF (both)
+     - none short
+     - 0
+     - 68,963 cells, 11,042 um2 in both; every timing model within 1.72 ps of flat
+     - `signoff-eleventh.rst <signoff-eleventh.rst>`_

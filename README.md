@@ -15,8 +15,8 @@ Supply straps and wires are hidden.
 
 Revision A is the block as released in 1.2, and revision B the metal-only change of release 1.3
 (STATUS.OVERRUN and STATE.REVISION) made with its spare gates. Both columns come from run
-signoff-tenth at commit 4174a3b, which rebuilt revision A from an empty build folder and made
-revision B from it.
+signoff-eleventh at commit 1717942, which rebuilt revision A from an empty build folder, made
+revision B from it, and built both revisions' hand-off views of release 1.4.
 
 | Target | Limit | Revision A | Revision B | State |
 |---|---|---|---|---|
@@ -44,18 +44,29 @@ revision B from it.
 | Cells added, removed, moved, resized (release 1.3 goal) | 0 | | 0, 0, 0, 0 | met |
 | Nets rerouted (release 1.3 goal) | <= 80 | | 45 | met |
 | Masks changed (release 1.3) | none above M5 and V4 | | M2 to M5, V1 to V4 | met |
+| Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | met |
+| Timing model against flat timing, functional FF | the same | setup -1.54 to +1.12 ps, hold -1.25 to +1.18 ps | the same | met |
+| Timing model against flat timing, scan shift SS | the same | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | met |
+| Timing model against flat timing, scan shift FF | the same | setup -1.72 to +1.12 ps, hold -1.25 to +1.18 ps | the same | met |
+| Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,660; capacitance up to 0.78 fF on 2,339 nets beside the new wires, equal on all with the changed wires taken out | | resistance met; capacitance differs by the new wires' coupling alone |
+| Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 232.81 ps (sign-off 232.83 ps) | 232.75 ps | met |
 | Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | over, see below |
+
+The timing model rows give the model's slack minus flat timing's, over every port and both
+load variants of the comparison; a positive figure is optimism.
 
 ## Status
 
-Both revisions are signed off. `make signoff` at commit 4174a3b (run signoff-tenth) rebuilt
-revision A from an empty build folder to GDS, built and read back its hand-off views, passed
-every own check and ended in SIGNOFF PASS with 28 checks passed. It then made revision B by the
-ECO stage on revision A's routed database, built and read back revision B's views, compared the
-two GDS files layer by layer, passed every own check on revision B and ended in SIGNOFF PASS for
-`signoff/gaeta_ser_eco.toml` with 29 checks passed, its [frozen] table and its eleven goals among
-them. `signoff/pending` is empty. Every figure in the table comes from that run. Revision A's
-figures equal those of run signoff-ninth, so it rebuilds exactly. The RTL was frozen in commit
+Both revisions are signed off, and release 1.4's hand-off views pass their comparison with flat
+timing. `make signoff` at commit 1717942 (run signoff-eleventh) rebuilt revision A from an empty
+build folder to GDS, built and read back its hand-off views with the new comparison, passed every
+own check and ended in SIGNOFF PASS with 28 checks passed. It then made revision B by the ECO
+stage on revision A's routed database, built and read back revision B's views, compared the two
+revisions' parasitics and clock arrivals, compared the two GDS files layer by layer, passed every
+own check on revision B and ended in SIGNOFF PASS for `signoff/gaeta_ser_eco.toml` with 29
+checks passed, its [frozen] table and its eleven goals among them. `signoff/pending` is empty.
+Every figure in the table comes from that run, and the sign-off figures equal those of run
+signoff-tenth: the layouts of both revisions are as released in 1.3. The RTL was frozen in commit
 3c86ee1 and changed after it only in the splice, twice, each for a failing bench case (run
 bench-splice). Revision B changes no file of revision A's RTL, bench or model: its changes are
 the patches in `eco/`.
@@ -65,6 +76,42 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 [design review](doc/design_review.rst) with its findings and tests, and the
 [integration notes](doc/integration.rst) for the chip team. Runs are listed in
 [runs/README.rst](runs/README.rst).
+
+## Release 1.4 (hand-off timing views)
+
+Version 1.4 is the commit that first carries this section, on top of commit 1717942 of run
+signoff-eleventh. It changes only the hand-off stages and their checks; the layouts, RTL, bench,
+constraints and ECO stage of both revisions are those of 1.3. The sign-off command with its
+release bars is run on it for both configurations (run release-1.4). What changed:
+
+- The hand-off SPEF is extracted as sign-off extracts it: OpenROAD reads the routed DEF with the
+  kit's LEF views, takes the platform's via resistances and extracts at the rules' first process
+  corner. It equals sign-off's own file but for the date line, in both revisions. In 1.3 each
+  revision's SPEF came from the layout tool's extraction of its own database: revision A's carried
+  the platform's via resistances and revision B's, read back from DEF, none, so the tool guessed
+  them and read 35% more resistance (median); and that extraction differs from sign-off's by about
+  2% in resistance and 14% in capacitance per net (run handoff-extraction).
+- The stand-alone SDC files are made from a database read from the routed DEF with that SPEF, and
+  read clk at 232.81 ps (A) and 232.75 ps (B) at SS, where sign-off reads 232.83 ps.
+- Timing models in functional and scan shift mode at SS and FF for each revision
+  (`gaeta_ser_func_ss.lib`, `gaeta_ser_func_ff.lib`, `gaeta_ser_shift_ss.lib`,
+  `gaeta_ser_shift_ff.lib`), measured by the static timer on the routed netlist and SPEF: setup and
+  hold over clock and input slew, late and early clock-to-output and input-to-output arcs over
+  load, and minimum and maximum clock tree path arcs. The shift models time `scan_en` and
+  `test_mode`. The derates are inside the arcs, and the integration notes say what the chip adds.
+- Each model is compared with flat timing of the routed netlist in a small context, port by port,
+  in `make handoff` and `make signoff`, which fail when a port is more than 5 ps from flat or more
+  than 2 ps optimistic. `make test` runs the same comparison on a small block and sees it fail on
+  a model with one arc shifted.
+- `make eco-spef` compares the two revisions' SPEF net by net, extracts both layouts again with the
+  changed nets' wires taken out and holds them equal on every other net, and holds the clock
+  arrivals of both revisions' SDC files within 1 ps.
+- The integration notes give how to use each model, the crossing and reset bounds that the chip
+  applies itself, and power and leakage for the chip's budget.
+
+The hand-off files of revision A are in `build/handoff/`, those of revision B in
+`build/eco/handoff/`. The timing models of 1.3 and earlier (`gaeta_ser_ss.lib`, `gaeta_ser_ff.lib`,
+functional mode only) are replaced.
 
 ## Release 1.3 (revision B)
 
@@ -99,17 +146,19 @@ flagged, and STATE bits 7:4, REVISION, which read 1 (revision A reads 0 there). 
 
 ![Used spares and the new wires of revision B](runs/spares-used.png)
 
-Version 1.2 is commit 232bcef, with the figures of run signoff-ninth and its design of commit
+Version 1.3 is commit 96adbd7, with the figures of run signoff-tenth and its design of commit
+4174a3b. Version 1.2 is commit 232bcef, with the figures of run signoff-ninth and its design of commit
 df7fbf1. Version 1.1 is commit 645a02f (run signoff-eighth, design of 9354d6e) and version 1.0
 is commit 5f71c94 (run signoff-seventh). To rebuild any of them, check out its commit and run
 `make signoff` from an empty build folder. From 1.3 on, that run builds revision A and then
-revision B.
+revision B; from 1.4 on it also compares each timing model with flat timing.
 
 `make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/`: the signed-off
-GDS, the LEF abstract with the reserved tracks open, Liberty timing models at SS and FF, the pin
-order, the routed netlist with and without physical cells, SPEF at SS and FF, stand-alone SDC
-for each mode and corner, the scan chain description and the list of spare cells. Each view is
-read back before the target passes. The integration notes say what each one rests on. Figures of
+GDS, the LEF abstract with the reserved tracks open, Liberty timing models for each mode and
+corner, the pin order, the routed netlist with and without physical cells, SPEF at SS and FF,
+stand-alone SDC for each mode and corner, the scan chain description and the list of spare cells.
+Each view is read back, and each timing model compared with flat timing, before the target
+passes. The integration notes say what each one rests on. Figures of
 the timing models and of sign-off on paths through a RAM rest on the RAMs' typical-only views and
 are estimates.
 
@@ -143,8 +192,21 @@ are estimates.
 - The planned 50,000 placed instances are exceeded even at the smallest lane count, because the
   packer and the splice are much larger than the plan estimated (specification, Sizes and
   margins).
-- The timing models cover functional mode only and were not compared path by path with flat
-  timing. They leave out the crossing bounds, which are exceptions given with `-to`.
+- The timing models leave out the crossing bounds and the reset bounds that count without clock
+  latency; the chip applies them (integration notes, Timing models). The models give the resets a
+  setup arc with the clock tree inside instead.
+- The comparison of models with flat timing runs at one clock slew (20 ps), two wire loads and
+  one context with ideal top-level wires. The rest of each table rests on the timer's
+  measurements at its points and interpolation between them. The worst figure, 1.47 ps
+  optimistic on AHB inputs at the high load, is near the 2 ps bar.
+- In functional mode the comparison counts `scan_en` and `test_mode`, held by case analysis, as
+  agreeing at a slack of 0.000 in both views, which is the timer's figure for a constant pin; they
+  have no arcs there.
+- The models keep their early clock-to-output arcs apart by an `sdf_cond` on them, which OpenSTA
+  honours; a timer that does not may take the two arcs for one.
+- Each model takes 6 to 7 minutes of the static timer's time, two sessions side by side, and the
+  comparison two flat sessions of about a minute: the hand-off of both revisions adds about half
+  an hour to `make signoff`.
 - The abstract's M9 obstruction covers the supply straps, as the layout tool's abstract writer
   makes it, and the implant layers are obstructed over the whole block.
 - The stand-alone SDC files lose the common clock path credit on output paths, which makes them
@@ -157,10 +219,10 @@ are estimates.
 - After revision B, four spare groups are no longer complete, and the cells around them are up to
   44.4 um from a complete group (19.0 um before). The spares check reports that distance after a
   fix and does not hold it to the 20 um of release 1.2.
-- Revision B's hand-off SPEF and timing models come from a database read back from DEF, which
-  extracts 14% to 31% more wire resistance than revision A's database for the same wires, so they
-  are a few ps more pessimistic than revision A's (run eco-trials). The sign-off reads the DEF in
-  both revisions and is not affected.
+- Revision B's capacitance differs from revision A's on 2,339 unchanged nets, by up to 0.78 fF,
+  because the new wires run beside them. Only 984 of them carry a listed coupling to a changed net;
+  the others' coupling lies under the extraction's 0.1 fF threshold. That all of them come from the
+  changed wires rests on the two extractions with those wires taken out, which agree exactly.
 - The scan patterns of revision A do not fit revision B: chain 9 is one flop longer.
 - The sign-off's mutant draw put no mutant in revision B's new logic. 17 hand-made mutants of it,
   run on scratch copies, were all caught by the bench, but they are not part of any check that
@@ -198,7 +260,7 @@ early sign-off of the placed layout, the floorplan and scan check and the scan s
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make cts`, `make route`, `make gds` | clock tree with the scan chains stitched again in tree order, decap, routing and the GDS |
 | `make rule-report` | the manufacturability rule report on the routed database |
-| `make handoff` | the hand-off views in `build/handoff/`, each read back |
+| `make handoff` | the hand-off views in `build/handoff/`, each read back and each timing model compared with flat timing |
 | `make picture`, `make picture-routed`, `make picture-spares` | the placed picture, the routed picture by unit, and the spare groups and decap |
 | `make scan-sim` | a shift through all 16 scan chains (placed netlist; `make signoff` uses the routed one) |
 | `make fourstate` | a four-state simulation that no control output is unknown after reset |
@@ -207,6 +269,7 @@ early sign-off of the placed layout, the floorplan and scan check and the scan s
 | `make hold-paths` | fast-corner hold paths of the built tree before repair (`HOLD_MODE`, `RESTITCH`) |
 | `make eco-src`, `make eco-synth` | revision B's patched RTL, bench and model under `build/eco/src`, and its synthesized netlist |
 | `make eco-route`, `make eco-gds` | revision B by the ECO stage on revision A's routed database, its timing in both modes and its GDS |
+| `make eco-spef` | the two revisions' hand-off SPEF and clock arrivals compared |
 | `make eco-masks`, `make eco-picture` | the masks that revision B changes, and a picture of the used spares and new wires |
 | `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for revision A and then revision B |
 | `make test` | the Python tests |
@@ -222,7 +285,8 @@ inputs changes. The hand-off, rule report and own-check targets read revision A 
 The project needs the machine's `signoff` command, which is the project's sign-off: only
 SIGNOFF PASS is signed off. Synthesis, layout, simulation and equivalence tools are named in
 `tools/README.rst`, with their versions and the step that each runs. OpenROAD draws the
-pictures, and ImageMagick's `magick` reduces the routed pictures to a small palette. ngspice 45
+pictures and extracts the hand-off's parasitics, the static timer `sta` (OpenSTA) measures the
+timing models and times their comparison with flat timing, and ImageMagick's `magick` reduces the routed pictures to a small palette. ngspice 45
 with the kit's compiled BSIM-CMG model runs the decap estimate (`make decap-table`). Verilator
 builds the testbench as sign-off does. Python 3.11 with pytest runs the reference model's
 tests.
