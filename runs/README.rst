@@ -289,3 +289,13 @@ decap and fill.
      - 0
      - 68,963 cells, 11,042 um2 in both; every timing model within 1.72 ps of flat
      - `signoff-eleventh.rst <signoff-eleventh.rst>`_
+   * - release-1.4
+     - 38c5c28
+     - sign-off with the release bars on both revisions, on the signoff-eleventh build
+     - +44.4 (sign-off, both)
+     - 0
+     - +8.4 FF (both)
+     - none short
+     - 0
+     - 68,963 cells, 11,042 um2 in both
+     - `release-1.4.rst <release-1.4.rst>`_

@@ -79,10 +79,13 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 
 ## Release 1.4 (hand-off timing views)
 
-Version 1.4 is the commit that first carries this section, on top of commit 1717942 of run
-signoff-eleventh. It changes only the hand-off stages and their checks; the layouts, RTL, bench,
-constraints and ECO stage of both revisions are those of 1.3. The sign-off command with its
-release bars is run on it for both configurations (run release-1.4). What changed:
+Version 1.4 is commit 38c5c28. Its design and flow are those of commit 1717942 (run
+signoff-eleventh), and the commit between them adds the run records and documents. It changes
+only the hand-off stages and their checks; the layouts, RTL, bench, constraints and ECO stage of
+both revisions are those of 1.3. The sign-off command with its release bars passed on the release
+commit for both configurations, on the signoff-eleventh build (run release-1.4, SIGNOFF PASS with
+29 checks passed for revision A and 30 for revision B, each record check within its bars).
+What changed:
 
 - The hand-off SPEF is extracted as sign-off extracts it: OpenROAD reads the routed DEF with the
   kit's LEF views, takes the platform's via resistances and extracts at the rules' first process
