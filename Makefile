@@ -2,21 +2,34 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
+# Build folder: GRADE=fast builds the 1.2 GHz grade in its own folder, with the settings of flow/fast.mk
+GRADE ?=
+BUILD := build$(if $(GRADE),/$(GRADE))
+
 # The routed design that the hand-off views and own checks read: revision A's by default, and revision
 # B's when make signoff names the ECO stage's folders
 FINAL ?= $(BUILD)/final
 CHAIN_LIST ?= $(BUILD)/cts/scan_chains.txt
 ROUTE_REPORT ?= $(BUILD)/route/route.log
 SPARE_FIX ?=
+START_UTILIZATION_MAX ?=
+PLACED_INSTANCES_MAX ?= 70000
 include flow/config.mk
 include tools/tools.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 
-BUILD := build
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/gaeta_ser_func.sdc
+SHIFT_SDC := constraints/gaeta_ser_shift.sdc
+SYNTH_RTL = $(RTL)
+SYNTH_SOURCES :=
+
+# Settings of a speed grade that differ from revision A's
+ifneq ($(GRADE),)
+include flow/$(GRADE).mk
+endif
 export SDC := $(FUNC_SDC)
 
 .DELETE_ON_ERROR:
@@ -39,12 +52,12 @@ LOAD_SCRIPTS := flow/load.tcl flow/config.mk tools/tools.mk $(LAYOUT_HOOKS)
 KIT := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS)
 
 # Synthesis
-$(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl $(LOAD_SCRIPTS) $(SLOW_LIBS),$(DONT_USE_CELLS))
+$(BUILD)/synth/inputs.sha: FORCE $(SYNTH_SOURCES)
+	$(call stamp,$(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl $(LOAD_SCRIPTS) $(SLOW_LIBS),$(DONT_USE_CELLS))
 
 $(BUILD)/synth/gaeta_ser.v: $(BUILD)/synth/inputs.sha
 	@mkdir -p $(@D)/stages
-	$(call run_synth,$@.tmp,$(@D),$(FUNC_SDC),$(RTL))
+	$(call run_synth,$@.tmp,$(@D),$(FUNC_SDC),$(SYNTH_RTL))
 	mv $@.tmp $@
 
 # Outline and rule set
@@ -153,8 +166,8 @@ check-pdn:
 
 # Placement checks in each mode: clean constraints, every endpoint timed, legal cells and macros, whole supplies
 check-place: $(BUILD)/place/gaeta_ser.odb
-	LOAD_DB=$< SDC=constraints/gaeta_ser_func.sdc $(call run_layout,flow/check_place.tcl,$(BUILD)/place/check_func.log)
-	LOAD_DB=$< SDC=constraints/gaeta_ser_shift.sdc $(call run_layout,flow/check_place.tcl,$(BUILD)/place/check_shift.log)
+	LOAD_DB=$< SDC=$(FUNC_SDC) $(call run_layout,flow/check_place.tcl,$(BUILD)/place/check_func.log)
+	LOAD_DB=$< SDC=$(SHIFT_SDC) $(call run_layout,flow/check_place.tcl,$(BUILD)/place/check_shift.log)
 
 # Hold paths after the tree and before repair, for reading: HOLD_MODE func or shift, RESTITCH 1 for the
 # chains in tree order or 0 for the placement's
@@ -164,7 +177,7 @@ HOLD_PATHS = $(BUILD)/hold_paths/$(HOLD_MODE)_$(RESTITCH)
 .PHONY: hold-paths
 hold-paths: $(BUILD)/place/gaeta_ser.odb
 	mkdir -p $(HOLD_PATHS)
-	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl SDC=constraints/gaeta_ser_$(HOLD_MODE).sdc \
+	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl SDC=$(if $(filter shift,$(HOLD_MODE)),$(SHIFT_SDC),$(FUNC_SDC)) \
 	RESTITCH=$(RESTITCH) PLACE_CHAIN_FILE=$(BUILD)/place/scan_chains.txt CHAIN_FILE=$(HOLD_PATHS)/scan_chains.txt \
 	REPORTS=$(HOLD_PATHS) $(call run_layout,flow/hold_paths.tcl,$(HOLD_PATHS)/hold_paths.log)
 	python3 scripts/hold_paths.py --reports $(HOLD_PATHS) --margin $(HOLD_MARGIN) | tee $(HOLD_PATHS)/summary.txt
@@ -186,7 +199,7 @@ own-checks: check-utilization check-slvt check-insertion check-instances check-h
 
 check-utilization: $(FINAL)/gaeta_ser.odb
 	python3 scripts/own_checks.py utilization --start-def $(BUILD)/floorplan/scan.def --def $(FINAL)/gaeta_ser.def \
-	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(if $(START_UTILIZATION_MAX),--start-max $(START_UTILIZATION_MAX))
 
 check-slvt: $(FINAL)/gaeta_ser.odb
 	python3 scripts/own_checks.py slvt --def $(FINAL)/gaeta_ser.def
@@ -195,7 +208,7 @@ check-insertion: $(FINAL)/gaeta_ser.odb
 	python3 scripts/own_checks.py insertion --log $(ROUTE_REPORT)
 
 check-instances: $(FINAL)/gaeta_ser.odb
-	python3 scripts/own_checks.py instances --def $(FINAL)/gaeta_ser.def
+	python3 scripts/own_checks.py instances --def $(FINAL)/gaeta_ser.def --max $(PLACED_INSTANCES_MAX)
 
 # Hold buffers by what they serve, on the routed netlist
 check-hold-buffers: $(FINAL)/gaeta_ser.v
@@ -221,6 +234,19 @@ check-chains: $(FINAL)/gaeta_ser.v
 	python3 scripts/own_checks.py chains --netlist $(FINAL)/gaeta_ser.v --chains $(CHAIN_LIST) $(if $(SPARE_FIX),--fix $(SPARE_FIX)) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --clock-ports clk=0-13 --clock-ports hclk=14-15
 
+# Footprint of a speed grade against revision A's hand-off: the abstract's outline, pins, supply pins
+# and obstruction layers, and the mean clk arrival at SS and FF
+REFERENCE_HANDOFF ?= build/handoff
+.PHONY: check-footprint check-footprint-lef check-footprint-arrival
+check-footprint: check-footprint-lef check-footprint-arrival
+
+check-footprint-lef: $(HANDOFF)/gaeta_ser.lef
+	python3 scripts/footprint.py lef --reference $(REFERENCE_HANDOFF)/gaeta_ser.lef --grade $(HANDOFF)/gaeta_ser.lef
+
+check-footprint-arrival: $(HANDOFF)/gaeta_ser_func_ss.sdc $(HANDOFF)/gaeta_ser_func_ff.sdc
+	python3 scripts/footprint.py arrival --sdc $(HANDOFF)/gaeta_ser_func_ss.sdc clk=$(CLOCK_ARRIVAL_SS) \
+	  --sdc $(HANDOFF)/gaeta_ser_func_ff.sdc clk=$(CLOCK_ARRIVAL_FF) --bar $(CLOCK_ARRIVAL_BAR)
+
 # Whole sign-off from a clean build folder: the layout to GDS, the own checks and the sign-off command
 signoff:
 	BUILD=$(BUILD) bash scripts/signoff.sh
@@ -229,3 +255,15 @@ signoff:
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	BUILD=$(BUILD) CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) bash scripts/ci.sh
+
+# Worst setup paths by class on a saved stage, for reading: PATH_DB and PATH_STAGE name the stage
+PATH_STAGE ?= place
+PATH_DB ?= $(BUILD)/place/gaeta_ser.odb
+PATH_COUNT ?= 10
+.PHONY: path-classes
+path-classes: $(PATH_DB)
+	mkdir -p $(BUILD)/reports
+	LOAD_DB=$(PATH_DB) PATH_COUNT=$(PATH_COUNT) CLOCK_TREE_BUILT=$(if $(filter place,$(PATH_STAGE)),0,1) \
+	  $(call run_layout,flow/path_classes.tcl,$(BUILD)/reports/path_classes_$(PATH_STAGE).log)
+	grep -E '^(class:|  )' $(BUILD)/reports/path_classes_$(PATH_STAGE).log > $(BUILD)/reports/path_classes_$(PATH_STAGE).txt
+	cat $(BUILD)/reports/path_classes_$(PATH_STAGE).txt

@@ -16,6 +16,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # replaces it.
 estimate_parasitics -placement
 set_cts_config -apply_ndr none
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
+  set_cts_config -buf_list $::env(CTS_BUFFERS)
+}
 build_clock_tree
 report_cts
 

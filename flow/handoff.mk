@@ -17,7 +17,7 @@ HANDOFF_LIBS_ss = $(call icg_copies,$(SLOW_LIBS))
 HANDOFF_LIBS_ff = $(call icg_copies,$(FAST_LIBS))
 HANDOFF_ICG_LIBS = $(filter $(HANDOFF_LIBERTY)/%,$(HANDOFF_LIBS_ss) $(HANDOFF_LIBS_ff))
 HANDOFF_SDC_func = $(FUNC_SDC)
-HANDOFF_SDC_shift = constraints/gaeta_ser_shift.sdc
+HANDOFF_SDC_shift = $(SHIFT_SDC)
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Open tools of the timing views: openroad extracts the wires as sign-off does, and the static timer

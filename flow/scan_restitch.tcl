@@ -172,8 +172,17 @@ foreach chain $old_chains {
         set driver [$iterm getInst]
       }
     }
-    if {$depth > 8 || $driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    if {$depth > 8 || $driver eq ""} {
       error "scan: scan_out\[$port\] is not reached from [[lindex $flops end] getName] through buffers"
+    }
+    # Setup repair may have rebuffered the last flop's output with inverters that also feed its
+    # functional loads. The chain then leaves at the last buffer ahead of scan_out, and the new last
+    # flop drives that buffer, so the inverters stay with the functional loads alone.
+    if {![string match "BUF*" [[$driver getMaster] getName]]} {
+      if {$depth == 0} {
+        error "scan: scan_out\[$port\] has no buffer of its own"
+      }
+      break
     }
     set pin [$driver findITerm A]
     set net [$pin getNet]

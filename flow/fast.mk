@@ -1,0 +1,26 @@
+# Settings of the 1.2 GHz grade that differ from revision A's
+
+# Function and constraints
+# The grade implements revision B's function, so synthesis reads the RTL with the revision B patches
+# applied to copies in the grade's own build folder.
+SYNTH_SOURCES := $(ECO_SRC)/patched.txt
+SYNTH_RTL = $(ECO_RTL)
+FUNC_SDC := constraints/gaeta_ser_fast_func.sdc
+SHIFT_SDC := constraints/gaeta_ser_fast_shift.sdc
+
+# Clock tree
+# Left to choose, the tree builder took SLVT buffers for this netlist, and the mean clk arrival came
+# out 30 ps earlier than revision A's. The grade must keep revision A's arrival at both corners, so it
+# builds its tree from the LVT buffers that revision A's tree holds.
+export CTS_BUFFERS := $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+
+# Footprint
+# The chip balances its neighbours to revision A's mean clk arrival, 232.8 ps at SS and 140.4 ps at FF
+# in release 1.4 (run signoff-eleventh), and the grade stays within 5 ps of both.
+CLOCK_ARRIVAL_SS := 232.8
+CLOCK_ARRIVAL_FF := 140.4
+CLOCK_ARRIVAL_BAR := 5
+
+# Own checks of the grade's goals
+START_UTILIZATION_MAX := 53
+PLACED_INSTANCES_MAX := 74000
