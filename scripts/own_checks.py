@@ -178,6 +178,12 @@ def check_utilization(args):
     masters, sites = lef_masters(args.lef)
     start = utilization(args.start_def, masters, sites)
     placed = utilization(args.def_file, masters, sites)
+    if args.start_max is not None:
+        print(f"utilization: start {start:.2f}% ({args.start_def}), at most {args.start_max:g}%")
+        print(f"utilization: placed {placed:.2f}% ({args.def_file})")
+        if start > args.start_max:
+            return [f"start utilization {start:.2f}% is over {args.start_max:g}%"]
+        return []
     print(f"utilization: start {start:.2f}% ({args.start_def}), target {START_UTILIZATION:g}% "
           f"within {UTILIZATION_TOLERANCE:g}")
     print(f"utilization: placed {placed:.2f}% ({args.def_file})")
@@ -1105,6 +1111,8 @@ def main():
     parser_utilization.add_argument("--start-def", required=True, help="DEF of the floorplan")
     parser_utilization.add_argument("--def", dest="def_file", required=True, help="DEF of the routed layout")
     parser_utilization.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser_utilization.add_argument("--start-max", type=float,
+                                    help="upper bound on the start utilization in percent, in place of the target")
     parser_utilization.set_defaults(run=check_utilization)
 
     parser_slvt = checks.add_parser("slvt", help="share of SLVT among the standard cells")

@@ -39,6 +39,25 @@ def test_start_utilization_off_target_fails(tmp_path):
     assert "start utilization 56.00% is off 50%" in result.stdout
 
 
+def test_start_utilization_under_bound_passes():
+    result = run("utilization", "--start-def", CASES / "start.def", "--def", CASES / "final.def",
+                 "--lef", CASES / "cells.lef", "--start-max", "53")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "start 50.00% (" in result.stdout
+    assert "at most 53%" in result.stdout
+
+
+def test_start_utilization_over_bound_fails(tmp_path):
+    # Six more buffers in the floorplan take the start to 56%, over a bound of 53%.
+    def add_buffers(text):
+        extra = "".join(f"    - u_extra_{index} BUFx2_ASAP7_75t_L + PLACED ( 0 0 ) N ;\n" for index in range(6))
+        return text.replace("END COMPONENTS", extra + "END COMPONENTS")
+    result = run("utilization", "--start-def", edited(tmp_path, "start.def", add_buffers), "--def", CASES / "final.def",
+                 "--lef", CASES / "cells.lef", "--start-max", "53")
+    assert result.returncode == 1
+    assert "start utilization 56.00% is over 53%" in result.stdout
+
+
 def test_master_missing_from_lef_fails(tmp_path):
     final = edited(tmp_path, "final.def", lambda text: text.replace("u_buffer_7 BUFx2_ASAP7_75t_L", "u_buffer_7 BUFx4_ASAP7_75t_L"))
     result = utilization(CASES / "start.def", final)
