@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Whole sign-off from a clean build, run from the repository root by make signoff
-# Each own step is run and logged, then the sign-off command, and the summary gives the verdict.
+# Each own step is run and logged, then the sign-off command, and the summary gives the verdict: revision A,
+# revision B, then the 1.2 GHz grade.
 set -uo pipefail
 
 build=${BUILD:-build}
@@ -113,6 +114,46 @@ else
   echo "sign-off command not run: revision B did not reach GDS" > "$logs/signoff_eco.log"
 fi
 
+# The 1.2 GHz grade: its own layout from revision B's sources, its footprint against revision A's
+# hand-off, its own checks and its sign-off
+fast=$build/fast
+fast_config=${SIGNOFF_FAST_CONFIG:-signoff/gaeta_ser_fast.toml}
+fast_steps=$logs/fast_steps.txt
+: > "$fast_steps"
+fast_make=("${make_cmd[@]}" BUILD="$fast" GRADE=fast)
+fast_keys=(fast_handoff fast_footprint fast_rule_report fast_scan_sim fast_fourstate fast_utilization fast_slvt_share
+  fast_insertion_delay fast_placed_instances fast_hold_buffers fast_spares fast_decap fast_chains)
+
+fast_step() {
+  steps=$fast_steps step "$@"
+}
+
+if fast_step fast_gds "${fast_make[@]}" gds "$fast/final/gaeta_ser.v"; then
+  fast_step fast_handoff "${fast_make[@]}" -j "$handoff_jobs" handoff
+  fast_step fast_footprint "${fast_make[@]}" check-footprint REFERENCE_HANDOFF="$build/handoff"
+  fast_step fast_rule_report "${fast_make[@]}" rule-report
+  fast_step fast_scan_sim "${fast_make[@]}" scan-sim SCAN_NETLIST="$fast/final/gaeta_ser.v" \
+    SCAN_CHAINS="$fast/cts/scan_chains.txt"
+  fast_step fast_fourstate "${fast_make[@]}" -k fourstate FOURSTATE_RTL='$(SYNTH_RTL)'
+  fast_step fast_utilization "${fast_make[@]}" check-utilization
+  fast_step fast_slvt_share "${fast_make[@]}" check-slvt
+  fast_step fast_insertion_delay "${fast_make[@]}" check-insertion
+  fast_step fast_placed_instances "${fast_make[@]}" check-instances
+  fast_step fast_hold_buffers "${fast_make[@]}" check-hold-buffers
+  fast_step fast_spares "${fast_make[@]}" check-spares
+  fast_step fast_decap "${fast_make[@]}" check-decap
+  fast_step fast_chains "${fast_make[@]}" check-chains
+  echo "== sign-off command: $signoff_exe run $fast_config ${signoff_args[*]}"
+  "$signoff_exe" run "$fast_config" --out "$build/signoff/gaeta_ser_fast" "${signoff_args[@]}" > "$logs/signoff_fast.log" 2>&1
+  tail -5 "$logs/signoff_fast.log"
+else
+  for key in "${fast_keys[@]}"; do
+    echo "$key fail not run, the grade did not reach GDS" >> "$fast_steps"
+    echo "== $key: not run"
+  done
+  echo "sign-off command not run: the grade did not reach GDS" > "$logs/signoff_fast.log"
+fi
+
 echo
 echo "Revision A ($config)"
 python3 scripts/signoff_summary.py --steps "$steps" --signoff-log "$logs/signoff.log" \
@@ -123,4 +164,9 @@ echo "Revision B ($eco_config)"
 python3 scripts/signoff_summary.py --steps "$eco_steps" --signoff-log "$logs/signoff_eco.log" \
   --pending signoff/pending --config "$eco_config" --build "$build" | tee "$logs/summary_eco.txt"
 status_b=${PIPESTATUS[0]}
-[ "$status_a" -eq 0 ] && [ "$status_b" -eq 0 ]
+echo
+echo "1.2 GHz grade ($fast_config)"
+python3 scripts/signoff_summary.py --steps "$fast_steps" --signoff-log "$logs/signoff_fast.log" \
+  --pending signoff/pending --config "$fast_config" --build "$build" | tee "$logs/summary_fast.txt"
+status_fast=${PIPESTATUS[0]}
+[ "$status_a" -eq 0 ] && [ "$status_b" -eq 0 ] && [ "$status_fast" -eq 0 ]
