@@ -59,6 +59,21 @@ else
   skip scan
 fi
 
+# The 1.2 GHz grade: its sources' sign-off, its flow through placement in its own folder, equivalence of
+# the placed netlist with revision B's RTL, early sign-off and the floorplan check. Its sign-off
+# configuration reads build/fast.
+fast_make=("${make_cmd[@]}" BUILD="$build/fast" GRADE=fast)
+step fast_signoff signoff run signoff/gaeta_ser_fast.toml --only lock,design,bench --out "$build/ci/fast"
+if step fast_place "${fast_make[@]}" place check-place; then
+  step fast_equiv "${fast_make[@]}" equiv
+  step fast_early signoff run signoff/gaeta_ser_fast.toml --early "$build/fast/place/gaeta_ser.def" --out "$build/ci/fast_early"
+  step fast_floor "${fast_make[@]}" check-floorplan
+else
+  skip fast_equiv
+  skip fast_early
+  skip fast_floor
+fi
+
 echo
 printf '%s\n' "${summary[@]}"
 echo "$passed passed, $failed failed"
