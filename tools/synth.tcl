@@ -26,7 +26,7 @@ set_reset_inputs {rst_n hresetn}
 read_rtl -top gaeta_ser {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium -stages $reports/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 
 report_results > $reports/results.txt
 report_cell_usage > $reports/cell_usage.txt

@@ -10,7 +10,7 @@ export LAYOUT_HOOKS := tools/layout.tcl
 
 # run_synth NETLIST REPORTS SDC RTL
 define run_synth
-SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
   $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; false)
 endef
 
