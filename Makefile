@@ -53,7 +53,7 @@ KIT := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS)
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE $(SYNTH_SOURCES)
-	$(call stamp,$(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl $(LOAD_SCRIPTS) $(SLOW_LIBS),$(DONT_USE_CELLS))
+	$(call stamp,$(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl $(LOAD_SCRIPTS) $(SLOW_LIBS),$(DONT_USE_CELLS) $(SYNTH_EFFORT))
 
 $(BUILD)/synth/gaeta_ser.v: $(BUILD)/synth/inputs.sha
 	@mkdir -p $(@D)/stages

@@ -33,6 +33,9 @@ export RC_TCL     := $(PLATFORM_DIR)/setRC.tcl
 # scan swap and the RTL, DFFHQx4 and DFFLQx4 have no scan twin with a Q output, and no latch is wanted.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 
+# Synthesis effort
+SYNTH_EFFORT := medium
+
 # Floorplan
 export CORE_UTILIZATION := 50
 export ASPECT_RATIO     := 1.6
