@@ -253,3 +253,65 @@ worked and found correct.
      - None needed.
      - test=overrun, test=ahb, test=resets, gatesim of the sign-off on revision B
 
+Speed grade at 1.2 GHz
+----------------------
+
+The speed grade (the specification's section Speed grade at 1.2 GHz) was reviewed before its
+implementation by a reviewer who had no part in it and was given the requirements, that section
+and the figures of the released block. The reviewer worked the budgets at 833 ps. G1 to G4 are the
+faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The port margins were those of 909 ps. At 833 ps an input keeps about 385 ps after its
+       360 ps budget and a stream output about 279 ps after its 450 ps budget, where the reviewed
+       plan gave 440 and 350 ps. ``m_axis_tvalid`` and ``s_axis_tready`` also pass an AND with
+       the synchronized reset after their flop, and their +110 ps and +145 ps at 909 ps at the
+       first placement shrink to about +34 ps and +69 ps before routing.
+     - Medium
+     - Port margins worked at 833 ps. Both gated outputs are listed at each placement of the
+       grade.
+     - Run fast-trial (the two gated outputs and the slack of each port), and the port timing
+       of the grade's sign-off in run signoff-twelfth
+   * - G2
+     - The first stage of the splice kept its budget from 909 ps, about 535 ps behind the ring
+       read. With the read at 240 ps (218 ps and the 10% derate) and the 40 ps skew allowance it
+       has about 463 ps at 833 ps, so logic sized for the old budget misses by up to about
+       70 ps.
+     - Medium
+     - Budget corrected. The ring-to-splice paths with less than 76 ps of slack at 909 ps are
+       listed at the first placement and closed by placement and sizing.
+     - Run fast-trial (the ring-to-splice paths), and the timing of the grade's sign-off in run
+       signoff-twelfth
+   * - G3
+     - The port budgets count from the mean clk arrival, and the chip balances the column reader
+       and the DMA to it. A new tree whose mean arrival is 15 ps later at FF takes ingest hold
+       from its 12 ps margin to about -3 ps in a chip balanced for revision A. The sign-off of the
+       grade counts from the grade's mean and does not see this.
+     - High
+     - The footprint includes the mean clk arrival, within 5 ps of revision A's 232.8 ps at SS
+       and 140.4 ps at FF. Useful skew stays off the port registers.
+     - ``make check-footprint`` (the clock arrival at both corners and the abstract LEF against
+       revision A's), and the [frozen] pins, pin_order and outline of
+       ``signoff/gaeta_ser_fast.toml`` against revision A's routed DEF, in run signoff-twelfth
+   * - G4
+     - The sign-off settings common to both revisions held the release goals of revision A (at
+       most 89.49 mW and 11,200 um2 of cells), which would bind the grade. The same netlist at
+       833 ps draws about 96.7 mW, so a power goal of 97.6 mW (the energy per byte of the
+       1.1 goal) left about 1 mW for sizing and buffers, and the fixed outline left 341 um2 of
+       cells before the 51% bound on start utilization.
+     - Medium
+     - The release goals move into the configuration of each revision. The grade has goals of
+       its own: at most 99.5 mW, 11,700 um2 of cells, 74,000 placed instances and 53% start
+       utilization.
+     - The goals of ``signoff/gaeta_ser_fast.toml`` and the start utilization of the floorplan
+       check, in run signoff-twelfth. The release goals stand in ``signoff/gaeta_ser.toml`` and
+       ``signoff/gaeta_ser_eco.toml``.

@@ -99,21 +99,36 @@ x = 114.9 um near the middle and hclk at x = 98.7 um. The clk tree runs on M5 to
 14,549 registers, 78 spare flops among them, and the ten RAM clock pins. The hclk tree reaches 121
 registers, two of them spare flops.
 
-================  ==================================  ==================================
-Corner            clk arrival at the registers        hclk arrival at the registers
-================  ==================================  ==================================
-SS                200.8 to 254.1 ps, mean 232.8 ps    57.9 to 68.4 ps, mean 73.9 ps
-FF                121.0 to 159.0 ps, mean 140.4 ps    38.1 to 45.2 ps, mean 45.1 ps
-================  ==================================  ==================================
+The arrival at the registers is given from the source of a ``BUFx2_ASAP7_75t_L`` that drives the
+clock pin, as the block's constraints and sign-off take it:
 
-The ranges are the timing models' minimum and maximum clock tree path arcs at a 20 ps slew on the
-clock pin: the earliest arrival with the early derate and the latest with the late derate, over
-every register of the clock, the RAMs' clock pins not among them. The arcs give them over clock slews of 5 to
-80 ps. The means are the mean of each register's early and late arrival with a
-``BUFx2_ASAP7_75t_L`` driving the clock pin, as the block's constraints and sign-off take it;
-that driver adds about 11 ps to clk and 17 ps to hclk at SS, against an ideal pin. Revision A's
-hand-off read 232.81 ps for clk at SS, revision B's 232.75 ps, and sign-off's clock check
-232.83 ps (run signoff-eleventh).
+=====  ======  ===================  ========  ===================
+Clock  Corner  Earliest to latest   Mean      Added by the driver
+=====  ======  ===================  ========  ===================
+clk    SS      204.9 to 261.1 ps    232.8 ps  11.4 ps
+clk    FF      122.3 to 161.4 ps    140.4 ps  5.8 ps
+hclk   SS      67.0 to 81.0 ps      73.9 ps   16.8 ps
+hclk   FF      40.9 to 49.4 ps      45.1 ps   8.0 ps
+=====  ======  ===================  ========  ===================
+
+The earliest arrival has the early derate and the latest the late derate, over all registers of
+the clock, the RAM clock pins not among them. The mean is taken over each register's arrival
+midway between early and late. The last column is what the driver adds to the mean against an
+ideal edge of 0 ps slew on the pin: its own delay of 4 to 10 ps and the later switching of the
+first clock buffer under its slower edge. These figures were measured by the static timer on the
+hand-off netlist and SPEF of run signoff-eleventh with the stand-alone constraints of functional
+mode, and the means agree with the figures that those files name. Revision A's hand-off read
+232.81 ps for clk at SS, revision B's 232.75 ps, and sign-off's clock check 232.83 ps.
+
+The timing models count from the block's pin and hold no driver, since the chip's own tree drives
+the pin. At a 20 ps slew on the pin their minimum and maximum clock tree path arcs read 200.8 to
+254.1 ps for clk at SS and 121.0 to 159.0 ps at FF, and 57.9 to 68.4 ps and 38.1 to 45.2 ps for
+hclk (run signoff-eleventh). These are again the earliest arrival with the early derate and the
+latest with the late derate, and the arcs give them over clock slews of 5 to 80 ps. The clk
+insertion delay in the README's table, 238.8 ps at SS and 146.7 ps at FF in run signoff-eleventh,
+is another figure: the arrival of the latest register midway between early and late, so without
+the derate, with the driver, as the clock report of the route stage reads it on the layout tool's
+own extraction.
 
 The column reader and DMA tiles are balanced to the same clk arrival. Balance them against the
 mean, because every port budget below counts from it. The stream port registers lie within 8 ps

@@ -584,6 +584,141 @@ register's scan input, +25.1 ps on the link out of it, +40.4 ps into its D input
 ``cross_rdata[6]`` and +37.1 ps into ``ahb_rdata[4]``. The worst slacks of the block are those
 of revision A.
 
+Speed grade at 1.2 GHz
+----------------------
+
+The faster part of the accelerator runs the stream clock of all tiles at 1.2 GHz. For it the
+block is implemented a second time as ``gaeta_ser_fast``, with ``clk`` at 833 ps at SS (0.63 V,
+100 C). The function is that of revision B, the frozen RTL with the patches in ``eco/``, so the
+grade has STATUS.OVERRUN and reads REVISION 1. The grade is signed off with
+``signoff/gaeta_ser_fast.toml`` and builds in ``build/fast``.
+
+Everything that the chip sees stays as in revision B: the ports, their budgets (360 ps, 450 ps and
+1.1 ns, counted from the mean clock arrival), hclk at 2.5 ns, and the outline of revision A
+(229.77 x 143.64 um) with its pin positions, layers and order, power grid and supply pins. The
+mean clk arrival stays within 5 ps of that of revision A, 232.8 ps at SS and 140.4 ps at FF (run
+signoff-eleventh). The chip balances the column reader and the DMA to that mean, so a grade whose
+tree came out 15 ps later at FF would take ingest hold from its 12 ps margin to about -3 ps there,
+and the sign-off of the block alone would not see it. All targets of this specification apply to
+the grade at 833 ps, with the goals given below in place of the release goals.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+We work the register paths the same way as section Timing does at 909 ps:
+
+==================================================  ========  ========
+Item                                                909 ps    833 ps
+==================================================  ========  ========
+Setup uncertainty                                   27 ps     27 ps
+Left for the path                                   882 ps    806 ps
+After 5% derate                                     840 ps    768 ps
+Flop clock-to-output and setup at SS (estimate)     100 ps    100 ps
+Kept for skew (estimate)                            40 ps     40 ps
+Logic and wire per stage                            700 ps    628 ps
+==================================================  ========  ========
+
+Measured slack drops by the full 76 ps, since the data path is the same at either period. The worst
+register path of revision A has +44.4 ps at 909 ps (run signoff-eleventh), so the same netlist
+reads about -32 ps at 833 ps. A path with less than 76 ps of slack at 909 ps fails, which takes in
+all paths within 31.6 ps of the worst one.
+
+The ports keep this much for the logic between the pin and the port register. As in section
+Timing, it is the period less the budget and the setup uncertainty, after the 5% derate, less
+40 ps of setup for an input or 60 ps of clock-to-output for an output:
+
+==========================  ========  ==========================================  ========
+Port                        Budget    Left at 833 ps                              At 909 ps
+==========================  ========  ==========================================  ========
+``s_axis_*`` inputs         360 ps    (833 - 360 - 27) / 1.05 - 40 = 385 ps        457 ps
+``m_axis_*`` outputs        450 ps    (833 - 450 - 27) / 1.05 - 60 = 279 ps        351 ps
+``ahb_*`` in and out        1.1 ns    (2500 - 1100 - 75) / 1.05 - 40 = 1,222 ps    1,222 ps
+==========================  ========  ==========================================  ========
+
+At 909 ps section Timing rounds these sums to 450 and 350 ps, as the Gaeta-SER architecture does
+(section Timing budgets). We use the sums. A port register at the pins still has ample margin,
+and the AHB side is unchanged.
+
+Two outputs do not come straight from a flop. ``m_axis_tvalid`` and ``s_axis_tready`` are each
+ANDed with the synchronized reset after their flop, so that neither is asserted while the logic
+behind it is in reset. At the first placement with setup repair they kept +110 ps and +145 ps at
+909 ps (run place-repair), which leaves about +34 ps and +69 ps at 833 ps before the clock tree
+and routing. Both are listed at each placement of the grade.
+
+A ring read takes 218 ps in the typical view of the RAM and 240 ps with the 10% derate. With the
+40 ps skew allowance and 40 ps of setup, the first stage of the splice has
+(833 - 27 - 240 - 40 - 40) / 1.05 = 463 ps, against 535 ps at 909 ps. The ring-to-splice paths with
+less than 76 ps of slack at 909 ps are therefore listed at the first placement and closed by
+placement and sizing. These figures rest on the typical-only RAM views and are estimates.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock, and the power goal of the grade keeps the energy per output
+byte of the 1.1 power goal:
+
+=============================================  ==========  ======================================
+Figure                                         Value       Derivation
+=============================================  ==========  ======================================
+Revision A on the workload, TT                 88.71 mW    run signoff-eleventh
+Leakage, TT                                    1.42 mW     run signoff-eleventh
+Same netlist at 833 ps (estimate)              96.7 mW     (88.71 - 1.42) x 909 / 833 + 1.42
+Energy per output byte, 1.1 power goal         2.54 pJ     89.49 mW x 909 ps / 32 bytes
+The same energy at 833 ps                      97.65 mW    89.49 x 909 / 833
+With 2% for the faster implementation          99.6 mW     97.65 x 1.02
+Goal of the grade                              99.5 mW     the above, rounded down
+=============================================  ==========  ======================================
+
+The goal leaves 2.8 mW, about 3% of the estimate, for the upsizing and buffers that 833 ps costs.
+The static IR drop of revision A is 2.53% on VDD and 2.14% on VSS (run signoff-eleventh). With the
+same grid and the same RAM power assumption, the drop rises about in step with the power, to about
+2.76% on VDD at 96.7 mW and 2.84% at the goal, against the 3% limit. The grid is part of the
+footprint and stays as it is, so the drop is read from the first placement of the grade on.
+
+Closing timing
+~~~~~~~~~~~~~~
+
+The 76 ps are recovered by these steps, in this order:
+
+1. Synthesis at 833 ps, so that the netlist is mapped and sized for the clock from the start.
+2. Sizing in placement repair, after the clock tree and on extracted wires.
+3. SLVT cells where a path needs them. Revision A has 4,168 of its 68,963 cells in SLVT (6.04%,
+   run signoff-eleventh), against the 25% cap.
+4. Placement and buffering of the failing paths.
+5. Useful skew, only within the 350 ps insertion cap and not on the port registers, with hold
+   kept at SS and FF and the mean arrival held as above.
+
+The RTL is not changed for the grade. A path that cannot close without an RTL change stays in
+``signoff/pending`` with its figure and cause, and the best clock period that the grade reaches is
+then reported.
+
+Goals of the grade
+~~~~~~~~~~~~~~~~~~
+
+==============================================  ==================  ============================
+Goal                                            Limit               Revision A, signoff-eleventh
+==============================================  ==================  ============================
+Power on the workload at 1.2 GHz, TT            at most 99.5 mW     88.71 mW at 1.1 GHz
+Cell area                                       at most 11,700 um2  11,042 um2
+Placed instances                                at most 74,000      68,963
+Start utilization, from the floorplan check     at most 53%         49.94%
+Die area (locked)                               at most 33,005 um2  33,004 um2
+==============================================  ==================  ============================
+
+The fixed core of 227.61 x 141.48 um (32,202 um2) leaves 26,409 um2 beside the RAMs. The 11,042 um2
+of cells of revision A fill 41.8% of that, and the goal of 11,700 um2 allows 6% more for sizing and
+buffers. Revision A started at 49.94%, which is 10,288 um2 of scan-inserted cells, and its check of
+50% within one point would leave a netlist synthesized at 833 ps only 341 um2 more. At 53% the
+start may hold 11,274 um2. The two goals hold together, so a netlist that starts at 53% leaves
+about 430 um2 for the tree, hold buffers, spares and repair, where revision A used 754 um2. The
+placed instances may grow by about 7%, close to the 6% of the area.
+
+The release goals of revisions A and B (at most 89.49 mW, 11,200 um2 and 70,000 placed instances)
+stand in the configurations of the revisions, ``signoff/gaeta_ser.toml`` and
+``signoff/gaeta_ser_eco.toml``, and do not apply to the grade. Spare groups and decap are placed as
+in revision A, since the grade is a new set of masks and needs spares for metal-only fixes of its
+own.
+
 Sizes and margins
 -----------------
 

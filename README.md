@@ -24,7 +24,7 @@ revision B from it, and built both revisions' hand-off views of release 1.4.
 | Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | met |
 | Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | met |
 | SLVT share of cells | <= 25% | 6.04% | 6.04% | met |
-| clk insertion delay | <= 350 ps | 239 ps SS, 147 ps FF (latest register) | 239 ps SS, 147 ps FF | met |
+| clk insertion delay, latest register (see below) | <= 350 ps | 238.8 ps SS, 146.7 ps FF | 238.8 ps SS, 146.7 ps FF | met |
 | Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | 2.53% VDD, 2.14% VSS | met |
 | Shapes on reserved M6/M7 tracks | 0 | 0 | 0 | met |
 | Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | the same | met |
@@ -54,6 +54,12 @@ revision B from it, and built both revisions' hand-off views of release 1.4.
 
 The timing model rows give the model's slack minus flat timing's, over every port and both
 load variants of the comparison; a positive figure is optimism.
+
+The clk insertion delay is the clock arrival of the latest register in the route stage's clock
+report, on the layout tool's own extraction, with the `BUFx2_ASAP7_75t_L` driver on `clk` and
+midway between the early and late arrival, so without the 5% derates. The integration notes
+(section Clocks) give the latest arrival with the late derate, 261.1 ps at SS with the driver and
+254.1 ps in the timing models' arc from the bare pin.
 
 ## Status
 
