@@ -63,7 +63,8 @@ fi
 # the placed netlist with revision B's RTL, early sign-off and the floorplan check. Its sign-off
 # configuration reads build/fast.
 fast_make=("${make_cmd[@]}" BUILD="$build/fast" GRADE=fast)
-step fast_signoff signoff run signoff/gaeta_ser_fast.toml --only lock,design,bench --out "$build/ci/fast"
+step fast_signoff bash -c "${fast_make[*]} eco-src && signoff run signoff/gaeta_ser_fast.toml --only lock,design,bench \
+  --out $build/ci/fast"
 if step fast_place "${fast_make[@]}" place check-place; then
   step fast_equiv "${fast_make[@]}" equiv
   step fast_early signoff run signoff/gaeta_ser_fast.toml --early "$build/fast/place/gaeta_ser.def" --out "$build/ci/fast_early"
