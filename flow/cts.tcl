@@ -41,6 +41,24 @@ foreach net $spaced {
 }
 puts "cts: [llength $spaced] trunk nets ahead of the clock gates with double spacing"
 
+# Useful skew
+# A setting may name registers whose clock comes one buffer later than their leaf net's, where the
+# paths into them miss and the paths out of them have slack to spare. The buffer goes in ahead of
+# timing repair, so hold repair sees it. Port registers are never named.
+if {[info exists ::env(SKEW_REGISTERS)] && $::env(SKEW_REGISTERS) ne ""} {
+  foreach pattern $::env(SKEW_REGISTERS) {
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"] {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+    dict for {net pins} $leaves {
+      insert_buffer -net $net -load_pins $pins -buffer_cell $::env(SKEW_BUFFER) \
+        -buffer_name skew_buffer -net_name skew_net
+      puts "cts: [llength $pins] clock pins of $pattern on $net one $::env(SKEW_BUFFER) later"
+    }
+  }
+}
+
 # Timing after the tree
 # Port delays count from the mean clock arrival at the registers, which only exists now.
 set ::clock_tree_built 1

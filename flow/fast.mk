@@ -24,3 +24,11 @@ CLOCK_ARRIVAL_BAR := 5
 # Own checks of the grade's goals
 START_UTILIZATION_MAX := 53
 PLACED_INSTANCES_MAX := 74000
+
+# Useful skew
+# The descriptor table and splice paths into the level tracker's step registers (e1_steps) missed by
+# up to 6.8 ps at sign-off, with their launch clock 34 ps later than their capture clock, while the
+# paths out of those registers keep about 400 ps. One buffer on their clock gives them that skew
+# back. None of them is a port register.
+export SKEW_REGISTERS := u_level_track.e1_steps*
+export SKEW_BUFFER := BUFx2_ASAP7_75t_L

@@ -46,7 +46,7 @@ ROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_MARGI
 # Clock tree and repair at both corners
 $(BUILD)/cts/cts.sha: FORCE $(BUILD)/place/gaeta_ser.odb
 	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/place/scan_chains.txt $(BUILD)/rules/rules.tcl flow/cts.tcl \
-	  flow/scan_restitch.tcl flow/scan_procs.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW)$(if $(CTS_BUFFERS), $(CTS_BUFFERS)))
+	  flow/scan_restitch.tcl flow/scan_procs.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW)$(if $(CTS_BUFFERS), $(CTS_BUFFERS))$(if $(SKEW_REGISTERS), $(SKEW_REGISTERS) $(SKEW_BUFFER)))
 
 $(BUILD)/cts/gaeta_ser.odb: $(BUILD)/cts/cts.sha
 	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl \
