@@ -15,21 +15,21 @@ SPARE_FIX ?=
 START_UTILIZATION_MAX ?=
 PLACED_INSTANCES_MAX ?= 70000
 include flow/config.mk
+
+# Settings of a speed grade that differ from revision A's, ahead of the stages that read them
+ifneq ($(GRADE),)
+include flow/$(GRADE).mk
+endif
 include tools/tools.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/gaeta_ser_func.sdc
-SHIFT_SDC := constraints/gaeta_ser_shift.sdc
-SYNTH_RTL = $(RTL)
-SYNTH_SOURCES :=
-
-# Settings of a speed grade that differ from revision A's
-ifneq ($(GRADE),)
-include flow/$(GRADE).mk
-endif
+FUNC_SDC ?= constraints/gaeta_ser_func.sdc
+SHIFT_SDC ?= constraints/gaeta_ser_shift.sdc
+SYNTH_RTL ?= $(RTL)
+SYNTH_SOURCES ?=
 export SDC := $(FUNC_SDC)
 
 .DELETE_ON_ERROR:
@@ -74,13 +74,21 @@ $(BUILD)/rules/rules.tcl: $(BUILD)/rules/inputs.sha
 	python3 flow/rules.py --tech-lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) \
 	  --tracks $(TRACKS_TCL) --outline $(BUILD)/floorplan/outline.tcl --out $(@D)
 
+# Pins copied from another floorplan, where a setting names its DEF (PIN_DEF)
+PIN_PLACEMENT := $(if $(PIN_DEF),$(BUILD)/floorplan/pins.tcl)
+
+$(BUILD)/floorplan/pins.tcl: $(PIN_DEF) scripts/pin_copy.py
+	mkdir -p $(@D)
+	python3 scripts/pin_copy.py --def $(PIN_DEF) --out $@.tmp
+	mv $@.tmp $@
+
 # Floorplan, power grid and scan swap, each from the stage before
-$(BUILD)/floorplan/floorplan.sha: FORCE $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl
-	$(call stamp,$(BUILD)/synth/gaeta_ser.v $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl flow/floorplan.tcl flow/padding.tcl $(TRACKS_TCL) $(LOAD_SCRIPTS) $(KIT),$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+$(BUILD)/floorplan/floorplan.sha: FORCE $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl $(PIN_PLACEMENT)
+	$(call stamp,$(BUILD)/synth/gaeta_ser.v $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl flow/floorplan.tcl flow/padding.tcl $(TRACKS_TCL) $(LOAD_SCRIPTS) $(KIT) $(PIN_PLACEMENT),$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/floorplan.sha
 	NETLIST=$(BUILD)/synth/gaeta_ser.v OUTLINE=$(BUILD)/floorplan/outline.tcl RULES=$(BUILD)/rules/rules.tcl \
-	OUT_DB=$@ OUT_DEF=$(@D)/floorplan.def $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+	PIN_PLACEMENT=$(PIN_PLACEMENT) OUT_DB=$@ OUT_DEF=$(@D)/floorplan.def $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
 $(BUILD)/floorplan/pdn.sha: FORCE $(BUILD)/floorplan/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(BUILD)/rules/rules.tcl flow/pdn.tcl flow/strap_tabs.tcl $(LOAD_SCRIPTS) $(KIT),$(STRAP_PITCH) $(STRAP_WIDTH))

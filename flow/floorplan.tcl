@@ -114,13 +114,25 @@ proc ports_matching {pattern} {
 
 # Stream pins keep below the ring row, whose RAMs block M4 at the west and east edges.
 lassign $die_area die_x0 die_y0 die_x1 die_y1
-set side_top [expr {$slot_y - 2.0}]
-set clock_x [expr {($die_x0 + $die_x1) / 2.0}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x $die_y0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports_matching {^s_axis_}] -region left:2-$side_top
-set_io_pin_constraint -pin_names [ports_matching {^m_axis_}] -region right:2-$side_top
-set_io_pin_constraint -pin_names [ports_matching {^(ahb_|hclk$|rst_n$|hresetn$|scan_|test_mode$)}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  # A speed grade takes the place of revision A in the chip, so it copies every pin of revision A's
+  # floorplan rather than placing its own.
+  source $::env(PIN_PLACEMENT)
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {[$term getFirstPinPlacementStatus] eq "NONE"} {
+      error "floorplan: pin [$term getName] is not in $::env(PIN_PLACEMENT)"
+    }
+  }
+} else {
+  set side_top [expr {$slot_y - 2.0}]
+  set clock_x [expr {($die_x0 + $die_x1) / 2.0}]
+  place_pin -pin_name clk -layer M5 -location [list $clock_x $die_y0] -force_to_die_boundary
+  set_io_pin_constraint -pin_names [ports_matching {^s_axis_}] -region left:2-$side_top
+  set_io_pin_constraint -pin_names [ports_matching {^m_axis_}] -region right:2-$side_top
+  set_io_pin_constraint -pin_names [ports_matching {^(ahb_|hclk$|rst_n$|hresetn$|scan_|test_mode$)}] -region bottom:*
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+}
 
 # Reserved tracks
 # Every fourth M6 and M7 track belongs to the chip's feed-through routing, so each one is closed by a
