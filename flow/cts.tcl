@@ -9,18 +9,15 @@ source $::env(LAYOUT_HOOKS)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Tree
-# The RAM clock pins stay on clk. This tree builder takes them as sinks of the register tree rather than
-# giving them a tree of their own, and report_ram_clocks below shows where each lands against the
-# register mean. The builder's own rule on the upper levels is left off, since the trunk rule below
-# replaces it.
-estimate_parasitics -placement
-set_cts_config -apply_ndr none
-if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
-  set_cts_config -buf_list $::env(CTS_BUFFERS)
-}
-build_clock_tree
+source flow/clock_tree.tcl
 report_cts
+
+# Arrival trim, where a setting gives the target
+if {[info exists ::env(ARRIVAL_TARGET_SLOW)] && $::env(ARRIVAL_TARGET_SLOW) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  source flow/arrival_trim.tcl
+}
 
 # Trunk layers
 # Every net that drives a clock buffer, inverter or gate is held to the clock layers, with the lower
@@ -42,9 +39,9 @@ foreach net $spaced {
 puts "cts: [llength $spaced] trunk nets ahead of the clock gates with double spacing"
 
 # Useful skew
-# A setting may name registers whose clock comes one buffer later than their leaf net's, where the
-# paths into them miss and the paths out of them have slack to spare. The buffer goes in ahead of
-# timing repair, so hold repair sees it. Port registers are never named.
+# A setting may name registers whose clock comes a few buffers later than their leaf net's, where the
+# paths into them miss and the paths out of them have slack to spare. The buffers go in ahead of
+# timing repair, so hold repair sees them. Port registers are never named.
 if {[info exists ::env(SKEW_REGISTERS)] && $::env(SKEW_REGISTERS) ne ""} {
   foreach pattern $::env(SKEW_REGISTERS) {
     set leaves [dict create]
@@ -52,9 +49,11 @@ if {[info exists ::env(SKEW_REGISTERS)] && $::env(SKEW_REGISTERS) ne ""} {
       dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
     }
     dict for {net pins} $leaves {
-      insert_buffer -net $net -load_pins $pins -buffer_cell $::env(SKEW_BUFFER) \
-        -buffer_name skew_buffer -net_name skew_net
-      puts "cts: [llength $pins] clock pins of $pattern on $net one $::env(SKEW_BUFFER) later"
+      foreach cell $::env(SKEW_BUFFERS) {
+        set load_net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+        insert_buffer -net $load_net -load_pins $pins -buffer_cell $cell -buffer_name skew_buffer -net_name skew_net
+      }
+      puts "cts: [llength $pins] clock pins of $pattern on $net behind $::env(SKEW_BUFFERS)"
     }
   }
 }

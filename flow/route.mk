@@ -43,14 +43,40 @@ ROUTE_SCRIPTS = flow/route.mk flow/corners.tcl flow/timing.tcl flow/padding.tcl 
   $(FUNC_SDC) $(RC_TCL) $(LOAD_SCRIPTS) $(KIT) $(FAST_LIBS)
 ROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_MARGIN) $(HOLD_CELLS)
 
+# Choice of tree, where a setting lists candidate buffer distances (CTS_VARIANTS)
+# Each candidate tree is built on the placed design in a session of its own, and the one whose mean clk
+# arrival the root trim can bring nearest the target at both corners is chosen.
+# A candidate is named DISTANCE_SIZE, the buffer distance in um and the registers on a leaf buffer, each
+# a number or default.
+CTS_TREE := $(if $(CTS_VARIANTS),$(BUILD)/cts/tree.txt)
+variant_settings = CTS_BUFFER_DISTANCE=$(filter-out default,$(word 1,$(subst _, ,$(1)))) \
+  CTS_CLUSTER_SIZE=$(filter-out default,$(word 2,$(subst _, ,$(1))))
+
+$(BUILD)/cts/variants.sha: FORCE $(BUILD)/place/gaeta_ser.odb
+	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/rules/rules.tcl flow/clock_tree.tcl flow/cts_variant.tcl \
+	  $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW) $(CTS_BUFFERS))
+
+$(BUILD)/cts/variants/%.txt: $(BUILD)/cts/variants.sha
+	mkdir -p $(@D)
+	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl CTS_VARIANT=$* $(call variant_settings,$*) \
+	OUT_VARIANT=$@.tmp $(call run_layout,flow/cts_variant.tcl,$(@D)/$*.log)
+	mv $@.tmp $@
+
+$(BUILD)/cts/tree.txt: $(foreach variant,$(CTS_VARIANTS),$(BUILD)/cts/variants/$(variant).txt) scripts/cts_choose.py
+	python3 scripts/cts_choose.py $(filter %.txt,$^) --target-slow $(ARRIVAL_TARGET_SLOW) \
+	  --target-fast $(ARRIVAL_TARGET_FAST) --ratio $(ARRIVAL_TRIM_RATIO) > $@.tmp
+	mv $@.tmp $@
+
 # Clock tree and repair at both corners
-$(BUILD)/cts/cts.sha: FORCE $(BUILD)/place/gaeta_ser.odb
+$(BUILD)/cts/cts.sha: FORCE $(BUILD)/place/gaeta_ser.odb $(CTS_TREE)
 	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/place/scan_chains.txt $(BUILD)/rules/rules.tcl flow/cts.tcl \
-	  flow/scan_restitch.tcl flow/scan_procs.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW)$(if $(CTS_BUFFERS), $(CTS_BUFFERS))$(if $(SKEW_REGISTERS), $(SKEW_REGISTERS) $(SKEW_BUFFER)))
+	  flow/clock_tree.tcl flow/arrival_trim.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CTS_TREE) $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW)$(if $(CTS_BUFFERS), $(CTS_BUFFERS))$(if $(SKEW_REGISTERS), $(SKEW_REGISTERS) $(SKEW_BUFFERS))$(if $(ARRIVAL_TARGET_SLOW), $(ARRIVAL_TARGET_SLOW) $(ARRIVAL_TARGET_FAST)))
 
 $(BUILD)/cts/gaeta_ser.odb: $(BUILD)/cts/cts.sha
 	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl \
 	PLACE_CHAIN_FILE=$(BUILD)/place/scan_chains.txt CHAIN_FILE=$(@D)/scan_chains.txt \
+	$(if $(CTS_TREE),CTS_BUFFER_DISTANCE=$$(cut -d_ -f1 $(CTS_TREE) | sed s/default//) \
+	  CTS_CLUSTER_SIZE=$$(cut -d_ -f2 $(CTS_TREE) | sed s/default//)) \
 	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
 
 # Global route and repair on the global routes
