@@ -167,18 +167,21 @@ foreach chain $old_chains {
   set last_net [[[lindex $flops end] findITerm QN] getNet]
   for {set depth 0} {$net ne $last_net} {incr depth} {
     set driver ""
+    set sinks [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr sinks
       }
     }
     if {$depth > 8 || $driver eq ""} {
       error "scan: scan_out\[$port\] is not reached from [[lindex $flops end] getName] through buffers"
     }
-    # Setup repair may have rebuffered the last flop's output with inverters that also feed its
-    # functional loads. The chain then leaves at the last buffer ahead of scan_out, and the new last
-    # flop drives that buffer, so the inverters stay with the functional loads alone.
-    if {![string match "BUF*" [[$driver getMaster] getName]]} {
+    # Repair may have put the way to scan_out behind inverters or buffers that also feed functional
+    # loads. The chain then leaves at the last buffer whose output feeds nothing but the way to
+    # scan_out, and the new last flop drives that buffer, so no functional load moves.
+    if {![string match "BUF*" [[$driver getMaster] getName]] || $sinks != 1} {
       if {$depth == 0} {
         error "scan: scan_out\[$port\] has no buffer of its own"
       }
