@@ -115,7 +115,7 @@ else
 fi
 
 # The 1.2 GHz grade: its own layout from revision B's sources, its footprint against revision A's
-# hand-off, its own checks and its sign-off
+# hand-off, its own checks and its sign-off. Its candidate clock trees are built four at a time.
 fast=$build/fast
 fast_config=${SIGNOFF_FAST_CONFIG:-signoff/gaeta_ser_fast.toml}
 fast_steps=$logs/fast_steps.txt
@@ -128,7 +128,7 @@ fast_step() {
   steps=$fast_steps step "$@"
 }
 
-if fast_step fast_gds "${fast_make[@]}" gds "$fast/final/gaeta_ser.v"; then
+if fast_step fast_gds "${fast_make[@]}" -j 4 gds "$fast/final/gaeta_ser.v"; then
   fast_step fast_handoff "${fast_make[@]}" -j "$handoff_jobs" handoff
   fast_step fast_footprint "${fast_make[@]}" check-footprint REFERENCE_HANDOFF="$build/handoff"
   fast_step fast_rule_report "${fast_make[@]}" rule-report
