@@ -299,3 +299,23 @@ decap and fill.
      - 0
      - 68,963 cells, 11,042 um2 in both
      - `release-1.4.rst <release-1.4.rst>`_
+   * - fast-trial
+     - d6b63e9
+     - the 1.2 GHz grade's first synthesis and placement at 833 ps, path classes against revision A
+     - -7.3 (placement estimate)
+     - -7.7
+     - not run
+     - 
+     - 
+     - 61,130 cells, 14,928 um2 synthesized; start utilization 50.09%
+     - `fast-trial.rst <fast-trial.rst>`_
+   * - fast-closure
+     - d6b63e9 to c19c64d
+     - the grade from its first route to sign-off: tree buffers, synthesis effort, useful skew, revision A's pins, tree choice and root trim, restitch fix
+     - -6.8 (sign-off, step 2) to +5.8 (sign-off, step 4)
+     - -11.7 to 0
+     - +8.05 FF (step 4)
+     - none short
+     - 0
+     - 70,295 cells (step 7)
+     - `fast-closure.rst <fast-closure.rst>`_

@@ -256,7 +256,10 @@ floorplan, power grid, scan swap and placement with their own checks, the revisi
 applied to copies with the patched model's tests and the sign-off command's design and bench
 checks on the patched RTL, the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed layout, the floorplan and scan check and the scan shift simulation.
-`.ci/run` installs what the run needs and calls `make ci`.
+For the 1.2 GHz grade it runs the sign-off command's lock, design and bench checks of
+`signoff/gaeta_ser_fast.toml`, the grade's flow through placement with its checks, the
+equivalence proof of its placed netlist against revision B's RTL, its early sign-off and its
+floorplan check. `.ci/run` installs what the run needs and calls `make ci`.
 
 | Target | What it does |
 |---|---|
@@ -280,12 +283,16 @@ early sign-off of the placed layout, the floorplan and scan check and the scan s
 | `make eco-route`, `make eco-gds` | revision B by the ECO stage on revision A's routed database, its timing in both modes and its GDS |
 | `make eco-spef` | the two revisions' hand-off SPEF and clock arrivals compared |
 | `make eco-masks`, `make eco-picture` | the masks that revision B changes, and a picture of the used spares and new wires |
-| `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for revision A and then revision B |
+| `make path-classes` | the worst setup paths of each class and of every port on a saved stage (`PATH_DB`, `PATH_STAGE`) |
+| `make check-footprint` | with `GRADE=fast`, the grade's abstract and mean clk arrival at SS and FF against revision A's hand-off |
+| `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for revision A, revision B and the 1.2 GHz grade |
 | `make test` | the Python tests |
 | `make ci` | the CI sequence |
 
 `build/` holds every result and is not committed. A stage reruns only when the content of its
-inputs changes. The hand-off, rule report and own-check targets read revision A unless `FINAL`,
+inputs changes. `make GRADE=fast TARGET` runs any of the layout, hand-off and check targets for the
+1.2 GHz grade in `build/fast`, with the settings of `flow/fast.mk`; the grade reads revision A's
+floorplan for its pins, so revision A's floorplan is built first. The hand-off, rule report and own-check targets read revision A unless `FINAL`,
 `CHAIN_LIST`, `ROUTE_REPORT`, `SPARE_FIX` and `HANDOFF` name revision B's folders under
 `build/eco`, as `make signoff` does.
 
