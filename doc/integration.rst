@@ -115,9 +115,10 @@ The earliest arrival has the early derate and the latest the late derate, over a
 the clock, the RAM clock pins not among them. The mean is taken over each register's arrival
 midway between early and late. The last column is what the driver adds to the mean against an
 ideal edge of 0 ps slew on the pin: its own delay of 4 to 10 ps and the later switching of the
-first clock buffer under its slower edge. These figures were measured by the static timer on the
-hand-off netlist and SPEF of run signoff-eleventh with the stand-alone constraints of functional
-mode, and the means agree with the figures that those files name. Revision A's hand-off read
+first clock buffer under its slower edge. ``make clock-table`` measures the first three columns
+with the static timer on the hand-off netlist and SPEF with the stand-alone constraints of
+functional mode (here those of run signoff-eleventh), and the means agree with the figures that
+those files name. Revision A's hand-off read
 232.81 ps for clk at SS, revision B's 232.75 ps, and sign-off's clock check 232.83 ps.
 
 The timing models count from the block's pin and hold no driver, since the chip's own tree drives

@@ -692,6 +692,33 @@ The RTL is not changed for the grade. A path that cannot close without an RTL ch
 ``signoff/pending`` with its figure and cause, and the best clock period that the grade reaches is
 then reported.
 
+In the layout the placed grade missed by 7.3 ps on ideal clocks, all in one cone from the
+descriptor table and the splice's end counters into the level tracker's step registers
+(``u_level_track.e1_steps``), 30 cells deep and already in SLVT (run fast-trial). Its launch
+register sits behind the descriptor table's clock gate and arrives 34 ps after the capture
+register, while the paths out of the step registers keep about 400 ps. Two ``BUFx2_ASAP7_75t_L``
+on the step registers' clock give that skew back (useful skew, step 5 above). Synthesis at high
+effort closed the same paths with 12 ps to spare but moved the clock tree 20 ps late, so it was
+not kept (run fast-closure).
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree uses the twelve LVT buffers of revision A's tree. Left to choose, the tree builder took
+SLVT buffers for the grade and arrived 30 ps early at SS, and an SLVT tree cannot be brought to
+both corners' figures by LVT buffers at its root: it gains 31 ps at SS for only 11 ps at FF.
+
+The builder's mean arrival still moves by up to 30 ps between placements, and with its buffer
+distance and leaf size in no steady direction. So the clock tree stage of the grade builds fifteen
+candidate trees on the placed design (buffer distance default, 80 or 100 um; leaf size default, 16,
+24, 32 or 48 registers), each in a session of its own, and keeps the one that a root trim can bring
+nearest revision A's mean arrival at both corners. The trim then tries the root buffer in each of
+the twelve sizes, and one or two buffers of one size ahead of it, and keeps the best. Both steps
+judge the arrival on placement estimates right after the tree, against revision A's figures at
+the same point (241.0 ps at SS and 144.4 ps at FF in run signoff-eleventh). From there to sign-off
+revision A's mean falls by 8.2 ps at SS and 4.0 ps at FF, and the grade's falls by about as much,
+which the footprint check confirms on the hand-off.
+
 Goals of the grade
 ~~~~~~~~~~~~~~~~~~
 

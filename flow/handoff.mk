@@ -291,3 +291,14 @@ $(HANDOFF_WORK)/check_timing_%.txt: $(HANDOFF_WORK)/check_timing_%.sha
 	FIGURES=$(HANDOFF_WORK)/$*.figures COUNTS=$(HANDOFF_WORK)/counts.txt \
 	$(call run_layout,flow/handoff_check_timing.tcl,$(HANDOFF_WORK)/check_timing_$*.log)
 	$(call handoff_summary,$(HANDOFF_WORK)/check_timing_$*.log,$@)
+
+# Clock arrivals for the integration notes, from the hand-off views of each corner
+.PHONY: clock-table
+clock-table: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clock_table_$(corner).txt)
+	cat $^
+
+$(HANDOFF_WORK)/clock_table_%.txt: $(HANDOFF)/gaeta_ser_func_%.sdc $(HANDOFF)/gaeta_ser.v $(HANDOFF)/gaeta_ser_%.spef \
+  flow/clock_table.tcl $(HANDOFF_ICG_LIBS)
+	CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" NETLIST=$(HANDOFF)/gaeta_ser.v SPEF=$(HANDOFF)/gaeta_ser_$*.spef \
+	SDC=$(HANDOFF)/gaeta_ser_func_$*.sdc OUT=$@.tmp $(call run_sta,flow/clock_table.tcl,$(HANDOFF_WORK)/clock_table_$*.log)
+	mv $@.tmp $@
