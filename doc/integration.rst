@@ -359,6 +359,72 @@ that the change did not rewire, and in capacitance except on 2,339 nets beside t
 to 0.78 fF). Software tells the two revisions apart by STATE bits
 7:4.
 
+1.2 GHz grade
+-------------
+
+``gaeta_ser_fast`` is the block implemented again for ``clk`` at 833 ps, for the accelerator's
+faster part. Its function is revision B's (STATUS.OVERRUN, STATE.REVISION reads 1), and the chip
+takes it in revision A's place: the outline, every pin's shape, layer and place, the pin order,
+the power grid and the supply pins are revision A's, and its mean clk arrival lies within 5 ps of
+revision A's at SS and at FF. ``make signoff`` builds its hand-off views in ``build/fast/handoff/``
+with the same names as the revisions' (run signoff-twelfth), and every figure below comes from that
+run. The chip's constraints change only in the clk period, 833 ps, and the bounds that equal it
+(the rst_n bound and the crossing bounds).
+
+The abstract is compared with revision A's by ``make check-footprint``: the same size, the same
+939 signal pins and two supply pins with the same shapes and layers, and the same obstructed area
+on each of 13 layers, the reserved M6 and M7 tracks open in the same places. Sign-off's [frozen]
+table holds the ports, pin shapes, pin order and outline equal to revision A's routed DEF.
+
+=====  ======  ===================  ========  =========================
+Clock  Corner  Earliest to latest   Mean      Revision A's mean
+=====  ======  ===================  ========  =========================
+clk    SS      193.8 to 297.4 ps    232.6 ps  232.8 ps
+clk    FF      117.9 to 175.2 ps    139.6 ps  140.4 ps
+hclk   SS      52.5 to 65.1 ps      58.8 ps   73.9 ps
+hclk   FF      30.6 to 37.5 ps      34.0 ps   45.1 ps
+=====  ======  ===================  ========  =========================
+
+The figures are on the same reference as section Clocks, from ``make clock-table`` on the grade's
+hand-off. The latest clk register is one of the level tracker's six step registers
+(``u_level_track.e1_steps``), which the grade clocks about 35 ps after their leaf net on purpose
+(useful skew); none of them is a port register, and the port registers lie within 9.4 ps of the
+mean in sign-off's clock check. The hclk tree arrives about 15 ps earlier than revision A's.
+Only the clk arrival is held to revision A's, since the column reader and the DMA are balanced to
+it; the AHB budgets keep over 900 ps of setup slack, and an AHB output leaves up to 11 ps earlier
+at FF, which a chip that times its AHB fabric's hold to revision A must allow for.
+
+The four timing models are compared with flat timing as revision A's are (section Model
+comparison), with the same bars:
+
+===========  ===================  ===================  ===================  ===================
+Check        functional SS        functional FF        shift SS             shift FF
+===========  ===================  ===================  ===================  ===================
+setup        -0.55 to +1.08 ps    -0.56 to +0.64 ps    -0.79 to +1.08 ps    -1.75 to +0.62 ps
+hold         -0.65 to +1.00 ps    -0.52 to +0.45 ps    -0.66 to +1.00 ps    -0.52 to +0.46 ps
+===========  ===================  ===================  ===================  ===================
+
+Against revision B, a chip that takes the grade replaces every view: the GDS and all masks, the
+netlists, the SPEF, the models, the stand-alone SDC files, the scan chain description and the list
+of spares. The grade's scan chains are stitched in the order of its own clock tree, so revision B's
+scan patterns do not fit it. Its spare groups stand in the same grid as revision A's, with cells
+of their own. Its SLVT share is 6.59% of cells against 6.04%, and it has 70,496 placed
+instances against 68,963.
+
+Power and leakage of the grade, estimates as in section Power. Sign-off times the workload at the
+grade's clk period of 833 ps, so the RAMs and the clock draw more than in revision B:
+
+=============================================  ================  ================
+Figure                                         Grade, 1.2 GHz    Revision B
+=============================================  ================  ================
+Power on the workload, TT                      94.30 mW          88.71 mW
+of which the RAMs                              59.87 mW          57.14 mW
+of which the clock network                     6.32 mW           5.67 mW
+Leakage, TT, on the workload run               1.42 mW           1.42 mW
+Leakage, SS                                    2.39 mW           2.34 mW
+Leakage, FF                                    1.36 mW           1.36 mW
+=============================================  ================  ================
+
 Power
 -----
 
@@ -434,3 +500,11 @@ What was not checked
 
   None of the three proves the scan paths; the scan shift simulation of every chain on the routed
   netlist stands in for them.
+  For the 1.2 GHz grade the same three hold (run signoff-twelfth): the equiv check proves all
+  14,581 registers against the grade's synthesized netlist, the rtl check leaves 15 register bits
+  to the random runs, and ``make equiv`` proves the grade's placed netlist against revision B's
+  RTL. Only the first two see the clock tree stage's chain restitch, which in one trial of the
+  grade rewired shared repair buffers and was caught there (run fast-closure).
+- The grade's mean clk arrival is held to revision A's on placement estimates right after its
+  tree and checked on the hand-off at both corners; no check holds its hclk arrival to revision
+  A's, and it is 15 ps earlier at SS.

@@ -319,3 +319,13 @@ decap and fill.
      - 0
      - 70,295 cells (step 7)
      - `fast-closure.rst <fast-closure.rst>`_
+   * - signoff-twelfth
+     - ce2eb97
+     - make signoff from an empty build folder: revision A, revision B (ECO) and the 1.2 GHz grade, SIGNOFF PASS for all three
+     - +44.4 (A, B), +18.6 (grade, 833 ps)
+     - 0
+     - +8.4 FF (A, B), +10.1 FF (grade)
+     - none short
+     - 0
+     - 68,963 cells, 11,042 um2 (A, B); 70,496 cells, 11,162 um2 (grade); grade's clk arrival 0.20 and 0.80 ps from revision A's
+     - `signoff-twelfth.rst <signoff-twelfth.rst>`_

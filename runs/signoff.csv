@@ -33,3 +33,20 @@ gaeta_ser_eco,setup_slack_ns,0.04442
 gaeta_ser_eco,synth_cells,61132
 gaeta_ser_eco,timed_endpoints,60242
 gaeta_ser_eco,wire_length_um,527009
+gaeta_ser_fast,bench_cycles,4117
+gaeta_ser_fast,bench_out_bytes_per_kcycle,32000
+gaeta_ser_fast,bench_window_end_ns,3714
+gaeta_ser_fast,bench_window_start_ns,431
+gaeta_ser_fast,cell_area_um2,11161.7
+gaeta_ser_fast,core_area_um2,32202.3
+gaeta_ser_fast,die_area_um2,33004.2
+gaeta_ser_fast,excepted_endpoints,22980
+gaeta_ser_fast,exceptions,20
+gaeta_ser_fast,hold_slack_ns,0.010054
+gaeta_ser_fast,max_delays_ns,8.333
+gaeta_ser_fast,period_ns,0.833
+gaeta_ser_fast,power_mw,94.3034
+gaeta_ser_fast,setup_slack_ns,0.018614
+gaeta_ser_fast,synth_cells,61120
+gaeta_ser_fast,timed_endpoints,60240
+gaeta_ser_fast,wire_length_um,548326

@@ -5,7 +5,8 @@ accelerator. It takes record-ordered columnar data on a 384-bit AXI4-Stream (six
 values a beat with their column ids and levels), encodes every value as a tagged field, holds
 each submessage's body in a 16 KiB ring until its length is known, and sends the result out on a
 256-bit AXI4-Stream with TKEEP. It is one flat block in ASAP7, 229.77 x 143.64 um, with the
-stream logic on `clk` at 1.1 GHz and an AHB-Lite control slave on `hclk` at 400 MHz.
+stream logic on `clk` at 1.1 GHz (1.2 GHz in the grade of release 1.5) and an AHB-Lite control
+slave on `hclk` at 400 MHz.
 
 ![Routed layout, cells coloured by unit](runs/routed-units.png)
 
@@ -14,43 +15,48 @@ outlines along the north edge and the pins as markers on the west, east and sout
 Supply straps and wires are hidden.
 
 Revision A is the block as released in 1.2, and revision B the metal-only change of release 1.3
-(STATUS.OVERRUN and STATE.REVISION) made with its spare gates. Both columns come from run
-signoff-eleventh at commit 1717942, which rebuilt revision A from an empty build folder, made
-revision B from it, and built both revisions' hand-off views of release 1.4.
+(STATUS.OVERRUN and STATE.REVISION) made with its spare gates. The 1.2 GHz grade of release 1.5,
+`gaeta_ser_fast`, is revision B's function implemented again for `clk` at 833 ps in revision A's
+outline, pins, grid and clock arrival, for the accelerator's faster part. All three columns come
+from run signoff-twelfth at commit ce2eb97, which rebuilt revision A from an empty build folder,
+made revision B from it, built the grade, and built and checked the hand-off views of all three.
 
-| Target | Limit | Revision A | Revision B | State |
-|---|---|---|---|---|
-| Setup at SS with 5% OCV, clk 909 ps | >= 0 | +44.4 ps | +44.4 ps | met |
-| Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | met |
-| Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | met |
-| SLVT share of cells | <= 25% | 6.04% | 6.04% | met |
-| clk insertion delay, latest register (see below) | <= 350 ps | 238.8 ps SS, 146.7 ps FF | 238.8 ps SS, 146.7 ps FF | met |
-| Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | 2.53% VDD, 2.14% VSS | met |
-| Shapes on reserved M6/M7 tracks | 0 | 0 | 0 | met |
-| Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | the same | met |
-| Padding on pin-dense cells | one site each side | 41,582 cells, none without | the same | met |
-| Router violations and DRC | 0 | 0 and 0 | 0 and 0 | met |
-| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | 32,000 | met |
-| Mutants caught | 85% all, 70% control | 86.7%, 95% | 86.7%, 95% | met |
-| Line and branch coverage | 90% | 99.0%, 98.9% | 99.0%, 98.9% | met |
-| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | the same | met |
-| Start utilization | 50% | 49.94% | the same | met |
-| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | 36 complete, 19 cells of 4 groups used; worst 44.4 um to a complete group | met in A; B reported |
-| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | the same | met |
-| Cell area (release 1.1 goal) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | met |
-| Power on the workload (release 1.1 goal) | < 89.5 mW | 88.707 mW, estimate | 88.709 mW, estimate | met |
-| Placed instances (release 1.1 goal) | <= 70,000 | 68,963 with 760 spares | 68,963 | met |
-| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 | 83 of 2,421 | met |
-| Cells added, removed, moved, resized (release 1.3 goal) | 0 | | 0, 0, 0, 0 | met |
-| Nets rerouted (release 1.3 goal) | <= 80 | | 45 | met |
-| Masks changed (release 1.3) | none above M5 and V4 | | M2 to M5, V1 to V4 | met |
-| Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | met |
-| Timing model against flat timing, functional FF | the same | setup -1.54 to +1.12 ps, hold -1.25 to +1.18 ps | the same | met |
-| Timing model against flat timing, scan shift SS | the same | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | met |
-| Timing model against flat timing, scan shift FF | the same | setup -1.72 to +1.12 ps, hold -1.25 to +1.18 ps | the same | met |
-| Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,660; capacitance up to 0.78 fF on 2,339 nets beside the new wires, equal on all with the changed wires taken out | | resistance met; capacitance differs by the new wires' coupling alone |
-| Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 232.81 ps (sign-off 232.83 ps) | 232.75 ps | met |
-| Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | over, see below |
+| Target | Limit | Revision A | Revision B | 1.2 GHz grade | State |
+| --- | --- | --- | --- | --- | --- |
+| Setup at SS with 5% OCV, clk 909 ps (grade 833 ps) | >= 0 | +44.4 ps | +44.4 ps | +18.6 ps | met |
+| Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | +29.2 ps SS, +10.1 ps FF | met |
+| Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | +653.3 ps, +10.1 ps | met |
+| SLVT share of cells | <= 25% | 6.04% | 6.04% | 6.59% | met |
+| clk insertion delay, latest register (see below) | <= 350 ps | 238.8 ps SS, 146.7 ps FF | 238.8 ps SS, 146.7 ps FF | 273.9 ps SS, 161.7 ps FF | met |
+| Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | 2.53% VDD, 2.14% VSS | 2.69% VDD, 2.31% VSS | met |
+| Shapes on reserved M6/M7 tracks | 0 | 0 | 0 | 0 | met |
+| Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | the same | 50.5 um, all within 0.16 um of a pin | met |
+| Padding on pin-dense cells | one site each side | 41,582 cells, none without | the same | 41,629 cells, none without | met |
+| Router violations and DRC | 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
+| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | 32,000 | 32,000 | met |
+| Mutants caught | 85% all, 70% control | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | met |
+| Line and branch coverage | 90% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | met |
+| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | the same | 33,004 um2, the same outline | met |
+| Start utilization (grade: at most 53%) | 50% | 49.94% | the same | 50.09% | met |
+| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | 36 complete, 19 cells of 4 groups used; worst 44.4 um to a complete group | 40 groups of 19 cells, worst 19.0 um | met in A and the grade; B reported |
+| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | the same | 60.0%, 8,549 um2, about 135 pF (estimate) | met |
+| Cell area (release 1.1 goal; grade goal <= 11,700 um2) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | 11,162 um2 | met |
+| Power on the workload (release 1.1 goal; grade goal <= 99.5 mW) | < 89.5 mW | 88.707 mW, estimate | 88.709 mW, estimate | 94.30 mW at 1.2 GHz, estimate | met |
+| Placed instances (release 1.1 goal; grade goal <= 74,000) | <= 70,000 | 68,963 with 760 spares | 68,963 | 70,496 with 760 spares | met |
+| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 | 83 of 2,421 | 66 of 2,507 | met |
+| Cells added, removed, moved, resized (release 1.3 goal) | 0 |  | 0, 0, 0, 0 |  | met |
+| Nets rerouted (release 1.3 goal) | <= 80 |  | 45 |  | met |
+| Masks changed (release 1.3) | none above M5 and V4 |  | M2 to M5, V1 to V4 | all (new masks) | met |
+| Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.55 to +1.08 ps, hold -0.65 to +1.00 ps | met |
+| Timing model against flat timing, functional FF | the same | setup -1.54 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -0.56 to +0.64 ps, hold -0.52 to +0.45 ps | met |
+| Timing model against flat timing, scan shift SS | the same | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.79 to +1.08 ps, hold -0.66 to +1.00 ps | met |
+| Timing model against flat timing, scan shift FF | the same | setup -1.72 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -1.75 to +0.62 ps, hold -0.52 to +0.46 ps | met |
+| Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,660; capacitance up to 0.78 fF on 2,339 nets beside the new wires, equal on all with the changed wires taken out |  |  | resistance met; capacitance differs by the new wires' coupling alone |
+| Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 232.81 ps (sign-off 232.83 ps) | 232.75 ps |  | met |
+| Outline, ports, pin shapes and pin order against revision A (release 1.5) | unchanged | | | unchanged ([frozen] 4 of 4) | met |
+| Abstract against revision A: size, pins, supply pins, obstructions (release 1.5) | equal | | | equal | met |
+| Mean clk arrival against revision A, hand-off at SS and FF (release 1.5) | within 5 ps of 232.8 and 140.4 ps | 232.8 ps, 140.4 ps | | 232.60 ps, 139.60 ps (sign-off 232.59, 139.56 ps) | met |
+| Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | 70,496 | over, see below |
 
 The timing model rows give the model's slack minus flat timing's, over every port and both
 load variants of the comparison; a positive figure is optimism.
@@ -63,25 +69,63 @@ midway between the early and late arrival, so without the 5% derates. The integr
 
 ## Status
 
-Both revisions are signed off, and release 1.4's hand-off views pass their comparison with flat
-timing. `make signoff` at commit 1717942 (run signoff-eleventh) rebuilt revision A from an empty
-build folder to GDS, built and read back its hand-off views with the new comparison, passed every
-own check and ended in SIGNOFF PASS with 28 checks passed. It then made revision B by the ECO
-stage on revision A's routed database, built and read back revision B's views, compared the two
-revisions' parasitics and clock arrivals, compared the two GDS files layer by layer, passed every
-own check on revision B and ended in SIGNOFF PASS for `signoff/gaeta_ser_eco.toml` with 29
-checks passed, its [frozen] table and its eleven goals among them. `signoff/pending` is empty.
-Every figure in the table comes from that run, and the sign-off figures equal those of run
-signoff-tenth: the layouts of both revisions are as released in 1.3. The RTL was frozen in commit
-3c86ee1 and changed after it only in the splice, twice, each for a failing bench case (run
-bench-splice). Revision B changes no file of revision A's RTL, bench or model: its changes are
-the patches in `eco/`.
+All three levels are signed off. `make signoff` at commit ce2eb97 (run signoff-twelfth) rebuilt
+revision A from an empty build folder to GDS with its hand-off views and own checks and ended in
+SIGNOFF PASS with 28 checks passed; made revision B by the ECO stage and ended in SIGNOFF PASS for
+`signoff/gaeta_ser_eco.toml` with 29 checks passed, its [frozen] table and its eleven goals among
+them; then built the 1.2 GHz grade, checked its footprint against revision A's hand-off, passed
+every own check on it and ended in SIGNOFF PASS for `signoff/gaeta_ser_fast.toml` with 29 checks
+passed, its [frozen] table of ports, pins, pin order and outline and its six goals among them.
+`signoff/pending` is empty. Revision A's and B's sign-off figures equal those of runs
+signoff-eleventh and signoff-tenth: their layouts are as released in 1.3. The RTL was frozen in
+commit 3c86ee1 and changed after it only in the splice, twice, each for a failing bench case (run
+bench-splice). Revision B and the grade change no file of revision A's RTL, bench or model: their
+changes are the patches in `eco/`.
 
 The documents are the [Gaeta-SER specification](doc/spec.rst), the
 [Gaeta-SER interface](doc/interface.rst) with the ports and registers, the
 [design review](doc/design_review.rst) with its findings and tests, and the
 [integration notes](doc/integration.rst) for the chip team. Runs are listed in
 [runs/README.rst](runs/README.rst).
+
+## Release 1.5 (the 1.2 GHz grade)
+
+Release 1.5 adds `gaeta_ser_fast`, the block implemented again for `clk` at 833 ps (1.2 GHz at
+SS) for the accelerator's faster part. Its design and flow are those of commit ce2eb97 (run
+signoff-twelfth); the commits after it add the run records, documents, the tools list and the
+`clock-table` target, which `make signoff` does not run. Revisions A and B are as released in 1.4:
+`make signoff` gives them the figures of run signoff-eleventh. What changed:
+
+- `signoff/gaeta_ser_fast.toml` signs off the grade: the locked limits of
+  `signoff/gaeta_ser_fast.limits.toml`, revision B's patched sources and bench at 833 ps
+  (`signoff/gaeta_ser_fast.design.json`), both modes' constraints at 833 ps
+  (`constraints/gaeta_ser_fast_*.sdc`), a [frozen] table of ports, pin shapes, pin order and
+  outline against revision A's routed DEF, and its own goals: at most 99.5 mW on the workload,
+  11,700 um2 of cells and 74,000 placed instances. The release goals of revisions A and B moved
+  from the shared file into their own configurations, with their verdicts unchanged.
+- `make GRADE=fast` builds the grade in `build/fast` with the same stages. Every setting that
+  differs is in `flow/fast.mk` with its reason: revision B's sources, the 833 ps constraints,
+  revision A's pins copied from its floorplan, revision A's twelve LVT clock buffers, a choice among
+  fifteen candidate trees and a root trim that hold the mean clk arrival to revision A's, two
+  buffers of useful skew on the level tracker's step registers, and the bounds of the own checks
+  (start utilization at most 53%, placed instances at most 74,000).
+- The grade's worst paths were one cone from the descriptor table and the splice's end counters
+  into the level tracker's step registers (-7.3 ps at placement, -6.8 ps at the first sign-off),
+  all SLVT already, with its launch clock 34 ps after its capture clock; the useful skew closed
+  them to +18.6 ps. Synthesis at high effort closed them too, but moved the tree 20 ps late and was
+  not kept (runs fast-trial and fast-closure).
+- The chain restitch after the tree no longer rewires a repair buffer that also feeds functional
+  loads; on the grade's placement it had done so, and sign-off's equivalence check failed on six
+  splice registers (run fast-closure). Revision A's restitch is byte for byte as before.
+- `make check-footprint` compares the grade's abstract with revision A's and its mean clk arrival
+  at SS and FF with 232.8 and 140.4 ps within 5 ps; it runs in `make signoff`, and `make test` sees
+  it fail on bad inputs. The grade's hand-off views are in `build/fast/handoff/`, its timing models
+  are compared with flat timing within the same bars, and the integration notes have a section on
+  the grade.
+- CI also runs the grade's sources' sign-off checks, its flow through placement, the equivalence
+  of its placed netlist with revision B's RTL, its early sign-off and its floorplan check.
+
+![Routed layout of the 1.2 GHz grade, cells coloured by unit](runs/fast-routed.png)
 
 ## Release 1.4 (hand-off timing views)
 
@@ -155,14 +199,17 @@ flagged, and STATE bits 7:4, REVISION, which read 1 (revision A reads 0 there). 
 
 ![Used spares and the new wires of revision B](runs/spares-used.png)
 
-Version 1.3 is commit 96adbd7, with the figures of run signoff-tenth and its design of commit
+Version 1.4 is commit 38c5c28, with the figures of run signoff-eleventh and its design of commit
+1717942. Version 1.3 is commit 96adbd7, with the figures of run signoff-tenth and its design of commit
 4174a3b. Version 1.2 is commit 232bcef, with the figures of run signoff-ninth and its design of commit
 df7fbf1. Version 1.1 is commit 645a02f (run signoff-eighth, design of 9354d6e) and version 1.0
 is commit 5f71c94 (run signoff-seventh). To rebuild any of them, check out its commit and run
 `make signoff` from an empty build folder. From 1.3 on, that run builds revision A and then
-revision B; from 1.4 on it also compares each timing model with flat timing.
+revision B; from 1.4 on it also compares each timing model with flat timing; from 1.5 on it builds
+the 1.2 GHz grade after them.
 
-`make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/`: the signed-off
+`make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/` (revision B's in
+`build/eco/handoff/`, the grade's in `build/fast/handoff/`): the signed-off
 GDS, the LEF abstract with the reserved tracks open, Liberty timing models for each mode and
 corner, the pin order, the routed netlist with and without physical cells, SPEF at SS and FF,
 stand-alone SDC for each mode and corner, the scan chain description and the list of spare cells.
@@ -247,6 +294,21 @@ are estimates.
 - Two attempts to clock the RAMs earlier than their data registers, to meet their hold with fewer
   cells, were tried and not kept: one made the RAMs later, the other cost more setup repair than
   it saved (run hold-paths).
+- The grade's setup margin is 18.6 ps at sign-off, on the level tracker's step registers, and
+  rests on two clock buffers of useful skew there; its hold margin at FF is 10.1 ps, at a RAM data
+  input as in the revisions.
+- The grade's mean clk arrival is held to revision A's by choosing among fifteen candidate trees
+  and trimming the root on placement estimates right after the tree, against revision A's figures
+  at the same point. The tree builder's arrival moves by up to 30 ps between placements, and its
+  fall from that point to sign-off differs by a few ps between trees, so the result is known only
+  from the hand-off's footprint check (0.20 and 0.80 ps from revision A's in run signoff-twelfth).
+  The candidate trees add about a minute and a half to the grade's layout with four side by side.
+- No check holds the grade's hclk arrival to revision A's: it is 15 ps earlier at SS and 11 ps at
+  FF (integration notes, section 1.2 GHz grade).
+- CI proves only the placed netlist equal to the RTL, before the chain restitch of the clock tree
+  stage. A restitch fault that rewired functional loads on the grade was seen only by sign-off's
+  proof of the routed netlist (run fast-closure).
+- The grade's scan chains follow its own tree, so revision B's scan patterns do not fit it.
 
 ## Building and testing
 
