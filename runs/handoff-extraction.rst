@@ -47,7 +47,7 @@ the same way: ``flow/handoff_extract.tcl`` in OpenROAD reads ``$(FINAL)/gaeta_se
 LEF views, sources the platform's ``setRC.tcl`` and extracts at process corner 0. On revision A's
 DEF its SPEF equals sign-off's ``parasitics/SS.spef`` line for line but the ``*DATE`` line, and the
 same holds for revision B's DEF against sign-off's revision B file. The stand-alone SDC files,
-their read-back and the timing models are now made from a database read from the same DEF (laypnr
+their read-back and the timing models are now made from a database read from the same DEF (layout tool
 sessions through ``flow/handoff_load.tcl``) or from the routed netlist with that SPEF (the static
 timer).
 
