@@ -329,3 +329,13 @@ decap and fill.
      - 0
      - 68,963 cells, 11,042 um2 (A, B); 70,496 cells, 11,162 um2 (grade); grade's clk arrival 0.20 and 0.80 ps from revision A's
      - `signoff-twelfth.rst <signoff-twelfth.rst>`_
+   * - release-1.5
+     - 119b52c
+     - sign-off with the release bars on revision A, revision B and the grade, on the signoff-twelfth build
+     - +44.4 (A, B), +18.6 (grade)
+     - 0
+     - +8.4 FF (A, B), +10.1 FF (grade)
+     - none short
+     - 0
+     - 68,963 cells, 11,042 um2 (A, B); 70,496 cells, 11,162 um2 (grade)
+     - `release-1.5.rst <release-1.5.rst>`_

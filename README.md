@@ -90,10 +90,13 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 
 ## Release 1.5 (the 1.2 GHz grade)
 
-Release 1.5 adds `gaeta_ser_fast`, the block implemented again for `clk` at 833 ps (1.2 GHz at
-SS) for the accelerator's faster part. Its design and flow are those of commit ce2eb97 (run
-signoff-twelfth); the commits after it add the run records, documents, the tools list and the
-`clock-table` target, which `make signoff` does not run. Revisions A and B are as released in 1.4:
+Version 1.5 is commit 119b52c. It adds `gaeta_ser_fast`, the block implemented again for `clk` at
+833 ps (1.2 GHz at SS) for the accelerator's faster part. Its design and flow are those of commit
+ce2eb97 (run signoff-twelfth); the commits after it add the run records, documents, the tools list
+and the `clock-table` target, which `make signoff` does not run. The sign-off command with its
+release bars passed on the release commit for all three configurations, on the signoff-twelfth
+build (run release-1.5, SIGNOFF PASS with 29 checks passed for revision A, 30 for revision B and
+30 for the grade, each record check within its bars). Revisions A and B are as released in 1.4:
 `make signoff` gives them the figures of run signoff-eleventh. What changed:
 
 - `signoff/gaeta_ser_fast.toml` signs off the grade: the locked limits of
@@ -199,8 +202,9 @@ flagged, and STATE bits 7:4, REVISION, which read 1 (revision A reads 0 there). 
 
 ![Used spares and the new wires of revision B](runs/spares-used.png)
 
-Version 1.4 is commit 38c5c28, with the figures of run signoff-eleventh and its design of commit
-1717942. Version 1.3 is commit 96adbd7, with the figures of run signoff-tenth and its design of commit
+Version 1.5 is commit 119b52c, with the figures of run signoff-twelfth and its design of commit
+ce2eb97. Version 1.4 is commit 38c5c28, with the figures of run signoff-eleventh and its design of
+commit 1717942. Version 1.3 is commit 96adbd7, with the figures of run signoff-tenth and its design of commit
 4174a3b. Version 1.2 is commit 232bcef, with the figures of run signoff-ninth and its design of commit
 df7fbf1. Version 1.1 is commit 645a02f (run signoff-eighth, design of 9354d6e) and version 1.0
 is commit 5f71c94 (run signoff-seventh). To rebuild any of them, check out its commit and run
