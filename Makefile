@@ -2,9 +2,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-# Build folder: GRADE=fast builds the 1.2 GHz grade in its own folder, with the settings of flow/fast.mk
-GRADE ?=
-BUILD := build$(if $(GRADE),/$(GRADE))
+# Build folder: VARIANT=fast builds the 1.2 GHz grade and VARIANT=ring2 the derivative with two ring
+# RAMs, each in its own folder with the settings of flow/VARIANT.mk
+VARIANT ?=
+BUILD := build$(if $(VARIANT),/$(VARIANT))
 
 # The routed design that the hand-off views and own checks read: revision A's by default, and revision
 # B's when make signoff names the ECO stage's folders
@@ -16,14 +17,15 @@ START_UTILIZATION_MAX ?=
 PLACED_INSTANCES_MAX ?= 70000
 include flow/config.mk
 
-# Settings of a speed grade that differ from revision A's, ahead of the stages that read them
-ifneq ($(GRADE),)
-include flow/$(GRADE).mk
+# Settings of a variant that differ from revision A's, ahead of the stages that read them
+ifneq ($(VARIANT),)
+include flow/$(VARIANT).mk
 endif
 include tools/tools.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include ring2/ring2.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC ?= constraints/gaeta_ser_func.sdc
@@ -84,7 +86,7 @@ $(BUILD)/floorplan/pins.tcl: $(PIN_DEF) scripts/pin_copy.py
 
 # Floorplan, power grid and scan swap, each from the stage before
 $(BUILD)/floorplan/floorplan.sha: FORCE $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl $(PIN_PLACEMENT)
-	$(call stamp,$(BUILD)/synth/gaeta_ser.v $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl flow/floorplan.tcl flow/padding.tcl $(TRACKS_TCL) $(LOAD_SCRIPTS) $(KIT) $(PIN_PLACEMENT),$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call stamp,$(BUILD)/synth/gaeta_ser.v $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl flow/floorplan.tcl flow/ring_row.tcl flow/ring_pair.tcl flow/padding.tcl $(TRACKS_TCL) $(LOAD_SCRIPTS) $(KIT) $(PIN_PLACEMENT),$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)$(if $(RING_CHANNEL), $(RING_CHANNEL) $(RING_MOUTH)))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/floorplan.sha
 	NETLIST=$(BUILD)/synth/gaeta_ser.v OUTLINE=$(BUILD)/floorplan/outline.tcl RULES=$(BUILD)/rules/rules.tcl \
@@ -162,7 +164,7 @@ power-sources: $(BUILD)/floorplan/pdn.odb
 # Checks
 check-floorplan: $(BUILD)/place/gaeta_ser.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/gaeta_ser.def --rules $(BUILD)/rules/rules.json \
-	  --outline $(BUILD)/floorplan/outline.tcl --config flow/config.mk $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+	  --outline $(BUILD)/floorplan/outline.tcl --config flow/config.mk $(if $(VARIANT),--config flow/$(VARIANT).mk) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
 test:
 	python3 -m pytest -q tests

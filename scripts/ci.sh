@@ -62,7 +62,7 @@ fi
 # The 1.2 GHz grade: its sources' sign-off, its flow through placement in its own folder, equivalence of
 # the placed netlist with revision B's RTL, early sign-off and the floorplan check. Its sign-off
 # configuration reads build/fast.
-fast_make=("${make_cmd[@]}" BUILD="$build/fast" GRADE=fast)
+fast_make=("${make_cmd[@]}" BUILD="$build/fast" VARIANT=fast)
 step fast_signoff bash -c "${fast_make[*]} eco-src && signoff run signoff/gaeta_ser_fast.toml --only lock,design,bench \
   --out $build/ci/fast"
 if step fast_place "${fast_make[@]}" place check-place; then

@@ -120,7 +120,7 @@ fast=$build/fast
 fast_config=${SIGNOFF_FAST_CONFIG:-signoff/gaeta_ser_fast.toml}
 fast_steps=$logs/fast_steps.txt
 : > "$fast_steps"
-fast_make=("${make_cmd[@]}" BUILD="$fast" GRADE=fast)
+fast_make=("${make_cmd[@]}" BUILD="$fast" VARIANT=fast)
 fast_keys=(fast_handoff fast_footprint fast_rule_report fast_scan_sim fast_fourstate fast_utilization fast_slvt_share
   fast_insertion_delay fast_placed_instances fast_hold_buffers fast_spares fast_decap fast_chains)
 

@@ -1,15 +1,5 @@
-# Macros, inserted scan, the clock goal, port budgets and crossings, shared by revisions A and B and the
-# 1.2 GHz grade
-
-# Both RAMs are simulated by our own behavioural models
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["rtl/models/fakeram7_64x28.v"]
-
+# Inserted scan, the clock goal, port budgets and crossings, shared by revisions A and B, the 1.2 GHz
+# grade and the derivative with two ring RAMs
 # Scan chains are stitched after global placement and again after the clock tree
 [[inserted]]
 hold = { scan_en = 0 }

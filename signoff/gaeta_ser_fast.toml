@@ -1,4 +1,5 @@
-include = ["signoff/gaeta_ser_fast.limits.toml", "signoff/gaeta_ser.power.toml", "signoff/gaeta_ser.common.toml"]
+include = ["signoff/gaeta_ser_fast.limits.toml", "signoff/gaeta_ser.power.toml", "signoff/gaeta_ser.common.toml",
+  "signoff/gaeta_ser.macros.toml"]
 design = "signoff/gaeta_ser_fast.design.json"
 patience = 4
 
