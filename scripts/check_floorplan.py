@@ -18,6 +18,12 @@ PIN_SIDES = [
 ]
 # DEF names of the orientations: R180 is S and MX is FS
 RING_ORIENTATION = {0: "S", 1: "FS"}
+WIDE_RAM = "fakeram7_256x256"
+# A wide ring RAM keeps this far from an edge whose stream pins reach above its bottom, so that the port
+# registers and buffers beside the pins have room
+PIN_BAND_CLEARANCE = 20.0
+TAPPED_ROW = 14.0
+SITE_WIDTH = 0.054
 
 
 def read(path):
@@ -84,6 +90,57 @@ def outline(path):
     return values
 
 
+def ring_pair(wide, ring, slots, sizes, core, die, pins, halo, config):
+    """The derivative's two wide ring RAMs facing one channel on the north edge, prefix RAMs at its mouth."""
+    faults = []
+    if len(wide) != 2 or ring or len(slots) != 2:
+        return [f"found {len(wide)} wide ring RAMs, {len(ring)} narrow ones and {len(slots)} prefix RAMs, not 2, 0 and 2"]
+    banks = {}
+    for item in wide:
+        match = re.search(r"g_bank\\?\[(\d)\\?\]", item["name"])
+        if not match:
+            faults.append(f"ring RAM {item['name']} has no bank in its name")
+            continue
+        banks[int(match.group(1))] = item
+    if sorted(banks) != [0, 1]:
+        return faults + ["the wide ring RAMs are not banks 0 and 1"]
+    width, height = sizes[WIDE_RAM]
+    for bank, item in banks.items():
+        if item["orient"] != RING_ORIENTATION[bank]:
+            faults.append(f"{item['name']} is {item['orient']}, not {RING_ORIENTATION[bank]}")
+        if not -0.001 <= core[3] - (item["y"] + height) < M4_PITCH + 0.001:
+            faults.append(f"{item['name']} is not at the top of the core")
+        for edge, distance in (("west", item["x"] - die[0]), ("east", die[2] - (item["x"] + width))):
+            band = [pin for pin in pins if re.search(r"^(s|m)_axis_", pin["name"])
+                    and (pin["x"] <= die[0] + 0.5 if edge == "west" else pin["x"] >= die[2] - 0.5)]
+            if band and max(pin["y"] for pin in band) > item["y"] and distance < PIN_BAND_CLEARANCE:
+                faults.append(f"{item['name']} stands {distance:.1f} um from the {edge} pin band, under {PIN_BAND_CLEARANCE:g}")
+    channel = banks[1]["x"] - (banks[0]["x"] + width)
+    planned = float(config.get("RING_CHANNEL", 0))
+    if channel < 2 * halo + TAPPED_ROW - 0.001:
+        faults.append(f"the ring channel of {channel:.3f} um leaves no tapped row between the halos")
+    if planned and abs(channel - planned) > SITE_WIDTH + 0.001:
+        faults.append(f"the ring channel is {channel:.3f} um, not the planned {planned:g} um")
+    if abs(banks[0]["y"] - banks[1]["y"]) > 0.001:
+        faults.append("the two ring RAMs do not stand level")
+    # Prefix RAMs hang below the ring RAMs with their pin edges on the channel's sides
+    ring_bottom = banks[0]["y"]
+    edges = {"S": "east", "FS": "west"}
+    sides = {"east": banks[0]["x"] + width, "west": banks[1]["x"]}
+    for item in slots:
+        slot_width, slot_height = sizes[item["master"]]
+        if item["orient"] not in edges:
+            faults.append(f"{item['name']} is {item['orient']}, so its clock pin is not at the bottom")
+            continue
+        pin_edge = item["x"] + slot_width if edges[item["orient"]] == "east" else item["x"]
+        if abs(pin_edge - sides[edges[item["orient"]]]) > 0.001:
+            faults.append(f"{item['name']} does not face the channel's mouth with its pin edge")
+        gap = ring_bottom - (item["y"] + slot_height)
+        if not SLOT_GAP_TRACKS * M4_PITCH - 0.001 <= gap < (SLOT_GAP_TRACKS + 1) * M4_PITCH + 0.001:
+            faults.append(f"{item['name']} is not {SLOT_GAP_TRACKS} M4 tracks below the ring RAMs")
+    return faults
+
+
 def layer_span(text):
     low, high = text.split("-")
     return ROUTING_LAYERS.index(low), ROUTING_LAYERS.index(high)
@@ -94,12 +151,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--outline", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True, help="flow settings, later files taking precedence")
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
 
     faults = []
-    config = settings(args.config)
+    config = {}
+    for path in args.config:
+        config.update(settings(path))
     shape = outline(args.outline)
     rules = json.loads(read(args.rules))
     sizes = lef_sizes(args.lef)
@@ -122,12 +181,16 @@ def main():
     if unplaced:
         faults.append(f"{len(unplaced)} instances are unplaced, such as {unplaced[0]}")
     placed = [item for item in components if item["x"] is not None]
+    wide = [item for item in placed if item["master"] == WIDE_RAM]
     ring = [item for item in placed if item["master"] == "fakeram_256x64"]
     slots = [item for item in placed if item["master"] == "fakeram7_64x28"]
-    if len(ring) != 8 or len(slots) != 2:
+    halo = float(config.get("MACRO_HALO", 0))
+    if wide:
+        faults += ring_pair(wide, ring, slots, sizes, core, die, pins, halo, config)
+    elif len(ring) != 8 or len(slots) != 2:
         faults.append(f"found {len(ring)} ring RAMs and {len(slots)} prefix RAMs, not 8 and 2")
     ring_bottom = None
-    for item in ring:
+    for item in ([] if wide else ring):
         match = re.search(r"g_bank\\?\[(\d)\\?\]\.g_slice\\?\[(\d)\\?\]", item["name"])
         if not match:
             faults.append(f"ring RAM {item['name']} has no bank and slice in its name")
@@ -144,7 +207,7 @@ def main():
             partner = [other for other in ring if re.search(rf"g_bank\\?\[1\\?\]\.g_slice\\?\[{slice_index}\\?\]", other["name"])]
             if partner and partner[0]["x"] <= item["x"] + width:
                 faults.append(f"slice {slice_index}: the bank 1 RAM does not face the bank 0 RAM across a channel")
-    for item in slots:
+    for item in ([] if wide else slots):
         width, height = sizes[item["master"]]
         if item["orient"] not in ("S", "FS"):
             faults.append(f"{item['name']} is {item['orient']}, so its clock pin is not at the bottom")
@@ -154,8 +217,7 @@ def main():
             faults.append(f"{item['name']} is not {SLOT_GAP_TRACKS} M4 tracks below the ring row")
 
     # Keep-outs around the macros
-    halo = float(config.get("MACRO_HALO", 0))
-    macros = ring + slots
+    macros = wide + ring + slots
     for item in placed:
         if item in macros or item["master"] not in sizes:
             continue

@@ -3,6 +3,10 @@ MACRO fakeram_256x64
   CLASS BLOCK ;
   SIZE 16.720 BY 42.000 ;
 END fakeram_256x64
+MACRO fakeram7_256x256
+  CLASS BLOCK ;
+  SIZE 33.250 BY 84.000 ;
+END fakeram7_256x256
 MACRO fakeram7_64x28
   CLASS BLOCK ;
   SIZE 14.630 BY 6.000 ;
