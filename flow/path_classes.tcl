@@ -1,5 +1,5 @@
 # Worst setup paths by class at the slow corner, on a saved stage: register to register, the ring and
-# prefix RAM reads, the scope stack loop, and every stream and AHB port
+# prefix RAM reads, the packer's writes into the ring, the scope stack loop, and every stream and AHB port
 
 source flow/load.tcl
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
@@ -39,7 +39,7 @@ foreach cell [all_registers -clock clk -edge_triggered] {
     lappend clk_registers $cell
   }
 }
-set ring_rams [get_cells -filter "ref_name == fakeram_256x64" *]
+set ring_rams [get_cells -filter "ref_name =~ fakeram*_256x*" *]
 set slot_rams [get_cells -filter "ref_name == fakeram7_64x28" *]
 
 report_class "register to register, clk" [find_timing_paths -path_delay max -from $clk_registers -to $clk_registers \
@@ -48,6 +48,8 @@ report_class "ring read" [find_timing_paths -path_delay max -from $ring_rams \
   -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
 report_class "ring read into the splice" [find_timing_paths -path_delay max -from $ring_rams \
   -to [get_cells u_splice.*] -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
+report_class "packer into the ring" [find_timing_paths -path_delay max -from [get_cells u_packer.*] \
+  -to [get_cells u_ring.*] -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
 report_class "prefix slot read" [find_timing_paths -path_delay max -from $slot_rams \
   -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
 report_class "into the RAMs" [find_timing_paths -path_delay max -to [concat $ring_rams $slot_rams] \
