@@ -201,6 +201,9 @@ include tools/scan_sim.mk
 # Four-state reset simulation of the RTL and the routed netlist
 include tools/fourstate.mk
 
+# Lock-step simulation of revision B's ring against the derivative's
+include tools/lockstep.mk
+
 # Targets of the routed layout that the sign-off command does not measure
 .PHONY: own-checks check-utilization check-slvt check-insertion check-instances check-hold-buffers check-spares \
   check-decap check-chains signoff
@@ -265,6 +268,18 @@ signoff:
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	BUILD=$(BUILD) CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) bash scripts/ci.sh
+
+# Routing demand against capacity from the first global route of the clock tree stage's database, by
+# layer for the die and the regions that CONGESTION_REGIONS names (NAME:X0,Y0,X1,Y1 in um), with a picture
+CONGESTION_REGIONS ?=
+.PHONY: congestion-map
+congestion-map: $(BUILD)/cts/gaeta_ser.odb
+	mkdir -p $(BUILD)/reports
+	LOAD_DB=$< RULES=$(BUILD)/rules/rules.tcl OUT_GUIDES=$(BUILD)/reports/route.guide \
+	  $(call run_layout,flow/route_guides.tcl,$(BUILD)/reports/route_guides.log)
+	python3 scripts/congestion_map.py --guides $(BUILD)/reports/route.guide --def $(BUILD)/cts/gaeta_ser.def \
+	  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(MACRO_LEFS)) --adjustment $(ROUTE_ADJUSTMENT) \
+	  $(addprefix --region ,$(CONGESTION_REGIONS)) --picture $(BUILD)/reports/congestion.png | tee $(BUILD)/reports/congestion.txt
 
 # Worst setup paths by class on a saved stage, for reading: PATH_DB and PATH_STAGE name the stage
 PATH_STAGE ?= place
