@@ -10,7 +10,8 @@ $(BUILD)/final/gaeta_ser.v: $(BUILD)/final/gaeta_ser.odb flow/netlist.tcl $(LOAD
 
 # run_fourstate NAME DESIGN_FILES: the testbench prints FOURSTATE PASS or exits 1
 define run_fourstate
-python3 scripts/fourstate.py --cell-models $(PLATFORM_DIR)/verilog/stdcell --out $(FOURSTATE_DIR)/$(1) $(2)
+python3 scripts/fourstate.py --cell-models $(PLATFORM_DIR)/verilog/stdcell --out $(FOURSTATE_DIR)/$(1) \
+  $(addprefix --ram-model ,$(SIM_RAM_MODELS)) $(2)
 $(SIM_EXE) sim -f $(FOURSTATE_DIR)/$(1)/files.f --top fourstate_tb -nospecify --threads 4 \
   > $(FOURSTATE_DIR)/$(1)/sim.log 2>&1 || (tail -30 $(FOURSTATE_DIR)/$(1)/sim.log; false)
 @grep "FOURSTATE PASS" $(FOURSTATE_DIR)/$(1)/sim.log
