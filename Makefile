@@ -43,11 +43,11 @@ picture: $(BUILD)/place/gaeta_ser.png
 
 # Stamps
 # A stage reruns when the hash of its inputs' contents and settings changes, not when a date moves:
-# each stamp is rewritten only if its hash differs.
+# each stamp is rewritten only if its hash differs. make signoff runs two make commands on revision A's
+# folder at once, so each hash is written to a file of its own shell's.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' '$(2)'; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 LOAD_SCRIPTS := flow/load.tcl flow/config.mk tools/tools.mk $(LAYOUT_HOOKS)

@@ -1,7 +1,7 @@
 # Root trim of the clk tree: the mean arrival at the registers held to a target at both corners
 # Each candidate at the root (the root buffer in another size, or one or two more buffers of one size
 # ahead of it) is tried in turn on placement estimates, and the one whose worse corner lies nearest
-# its target is kept. The trim only adds delay, so the choice of tree before it aims a little early.
+# its target is kept. The trim mostly adds delay, so the choice of tree before it aims a little early.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -85,6 +85,51 @@ foreach count {1 2} {
   }
 }
 
+# Faster top levels
+# Where every candidate above leaves the tree late, a setting (ARRIVAL_TRIM_LEVELS) lets the buffers of
+# the top levels take their SLVT twins, the root's level first, one level more in each candidate. The
+# top levels hold few buffers, so the SLVT share hardly moves.
+proc tree_levels {count} {
+  set levels [list [list $::root]]
+  while {[llength $levels] < $count} {
+    set next {}
+    foreach inst [lindex $levels end] {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match "BUF*" [[$load getMaster] getName]]} {
+          lappend next $load
+        }
+      }
+    }
+    if {![llength $next]} break
+    lappend levels $next
+  }
+  return $levels
+}
+
+proc swap_levels {levels from to} {
+  foreach level $levels {
+    foreach inst $level {
+      set name [[$inst getMaster] getName]
+      if {[string match "*$from" $name]} {
+        $inst swapMaster [$::db findMaster "[string range $name 0 end-[string length $from]]$to"]
+      }
+    }
+  }
+}
+
+set trim_levels 0
+if {[info exists ::env(ARRIVAL_TRIM_LEVELS)] && $::env(ARRIVAL_TRIM_LEVELS) ne ""} {
+  set trim_levels $::env(ARRIVAL_TRIM_LEVELS)
+}
+set levels [tree_levels $trim_levels]
+for {set count 1} {$count <= [llength $levels]} {incr count} {
+  set top [lrange $levels 0 [expr {$count - 1}]]
+  swap_levels $top _ASAP7_75t_L _ASAP7_75t_SL
+  trim_try "top $count levels in SLVT ([llength [concat {*}$top]] buffers)"
+  swap_levels $top _ASAP7_75t_SL _ASAP7_75t_L
+}
+
 # The best candidate is applied again.
 set best [lindex [lsort -real -index 0 $results] 0]
 lassign $best cost label
@@ -92,6 +137,8 @@ if {[string match "root *" $label]} {
   $root swapMaster [$db findMaster [lindex $label 1]]
 } elseif {[string match "* ahead of the root" $label]} {
   add_ahead [lrepeat [lindex $label 0] [lindex $label 1]]
+} elseif {[string match "top * levels in SLVT*" $label]} {
+  swap_levels [lrange $levels 0 [expr {[lindex $label 1] - 1}]] _ASAP7_75t_L _ASAP7_75t_SL
 }
 set means [trim_measure]
 puts [format "arrival_trim: kept %s, clk mean %.1f ps slow and %.1f ps fast against %.1f and %.1f" $label \

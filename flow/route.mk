@@ -70,7 +70,7 @@ $(BUILD)/cts/tree.txt: $(foreach variant,$(CTS_VARIANTS),$(BUILD)/cts/variants/$
 # Clock tree and repair at both corners
 $(BUILD)/cts/cts.sha: FORCE $(BUILD)/place/gaeta_ser.odb $(CTS_TREE)
 	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/place/scan_chains.txt $(BUILD)/rules/rules.tcl flow/cts.tcl \
-	  flow/clock_tree.tcl flow/arrival_trim.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CTS_TREE) $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW)$(if $(CTS_BUFFERS), $(CTS_BUFFERS))$(if $(SKEW_REGISTERS), $(SKEW_REGISTERS) $(SKEW_BUFFERS))$(if $(ARRIVAL_TARGET_SLOW), $(ARRIVAL_TARGET_SLOW) $(ARRIVAL_TARGET_FAST)))
+	  flow/clock_tree.tcl flow/arrival_trim.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CTS_TREE) $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW)$(if $(CTS_BUFFERS), $(CTS_BUFFERS))$(if $(SKEW_REGISTERS), $(SKEW_REGISTERS) $(SKEW_BUFFERS))$(if $(ARRIVAL_TARGET_SLOW), $(ARRIVAL_TARGET_SLOW) $(ARRIVAL_TARGET_FAST))$(if $(ARRIVAL_TRIM_LEVELS), $(ARRIVAL_TRIM_LEVELS)))
 
 $(BUILD)/cts/gaeta_ser.odb: $(BUILD)/cts/cts.sha
 	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl \
@@ -79,8 +79,8 @@ $(BUILD)/cts/gaeta_ser.odb: $(BUILD)/cts/cts.sha
 	  CTS_CLUSTER_SIZE=$$(cut -d_ -f2 $(CTS_TREE) | sed s/default//)) \
 	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
 
-# Global route and repair on the global routes
-$(BUILD)/route/global.sha: FORCE $(BUILD)/cts/gaeta_ser.odb
+# Global route and repair on the global routes, once the clock tree stage's netlist is proved
+$(BUILD)/route/global.sha: FORCE $(BUILD)/cts/gaeta_ser.odb $(BUILD)/cts/equiv/passed.txt
 	$(call stamp,$(BUILD)/cts/gaeta_ser.odb $(BUILD)/rules/rules.tcl flow/route_global.tcl $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(ROUTE_ADJUSTMENT))
 
 $(BUILD)/route/global.odb: $(BUILD)/route/global.sha
