@@ -100,12 +100,17 @@ proc row_at {x y} {
 # that stand on the core's top edge (the RAM ring), and its rows continue upwards at the same pitch. A point that falls on a macro moves sideways to
 # the middle of the nearest row piece at its height, so the channels between the ring RAMs get one group
 # at each grid row, and two points that land together become one.
+# The derivative's ring pair covers only the middle of the top edge, so its grid may span the whole core
+# (SPARE_GRID_SPAN core), and a point on a RAM may move only to the nearest end of the nearest row piece
+# (SPARE_SNAP nearest), since the middle of the wide pieces beside the pair lies far from the point.
 set columns $::env(SPARE_COLUMNS)
 set grid_rows $::env(SPARE_GRID_ROWS)
+set span [expr {[info exists ::env(SPARE_GRID_SPAN)] && $::env(SPARE_GRID_SPAN) ne "" ? $::env(SPARE_GRID_SPAN) : "lower"}]
+set snap [expr {[info exists ::env(SPARE_SNAP)] && $::env(SPARE_SNAP) ne "" ? $::env(SPARE_SNAP) : "middle"}]
 set lower_top [$core yMax]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box yMax] + $halo >= [$core yMax]} {
+  if {$span eq "lower" && [[$inst getMaster] isBlock] && [$box yMax] + $halo >= [$core yMax]} {
     set lower_top [expr {min($lower_top, [$box yMin] - $halo)}]
   }
 }
@@ -123,7 +128,8 @@ for {set row 0} {[$core yMin] + ($row + 0.5) * $pitch_y < [$core yMax]} {incr ro
         if {$y < $y0 || $y >= $y0 + $row_height} continue
         set distance [expr {$x < $x0 ? $x0 - $x : ($x >= $x1 ? $x - $x1 : 0)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance [expr {($x0 + $x1) / 2}]]
+          set target [expr {$snap eq "nearest" ? ($x < $x0 ? $x0 : $x1 - $site_width) : ($x0 + $x1) / 2}]
+          set best [list $distance $target]
         }
       }
       if {$best eq "" || [lindex $best 0] > $pitch_x / 2} continue

@@ -118,10 +118,12 @@ def main():
     parser.add_argument("--netlist", required=True, help="stitched netlist")
     parser.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--out", required=True, help="folder for the generated files")
+    parser.add_argument("--ram-model", action="append", help="behavioural model of a RAM, in place of the narrow ring RAM's and the prefix RAM's")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    ram_models = [Path(name).resolve() for name in args.ram_model] if args.ram_model else RAM_MODELS
     try:
         chains = read_chains(args.chains)
         instances = netlist_instances(args.netlist)
@@ -135,7 +137,7 @@ def main():
         return 1
 
     write_tables(chains, out / "scan_chains.svh")
-    files = [out / "cells.v", *RAM_MODELS, Path(args.netlist).resolve(), TESTBENCH]
+    files = [out / "cells.v", *ram_models, Path(args.netlist).resolve(), TESTBENCH]
     (out / "files.f").write_text(f"+incdir+{out.resolve()}\n" + "".join(f"{path}\n" for path in files))
     counts = [chains[port]["length"] for port in range(CHAIN_COUNT)]
     print(f"scan_shift: {sum(counts)} flops in {CHAIN_COUNT} chains, lengths {counts}")
