@@ -315,3 +315,50 @@ faults shown.
      - The goals of ``signoff/gaeta_ser_fast.toml`` and the start utilization of the floorplan
        check, in run signoff-twelfth. The release goals stand in ``signoff/gaeta_ser.toml`` and
        ``signoff/gaeta_ser_eco.toml``.
+
+Derivative with two ring RAMs
+-----------------------------
+
+The derivative (the specification's section Derivative with two ring RAMs) was reviewed by a
+reviewer who had no part in it and was given the requirements and the derivative's plan. The
+reviewer worked its budgets of tracks, rows, timing, IR drop and power. The fit of the ring pair
+between the stream pin bands, the start utilization (about 49.8%), the ring timing at 909 ps, the IR
+density of the wide RAMs and the clock arrival, in whose mean the RAM clock pins do not count, were
+worked and hold. W1 and W2 are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The channel was sized from its track count alone. The 768 nets that the plan counted through
+       the mouth fill 12.7 um at 60.3 vertical tracks per um (M3, M5 and three in four M7 tracks),
+       with every track taken and none left for the 1,046 RAM pin escapes. Rows under 14 um beside
+       a macro get no taps, so with two 1.08 um halos the channel holds no row below 16.2 um, and
+       the bank registers, the write buffer and the hold buffers have nowhere to stand. With the
+       bank and bypass multiplexer at the splice, both banks' read data and both write registers
+       also leave the channel, 1,024 data nets and 1,305 nets in all.
+     - High
+     - The bank and bypass multiplexer stands in the channel at its mouth, so 256 nets go in and
+       256 come out, about 540 with control. The width is the largest of the track need at 60% use
+       (14.9 um), a tapped row between the halos (16.2 um) and the row area of the channel's cells
+       (17.2 um), which gives 18 um. The RAM's pin count is corrected to 523 signal pins, not 525.
+     - The floorplan check, ``scripts/check_floorplan.py`` (the channel at its planned width and
+       wide enough for a tapped row), and the derivative's trial placement and global route with
+       the congestion map of the channel and its mouth, in run ring2-trial
+   * - W2
+     - Revision B's power goal no longer checks the derivative. Each RAM's typical view gives
+       2 x 1.345 pJ a cycle (2.96 mW at 1.1 GHz) and 0.129 mW of leakage whatever its size, so six
+       RAMs fewer take about 18.5 mW off revision B's 88.71 mW. A goal of 89.49 mW would let the
+       logic grow by about 60%.
+     - Low
+     - The goal is revision B's workload power less six ring RAMs' share from its power report,
+       plus 2% for the channel's wiring and buffers, at most 71.4 mW. The RAMs' share is reported
+       apart from the logic's.
+     - The power goal of ``signoff/gaeta_ser_ring2.toml``, with the RAM share in the derivative's
+       power report, in run signoff-thirteenth

@@ -746,6 +746,269 @@ stand in the configurations of the revisions, ``signoff/gaeta_ser.toml`` and
 in revision A, since the grade is a new set of masks and needs spares for metal-only fixes of its
 own.
 
+Derivative with two ring RAMs
+-----------------------------
+
+The next accelerator takes its ring from a wider RAM of the same kit. For it the block is
+implemented again as ``gaeta_ser_ring2``, in which each ring bank is one ``fakeram7_256x256`` in
+place of four ``fakeram_256x64``. The function is that of revision B, so the ports and registers
+behave as the Gaeta-SER interface document gives them for revision B, STATE reads REVISION 1, and
+nothing in that document changes. The derivative runs ``clk`` at 909 ps and ``hclk`` at 2.5 ns as
+revision A does, is signed off with ``signoff/gaeta_ser_ring2.toml`` and builds in ``build/ring2``
+(``make VARIANT=ring2``).
+
+The chip takes either part in the same place, so the derivative keeps the footprint of the grade:
+revision A's outline (229.77 x 143.64 um), pin positions, layers and order, power grid, bumps and
+supply pins, and a mean clk arrival within 5 ps of revision A's at SS and at FF (section Speed grade
+at 1.2 GHz). All targets of this specification apply to it, with the goals given below in place of
+the release goals.
+
+The wide RAM
+~~~~~~~~~~~~
+
+The wide RAM has the narrow one's timing and energy, and the kit gives both a typical view only.
+Sign-off therefore derates the wide RAM by 10% as well, and the figures that rest on it are
+estimates.
+
+==============================  ==============================  ==============================
+Figure                          ``fakeram7_256x256``            ``fakeram_256x64``
+==============================  ==============================  ==============================
+Size                            33.25 x 84.0 um                 16.72 x 42.0 um
+Organisation                    256 words of 256 bits           256 words of 64 bits
+Signal pins                     523, on one edge on M4 at       139, on one edge on M4 at
+                                0.144 um pitch                  0.288 um pitch
+Read, typical (derated)         218 ps (240 ps)                 218 ps (240 ps)
+Input setup and hold            50 ps                           50 ps
+Clock pin                       25 fF, 1.345 pJ on each edge    25 fF, 1.345 pJ on each edge
+Leakage                         128.9 uW                        128.9 uW
+In the ring                     2 (5,586 um2)                   8 (5,618 um2)
+==============================  ==============================  ==============================
+
+The read time is the same, so the ring-to-splice budget of section Timing holds as it is. The RAM
+clock pins on the clk tree fall from ten to four (two ring RAMs and two prefix RAMs), and the macro
+area shrinks by 32 um2, so the outline and its 50% start stay.
+
+In the kit's orientation all 523 pins lie on the RAM's west edge, with the read data at the bottom
+and the clock at the top. Turned R180 or mirrored MX, the clock, the enables and the address lie
+within 5 um of the bottom, the write data from 7.5 to 44.3 um and the read data from 47.2 to 84.0 um
+above it.
+
+Bank mapping
+~~~~~~~~~~~~
+
+The ring keeps its 512 lines of 32 bytes. Line L is in bank L[0] at word L[8:1], and byte slice k of
+the line (bytes 8k to 8k+7) is in bits 64k to 64k+63 of the bank's RAM. A bank's word is thus the
+four words that revision B keeps at the same address in RAMs 4b to 4b+3, side by side, and every
+read returns the same bytes.
+
+The RAM is reached through the wrapper ``ser_ram_256x256`` and simulated by a behavioural model of
+ours (``ring2/fakeram7_256x256.v``, read before write, output held while disabled). In ``ser_ring``
+only the RAM instance changes, one wide RAM in each bank where revision B has four (``g_slice``).
+The request registers, the write data register that holds a write while a read takes its bank, the
+bypass from that register and the rule that a read wins are revision B's.
+
+The change is the patch ``ring2/ring.patch``. Make copies revision B's patched sources to
+``build/ring2/src``, applies the patch there and puts the wide RAM's wrapper and model in place of the
+narrow RAM's. ``rtl/``, ``tb/`` and ``model/`` stay those of revision A and ``eco/`` keeps revision B's
+patches, so both revisions still rebuild as released.
+
+Floorplan of the ring
+~~~~~~~~~~~~~~~~~~~~~
+
+The two ring RAMs stand level on the north edge, bank 0 turned R180 west of a shared channel and
+bank 1 mirrored MX east of it. Both pin edges face the channel, and both clock pins are at its south
+end, toward the logic. The packer writes the ring and the splice reads it, so the channel's mouth
+faces the place where one ends and the other begins, which in revision A's routed layout is at about
+62% of the core width from the west (``RING_MOUTH``). The channel holds the bank registers and the
+hold buffers on the RAM inputs, and the bank and bypass multiplexer stands at its mouth. Only the
+packer's 256-bit line then goes in and one 256-bit read line comes out, about 540 nets with the
+control. The standard cells are left to the placer as elsewhere, and the channel is sized for them.
+
+``flow/ring_pair.tcl`` finds the RAMs by master and places them. In die coordinates:
+
+=====================  ========================  ================================================
+Item                   Place                     Derivation
+=====================  ========================  ================================================
+Mouth                  x = 142.20 um             1.08 + 0.62 x 227.61
+Bank 0 (R180)          x = 99.95 to 133.20 um    142.20 - 17.98 / 2 - 33.25, down to a site
+Bank 1 (MX)            x = 151.19 to 184.44 um   across a channel of 17.98 um
+Ring RAMs              y = 58.54 to 142.54 um    top of the core (142.56 um) less 84.0, on an M4
+                                                 track
+Prefix RAMs            y = 52.06 to 58.06 um     6.0 um high, ten M4 tracks (0.48 um) below the
+                                                 ring RAMs
+=====================  ========================  ================================================
+
+The pair spans 2 x 33.25 + 18 = 84.5 um of the 227.61 um core. The prefix RAMs hang below the ring
+RAMs on either side of the mouth, slot RAM 0 turned R180 under bank 0 and slot RAM 1 mirrored MX
+under bank 1, with their pin edges on the channel's sides and their clock pins at the bottom. The gap
+of ten M4 tracks lets the router reach their top pins past the ring RAMs' M4 blockage.
+
+Revision A's stream pins reach up to 86.8 um on the west edge and 92.0 um on the east edge, above the
+bottom of the ring RAMs, and the port registers and buffers beside them need room. Bank 0 stands
+99.95 um from the west edge and bank 1 45.33 um from the east edge, against the 20 um that the
+floorplan check asks. The check (``make VARIANT=ring2 check-floorplan``) also holds the two wide RAMs
+to banks 0 and 1 in R180 and MX at the top of the core, the channel to its planned width within one
+site and to a tapped row, and the prefix RAMs to their place at the mouth. Revision A's and the
+grade's floorplans are not changed.
+
+The trial's floorplan check gives a start utilization of 49.92%, against 49.94% for revision A and
+the derivative's bound of 51% (run ring2-trial).
+
+Width of the channel
+~~~~~~~~~~~~~~~~~~~~
+
+The channel must be as wide as the largest of three needs: the tracks of the nets through its mouth,
+a tapped row between the RAM halos, and the row area of its cells.
+
+We let the nets through the mouth take at most 60% of the vertical tracks on M3, M5 and M7. Every
+fourth M7 track is reserved, so M7 gives three tracks in four. With the kit's track pitches:
+
+=====  ========  =========================
+Layer  Pitch     Vertical tracks per um
+=====  ========  =========================
+M3     0.036 um  27.8
+M5     0.048 um  20.8
+M7     0.064 um  11.7 (three quarters of 15.6)
+All              60.3
+=====  ========  =========================
+
+At 60% that is 36.2 nets per um, so the 540 nets need 540 / 36.2 = 14.9 um.
+
+Row pieces shorter than 14 um beside a macro get no tap cells, and the flow leaves them out. With a
+halo of 1.08 um on each RAM the channel holds no row until it is 2 x 1.08 + 14 = 16.2 um wide.
+
+The channel's cells are mostly flops and hold buffers. They belong beside the pins that they drive,
+which span the lower 44.3 um of the RAMs' height (clock, enables, address and write data). The scan
+flops take one site of padding on each side, 1.458 x 0.27 = 0.394 um2, and revision A needed one or
+two hold buffers on each RAM input:
+
+=====================================  ================  ============  ===========
+Cells                                  Each              Count         Area
+=====================================  ================  ============  ===========
+Write data and word registers          0.394 um2         2 x 264       208 um2
+RAM address, enable and write          0.394 um2         2 x 10        8 um2
+Hold buffers, two on each RAM input    0.058 um2         2 x 2 x 266   62 um2
+All                                                                    278 um2
+=====================================  ================  ============  ===========
+
+That is 278 / 44.3 = 6.3 um of rows at full density. Revision A's cells fill 41.8% of the core beside
+the RAMs (section Goals of the grade), and at that density the cells need 15.0 um of rows, 17.2 um
+with the two halos.
+
+=========================================  ========  =========================================
+Need                                       Width     Derivation
+=========================================  ========  =========================================
+Nets through the mouth, 60% of the tracks  14.9 um   540 / (0.6 x 60.3)
+Tapped row between the halos               16.2 um   2 x 1.08 + 14
+Row area of the channel's cells            17.2 um   278 / 44.3 / 0.418 + 2 x 1.08
+Channel (``RING_CHANNEL``)                 18 um     the largest, rounded up, 17.98 um on the
+                                                     site grid
+=========================================  ========  =========================================
+
+The row area is the roughest of the three estimates. The trial's placement shows where the cells
+went, and its global route is mapped for the channel and its mouth
+(``make VARIANT=ring2 congestion-map``).
+
+Power and IR drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR analysis adds a fixed power for each RAM to its Liberty power. A wide RAM holds the bits of
+four narrow ones at 3 mW each, so it takes 12 mW, and each prefix RAM keeps 1 mW. The ring then keeps
+its 24 mW in about the same area (4.30 uW per um2 against 4.27), and the grid and bumps stay as in
+revision A.
+
+The kit's typical views give every RAM the same clock energy and leakage whatever its size, so on
+paper the workload power falls by six ring RAMs' share. We take that share from revision B's
+sign-off power report (run signoff-twelfth). Its eight ring RAM instances draw 3.110 to 3.125 mW
+each, 3.117 mW on average. Of that, 2.972 mW is internal power, of which 2 x 1.345 pJ a cycle at
+909 ps make 2.959 mW and the input pins the rest. Leakage is 0.129 mW, and the switching of the
+RAM's pins takes the remaining 0.02 mW or less. The power goal of the derivative adds 2% for the channel's
+wiring and buffers:
+
+=============================================  ==========  ======================================
+Figure                                         Value       Derivation
+=============================================  ==========  ======================================
+Revision B on the workload, TT                 88.709 mW   run signoff-twelfth
+Its eight ring RAM instances                   24.936 mW   its power report
+Six of them                                    18.702 mW   6 x 24.936 / 8
+Revision B without them                        70.006 mW   88.7085 - 18.7023, before rounding
+With 2% for the channel's wiring and buffers   71.406 mW   70.006 x 1.02
+Goal of the derivative                         71.4 mW     the above, rounded down
+=============================================  ==========  ======================================
+
+Note that the sign-off power figure adds the IR analysis's RAM power to the instances' power. In
+revision B the RAMs are reported at 57.14 mW, which is 31.14 mW from their instances and 26 mW for
+eight ring RAMs at 3 mW and two prefix RAMs at 1 mW. The derivative's RAMs also add 26 mW
+(2 x 12 + 2 x 1), so the term cancels, and the six RAMs' share is their instance power alone. The
+sign-off power report gives the RAMs' share apart from the logic's. Both are estimates, because they
+rest on a typical-only RAM view.
+
+==============================================  ==================  ============================
+Goal                                            Limit               Revision B, signoff-twelfth
+==============================================  ==================  ============================
+Power on the workload, TT                       at most 71.4 mW     88.71 mW
+Cell area                                       at most 11,200 um2  11,042 um2
+Placed instances                                at most 70,000      68,963
+Start utilization, from the floorplan check     at most 51%         49.94%
+==============================================  ==================  ============================
+
+Cell area and placed instances keep the goals of revision B, and the start utilization keeps its
+bound of 51%. The goals stand in ``signoff/gaeta_ser_ring2.toml`` and ``flow/ring2.mk``.
+
+Checking the function
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's testbench runs on the derivative's RTL and netlists in the derivative's sign-off, as it
+does for revision B. Beside it, a lock-step simulation (``make VARIANT=ring2 ring2-lockstep``) runs
+revision B's tile and the derivative side by side from the same random inputs:
+
+* records of up to 240 fields, nested up to four deep, from a random descriptor table with two
+  columns of invalid wire type, so some records are cut,
+* input gaps at a rate that changes every few hundred cycles, and a sink that is always ready, ready
+  at random or stalled, also changing every few hundred cycles,
+* random register accesses on the AHB port,
+* each reset alone and both together, at their minimum length in the middle of traffic, twice each.
+
+Half a period after each rising edge of either clock it compares every output of the two tiles. In
+each clk cycle it also compares the two rings' ``wr_ready`` and read data, and each bank's RAM image,
+the wide word against the four narrow words at its address. A run lasts 600,000 clk cycles by
+default and fails on any difference. It also fails if one of these counts is zero: records in, beats
+out, cut records, bank conflicts, writes left pending by a conflict, reads answered from the write
+register, write waits, output stalls, input gaps, and resets of each kind. Each reset must be
+followed by at least 64 output beats before the next.
+
+The RAM image comparison is what catches a mapping fault that the outputs cannot show.
+``tests/test_ring_lockstep.py`` runs the simulation with slices 1 and 2 swapped in the wide word on
+the way in and swapped back on the way out, which leaves the ports and the ring's read data as they
+were and fails on the RAM image alone. With the slices swapped on the write side only, the outputs
+and the ring's read data differ as well. A short run without resets fails on its counts.
+
+What differs from revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ==================================  ==================================
+Item                             Revision B                          Derivative
+===============================  ==================================  ==================================
+Ring RAMs                        eight ``fakeram_256x64`` through    two ``fakeram7_256x256`` through
+                                 ``ser_ram_256x64``                  ``ser_ram_256x256``
+Ring RTL                         four RAM instances in each bank     one RAM instance in each bank
+                                                                     (``ring2/ring.patch``)
+Floorplan of the ring            four R180 and MX pairs along the    one pair around an 18 um channel
+                                 north edge, prefix RAMs under the   at 62% of the core width, prefix
+                                 ring row                            RAMs at its mouth
+RAM clock pins on the clk tree   10                                  4
+Clock tree                       revision A's, unchanged by the      a new tree, chosen among candidate
+                                 ECO                                 trees and trimmed at the root to
+                                                                     revision A's mean arrival, as for
+                                                                     the grade
+RAM derate in the constraints    names ``fakeram_256x64``            names ``fakeram7_256x256``
+RAM power in the IR analysis     3 mW for each ring RAM              12 mW for each ring RAM
+Power goal                       at most 89.49 mW                    at most 71.4 mW
+===============================  ==================================  ==================================
+
+The ports, pins, outline, power grid, bumps and the limits of the targets are those of revision B,
+and so are the prefix RAMs, the clocks and the port budgets.
+
 Sizes and margins
 -----------------
 
