@@ -75,6 +75,23 @@ else
   skip fast_floor
 fi
 
+# The derivative with two ring RAMs: its sources' sign-off, the lock-step simulation of its ring against
+# revision B's, its flow through placement in its own folder, equivalence of the placed netlist with its
+# RTL, early sign-off and the floorplan check. Its sign-off configuration reads build/ring2.
+ring2_make=("${make_cmd[@]}" BUILD="$build/ring2" VARIANT=ring2)
+step ring2_signoff bash -c "${ring2_make[*]} ring2-src && signoff run signoff/gaeta_ser_ring2.toml --only lock,design,bench \
+  --out $build/ci/ring2"
+step ring2_lockstep "${ring2_make[@]}" ring2-lockstep
+if step ring2_place "${ring2_make[@]}" place check-place; then
+  step ring2_equiv "${ring2_make[@]}" equiv
+  step ring2_early signoff run signoff/gaeta_ser_ring2.toml --early "$build/ring2/place/gaeta_ser.def" --out "$build/ci/ring2_early"
+  step ring2_floor "${ring2_make[@]}" check-floorplan
+else
+  skip ring2_equiv
+  skip ring2_early
+  skip ring2_floor
+fi
+
 echo
 printf '%s\n' "${summary[@]}"
 echo "$passed passed, $failed failed"
