@@ -26,6 +26,11 @@ model = ["ring2/fakeram7_256x256.v"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.v"]
 
+# Revision A's routed DEF, the start of the footprint comparison below, holds the narrow ring RAMs, so
+# their kit view is named too, though the derivative has none of them.
+[[macro]]
+name = "fakeram_256x64"
+
 # The chip takes either part in the same place, so the derivative keeps revision A's ports, pin shapes,
 # pin order and outline.
 [frozen]
