@@ -44,9 +44,10 @@ File                          Contents and what it rests on
                               orientation
 ============================  ===================================================================
 
-Both RAM types (``fakeram_256x64`` and ``fakeram7_64x28``) have a typical view only, which both
-corners use with 10% of derate on the RAMs' own delays. Every figure of a path that starts or ends
-at a RAM, in the timing models as in sign-off, is therefore an estimate.
+Every RAM type (``fakeram_256x64`` and ``fakeram7_64x28``, and ``fakeram7_256x256`` in the
+derivative of section Derivative with two ring RAMs) has a typical view only, which both corners use
+with 10% of derate on the RAMs' own delays. Every figure of a path that starts or ends at a RAM, in
+the timing models as in sign-off, is therefore an estimate.
 
 Pins
 ----
@@ -425,6 +426,101 @@ Leakage, SS                                    2.39 mW           2.34 mW
 Leakage, FF                                    1.36 mW           1.36 mW
 =============================================  ================  ================
 
+Derivative with two ring RAMs
+-----------------------------
+
+``gaeta_ser_ring2`` is the block implemented again for the next accelerator, with each ring bank in
+one ``fakeram7_256x256`` in place of four ``fakeram_256x64`` (the specification's section
+Derivative with two ring RAMs). Its function is revision B's (STATUS.OVERRUN, STATE.REVISION reads
+1), and it runs ``clk`` at 909 ps and ``hclk`` at 2.5 ns like the revisions. The chip takes it in
+revision A's place: the outline, every pin's shape, layer and place, the pin order, the power grid,
+the bumps and the supply pins are revision A's, and its mean clk arrival lies within 5 ps of
+revision A's at SS and at FF. ``make signoff`` builds its hand-off views in ``build/ring2/handoff/``
+with the same names as the revisions' (run signoff-thirteenth), and every figure below comes from
+that run. The chip's constraints do not change.
+
+Inside the block the two ring RAMs stand level on the north edge on either side of an 18 um channel,
+about 62% of the way across from the west, and the prefix RAMs sit below them at the channel's
+mouth. The clk tree reaches four RAM clock pins where revision A's reaches ten. The abstract shows
+none of this: ``make check-footprint`` compares it with revision A's and finds it equal, with the
+same size (229.77 x 143.64 um), the same 939 signal pins and two supply pins (VDD and VSS) with the
+same shapes and layers, and the same obstructed area on each of 13 layers, the reserved M6 and M7
+tracks open in the same places. Sign-off's [frozen] table holds the ports, pin shapes, pin order and
+outline equal to revision A's routed DEF.
+
+=====  ======  =========  =================  ==========
+Clock  Corner  Mean       Revision A's mean  Difference
+=====  ======  =========  =================  ==========
+clk    SS      230.50 ps  232.8 ps           -2.30 ps
+clk    FF      141.69 ps  140.4 ps           +1.29 ps
+hclk   SS      59.87 ps   73.9 ps            -14.0 ps
+hclk   FF      35.27 ps   45.1 ps            -9.8 ps
+=====  ======  =========  =================  ==========
+
+The means are on the reference of section Clocks, as the derivative's stand-alone SDC files name
+them, and sign-off's clock check reads 230.51 ps and 141.66 ps for clk. ``make clock-table`` was not
+run on the derivative's hand-off, so its earliest and latest arrivals are not given here. The latest
+clk register of the route stage's clock report is at 238.8 ps at SS and 152.0 ps at FF. The clk mean
+is 2.30 ps early at SS, inside the 5 ps bar but nearer to it than the grade's 0.20 ps. Sign-off's
+clock check found every port register within 11.7 ps of the mean at SS and 17.2 ps at FF (a
+register of lane 0, early), where revision A's lie within 8.6 ps, and the timing models carry these
+arrivals. The hclk tree arrives 14.0 ps earlier than revision A's at SS and 9.8 ps at FF. As for
+the grade, only the clk arrival is held to revision A's, so an AHB output can leave about 10 ps
+earlier at FF, which a chip that times its AHB fabric's hold to revision A must allow for.
+
+The four timing models are compared with flat timing as revision A's are (section Model
+comparison), with the same bars:
+
+===========  ===================  ===================  ===================  ===================
+Check        functional SS        functional FF        shift SS             shift FF
+===========  ===================  ===================  ===================  ===================
+setup        -0.43 to +1.02 ps    -0.49 to +0.51 ps    -0.86 to +1.02 ps    -1.71 to +0.51 ps
+hold         -0.51 to +1.03 ps    -0.36 to +0.52 ps    -0.51 to +1.03 ps    -0.36 to +0.52 ps
+===========  ===================  ===================  ===================  ===================
+
+Against revision B, a chip that takes the derivative replaces every view: the GDS and all masks,
+the netlists, the SPEF, the models, the stand-alone SDC files, the scan chain description and the
+list of spares. The scan chains keep their ports, clocks and lengths (1,032 or 1,033 flops on clk,
+58 and 59 on hclk) but follow the derivative's own clock tree, so revision B's scan patterns do not
+fit it. The spare grid spans the whole core, since the ring pair leaves the north edge free beside
+it: 56 groups of the same 19 cells (1,064 spare cells) on 8 by 7 points, the flops of group 03 on
+hclk, and every logic cell within 19.0 um of a group. A fix works as in section Spare gates. Decap
+fills 60.0% of the free row area, 8,825 um2 in 47,270 cells, about 140 pF by the estimate of
+section Decoupling. The derivative's SLVT share is 5.35% of cells against 6.04%, and it has 69,642
+placed instances against 68,963.
+
+Power and leakage of the derivative are estimates as in section Power. The kit's view gives the
+wide RAM the clock energy and leakage of the narrow one, so on the workload each wide ring RAM draws
+about what one narrow RAM draws in revision B. Sign-off's figure for the RAMs adds a fixed power for
+each RAM that the IR analysis assumes (12 mW for each wide ring RAM and 1 mW for each prefix RAM,
+26 mW in all, as in revision B) to the instances' own power, and the logic is the rest:
+
+=============================================  ================  ================
+Figure                                         Derivative        Revision B
+=============================================  ================  ================
+Power on the workload, TT                      69.49 mW          88.71 mW
+of which the RAMs                              38.64 mW          57.14 mW
+of these, the ring RAM instances               6.45 mW (2)       24.94 mW (8)
+of these, the prefix RAM instances             6.20 mW           6.20 mW
+of these, the IR analysis's fixed RAM power    26 mW             26 mW
+of which the logic                             30.85 mW          31.57 mW
+of these, the clock network                    5.24 mW           5.67 mW
+Leakage, TT, on the workload run               0.64 mW           1.42 mW
+Leakage, SS                                    1.55 mW           2.34 mW
+Leakage, FF                                    0.58 mW           1.36 mW
+=============================================  ================  ================
+
+The instance figures are the per-instance rows of sign-off's power report, and revision B's are
+those of run signoff-twelfth. The RAMs' leakage is 0.52 mW at every corner (four RAMs of 128.9 uW),
+against 1.29 mW for revision B's ten. A RAM four times as wide can be expected to draw more on each
+access than its view says, so the RAM figures, and the total with them, are the least certain
+figures of the derivative.
+
+With the bumps and pads of section Supplies, the static drop on the workload was 2.08% on VDD and
+2.42% on VSS (run signoff-thirteenth), against 2.53% and 2.14% for revision A and the
+specification's 3%. The worst VDD point is at prefix RAM 0 (125.9, 54.9 um) and the worst VSS point
+at a clock leaf buffer below bank 1 (167.8, 57.2 um).
+
 Power
 -----
 
@@ -479,7 +575,7 @@ What was not checked
 - The deck checked a fifth of the die's 10 um windows, drawn at random, in each sign-off run.
 - No dynamic drop analysis was run with the decap. The decap's capacitance and leakage are
   estimates from the kit's transistor models.
-- Equivalence is proved three times, each over a different pair and with its own limits:
+- Equivalence is proved four times, each over a different pair and with its own limits:
 
   * sign-off's equiv check compares the routed netlist with the synthesized netlist (the patched
     RTL's, for revision B): the same port bits, and every output (358), every register's next
@@ -497,14 +593,31 @@ What was not checked
     the RTL, with ``scan_en`` held at 0 and the scan outputs left out, on both clocks with the rule
     on glitches and crossings off. It proves functional mode only, and says nothing of the
     routed netlist or of scan.
+  * ``make equiv-cts`` compares the clock tree stage's netlist, after the tree, the hold buffers and
+    the chain restitch, with the RTL in the same way, and global routing waits for its pass at every
+    level that builds a tree (run restitch-proof). It does not see the repair after routing, the
+    decap or the fill, and CI does not run it.
 
-  None of the three proves the scan paths; the scan shift simulation of every chain on the routed
+  None of the four proves the scan paths; the scan shift simulation of every chain on the routed
   netlist stands in for them.
-  For the 1.2 GHz grade the same three hold (run signoff-twelfth): the equiv check proves all
-  14,581 registers against the grade's synthesized netlist, the rtl check leaves 15 register bits
-  to the random runs, and ``make equiv`` proves the grade's placed netlist against revision B's
-  RTL. Only the first two see the clock tree stage's chain restitch, which in one trial of the
-  grade rewired shared repair buffers and was caught there (run fast-closure).
+  For the 1.2 GHz grade the same hold (run signoff-twelfth): the equiv check proves all 14,581
+  registers against the grade's synthesized netlist, the rtl check leaves 15 register bits to the
+  random runs, and ``make equiv`` proves the grade's placed netlist against revision B's RTL.
+  ``make equiv-cts`` proves the clock tree netlists of revision A and of the grade as released
+  (run restitch-proof). In one trial of the grade the chain restitch rewired shared repair buffers,
+  which sign-off's checks caught then (run fast-closure) and ``make equiv-cts`` now stops before
+  routing.
+  For the derivative the same hold (run signoff-thirteenth): the equiv check proves all 14,581
+  registers and 608 RAM inputs against its synthesized netlist, the rtl check proves 14,563 of
+  14,578 registers' next states and leaves the same 15 bits to the random runs, and ``make equiv``
+  and ``make equiv-cts`` prove its placed and clock tree netlists against its own RTL, revision B's
+  with the ring patch.
 - The grade's mean clk arrival is held to revision A's on placement estimates right after its
   tree and checked on the hand-off at both corners; no check holds its hclk arrival to revision
   A's, and it is 15 ps earlier at SS.
+- The derivative's mean clk arrival is held to revision A's in the same way, on targets that add
+  the fall from the tree to the routes measured on its own earlier layouts (run ring2-closure), and
+  checked on the hand-off. Its hclk arrival is 14.0 ps earlier than revision A's at SS, which no
+  check holds, and its earliest and latest arrivals were not measured.
+- The derivative's RAM power, in the power figure and in the IR analysis, rests on the kit's view
+  of the wide RAM, which gives it the narrow RAM's clock energy and leakage.

@@ -339,3 +339,33 @@ decap and fill.
      - 0
      - 68,963 cells, 11,042 um2 (A, B); 70,496 cells, 11,162 um2 (grade)
      - `release-1.5.rst <release-1.5.rst>`_
+   * - ring2-trial
+     - b5c460e, scripts of c402219 and 72e4e9e
+     - the derivative with two ring RAMs: first synthesis, floorplan with the ring pair, placement and global route; path classes against revision A and the channel's congestion map
+     - +21.7 (placement estimate)
+     - 0
+     - +12.0 FF (global route)
+     - none after three congestion passes (5,563 tracks at first)
+     -
+     - 61,033 cells, 14,906 um2 synthesized; start utilization 49.92%; channel at 58.5% of its M3 tracks
+     - `ring2-trial.rst <ring2-trial.rst>`_
+   * - restitch-proof
+     - ccb28db to 7b4e48e, on the release 1.5 builds
+     - equivalence of the clock tree stage's netlist with the RTL on revision A's and the grade's trees, and on the grade's tree with the restitch before its fix
+     -
+     -
+     -
+     -
+     -
+     - equal in 13.4 s (A) and 15.5 s (grade); not equal with the old restitch, 14,111 points differing, global route not started
+     - `restitch-proof.rst <restitch-proof.rst>`_
+   * - ring2-closure
+     - add35e1 to 02e2589
+     - the derivative from its first route to sign-off: spare grid over the whole core, SLVT root trim and corrected arrival targets, first sign-off (frozen and record checks failed)
+     - +28.4 (router, first route) to +36.5 (sign-off)
+     - 0
+     - +10.5 FF (sign-off)
+     - none short
+     - 0
+     - 69,642 cells, 11,105 um2, 69.49 mW; clk arrival 2.30 ps early (SS) and 1.29 ps late (FF) of revision A's
+     - `ring2-closure.rst <ring2-closure.rst>`_

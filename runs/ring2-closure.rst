@@ -81,8 +81,9 @@ a packer register at (116.6, 52.2) um under bank 0, between the prefix RAM and t
    spares: worst distance 18.970 um from u_splice.slot_held\[6\]$_DFF_P_ (SDFHx1_ASAP7_75t_L) at (167.805, 56.835) to group 22, limit 20 um
 
 Sixteen groups more than revision A's 40 cost 304 placed instances. The new placement also took
-3,571 hold buffers where the first route took 3,046, so the placed instances rose to 69,642 of the
-goal's 70,000.
+3,571 hold cells (HB1 to HB4, counted in the DEF) where the first route took 3,046, so the placed
+instances rose to 69,642 of the goal's 70,000. On the routed DEF the farthest logic cell is 19.02 um
+from a group.
 
 Sign-off
 --------
@@ -127,7 +128,7 @@ Setup, SS (router / sign-off)   +28.4 ps / n.r.  +27.9 / +36.5 ps +44.4 ps
 Hold, FF (router / sign-off)    +12.0 ps / n.r.  +12.1 / +10.5 ps +8.4 ps
 clk arrival, hand-off SS / FF   n.r.             230.50 / 141.69  232.75 / 140.34
 Spare groups, farthest cell     74, 27.5 um      56, 19.0 um      40 (36 complete)
-Hold buffers                    3,046            3,571            3,305
+Hold cells (HB1 to HB4)         3,046            3,571            3,305
 Placed instances                69,454           69,642           68,963
 Power on the workload           n.r.             69.49 mW         88.71 mW
 ==============================  ===============  ===============  ===============
@@ -137,7 +138,7 @@ n.r.: not run on that layout.
 What remains close
 ------------------
 
-The placed instances leave 358 below the goal. The hold buffers moved by 525 between two
+The placed instances leave 358 below the goal. The hold cells moved by 525 between two
 placements that differ only in the spare grid, so a small change of the floorplan or of the hold
 margin can cross the goal. The hand-off's arrival at SS sits 2.3 ps early of revision A's against
 the 5 ps bar, and the fall from the tree to the routes, which the targets correct, moved by 1.5 ps
