@@ -998,9 +998,15 @@ Floorplan of the ring            four R180 and MX pairs along the    one pair ar
                                  ring row                            RAMs at its mouth
 RAM clock pins on the clk tree   10                                  4
 Clock tree                       revision A's, unchanged by the      a new tree, chosen among candidate
-                                 ECO                                 trees and trimmed at the root to
-                                                                     revision A's mean arrival, as for
-                                                                     the grade
+                                 ECO                                 trees and trimmed at the root, as
+                                                                     for the grade, where the root may
+                                                                     also take its SLVT twin, to
+                                                                     targets of 244.2 and 146.4 ps
+                                                                     (run ring2-closure)
+Spare grid                       8 by 4 points below the ring row,   8 by 7 points over the whole core,
+                                 continued upwards, 40 groups        points on a RAM moved to the
+                                                                     nearest end of a row piece, 56
+                                                                     groups
 RAM derate in the constraints    names ``fakeram_256x64``            names ``fakeram7_256x256``
 RAM power in the IR analysis     3 mW for each ring RAM              12 mW for each ring RAM
 Power goal                       at most 89.49 mW                    at most 71.4 mW

@@ -369,3 +369,13 @@ decap and fill.
      - 0
      - 69,642 cells, 11,105 um2, 69.49 mW; clk arrival 2.30 ps early (SS) and 1.29 ps late (FF) of revision A's
      - `ring2-closure.rst <ring2-closure.rst>`_
+   * - signoff-thirteenth
+     - b82008d
+     - make signoff from an empty build folder with four lanes side by side: revision A, revision B (ECO), the 1.2 GHz grade and the derivative with two ring RAMs, SIGNOFF PASS for all four, 123.0 minutes
+     - +44.4 (A, B), +18.6 (grade, 833 ps), +36.5 (derivative)
+     - 0
+     - +8.4 FF (A, B), +10.1 FF (grade), +10.5 FF (derivative)
+     - none short
+     - 0
+     - A, B and the grade as in signoff-twelfth; derivative 69,642 cells, 11,105 um2, 69.49 mW, clk arrival 2.30 ps early (SS) and 1.29 ps late (FF) of revision A's
+     - `signoff-thirteenth.rst <signoff-thirteenth.rst>`_

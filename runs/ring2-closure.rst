@@ -52,13 +52,13 @@ Second, the target. From the end of the clock tree stage to the router's extract
 arrival falls as the clock wires go from estimates to routes, and the derivative's fell by more
 than revision A's:
 
-===========================  ==============  ==============  ==============
-Layout                       After the tree  Routed          Fall
-===========================  ==============  ==============  ==============
-Revision A, signoff-eleventh 240.9 / 144.4   230.6 / 138.7   10.3 / 5.7
-Derivative, 74 spare groups  243.4 / 147.7   230.6 / 139.9   12.8 / 7.8
-Derivative, 56 spare groups  241.9 / 145.8   227.6 / 138.1   14.3 / 7.7
-===========================  ==============  ==============  ==============
+============================  ==============  ==============  ==============
+Layout                        After the tree  Routed          Fall
+============================  ==============  ==============  ==============
+Revision A, signoff-eleventh  240.9 / 144.4   230.6 / 138.7   10.3 / 5.7
+Derivative, 74 spare groups   243.4 / 147.7   230.6 / 139.9   12.8 / 7.8
+Derivative, 56 spare groups   241.9 / 145.8   227.6 / 138.1   14.3 / 7.7
+============================  ==============  ==============  ==============
 
 (ps at SS and FF, mean over the clk registers, placement estimates after the tree and the
 router's extraction after detailed routing). The derivative's targets are revision A's plus the
@@ -120,18 +120,18 @@ No mutant survived in the ring's new code: the draw put one mutant in ``ser_ring
 shares (the packer's head valid, the splice's resynchronization and two counter terms of the clock
 domain control).
 
-==============================  ===============  ===============  ===============
-Figure                          First route      Sign-off layout  Revision B
-                                                                  (signoff-twelfth)
-==============================  ===============  ===============  ===============
-Setup, SS (router / sign-off)   +28.4 ps / n.r.  +27.9 / +36.5 ps +44.4 ps
-Hold, FF (router / sign-off)    +12.0 ps / n.r.  +12.1 / +10.5 ps +8.4 ps
-clk arrival, hand-off SS / FF   n.r.             230.50 / 141.69  232.75 / 140.34
-Spare groups, farthest cell     74, 27.5 um      56, 19.0 um      40 (36 complete)
-Hold cells (HB1 to HB4)         3,046            3,571            3,305
-Placed instances                69,454           69,642           68,963
-Power on the workload           n.r.             69.49 mW         88.71 mW
-==============================  ===============  ===============  ===============
+==============================  ================  ==================  ===================
+Figure                          First route       Sign-off layout     Revision B
+                                                                      (signoff-twelfth)
+==============================  ================  ==================  ===================
+Setup, SS (router / sign-off)   +28.4 ps / n.r.   +27.9 / +36.5 ps    +44.4 ps
+Hold, FF (router / sign-off)    +12.0 ps / n.r.   +12.1 / +10.5 ps    +8.4 ps
+clk arrival, hand-off SS / FF   n.r.              230.50 / 141.69 ps  232.75 / 140.34 ps
+Spare groups, farthest cell     74, 27.5 um       56, 19.0 um         40 (36 complete)
+Hold cells (HB1 to HB4)         3,046             3,571               3,305
+Placed instances                69,454            69,642              68,963
+Power on the workload           n.r.              69.49 mW            88.71 mW
+==============================  ================  ==================  ===================
 
 n.r.: not run on that layout.
 

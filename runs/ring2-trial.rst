@@ -1,5 +1,5 @@
 ring2-trial: the derivative's first synthesis, floorplan, placement and global route
-===================================================================================
+====================================================================================
 
 The derivative with two ring RAMs was synthesized from revision B's sources with the ring patch,
 floorplanned with the ring pair at an 18 um channel and placed with the same grid, scan swap,
@@ -72,17 +72,17 @@ tracks there (25% taken off for the layer adjustment, every fourth M6 and M7 tra
 M4 closed over the RAMs). M2 is left out, since its guides are mostly pin access. Beside it are two
 of revision A's channels, between the RAMs of slices 1 and 2:
 
-==========  ==================  ==================  ==================  ==================
-Layer       Derivative channel  Derivative mouth    Revision A channel  Whole die,
-            (133.2 to 151.2 um) (123.2 to 161.2 um, of slice 1          derivative
-                                y 40 to 58.5 um)
-==========  ==================  ==================  ==================  ==================
-M3          58.5%               34.2%               35.5%               45.9%
-M4          51.1%               45.2%               40.2%               41.5%
-M5          47.5%               10.9%               21.7%               20.1%
-M6          24.2%               22.3%               17.5%               20.5%
-M7          26.5%               0.2%                4.4%                6.5%
-==========  ==================  ==================  ==================  ==================
+==========  ====================  =====================  ==================  ==================
+Layer       Derivative channel    Derivative mouth       Revision A channel  Whole die,
+            (133.2 to 151.2 um)   (123.2 to 161.2 um,    of slice 1          derivative
+                                  y 40 to 58.5 um)
+==========  ====================  =====================  ==================  ==================
+M3          58.5%                 34.2%                  35.5%               45.9%
+M4          51.1%                 45.2%                  40.2%               41.5%
+M5          47.5%                 10.9%                  21.7%               20.1%
+M6          24.2%                 22.3%                  17.5%               20.5%
+M7          26.5%                 0.2%                   4.4%                6.5%
+==========  ====================  =====================  ==================  ==================
 
 These figures are from the final tree of run ring2-closure, on the same floorplan; the trial's
 first tree gave the channel 59.0%, 51.7%, 47.8%, 22.9% and 24.1% on M3 to M7. The channel's

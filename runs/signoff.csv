@@ -50,3 +50,20 @@ gaeta_ser_fast,setup_slack_ns,0.018614
 gaeta_ser_fast,synth_cells,61120
 gaeta_ser_fast,timed_endpoints,60240
 gaeta_ser_fast,wire_length_um,548326
+gaeta_ser_ring2,bench_cycles,4117
+gaeta_ser_ring2,bench_out_bytes_per_kcycle,32000
+gaeta_ser_ring2,bench_window_end_ns,4020
+gaeta_ser_ring2,bench_window_start_ns,437
+gaeta_ser_ring2,cell_area_um2,11105.4
+gaeta_ser_ring2,core_area_um2,32202.3
+gaeta_ser_ring2,die_area_um2,33004.2
+gaeta_ser_ring2,excepted_endpoints,22980
+gaeta_ser_ring2,exceptions,20
+gaeta_ser_ring2,hold_slack_ns,0.010468
+gaeta_ser_ring2,max_delays_ns,8.409
+gaeta_ser_ring2,period_ns,0.909
+gaeta_ser_ring2,power_mw,69.494
+gaeta_ser_ring2,setup_slack_ns,0.036512
+gaeta_ser_ring2,synth_cells,61029
+gaeta_ser_ring2,timed_endpoints,60120
+gaeta_ser_ring2,wire_length_um,517477

@@ -17,46 +17,51 @@ Supply straps and wires are hidden.
 Revision A is the block as released in 1.2, and revision B the metal-only change of release 1.3
 (STATUS.OVERRUN and STATE.REVISION) made with its spare gates. The 1.2 GHz grade of release 1.5,
 `gaeta_ser_fast`, is revision B's function implemented again for `clk` at 833 ps in revision A's
-outline, pins, grid and clock arrival, for the accelerator's faster part. All three columns come
-from run signoff-twelfth at commit ce2eb97, which rebuilt revision A from an empty build folder,
-made revision B from it, built the grade, and built and checked the hand-off views of all three.
+outline, pins, grid and clock arrival, for the accelerator's faster part. The derivative with two
+ring RAMs of release 1.6, `gaeta_ser_ring2`, is revision B's function with each ring bank in one
+256x256 RAM in place of four 256x64 RAMs, implemented again for `clk` at 909 ps in the same
+footprint, for the next accelerator. The first three columns come from run signoff-twelfth at
+commit ce2eb97, which rebuilt revision A from an empty build folder, made revision B from it, built
+the grade, and built and checked the hand-off views of all three. The derivative's column comes
+from run signoff-thirteenth at commit b82008d, which rebuilt all four levels from an empty build
+folder, the first three to the same routed DEFs.
 
-| Target | Limit | Revision A | Revision B | 1.2 GHz grade | State |
-| --- | --- | --- | --- | --- | --- |
-| Setup at SS with 5% OCV, clk 909 ps (grade 833 ps) | >= 0 | +44.4 ps | +44.4 ps | +18.6 ps | met |
-| Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | +29.2 ps SS, +10.1 ps FF | met |
-| Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | +653.3 ps, +10.1 ps | met |
-| SLVT share of cells | <= 25% | 6.04% | 6.04% | 6.59% | met |
-| clk insertion delay, latest register (see below) | <= 350 ps | 238.8 ps SS, 146.7 ps FF | 238.8 ps SS, 146.7 ps FF | 273.9 ps SS, 161.7 ps FF | met |
-| Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | 2.53% VDD, 2.14% VSS | 2.69% VDD, 2.31% VSS | met |
-| Shapes on reserved M6/M7 tracks | 0 | 0 | 0 | 0 | met |
-| Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | the same | 50.5 um, all within 0.16 um of a pin | met |
-| Padding on pin-dense cells | one site each side | 41,582 cells, none without | the same | 41,629 cells, none without | met |
-| Router violations and DRC | 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
-| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | 32,000 | 32,000 | met |
-| Mutants caught | 85% all, 70% control | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | met |
-| Line and branch coverage | 90% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | met |
-| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | the same | 33,004 um2, the same outline | met |
-| Start utilization (grade: at most 53%) | 50% | 49.94% | the same | 50.09% | met |
-| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | 36 complete, 19 cells of 4 groups used; worst 44.4 um to a complete group | 40 groups of 19 cells, worst 19.0 um | met in A and the grade; B reported |
-| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | the same | 60.0%, 8,549 um2, about 135 pF (estimate) | met |
-| Cell area (release 1.1 goal; grade goal <= 11,700 um2) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | 11,162 um2 | met |
-| Power on the workload (release 1.1 goal; grade goal <= 99.5 mW) | < 89.5 mW | 88.707 mW, estimate | 88.709 mW, estimate | 94.30 mW at 1.2 GHz, estimate | met |
-| Placed instances (release 1.1 goal; grade goal <= 74,000) | <= 70,000 | 68,963 with 760 spares | 68,963 | 70,496 with 760 spares | met |
-| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 | 83 of 2,421 | 66 of 2,507 | met |
-| Cells added, removed, moved, resized (release 1.3 goal) | 0 |  | 0, 0, 0, 0 |  | met |
-| Nets rerouted (release 1.3 goal) | <= 80 |  | 45 |  | met |
-| Masks changed (release 1.3) | none above M5 and V4 |  | M2 to M5, V1 to V4 | all (new masks) | met |
-| Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.55 to +1.08 ps, hold -0.65 to +1.00 ps | met |
-| Timing model against flat timing, functional FF | the same | setup -1.54 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -0.56 to +0.64 ps, hold -0.52 to +0.45 ps | met |
-| Timing model against flat timing, scan shift SS | the same | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.79 to +1.08 ps, hold -0.66 to +1.00 ps | met |
-| Timing model against flat timing, scan shift FF | the same | setup -1.72 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -1.75 to +0.62 ps, hold -0.52 to +0.46 ps | met |
-| Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,660; capacitance up to 0.78 fF on 2,339 nets beside the new wires, equal on all with the changed wires taken out |  |  | resistance met; capacitance differs by the new wires' coupling alone |
-| Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 232.81 ps (sign-off 232.83 ps) | 232.75 ps |  | met |
-| Outline, ports, pin shapes and pin order against revision A (release 1.5) | unchanged | | | unchanged ([frozen] 4 of 4) | met |
-| Abstract against revision A: size, pins, supply pins, obstructions (release 1.5) | equal | | | equal | met |
-| Mean clk arrival against revision A, hand-off at SS and FF (release 1.5) | within 5 ps of 232.8 and 140.4 ps | 232.8 ps, 140.4 ps | | 232.60 ps, 139.60 ps (sign-off 232.59, 139.56 ps) | met |
-| Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | 70,496 | over, see below |
+| Target | Limit | Revision A | Revision B | 1.2 GHz grade | Derivative (ring2) | State |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS with 5% OCV, clk 909 ps (grade 833 ps) | >= 0 | +44.4 ps | +44.4 ps | +18.6 ps | +36.5 ps | met |
+| Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | +29.2 ps SS, +10.1 ps FF | +21.9 ps SS, +10.5 ps FF | met |
+| Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | +653.3 ps, +10.1 ps | +734.2 ps, +10.5 ps | met |
+| SLVT share of cells | <= 25% | 6.04% | 6.04% | 6.59% | 5.35% | met |
+| clk insertion delay, latest register (see below) | <= 350 ps | 238.8 ps SS, 146.7 ps FF | 238.8 ps SS, 146.7 ps FF | 273.9 ps SS, 161.7 ps FF | 238.8 ps SS, 152.0 ps FF | met |
+| Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | 2.53% VDD, 2.14% VSS | 2.69% VDD, 2.31% VSS | 2.08% VDD, 2.42% VSS | met |
+| Shapes on reserved M6/M7 tracks | 0 | 0 | 0 | 0 | 0 | met |
+| Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | the same | 50.5 um, all within 0.16 um of a pin | 33.6 um, all within 0.11 um of a pin | met |
+| Padding on pin-dense cells | one site each side | 41,582 cells, none without | the same | 41,629 cells, none without | 41,750 cells, none without | met |
+| Router violations and DRC | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
+| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | 32,000 | 32,000 | 32,000 | met |
+| Mutants caught | 85% all, 70% control | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | met |
+| Line and branch coverage | 90% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | met |
+| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | the same | 33,004 um2, the same outline | 33,004 um2, the same outline | met |
+| Start utilization (grade: at most 53%; derivative: at most 51%) | 50% | 49.94% | the same | 50.09% | 49.92% | met |
+| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | 36 complete, 19 cells of 4 groups used; worst 44.4 um to a complete group | 40 groups of 19 cells, worst 19.0 um | 56 groups of 19 cells, worst 19.0 um | met in A, the grade and the derivative; B reported |
+| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | the same | 60.0%, 8,549 um2, about 135 pF (estimate) | 60.0%, 8,825 um2, about 140 pF (estimate) | met |
+| Cell area (release 1.1 goal, also the derivative's; grade goal <= 11,700 um2) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | 11,162 um2 | 11,105 um2 | met |
+| Power on the workload (release 1.1 goal; grade goal <= 99.5 mW; derivative goal <= 71.4 mW) | < 89.5 mW | 88.707 mW, estimate | 88.709 mW, estimate | 94.30 mW at 1.2 GHz, estimate | 69.49 mW, estimate | met |
+| Placed instances (release 1.1 goal, also the derivative's; grade goal <= 74,000) | <= 70,000 | 68,963 with 760 spares | 68,963 | 70,496 with 760 spares | 69,642 with 1,064 spares | met |
+| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 | 83 of 2,421 | 66 of 2,507 | 65 of 2,833 | met |
+| Cells added, removed, moved, resized (release 1.3 goal) | 0 |  | 0, 0, 0, 0 |  |  | met |
+| Nets rerouted (release 1.3 goal) | <= 80 |  | 45 |  |  | met |
+| Masks changed (release 1.3) | none above M5 and V4 |  | M2 to M5, V1 to V4 | all (new masks) | all (new masks) | met |
+| Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.55 to +1.08 ps, hold -0.65 to +1.00 ps | setup -0.43 to +1.02 ps, hold -0.51 to +1.03 ps | met |
+| Timing model against flat timing, functional FF | the same | setup -1.54 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -0.56 to +0.64 ps, hold -0.52 to +0.45 ps | setup -0.49 to +0.51 ps, hold -0.36 to +0.52 ps | met |
+| Timing model against flat timing, scan shift SS | the same | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.79 to +1.08 ps, hold -0.66 to +1.00 ps | setup -0.86 to +1.02 ps, hold -0.51 to +1.03 ps | met |
+| Timing model against flat timing, scan shift FF | the same | setup -1.72 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -1.75 to +0.62 ps, hold -0.52 to +0.46 ps | setup -1.71 to +0.51 ps, hold -0.36 to +0.52 ps | met |
+| Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,660; capacitance up to 0.78 fF on 2,339 nets beside the new wires, equal on all with the changed wires taken out |  |  |  | resistance met; capacitance differs by the new wires' coupling alone |
+| Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 232.81 ps (sign-off 232.83 ps) | 232.75 ps |  |  | met |
+| Outline, ports, pin shapes and pin order against revision A (release 1.5) | unchanged |  |  | unchanged ([frozen] 4 of 4) | unchanged ([frozen] 4 of 4) | met |
+| Abstract against revision A: size, pins, supply pins, obstructions (release 1.5) | equal |  |  | equal | equal | met |
+| Mean clk arrival against revision A, hand-off at SS and FF (release 1.5) | within 5 ps of 232.8 and 140.4 ps | 232.8 ps, 140.4 ps |  | 232.60 ps, 139.60 ps (sign-off 232.59, 139.56 ps) | 230.50 ps, 141.69 ps (sign-off 230.51, 141.66 ps) | met |
+| Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | 70,496 | 69,642 | over, see below |
 
 The timing model rows give the model's slack minus flat timing's, over every port and both
 load variants of the comparison; a positive figure is optimism.
@@ -69,24 +74,108 @@ midway between the early and late arrival, so without the 5% derates. The integr
 
 ## Status
 
-All three levels are signed off. `make signoff` at commit ce2eb97 (run signoff-twelfth) rebuilt
-revision A from an empty build folder to GDS with its hand-off views and own checks and ended in
-SIGNOFF PASS with 28 checks passed; made revision B by the ECO stage and ended in SIGNOFF PASS for
-`signoff/gaeta_ser_eco.toml` with 29 checks passed, its [frozen] table and its eleven goals among
-them; then built the 1.2 GHz grade, checked its footprint against revision A's hand-off, passed
-every own check on it and ended in SIGNOFF PASS for `signoff/gaeta_ser_fast.toml` with 29 checks
-passed, its [frozen] table of ports, pins, pin order and outline and its six goals among them.
-`signoff/pending` is empty. Revision A's and B's sign-off figures equal those of runs
-signoff-eleventh and signoff-tenth: their layouts are as released in 1.3. The RTL was frozen in
-commit 3c86ee1 and changed after it only in the splice, twice, each for a failing bench case (run
-bench-splice). Revision B and the grade change no file of revision A's RTL, bench or model: their
-changes are the patches in `eco/`.
+Revision A, revision B and the 1.2 GHz grade are signed off. `make signoff` at commit ce2eb97 (run
+signoff-twelfth) rebuilt revision A from an empty build folder to GDS with its hand-off views and
+own checks and ended in SIGNOFF PASS with 28 checks passed; made revision B by the ECO stage and
+ended in SIGNOFF PASS for `signoff/gaeta_ser_eco.toml` with 29 checks passed, its [frozen] table and
+its eleven goals among them; then built the 1.2 GHz grade, checked its footprint against revision
+A's hand-off, passed every own check on it and ended in SIGNOFF PASS for
+`signoff/gaeta_ser_fast.toml` with 29 checks passed, its [frozen] table of ports, pins, pin order
+and outline and its six goals among them. `signoff/pending` is empty. Revision A's and B's sign-off
+figures equal those of runs signoff-eleventh and signoff-tenth: their layouts are as released in
+1.3.
+
+The derivative with two ring RAMs is signed off as well. `make signoff` at commit b82008d (run
+signoff-thirteenth) built revision A's layout first and then, side by side, revision A's hand-off,
+own checks and sign-off, revision B, the grade and the derivative. It ended in SIGNOFF PASS for all
+four configurations: revision A with 28 checks passed, revision B, the grade and the derivative with
+29 each. For the derivative that is its layout, hand-off views, footprint check against revision A's
+hand-off and every own check, and `signoff/gaeta_ser_ring2.toml` with its [frozen] table of ports,
+pins, pin order and outline against revision A's routed DEF and its six goals. Revision A's, B's
+and the grade's routed DEFs in that run are byte for byte those of run signoff-twelfth, so their
+figures are unchanged. The run took 123.0 minutes.
+
+The RTL was frozen in commit 3c86ee1 and changed after it only in the splice, twice, each for a
+failing bench case (run bench-splice). Revision B, the grade and the derivative change no file of
+revision A's RTL, bench or model: their changes are the patches in `eco/` and, for the
+derivative's ring, in `ring2/`.
 
 The documents are the [Gaeta-SER specification](doc/spec.rst), the
 [Gaeta-SER interface](doc/interface.rst) with the ports and registers, the
 [design review](doc/design_review.rst) with its findings and tests, and the
 [integration notes](doc/integration.rst) for the chip team. Runs are listed in
 [runs/README.rst](runs/README.rst).
+
+## Release 1.6 (the derivative with two ring RAMs)
+
+Version 1.6 is the commit that run release-1.6 names. It adds `gaeta_ser_ring2`, the block with each ring bank in
+one `fakeram7_256x256` in place of four `fakeram_256x64`, implemented again for `clk` at 909 ps in
+revision A's footprint for the next accelerator. Its design and flow are those of commit b82008d
+(run signoff-thirteenth); the commits after it add the run records, the documents and the tools
+list. The sign-off command with its release bars on the release commit, for all four configurations
+on the signoff-thirteenth build, is run release-1.6. The settings of revisions A and B and of
+the grade are as in 1.5, and their clock tree DEFs came out byte for byte as released when rebuilt
+with the clock tree stage's proof (run restitch-proof), so the table above keeps their figures of
+run signoff-twelfth. What changed:
+
+- `signoff/gaeta_ser_ring2.toml` signs off the derivative: the locked limits of
+  `signoff/gaeta_ser_ring2.limits.toml` (revision A's, with 12 mW for each wide ring RAM in the IR
+  analysis), the derivative's sources with revision B's bench
+  (`signoff/gaeta_ser_ring2.design.json`), both modes' constraints at 909 ps with the derate on the
+  wide RAM (`constraints/gaeta_ser_ring2_*.sdc`), a [frozen] table of ports, pin shapes, pin order
+  and outline against revision A's routed DEF, and its own goals: at most 71.4 mW on the workload,
+  11,200 um2 of cells and 70,000 placed instances. The narrow RAMs' models moved to
+  `signoff/gaeta_ser.macros.toml`, which the other three configurations include.
+- `ring2/` holds the ring patch (`ring2/ring.patch`, one RAM instance in each bank), the wide RAM's
+  wrapper `ser_ram_256x256` and our behavioural model of it. Make copies revision B's patched
+  sources to `build/ring2/src` and applies the patch and the wide RAM's files there
+  (`make VARIANT=ring2 ring2-src`), so `rtl/`, `tb/`, `model/` and `eco/` stay as released.
+- `make VARIANT=ring2` builds the derivative in `build/ring2` with the same stages. `VARIANT` takes
+  the place of release 1.5's `GRADE`, so the grade is now `make VARIANT=fast`. Every setting of the
+  derivative that differs is in `flow/ring2.mk` with its reason: its sources, constraints, RAM views
+  and models, revision A's pins, the ring pair's channel (18 um) and mouth (62% of the core width),
+  the spare grid, the candidate trees and root trim aimed at revision A's mean clk arrival, the
+  regions of the congestion map, and the bounds of the own checks (start utilization at most 51%,
+  placed instances at most 70,000).
+- The floorplan places the ring by the RAM masters that it finds: `flow/ring_row.tcl` the eight
+  narrow RAMs of revision A and the grade as before, and `flow/ring_pair.tcl` the derivative's two
+  wide RAMs, bank 0 turned R180 and bank 1 mirrored MX level on the north edge around the channel,
+  with the prefix RAMs at its mouth. `make VARIANT=ring2 check-floorplan` holds the pair, the
+  channel and the prefix RAMs to their plan, and `make test` sees it fail on a wrong orientation
+  and on a narrow channel.
+- The spare grid may span the whole core and move a point that falls on a RAM to the nearest end
+  of a row piece (`SPARE_GRID_SPAN`, `SPARE_SNAP`, with `SPARE_GRID_ROWS`). The derivative has 56
+  groups on 8 by 7 points, every logic cell within 19.0 um of one. Revision A's and the grade's
+  grids are unchanged (run ring2-closure).
+- The root trim may give the top levels of the tree SLVT buffers where a setting allows it
+  (`ARRIVAL_TRIM_LEVELS`). Every candidate tree of the derivative came late. An SLVT root, with
+  targets that allow for the derivative's larger fall from the tree to the routes, brings its
+  hand-off arrival to 2.30 ps early at SS and 1.29 ps late at FF (run ring2-closure).
+- `make VARIANT=ring2 ring2-lockstep` simulates revision B's tile and the derivative side by side
+  from the same random traffic, register accesses and resets, and compares every output, the two
+  rings' outputs and the RAM images in every cycle. It passes over 601,611 cycles, and `make test`
+  sees it fail on two slices swapped on both sides (RAM image only) and on the write side alone.
+- `make congestion-map` maps the routing demand of the first global route against track capacity
+  per gcell and layer, for the regions that a setting names (the derivative's channel and its
+  mouth), with a picture (run ring2-trial).
+- `make equiv-cts` proves the clock tree stage's netlist, after the chain restitch, equal to the
+  RTL. Global routing waits for its pass at every level that builds a tree, so a restitch fault
+  stops the build before routing (run restitch-proof).
+- `make signoff` builds revision A's layout first and then runs four lanes side by side: revision
+  A's hand-off, own checks and sign-off; revision B's ECO; the grade; and the derivative. The lanes
+  of the grade and the derivative check their footprint once revision A's hand-off is written. The
+  sign-off command still runs one configuration at a time, and each hand-off runs four timing
+  sessions at a time.
+- CI also runs the derivative's sources' sign-off checks, the lock-step simulation, its flow
+  through placement, the equivalence of its placed netlist with its RTL, its early sign-off and its
+  floorplan check.
+
+The derivative's routed block below uses the colours of the first picture. The two ring RAMs stand
+on the north edge on either side of the 18 um channel, which holds the ring's registers, with the
+prefix RAMs at its mouth. The packer lies west of the pair and the splice east of it, so the north
+edge beside the RAMs now carries logic.
+
+![Routed layout of the derivative with two ring RAMs, cells coloured by unit](runs/ring2-routed.png)
 
 ## Release 1.5 (the 1.2 GHz grade)
 
@@ -202,18 +291,24 @@ flagged, and STATE bits 7:4, REVISION, which read 1 (revision A reads 0 there). 
 
 ![Used spares and the new wires of revision B](runs/spares-used.png)
 
-Version 1.5 is commit 119b52c, with the figures of run signoff-twelfth and its design of commit
-ce2eb97. Version 1.4 is commit 38c5c28, with the figures of run signoff-eleventh and its design of
-commit 1717942. Version 1.3 is commit 96adbd7, with the figures of run signoff-tenth and its design of commit
-4174a3b. Version 1.2 is commit 232bcef, with the figures of run signoff-ninth and its design of commit
-df7fbf1. Version 1.1 is commit 645a02f (run signoff-eighth, design of 9354d6e) and version 1.0
-is commit 5f71c94 (run signoff-seventh). To rebuild any of them, check out its commit and run
-`make signoff` from an empty build folder. From 1.3 on, that run builds revision A and then
-revision B; from 1.4 on it also compares each timing model with flat timing; from 1.5 on it builds
-the 1.2 GHz grade after them.
+Version 1.6 is the commit that run release-1.6 names, with the derivative's figures of run signoff-thirteenth and
+its design of commit b82008d. Version 1.5 is commit 119b52c, with the figures of run signoff-twelfth
+and its design of commit ce2eb97. Version 1.4 is commit 38c5c28, with the figures of run
+signoff-eleventh and its design of commit 1717942. Version 1.3 is commit 96adbd7, with the figures
+of run signoff-tenth and its design of commit 4174a3b. Version 1.2 is commit 232bcef, with the
+figures of run signoff-ninth and its design of commit df7fbf1. Version 1.1 is commit 645a02f (run
+signoff-eighth, design of 9354d6e) and version 1.0 is commit 5f71c94 (run signoff-seventh). To
+rebuild any of them, check out its commit and run `make signoff` from an empty build folder. From
+1.3 on, that run builds revision A and then revision B; from 1.4 on it also compares each timing
+model with flat timing; from 1.5 on it builds the 1.2 GHz grade after them; from 1.6 on it builds
+revision A's layout and then revision A's hand-off, revision B, the grade and the derivative side by
+side. A single level of a release is built with that release's own commands: the grade is
+`make GRADE=fast` in 1.5 and `make VARIANT=fast` from 1.6 on, and the derivative is
+`make VARIANT=ring2`.
 
 `make handoff` (and `make signoff`) puts the hand-off views in `build/handoff/` (revision B's in
-`build/eco/handoff/`, the grade's in `build/fast/handoff/`): the signed-off
+`build/eco/handoff/`, the grade's in `build/fast/handoff/` and the derivative's in
+`build/ring2/handoff/`): the signed-off
 GDS, the LEF abstract with the reserved tracks open, Liberty timing models for each mode and
 corner, the pin order, the routed netlist with and without physical cells, SPEF at SS and FF,
 stand-alone SDC for each mode and corner, the scan chain description and the list of spare cells.
@@ -232,12 +327,12 @@ are estimates.
   `u_level_track.e1_steps` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles without a
   difference. They are sums of many small terms that synthesis builds as adder trees of another
   shape, and the comparison left them undecided within its conflict limit. This held in 1.0,
-  1.1 and 1.2 too, and holds for revision B (15 of 44,766).
+  1.1 and 1.2 too, and holds for revision B (15 of 44,766) and the derivative (15 of 44,700).
 - The IR figure rests on bumps every 40 um with 16 um pads, which the chip must provide. Fed from
   a single point a bump, the grid's drop reads about 4% (run ir-bumps).
-- Both RAM types have a typical timing view only, derated by 10%, and no layout, so every
-  figure through a RAM is an estimate and the GDS holds them as empty cells. Their 50 ps hold
-  time takes about 810 of the block's hold cells.
+- Every RAM type, the derivative's wide ring RAM too, has a typical timing view only, derated by
+  10%, and no layout, so every figure through a RAM is an estimate and the GDS holds them as empty
+  cells. Their 50 ps hold time takes about 810 of revision A's hold cells.
 - The stream input ports' minimum delay of 0 against a capture clock with the late derate and no
   shared clock path takes about 970 hold cells in front of the ingest registers.
 - The deck checks a fifth of the die's 10 um windows in each run. The grid's stack pads, which
@@ -307,12 +402,37 @@ are estimates.
   fall from that point to sign-off differs by a few ps between trees, so the result is known only
   from the hand-off's footprint check (0.20 and 0.80 ps from revision A's in run signoff-twelfth).
   The candidate trees add about a minute and a half to the grade's layout with four side by side.
-- No check holds the grade's hclk arrival to revision A's: it is 15 ps earlier at SS and 11 ps at
-  FF (integration notes, section 1.2 GHz grade).
-- CI proves only the placed netlist equal to the RTL, before the chain restitch of the clock tree
-  stage. A restitch fault that rewired functional loads on the grade was seen only by sign-off's
-  proof of the routed netlist (run fast-closure).
-- The grade's scan chains follow its own tree, so revision B's scan patterns do not fit it.
+- No check holds the hclk arrival of the grade or of the derivative to revision A's: the grade's
+  is 15 ps earlier at SS and 11 ps at FF, the derivative's 14.0 ps and 9.8 ps (integration notes,
+  sections 1.2 GHz grade and Derivative with two ring RAMs).
+- CI proves only the placed netlist equal to the RTL. The clock tree stage's netlist, after the
+  chain restitch, is proved before global routing in `make route`, `make gds` and `make signoff`,
+  which caught the grade's restitch fault on a rebuilt tree (run restitch-proof), but not in CI.
+  The repair after routing, the decap and the fill are covered only by sign-off's checks of the
+  routed netlist.
+- The scan chains of the grade and of the derivative follow their own trees, so revision B's scan
+  patterns fit neither.
+- The derivative's placed instances are 69,642, 358 under its goal of 70,000. Its hold buffers
+  changed by 525 between two placements that differed only in the spare grid (run ring2-closure),
+  so a small change of the floorplan or of the hold margin can cross the goal.
+- The derivative's mean clk arrival at SS is 2.30 ps early of revision A's against the 5 ps bar
+  (1.29 ps late at FF). Every candidate tree came late, and the trim reached the figure with SLVT
+  buffers at the root and with targets that add the derivative's own fall from the tree to the
+  routes, measured on two earlier layouts (12.8 and 14.3 ps at SS, against 10.3 ps for revision A).
+  That fall moved by 1.5 ps between those layouts, so a change of the placement can move the
+  arrival by as much, and only the hand-off's footprint check shows the result.
+- The derivative's port registers spread wider around the mean clk arrival than revision A's: in
+  sign-off's clock check the farthest is 17.2 ps early at FF (a lane register) and 11.7 ps at SS,
+  against 8.6 ps in revision A, within the check's bar of 45.5 ps.
+- The derivative's power rests on the kit's view of the wide RAM, which gives it the clock energy
+  and leakage of the 64-bit RAM. Its two ring RAMs draw 6.45 mW on the workload against 24.94 mW
+  for revision B's eight, and a RAM four times as wide can be expected to draw more on each access
+  than its view says. The power goal of 71.4 mW rests on the same view, and so does the IR
+  analysis's 12 mW for each wide RAM, which is four narrow RAMs' assumed power rather than a figure
+  of the RAM.
+- The wide RAM has 523 pins on one edge at a 0.144 um pitch. In the trial's global route the
+  tightest area of the block lay in the channel beside bank 1's pin edge, at 104% of what detailed
+  routing can fill (run ring2-trial), so a metal-only fix there has few free tracks.
 
 ## Building and testing
 
@@ -325,7 +445,11 @@ early sign-off of the placed layout, the floorplan and scan check and the scan s
 For the 1.2 GHz grade it runs the sign-off command's lock, design and bench checks of
 `signoff/gaeta_ser_fast.toml`, the grade's flow through placement with its checks, the
 equivalence proof of its placed netlist against revision B's RTL, its early sign-off and its
-floorplan check. `.ci/run` installs what the run needs and calls `make ci`.
+floorplan check. For the derivative with two ring RAMs it runs the sign-off command's lock, design
+and bench checks of `signoff/gaeta_ser_ring2.toml`, the lock-step simulation against revision B,
+the derivative's flow through placement with its checks, the equivalence proof of its placed
+netlist against its RTL, its early sign-off and its floorplan check. `.ci/run` installs what the
+run needs and calls `make ci`.
 
 | Target | What it does |
 |---|---|
@@ -334,8 +458,9 @@ floorplan check. `.ci/run` installs what the run needs and calls `make ci`.
 | `make check-pdn` | stack pads on M8 against their own net's straps, from the grid database |
 | `make place` | global placement, scan stitch, repair, spare gates and detailed placement |
 | `make check-place` | constraints, timed endpoints, legal placement and supplies, in each mode |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops, layers |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops, layers; with `VARIANT=ring2` also the ring pair, its channel and the prefix RAMs |
 | `make equiv` | equivalence of the placed netlist with the RTL |
+| `make equiv-cts` | equivalence of the clock tree stage's netlist with the RTL, which global routing waits for |
 | `make cts`, `make route`, `make gds` | clock tree with the scan chains stitched again in tree order, decap, routing and the GDS |
 | `make rule-report` | the manufacturability rule report on the routed database |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back and each timing model compared with flat timing |
@@ -350,17 +475,21 @@ floorplan check. `.ci/run` installs what the run needs and calls `make ci`.
 | `make eco-spef` | the two revisions' hand-off SPEF and clock arrivals compared |
 | `make eco-masks`, `make eco-picture` | the masks that revision B changes, and a picture of the used spares and new wires |
 | `make path-classes` | the worst setup paths of each class and of every port on a saved stage (`PATH_DB`, `PATH_STAGE`) |
-| `make check-footprint` | with `GRADE=fast`, the grade's abstract and mean clk arrival at SS and FF against revision A's hand-off |
-| `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for revision A, revision B and the 1.2 GHz grade |
+| `make check-footprint` | with `VARIANT=fast` or `VARIANT=ring2`, the level's abstract and mean clk arrival at SS and FF against revision A's hand-off |
+| `make ring2-lockstep` | with `VARIANT=ring2`, revision B's tile and the derivative simulated side by side from the same inputs, outputs and RAM images compared in every cycle |
+| `make congestion-map` | routing demand against track capacity per gcell and layer from a first global route of the clock tree stage, for the regions that `CONGESTION_REGIONS` names, with a picture |
+| `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for revision A, revision B, the 1.2 GHz grade and the derivative |
 | `make test` | the Python tests |
 | `make ci` | the CI sequence |
 
 `build/` holds every result and is not committed. A stage reruns only when the content of its
-inputs changes. `make GRADE=fast TARGET` runs any of the layout, hand-off and check targets for the
-1.2 GHz grade in `build/fast`, with the settings of `flow/fast.mk`; the grade reads revision A's
-floorplan for its pins, so revision A's floorplan is built first. The hand-off, rule report and own-check targets read revision A unless `FINAL`,
-`CHAIN_LIST`, `ROUTE_REPORT`, `SPARE_FIX` and `HANDOFF` name revision B's folders under
-`build/eco`, as `make signoff` does.
+inputs changes. `make VARIANT=fast TARGET` runs any of the layout, hand-off and check targets for
+the 1.2 GHz grade in `build/fast`, with the settings of `flow/fast.mk`, and `make VARIANT=ring2
+TARGET` for the derivative in `build/ring2`, with those of `flow/ring2.mk`. Both read revision A's
+floorplan for their pins, so revision A's floorplan is built first. Without a variant, the
+hand-off, rule report and own-check targets read revision A unless `FINAL`, `CHAIN_LIST`,
+`ROUTE_REPORT`, `SPARE_FIX` and `HANDOFF` name revision B's folders under `build/eco`, as
+`make signoff` does.
 
 ## Tools
 
