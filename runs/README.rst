@@ -379,3 +379,13 @@ decap and fill.
      - 0
      - A, B and the grade as in signoff-twelfth; derivative 69,642 cells, 11,105 um2, 69.49 mW, clk arrival 2.30 ps early (SS) and 1.29 ps late (FF) of revision A's
      - `signoff-thirteenth.rst <signoff-thirteenth.rst>`_
+   * - release-1.6
+     - 8857c06
+     - sign-off with the release bars on revision A, revision B, the grade and the derivative, on the signoff-thirteenth build
+     - +44.4 (A, B), +18.6 (grade), +36.5 (derivative)
+     - 0
+     - +8.4 FF (A, B), +10.1 FF (grade), +10.5 FF (derivative)
+     - none short
+     - 0
+     - as in signoff-thirteenth
+     - `release-1.6.rst <release-1.6.rst>`_

@@ -108,15 +108,16 @@ The documents are the [Gaeta-SER specification](doc/spec.rst), the
 
 ## Release 1.6 (the derivative with two ring RAMs)
 
-Version 1.6 is the commit that run release-1.6 names. It adds `gaeta_ser_ring2`, the block with each ring bank in
-one `fakeram7_256x256` in place of four `fakeram_256x64`, implemented again for `clk` at 909 ps in
+Version 1.6 is commit 8857c06. It adds `gaeta_ser_ring2`, the block with each ring bank in one
+`fakeram7_256x256` in place of four `fakeram_256x64`, implemented again for `clk` at 909 ps in
 revision A's footprint for the next accelerator. Its design and flow are those of commit b82008d
 (run signoff-thirteenth); the commits after it add the run records, the documents and the tools
 list. The sign-off command with its release bars on the release commit, for all four configurations
-on the signoff-thirteenth build, is run release-1.6. The settings of revisions A and B and of
-the grade are as in 1.5, and their clock tree DEFs came out byte for byte as released when rebuilt
-with the clock tree stage's proof (run restitch-proof), so the table above keeps their figures of
-run signoff-twelfth. What changed:
+on the signoff-thirteenth build, is run release-1.6: SIGNOFF PASS with 29 checks passed for revision
+A and 30 for each of the others, each record check within its bars. The settings of revisions A and
+B and of the grade are as in 1.5, and their clock tree DEFs came out byte for byte as released when
+rebuilt with the clock tree stage's proof (run restitch-proof), so the table above keeps their
+figures of run signoff-twelfth. What changed:
 
 - `signoff/gaeta_ser_ring2.toml` signs off the derivative: the locked limits of
   `signoff/gaeta_ser_ring2.limits.toml` (revision A's, with 12 mW for each wide ring RAM in the IR
@@ -291,7 +292,7 @@ flagged, and STATE bits 7:4, REVISION, which read 1 (revision A reads 0 there). 
 
 ![Used spares and the new wires of revision B](runs/spares-used.png)
 
-Version 1.6 is the commit that run release-1.6 names, with the derivative's figures of run signoff-thirteenth and
+Version 1.6 is commit 8857c06, with the derivative's figures of run signoff-thirteenth and
 its design of commit b82008d. Version 1.5 is commit 119b52c, with the figures of run signoff-twelfth
 and its design of commit ce2eb97. Version 1.4 is commit 38c5c28, with the figures of run
 signoff-eleventh and its design of commit 1717942. Version 1.3 is commit 96adbd7, with the figures
