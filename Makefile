@@ -2,8 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-# Build folder: VARIANT=fast builds the 1.2 GHz grade and VARIANT=ring2 the derivative with two ring
-# RAMs, each in its own folder with the settings of flow/VARIANT.mk
+# Build folder: VARIANT=fast builds the 1.2 GHz grade, VARIANT=ring2 the derivative with two ring RAMs
+# and VARIANT=lanes8 the eight-lane derivative, each in its own folder with the settings of flow/VARIANT.mk
 VARIANT ?=
 BUILD := build$(if $(VARIANT),/$(VARIANT))
 
@@ -25,7 +25,12 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include eco/eco.mk
--include ring2/ring2.mk
+ifeq ($(VARIANT),ring2)
+include ring2/ring2.mk
+endif
+ifeq ($(VARIANT),lanes8)
+include lanes8/lanes8.mk
+endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC ?= constraints/gaeta_ser_func.sdc
