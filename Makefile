@@ -252,17 +252,19 @@ check-chains: $(FINAL)/gaeta_ser.v
 	python3 scripts/own_checks.py chains --netlist $(FINAL)/gaeta_ser.v --chains $(CHAIN_LIST) $(if $(SPARE_FIX),--fix $(SPARE_FIX)) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --clock-ports clk=0-13 --clock-ports hclk=14-15
 
-# Footprint of a speed grade against revision A's hand-off: the abstract's outline, pins, supply pins
-# and obstruction layers, and the mean clk arrival at SS and FF
+# Footprint of a level against revision A's hand-off: the abstract's outline, pins, supply pins and
+# obstruction layers, and the mean clk arrival at SS and FF. FOOTPRINT_LEVEL names the level in the messages.
 REFERENCE_HANDOFF ?= build/handoff
 .PHONY: check-footprint check-footprint-lef check-footprint-arrival
 check-footprint: check-footprint-lef check-footprint-arrival
 
 check-footprint-lef: $(HANDOFF)/gaeta_ser.lef
-	python3 scripts/footprint.py lef --reference $(REFERENCE_HANDOFF)/gaeta_ser.lef --grade $(HANDOFF)/gaeta_ser.lef
+	python3 scripts/footprint.py lef $(if $(FOOTPRINT_LEVEL),--level $(FOOTPRINT_LEVEL)) \
+	  --reference $(REFERENCE_HANDOFF)/gaeta_ser.lef --abstract $(HANDOFF)/gaeta_ser.lef
 
 check-footprint-arrival: $(HANDOFF)/gaeta_ser_func_ss.sdc $(HANDOFF)/gaeta_ser_func_ff.sdc
-	python3 scripts/footprint.py arrival --sdc $(HANDOFF)/gaeta_ser_func_ss.sdc clk=$(CLOCK_ARRIVAL_SS) \
+	python3 scripts/footprint.py arrival $(if $(FOOTPRINT_LEVEL),--level $(FOOTPRINT_LEVEL)) \
+	  --sdc $(HANDOFF)/gaeta_ser_func_ss.sdc clk=$(CLOCK_ARRIVAL_SS) \
 	  --sdc $(HANDOFF)/gaeta_ser_func_ff.sdc clk=$(CLOCK_ARRIVAL_FF) --bar $(CLOCK_ARRIVAL_BAR)
 
 # Whole sign-off from a clean build folder: the layout to GDS, the own checks and the sign-off command

@@ -345,12 +345,19 @@ worked and hold. W1 and W2 are the faults shown.
        also leave the channel, 1,024 data nets and 1,305 nets in all.
      - High
      - The bank and bypass multiplexer stands in the channel at its mouth, so 256 nets go in and
-       256 come out, about 540 with control. The width is the largest of the track need at 60% use
-       (14.9 um), a tapped row between the halos (16.2 um) and the row area of the channel's cells
-       (17.2 um), which gives 18 um. The RAM's pin count is corrected to 523 signal pins, not 525.
+       256 come out, about 540 with control. The width is the largest of the track need of those
+       540 nets at 60% use (14.9 um), a tapped row between the halos (16.2 um) and the row area of
+       the channel's cells (17.2 um), which gives 18 um. The 540 nets hold at the mouth only. Both
+       banks' read data and both write registers still run down the channel's lower part to the
+       multiplexer beside the packer's line, about 1,300 nets, which need 1,300 / (0.6 x 60.3) =
+       36 um. The RAM's pin count is corrected to 523 signal pins, not 525.
      - The floorplan check, ``scripts/check_floorplan.py`` (the channel at its planned width and
        wide enough for a tapped row), and the derivative's trial placement and global route with
-       the congestion map of the channel and its mouth, in run ring2-trial
+       the congestion map of the channel and its mouth, in run ring2-trial. In the routed layout of
+       run signoff-thirteenth the placer spread the multiplexer and the registers along the channel
+       and the lines leave over the RAMs, so 104 nets reach below the RAMs and at most 534 cross the
+       channel, 14.8 um at 60% use. The router had no overflow, and the congestion map shows 58.5%
+       of M3 in the channel (run ring2-closure).
    * - W2
      - Revision B's power goal no longer checks the derivative. Each RAM's typical view gives
        2 x 1.345 pJ a cycle (2.96 mW at 1.1 GHz) and 0.129 mW of leakage whatever its size, so six

@@ -821,8 +821,9 @@ end, toward the logic. The packer writes the ring and the splice reads it, so th
 faces the place where one ends and the other begins, which in revision A's routed layout is at about
 62% of the core width from the west (``RING_MOUTH``). The channel holds the bank registers and the
 hold buffers on the RAM inputs, and the bank and bypass multiplexer stands at its mouth. Only the
-packer's 256-bit line then goes in and one 256-bit read line comes out, about 540 nets with the
-control. The standard cells are left to the placer as elsewhere, and the channel is sized for them.
+packer's 256-bit line then goes in at the mouth and one 256-bit read line comes out of it, about 540
+nets with the control, though more run along the channel above it (section Width of the channel).
+The standard cells are left to the placer as elsewhere, and the channel is sized for them.
 
 ``flow/ring_pair.tcl`` finds the RAMs by master and places them. In die coordinates:
 
@@ -857,11 +858,11 @@ the derivative's bound of 51% (run ring2-trial).
 Width of the channel
 ~~~~~~~~~~~~~~~~~~~~
 
-The channel must be as wide as the largest of three needs: the tracks of the nets through its mouth,
+The channel must be as wide as the largest of three needs: the tracks of the nets that run along it,
 a tapped row between the RAM halos, and the row area of its cells.
 
-We let the nets through the mouth take at most 60% of the vertical tracks on M3, M5 and M7. Every
-fourth M7 track is reserved, so M7 gives three tracks in four. With the kit's track pitches:
+We let those nets take at most 60% of the vertical tracks on M3, M5 and M7. Every fourth M7 track is
+reserved, so M7 gives three tracks in four. With the kit's track pitches:
 
 =====  ========  =========================
 Layer  Pitch     Vertical tracks per um
@@ -872,7 +873,13 @@ M7     0.064 um  11.7 (three quarters of 15.6)
 All              60.3
 =====  ========  =========================
 
-At 60% that is 36.2 nets per um, so the 540 nets need 540 / 36.2 = 14.9 um.
+At 60% that is 36.2 nets per um. The 18 um channel was chosen on the count of 540 nets through the
+mouth, which need 540 / 36.2 = 14.9 um. That count holds at the mouth but not in the channel's lower
+part above it. With the bank and bypass multiplexer at the mouth, both banks' read data (2 x 256
+nets from the upper half of the pin edges) and both write data registers, which the bypass reads
+(2 x 256), run down to it beside the packer's 256-bit line and the control, about 1,300 nets in the
+read return of ``ser_ring``. They need 1,300 / 36.2 = 36 um, twice the channel. Write registers at
+the mouth would still leave 1,024 data nets along the channel, 28 um.
 
 Row pieces shorter than 14 um beside a macro get no tap cells, and the flow leaves them out. With a
 halo of 1.08 um on each RAM the channel holds no row until it is 2 x 1.08 + 14 = 16.2 um wide.
@@ -895,19 +902,34 @@ That is 278 / 44.3 = 6.3 um of rows at full density. Revision A's cells fill 41.
 the RAMs (section Goals of the grade), and at that density the cells need 15.0 um of rows, 17.2 um
 with the two halos.
 
-=========================================  ========  =========================================
-Need                                       Width     Derivation
-=========================================  ========  =========================================
-Nets through the mouth, 60% of the tracks  14.9 um   540 / (0.6 x 60.3)
-Tapped row between the halos               16.2 um   2 x 1.08 + 14
-Row area of the channel's cells            17.2 um   278 / 44.3 / 0.418 + 2 x 1.08
-Channel (``RING_CHANNEL``)                 18 um     the largest, rounded up, 17.98 um on the
-                                                     site grid
-=========================================  ========  =========================================
+===================================================  ========  =========================================
+Need                                                 Width     Derivation
+===================================================  ========  =========================================
+Nets through the mouth, 60% of the tracks            14.9 um   540 / (0.6 x 60.3)
+Tapped row between the halos                         16.2 um   2 x 1.08 + 14
+Row area of the channel's cells                      17.2 um   278 / 44.3 / 0.418 + 2 x 1.08
+Channel (``RING_CHANNEL``)                           18 um     the largest of the three above, rounded
+                                                               up, 17.98 um on the site grid
+Nets along the lower part, multiplexer at the mouth  36 um     1,300 / (0.6 x 60.3), not counted when
+                                                               the width was chosen
+Most nets across the routed channel                  14.8 um   534 / (0.6 x 60.3), run
+                                                               signoff-thirteenth
+===================================================  ========  =========================================
 
 The row area is the roughest of the three estimates. The trial's placement shows where the cells
 went, and its global route is mapped for the channel and its mouth
 (``make VARIANT=ring2 congestion-map``).
+
+The routed layout differs from this plan (run ring2-closure, signed off in run
+signoff-thirteenth). The placer spread the ring's registers and its multiplexer along the whole
+channel beside the RAM pins, with part of the packer. The packer's line comes in over bank 0 and the
+read line leaves over bank 1 on M5 to M7, which the RAMs leave open. On the routed DEF, 602 nets
+have pins both inside the channel and outside it, and only 104 of them reach below the RAMs. The
+most nets that cross one horizontal line of the channel are 534, at y = 106.6 um between the write
+and the read pins (206 wires on M3, 216 on M5 and 120 on M7), and they need 534 / 36.2 = 14.8 um.
+The router had no overflow, and the congestion map shows 58.5% of M3 in use in the channel (run
+ring2-closure). The 18 um channel routed with the multiplexer beside the read pins. A floorplan
+that holds the multiplexer at the mouth would need about 36 um.
 
 Power and IR drop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

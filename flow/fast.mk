@@ -21,6 +21,7 @@ export CTS_BUFFERS := $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size
 CLOCK_ARRIVAL_SS := 232.8
 CLOCK_ARRIVAL_FF := 140.4
 CLOCK_ARRIVAL_BAR := 5
+FOOTPRINT_LEVEL := gaeta_ser_fast
 
 # Own checks of the grade's goals
 START_UTILIZATION_MAX := 53

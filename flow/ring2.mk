@@ -33,6 +33,7 @@ CONGESTION_REGIONS := channel:133.2,58.5,151.2,142.6 mouth:123.2,40.0,161.2,58.5
 CLOCK_ARRIVAL_SS := 232.8
 CLOCK_ARRIVAL_FF := 140.4
 CLOCK_ARRIVAL_BAR := 5
+FOOTPRINT_LEVEL := gaeta_ser_ring2
 
 # Spare gates
 # The ring pair leaves the top edge free beside it, so the grid spans the whole core. With 8 by 6 cells

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Footprint of a speed grade's hand-off held to the reference revision's: abstract and clock arrival."""
+"""Footprint of a level's hand-off held to the reference revision's: abstract and clock arrival."""
 
 import argparse
 import re
@@ -11,6 +11,7 @@ from pathlib import Path
 from clock_arrivals import arrivals
 
 FAULTS_SHOWN = 20
+UNNAMED_LEVEL = "the checked level"
 NUMBER = re.compile(r"^[-+]?(\d+\.?\d*|\.\d+)$")
 SHAPES = {"RECT", "POLYGON", "PATH", "VIA"}
 
@@ -214,60 +215,60 @@ def length_outside(intervals, others):
     return total
 
 
-def area_difference(reference, grade):
+def area_difference(reference, checked):
     """Area obstructed on one side only, each way, and the first slab where the two differ."""
-    edges = sorted({box[0] for box in reference + grade} | {box[2] for box in reference + grade})
-    only_reference = only_grade = Decimal(0)
+    edges = sorted({box[0] for box in reference + checked} | {box[2] for box in reference + checked})
+    only_reference = only_checked = Decimal(0)
     first = None
     for left, right in zip(edges, edges[1:]):
         columns = [merged((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
-                   for boxes in (reference, grade)]
+                   for boxes in (reference, checked)]
         missing = length_outside(columns[0], columns[1]) * (right - left)
         extra = length_outside(columns[1], columns[0]) * (right - left)
         if (missing or extra) and first is None:
             first = (left, right)
         only_reference += missing
-        only_grade += extra
-    return only_reference, only_grade, first
+        only_checked += extra
+    return only_reference, only_checked, first
 
 
-def compare_lef(reference, grade):
+def compare_lef(reference, checked, level):
     faults = []
 
     # Macro
-    if reference["name"] != grade["name"]:
-        faults.append(f"the macro is {reference['name']} in the reference and {grade['name']} in the grade")
-    if reference["units"] != grade["units"]:
-        faults.append(f"DATABASE MICRONS is {reference['units']} in the reference and {grade['units']} in the grade")
-    for keyword in sorted(set(reference["statements"]) | set(grade["statements"])):
+    if reference["name"] != checked["name"]:
+        faults.append(f"the macro is {reference['name']} in the reference and {checked['name']} in {level}")
+    if reference["units"] != checked["units"]:
+        faults.append(f"DATABASE MICRONS is {reference['units']} in the reference and {checked['units']} in {level}")
+    for keyword in sorted(set(reference["statements"]) | set(checked["statements"])):
         before = reference["statements"].get(keyword)
-        after = grade["statements"].get(keyword)
+        after = checked["statements"].get(keyword)
         if Counter(before or []) != Counter(after or []):
-            faults.append(f"{keyword} is {describe(before)} in the reference and {describe(after)} in the grade")
+            faults.append(f"{keyword} is {describe(before)} in the reference and {describe(after)} in {level}")
 
     # Pins
-    for name in sorted(set(reference["pins"]) - set(grade["pins"])):
+    for name in sorted(set(reference["pins"]) - set(checked["pins"])):
         faults.append(f"pin {name} is in the reference only")
-    for name in sorted(set(grade["pins"]) - set(reference["pins"])):
-        faults.append(f"pin {name} is in the grade only")
-    for name in sorted(set(reference["pins"]) & set(grade["pins"])):
+    for name in sorted(set(checked["pins"]) - set(reference["pins"])):
+        faults.append(f"pin {name} is in {level} only")
+    for name in sorted(set(reference["pins"]) & set(checked["pins"])):
         before = reference["pins"][name]
-        after = grade["pins"][name]
+        after = checked["pins"][name]
         for keyword in sorted(set(before["attributes"]) | set(after["attributes"])):
             old = before["attributes"].get(keyword)
             new = after["attributes"].get(keyword)
             if Counter(old or []) != Counter(new or []):
                 faults.append(f"pin {name} {keyword} is {describe(old)} in the reference and {describe(new)} "
-                              f"in the grade")
+                              f"in {level}")
         if before["ports"] != after["ports"]:
             old = all_shapes(before["ports"])
             new = all_shapes(after["ports"])
-            moved = [f"{shape_text(item)} in the {side} only" for item, side in
-                     [(item, "reference") for item in sorted(old - new, key=repr)] +
-                     [(item, "grade") for item in sorted(new - old, key=repr)]]
+            moved = [f"{shape_text(item)} in {side} only" for item, side in
+                     [(item, "the reference") for item in sorted(old - new, key=repr)] +
+                     [(item, level) for item in sorted(new - old, key=repr)]]
             if not moved:
                 moved = [f"{sum(before['ports'].values())} ports in the reference and "
-                         f"{sum(after['ports'].values())} in the grade, or a port CLASS differs"]
+                         f"{sum(after['ports'].values())} in {level}, or a port CLASS differs"]
             more = f" and {len(moved) - 2} more" if len(moved) > 2 else ""
             faults.append(f"pin {name}: {', '.join(moved[:2])}{more}")
 
@@ -275,14 +276,14 @@ def compare_lef(reference, grade):
     # The abstract obstructs every layer that the block uses over the whole block and leaves the reserved
     # feed-through tracks open. The open area is where the chip routes across, so it is compared by area
     # as well as by layer, and a different split of the same area into rectangles passes.
-    for layer in sorted(set(reference["obstructions"]) ^ set(grade["obstructions"])):
-        side = "reference" if layer in reference["obstructions"] else "grade"
-        faults.append(f"{layer} is obstructed in the {side} only")
-    for layer in sorted(set(reference["obstructions"]) & set(grade["obstructions"])):
-        missing, extra, first = area_difference(reference["obstructions"][layer], grade["obstructions"][layer])
+    for layer in sorted(set(reference["obstructions"]) ^ set(checked["obstructions"])):
+        side = "the reference" if layer in reference["obstructions"] else level
+        faults.append(f"{layer} is obstructed in {side} only")
+    for layer in sorted(set(reference["obstructions"]) & set(checked["obstructions"])):
+        missing, extra, first = area_difference(reference["obstructions"][layer], checked["obstructions"][layer])
         if first:
             faults.append(f"obstruction on {layer}: {text([missing.normalize()])} um2 in the reference only and "
-                          f"{text([extra.normalize()])} um2 in the grade only, first between x {text(first[:1])} "
+                          f"{text([extra.normalize()])} um2 in {level} only, first between x {text(first[:1])} "
                           f"and {text(first[1:])}")
     return faults
 
@@ -317,10 +318,10 @@ def summary(role, path, macro):
 
 def check_lef(args):
     reference = read_lef(args.reference)
-    grade = read_lef(args.grade)
+    checked = read_lef(args.abstract)
     print(summary("reference", args.reference, reference))
-    print(summary("grade", args.grade, grade))
-    return compare_lef(reference, grade), "the grade's abstract has the reference's footprint"
+    print(summary(args.level, args.abstract, checked))
+    return compare_lef(reference, checked, args.level), f"the abstract of {args.level} has the reference's footprint"
 
 
 def expectation(word):
@@ -348,24 +349,27 @@ def check_arrival(args):
                 faults.append(f"{path} names no {clock} arrival")
                 continue
             early, late, measured = found[clock]
-            print(f"figure: {path} {clock} early {early:.2f} late {late:.2f} mean {measured:.2f} ps, "
+            print(f"figure: {args.level} {path} {clock} early {early:.2f} late {late:.2f} mean {measured:.2f} ps, "
                   f"expected {mean:.2f} ps, off by {measured - mean:+.2f} ps")
             if abs(measured - mean) > args.bar:
                 faults.append(f"{path} {clock} mean arrival {measured:.2f} ps is {abs(measured - mean):.2f} ps "
                               f"from {mean:.2f} ps, over {args.bar:g} ps")
-    return faults, f"every mean clock arrival within {args.bar:g} ps of its figure"
+    return faults, f"every mean clock arrival of {args.level} within {args.bar:g} ps of its figure"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     checks = parser.add_subparsers(dest="check", required=True)
+    common = argparse.ArgumentParser(add_help=False)
+    common.add_argument("--level", default=UNNAMED_LEVEL, help="name of the checked level in the messages")
 
-    parser_lef = checks.add_parser("lef", help="abstract against the reference's abstract")
+    parser_lef = checks.add_parser("lef", parents=[common], help="abstract against the reference's abstract")
     parser_lef.add_argument("--reference", required=True, help="abstract of the reference revision")
-    parser_lef.add_argument("--grade", required=True, help="abstract of the speed grade")
+    parser_lef.add_argument("--abstract", required=True, help="abstract of the checked level")
     parser_lef.set_defaults(run=check_lef)
 
-    parser_arrival = checks.add_parser("arrival", help="mean clock arrival of stand-alone constraints")
+    parser_arrival = checks.add_parser("arrival", parents=[common],
+                                       help="mean clock arrival of stand-alone constraints")
     parser_arrival.add_argument("--sdc", nargs="+", action="append", required=True, metavar=("FILE", "CLOCK=MEAN"),
                                 help="stand-alone SDC of one corner and the mean arrival in ps of each clock")
     parser_arrival.add_argument("--bar", type=float, required=True, help="largest difference, ps")

@@ -19,8 +19,8 @@ def edited(tmp_path, name, edit):
     return path
 
 
-def lef(grade, reference=CASES / "reference.lef"):
-    return run("lef", "--reference", reference, "--grade", grade)
+def lef(abstract, reference=CASES / "reference.lef", level="gaeta_ser_ring2"):
+    return run("lef", "--level", level, "--reference", reference, "--abstract", abstract)
 
 
 def grade_with(tmp_path, old, new):
@@ -33,13 +33,28 @@ def test_same_footprint_in_another_order_passes():
     result = lef(CASES / "grade.lef")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "macro tiny 20.16 x 12.96 um, 4 signal pins, supply pins VDD, VSS, obstructions on 4 layers" in result.stdout
+    assert "figure: gaeta_ser_ring2 " in result.stdout
+    assert "PASS, the abstract of gaeta_ser_ring2 has the reference's footprint" in result.stdout
+
+
+def test_messages_name_the_level_given(tmp_path):
+    result = lef(grade_with(tmp_path, "SIZE 20.16 BY 12.96", "SIZE 20.16 BY 13.5"), level="gaeta_ser_fast")
+    assert result.returncode == 1
+    assert "SIZE is '20.16 BY 12.96' in the reference and '20.16 BY 13.5' in gaeta_ser_fast" in result.stdout
+    assert "in the grade" not in result.stdout
+
+
+def test_messages_without_a_level_name_the_checked_level():
+    result = run("lef", "--reference", CASES / "reference.lef", "--abstract", CASES / "grade.lef")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS, the abstract of the checked level has the reference's footprint" in result.stdout
 
 
 def test_moved_pin_fails(tmp_path):
     result = lef(grade_with(tmp_path, "RECT  0 4.308 0.084 4.332", "RECT  0 4.5 0.084 4.524"))
     assert result.returncode == 1
-    assert "pin d[1]: M4 RECT 0 4.308 0.084 4.332 in the reference only, M4 RECT 0 4.5 0.084 4.524 in the grade only" \
-        in result.stdout
+    assert "pin d[1]: M4 RECT 0 4.308 0.084 4.332 in the reference only, " \
+        "M4 RECT 0 4.5 0.084 4.524 in gaeta_ser_ring2 only" in result.stdout
 
 
 def test_pin_moved_by_one_database_unit_fails(tmp_path):
@@ -63,7 +78,7 @@ def test_extra_pin_fails(tmp_path):
             "    END\n  END q[1]\n  OBS"
     result = lef(grade_with(tmp_path, "  OBS", extra))
     assert result.returncode == 1
-    assert "pin q[1] is in the grade only" in result.stdout
+    assert "pin q[1] is in gaeta_ser_ring2 only" in result.stdout
 
 
 def test_changed_pin_layer_fails(tmp_path):
@@ -72,13 +87,13 @@ def test_changed_pin_layer_fails(tmp_path):
     result = lef(edited(tmp_path, "grade.lef", clock_on_m3))
     assert result.returncode == 1
     assert "pin clk: M5 RECT 10.056 0 10.08 0.084 in the reference only" in result.stdout
-    assert "M3 RECT 10.056 0 10.08 0.084 in the grade only" in result.stdout
+    assert "M3 RECT 10.056 0 10.08 0.084 in gaeta_ser_ring2 only" in result.stdout
 
 
 def test_changed_size_fails(tmp_path):
     result = lef(grade_with(tmp_path, "SIZE 20.16 BY 12.96", "SIZE 20.16 BY 13.5"))
     assert result.returncode == 1
-    assert "SIZE is '20.16 BY 12.96' in the reference and '20.16 BY 13.5' in the grade" in result.stdout
+    assert "SIZE is '20.16 BY 12.96' in the reference and '20.16 BY 13.5' in gaeta_ser_ring2" in result.stdout
 
 
 def test_size_written_with_more_digits_passes(tmp_path):
@@ -90,8 +105,8 @@ def test_origin_and_symmetry_changes_fail(tmp_path):
     grade = grade_with(tmp_path, "CLASS BLOCK ;", "CLASS BLOCK ;\n  ORIGIN 0.5 0 ;\n  SYMMETRY X Y ;")
     result = lef(grade)
     assert result.returncode == 1
-    assert "ORIGIN is '0 0' in the reference and '0.5 0' in the grade" in result.stdout
-    assert "SYMMETRY is absent in the reference and 'X Y' in the grade" in result.stdout
+    assert "ORIGIN is '0 0' in the reference and '0.5 0' in gaeta_ser_ring2" in result.stdout
+    assert "SYMMETRY is absent in the reference and 'X Y' in gaeta_ser_ring2" in result.stdout
 
 
 def test_supply_pin_changes_fail(tmp_path):
@@ -100,13 +115,13 @@ def test_supply_pin_changes_fail(tmp_path):
     result = lef(grade)
     assert result.returncode == 1
     assert "pin VDD: M9 RECT 14 0.5 15.6 12.46 in the reference only" in result.stdout
-    assert "pin VSS USE is 'GROUND' in the reference and 'POWER' in the grade" in result.stdout
+    assert "pin VSS USE is 'GROUND' in the reference and 'POWER' in gaeta_ser_ring2" in result.stdout
 
 
 def test_direction_change_fails(tmp_path):
     result = lef(grade_with(tmp_path, "    DIRECTION OUTPUT ;", "    DIRECTION INOUT ;"))
     assert result.returncode == 1
-    assert "pin q[0] DIRECTION is 'OUTPUT' in the reference and 'INOUT' in the grade" in result.stdout
+    assert "pin q[0] DIRECTION is 'OUTPUT' in the reference and 'INOUT' in gaeta_ser_ring2" in result.stdout
 
 
 def test_missing_obstruction_layer_fails(tmp_path):
@@ -118,7 +133,7 @@ def test_missing_obstruction_layer_fails(tmp_path):
 def test_moved_feed_through_opening_fails(tmp_path):
     result = lef(grade_with(tmp_path, "RECT  0 0 8.4 12.96", "RECT  0 0 8.5 12.96"))
     assert result.returncode == 1
-    assert "obstruction on M7: 0 um2 in the reference only and 1.296 um2 in the grade only" in result.stdout
+    assert "obstruction on M7: 0 um2 in the reference only and 1.296 um2 in gaeta_ser_ring2 only" in result.stdout
     assert "first between x 8.4 and 8.5" in result.stdout
 
 
@@ -143,7 +158,8 @@ def test_unfinished_macro_fails(tmp_path):
 # Clock arrival
 
 def arrival(ss_mean, ff_mean, ss=CASES / "func_ss.sdc", ff=CASES / "func_ff.sdc"):
-    return run("arrival", "--sdc", ss, f"clk={ss_mean}", "--sdc", ff, f"clk={ff_mean}", "--bar", 5)
+    return run("arrival", "--level", "gaeta_ser_fast", "--sdc", ss, f"clk={ss_mean}", "--sdc", ff, f"clk={ff_mean}",
+               "--bar", 5)
 
 
 def test_arrival_within_bar_passes():
@@ -151,6 +167,8 @@ def test_arrival_within_bar_passes():
     assert result.returncode == 0, result.stdout + result.stderr
     assert "clk early 212.10 late 251.70 mean 231.50 ps, expected 232.80 ps, off by -1.30 ps" in result.stdout
     assert "clk early 130.02 late 152.90 mean 141.46 ps, expected 140.40 ps, off by +1.06 ps" in result.stdout
+    assert "figure: gaeta_ser_fast " in result.stdout
+    assert "PASS, every mean clock arrival of gaeta_ser_fast within 5 ps of its figure" in result.stdout
 
 
 def test_arrival_at_bar_passes():
