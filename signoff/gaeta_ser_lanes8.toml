@@ -17,3 +17,26 @@ sdc = ["constraints/gaeta_ser_shift.sdc"]
 synth = "build/lanes8/synth/gaeta_ser.v"
 def = "build/lanes8/final/gaeta_ser.def"
 gds = "build/lanes8/final/gaeta_ser.gds"
+
+# Goals of the derivative
+# From the trial's synthesis pair (make VARIANT=lanes8 synth-pair): revision B's sources at six lanes and
+# the derivative's at eight, one script, growth the eight-lane figure over the six-lane one. Power is
+# revision B's workload power in run signoff-thirteenth (88.709 mW), plus each unit's share of its power
+# report times that unit's cell growth less one (2.134 mW; units that do not grow add nothing), plus 2%:
+# 92.660 mW, rounded down. Cell area and placed instances are revision B's goals times the growth of the
+# synthesized area (1.04918) and cell count (1.07813). The die is the outline fixed at the trial.
+[[goal]]
+figure = "power_mw"
+max = 92.6
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11750
+
+[[goal]]
+figure = "placed_cells"
+max = 75400
+
+[[goal]]
+figure = "die_area_um2"
+max = 34669
