@@ -91,7 +91,7 @@ $(BUILD)/floorplan/pins.tcl: $(PIN_DEF) scripts/pin_copy.py
 
 # Floorplan, power grid and scan swap, each from the stage before
 $(BUILD)/floorplan/floorplan.sha: FORCE $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl $(PIN_PLACEMENT)
-	$(call stamp,$(BUILD)/synth/gaeta_ser.v $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl flow/floorplan.tcl flow/ring_row.tcl flow/ring_pair.tcl flow/padding.tcl $(TRACKS_TCL) $(LOAD_SCRIPTS) $(KIT) $(PIN_PLACEMENT),$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)$(if $(RING_CHANNEL), $(RING_CHANNEL) $(RING_MOUTH)))
+	$(call stamp,$(BUILD)/synth/gaeta_ser.v $(BUILD)/floorplan/outline.tcl $(BUILD)/rules/rules.tcl flow/floorplan.tcl flow/ring_row.tcl flow/ring_pair.tcl flow/padding.tcl $(TRACKS_TCL) $(LOAD_SCRIPTS) $(KIT) $(PIN_PLACEMENT),$(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)$(if $(RING_CHANNEL), $(RING_CHANNEL) $(RING_MOUTH))$(if $(WEST_PIN_TOP), $(WEST_PIN_TOP) $(PIN_MIN_TRACKS)))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/floorplan.sha
 	NETLIST=$(BUILD)/synth/gaeta_ser.v OUTLINE=$(BUILD)/floorplan/outline.tcl RULES=$(BUILD)/rules/rules.tcl \
@@ -114,7 +114,7 @@ $(BUILD)/floorplan/scan.odb: $(BUILD)/floorplan/scan.sha
 PLACE_SCRIPTS := flow/timing.tcl flow/padding.tcl $(FUNC_SDC) $(RC_TCL) $(LOAD_SCRIPTS) $(KIT)
 
 $(BUILD)/place/global.sha: FORCE $(BUILD)/floorplan/scan.odb
-	$(call stamp,$(BUILD)/floorplan/scan.odb $(BUILD)/rules/rules.tcl flow/place_global.tcl $(PLACE_SCRIPTS),$(PLACE_DENSITY) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/floorplan/scan.odb $(BUILD)/rules/rules.tcl flow/place_global.tcl $(PLACE_SCRIPTS),$(PLACE_DENSITY) $(DONT_USE_CELLS)$(if $(PLACE_ROUTABILITY), $(PLACE_ROUTABILITY)))
 
 $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 	LOAD_DB=$(BUILD)/floorplan/scan.odb RULES=$(BUILD)/rules/rules.tcl \
@@ -162,9 +162,10 @@ $(BUILD)/place/gaeta_ser.png: $(BUILD)/place/picture.sha
 # with a 16 um pad over its nearest M9 strap. The fragment is committed, so rerun this after a grid change.
 BUMP_PITCH := 40
 BUMP_PAD := 16
+POWER_SOURCES ?= signoff/gaeta_ser.power.toml
 power-sources: $(BUILD)/floorplan/pdn.odb
 	python3 scripts/power_sources.py --def $(BUILD)/floorplan/pdn.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
-	  --out signoff/gaeta_ser.power.toml
+	  --out $(POWER_SOURCES)
 
 # Checks
 check-floorplan: $(BUILD)/place/gaeta_ser.odb

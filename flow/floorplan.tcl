@@ -84,10 +84,22 @@ if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
   set side_top [expr {$slot_y - 2.0}]
   set clock_x [expr {($die_x0 + $die_x1) / 2.0}]
   place_pin -pin_name clk -layer M5 -location [list $clock_x $die_y0] -force_to_die_boundary
-  set_io_pin_constraint -pin_names [ports_matching {^s_axis_}] -region left:2-$side_top
+
+  # The eight-lane derivative's 643 input pins need the whole west edge below the ring row, whose RAMs
+  # come no nearer that edge than their halo, so its band ends 2 um below that halo rather than below
+  # the prefix RAMs.
+  set west_top $side_top
+  if {[info exists ::env(WEST_PIN_TOP)] && $::env(WEST_PIN_TOP) eq "ring"} {
+    set west_top [expr {$ring_y - $halo - 2.0}]
+  }
+  set_io_pin_constraint -pin_names [ports_matching {^s_axis_}] -region left:2-$west_top
   set_io_pin_constraint -pin_names [ports_matching {^m_axis_}] -region right:2-$side_top
   set_io_pin_constraint -pin_names [ports_matching {^(ahb_|hclk$|rst_n$|hresetn$|scan_|test_mode$)}] -region bottom:*
-  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+  set pin_spacing {}
+  if {[info exists ::env(PIN_MIN_TRACKS)] && $::env(PIN_MIN_TRACKS) ne ""} {
+    set pin_spacing [list -min_distance $::env(PIN_MIN_TRACKS) -min_distance_in_tracks]
+  }
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 {*}$pin_spacing
 }
 
 # Reserved tracks

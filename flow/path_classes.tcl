@@ -57,6 +57,16 @@ report_class "into the RAMs" [find_timing_paths -path_delay max -to [concat $rin
 report_class "scope stack" [find_timing_paths -path_delay max -from [get_cells u_scope_stack.*] \
   -to [get_cells u_scope_stack.*] -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
 
+# Paths that grow with the lane count
+report_class "descriptor reads" [find_timing_paths -path_delay max -from [get_cells u_desc_table.*] \
+  -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
+report_class "scope stack lane sums" [find_timing_paths -path_delay max -from [get_cells g_lane*] \
+  -to [get_cells u_scope_stack.*] -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
+report_class "scope stack change position" [find_timing_paths -path_delay max -from [get_cells u_scope_stack.cursor_*] \
+  -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
+report_class "packer third merge level" [find_timing_paths -path_delay max -from [get_cells u_packer.p3_*] \
+  -to [get_cells u_packer.p4_*] -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
+
 # Ports, each alone
 # The two stream handshake outputs pass the reset gate after their flop, so they are listed by name.
 foreach port {m_axis_tvalid s_axis_tready} {

@@ -240,6 +240,22 @@ def main():
                 break
         else:
             faults.append(f"pin {pin['name']} has no assigned edge")
+    # Pin pitch and the west band
+    # Where the settings ask for it, pins along each side edge keep that many M4 tracks apart, and with
+    # the band bounded by the ring row the west pins end 2 um below the ring row's keep-out.
+    min_tracks = int(config.get("PIN_MIN_TRACKS") or 0)
+    for edge in ("west", "east") if min_tracks else ():
+        heights = sorted(pin["y"] for pin in pins if edges[edge](pin))
+        gaps = [upper - lower for lower, upper in zip(heights, heights[1:])]
+        if gaps and min(gaps) < min_tracks * M4_PITCH - 0.001:
+            faults.append(f"{edge} pins stand {min(gaps):.3f} um apart, under {min_tracks} M4 tracks")
+    if config.get("WEST_PIN_TOP") == "ring":
+        west = [pin["y"] for pin in pins if edges["west"](pin)]
+        band_top = ring_bottom - halo - 2.0 if ring_bottom is not None else None
+        if band_top is None:
+            faults.append("the west pin band is bounded by the ring row, but no ring row was found")
+        elif west and max(west) > band_top + 0.001:
+            faults.append(f"a west pin stands at {max(west):.3f} um, above the band's top at {band_top:.3f} um")
     clock = [pin for pin in pins if pin["name"] == "clk"]
     middle = (die[0] + die[2]) / 2
     if not clock or abs(clock[0]["x"] - middle) > 0.05 * (die[2] - die[0]):

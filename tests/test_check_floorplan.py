@@ -38,3 +38,20 @@ def test_ring_pair_narrow_channel_fails():
     assert result.returncode == 1
     assert faults == ["check_floorplan: FAIL the ring channel of 15.000 um leaves no tapped row between the halos",
                       "check_floorplan: FAIL the ring channel is 15.000 um, not the planned 18 um"]
+
+
+def test_lanes8_pin_band_passes():
+    result, faults = check("pin_band_good.def", "lanes8.mk")
+    assert faults == [] and result.returncode == 0, result.stdout
+
+
+def test_lanes8_pins_too_close_fail():
+    result, faults = check("pin_band_close.def", "lanes8.mk")
+    assert result.returncode == 1
+    assert faults == ["check_floorplan: FAIL west pins stand 0.096 um apart, under 3 M4 tracks"]
+
+
+def test_lanes8_pin_above_band_fails():
+    result, faults = check("pin_band_high.def", "lanes8.mk")
+    assert result.returncode == 1
+    assert faults == ["check_floorplan: FAIL a west pin stands at 93.960 um, above the band's top at 93.840 um"]
