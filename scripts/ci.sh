@@ -92,6 +92,22 @@ else
   skip ring2_floor
 fi
 
+# The eight-lane derivative: its sources' sign-off with the small-field window, its flow through placement
+# in its own outline, equivalence of the placed netlist with its RTL, early sign-off and the floorplan
+# check with its pin band. Its sign-off configuration reads build/lanes8.
+lanes8_make=("${make_cmd[@]}" BUILD="$build/lanes8" VARIANT=lanes8)
+step lanes8_signoff bash -c "${lanes8_make[*]} lanes8-src && signoff run signoff/gaeta_ser_lanes8.toml --only lock,design,bench \
+  --out $build/ci/lanes8"
+if step lanes8_place "${lanes8_make[@]}" place check-place; then
+  step lanes8_equiv "${lanes8_make[@]}" equiv
+  step lanes8_early signoff run signoff/gaeta_ser_lanes8.toml --early "$build/lanes8/place/gaeta_ser.def" --out "$build/ci/lanes8_early"
+  step lanes8_floor "${lanes8_make[@]}" check-floorplan
+else
+  skip lanes8_equiv
+  skip lanes8_early
+  skip lanes8_floor
+fi
+
 echo
 printf '%s\n' "${summary[@]}"
 echo "$passed passed, $failed failed"

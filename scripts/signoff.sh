@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Whole sign-off from a clean build, run from the repository root by make signoff
-# Revision A's layout comes first. Then four lanes run side by side: revision A's hand-off, own checks and
-# sign-off; revision B's ECO on revision A's routed database; the 1.2 GHz grade and the derivative with two
-# ring RAMs, which copy revision A's pins. The sign-off command runs one configuration at a time, since each
-# run takes most of the machine's memory. The summaries give each verdict.
+# The eight-lane derivative, which has an outline and pins of its own, starts at once beside revision A's
+# layout. Then four more lanes run side by side: revision A's hand-off, own checks and sign-off; revision
+# B's ECO on revision A's routed database; the 1.2 GHz grade and the derivative with two ring RAMs, which
+# copy revision A's pins. The sign-off command runs one configuration at a time, since each run takes most
+# of the machine's memory. The summaries give each verdict.
 set -uo pipefail
 
 build=${BUILD:-build}
@@ -137,14 +138,16 @@ lane_b() {
   run_signoff "$config" "$build/signoff/gaeta_ser_eco" "$logs/signoff_eco.log"
 }
 
-# A level of its own in build/VARIANT from revision A's pins: layout, hand-off, footprint against revision
-# A's hand-off, own checks and sign-off. The layout builds its candidate clock trees four at a time.
+# A level of its own in build/VARIANT: layout, hand-off, own checks and sign-off, and for a level that copies
+# revision A's pins (footprint 1) its footprint against revision A's hand-off. The layout builds its
+# candidate clock trees four at a time.
 lane_variant() {
-  local variant=$1 config=$2
+  local variant=$1 config=$2 footprint=$3
   steps=$logs/${variant}_steps.txt
   local folder=$build/$variant
   local variant_make=("${make_cmd[@]}" BUILD="$folder" VARIANT="$variant")
-  local keys=("${variant}_handoff" "${variant}_footprint" "${variant}_scan_sim" "${variant}_fourstate")
+  local keys=("${variant}_handoff" "${variant}_scan_sim" "${variant}_fourstate")
+  [ "$footprint" = 1 ] && keys+=("${variant}_footprint")
   if ! step "${variant}_gds" "${variant_make[@]}" -j 4 gds "$folder/final/gaeta_ser.v"; then
     not_run "the $variant layout did not reach GDS" "${keys[@]}" $(check_keys "${variant}_")
     echo "sign-off command not run: the $variant layout did not reach GDS" > "$logs/signoff_$variant.log"
@@ -155,7 +158,9 @@ lane_variant() {
     SCAN_CHAINS="$folder/cts/scan_chains.txt"
   step "${variant}_fourstate" "${variant_make[@]}" -k fourstate FOURSTATE_RTL='$(SYNTH_RTL)'
   own_checks "${variant}_" "${variant_make[@]}"
-  if wait_for_handoff; then
+  if [ "$footprint" != 1 ]; then
+    :
+  elif wait_for_handoff; then
     step "${variant}_footprint" "${variant_make[@]}" check-footprint REFERENCE_HANDOFF="$build/handoff"
   else
     not_run "revision A's hand-off failed" "${variant}_footprint"
@@ -163,19 +168,22 @@ lane_variant() {
   run_signoff "$config" "$build/signoff/gaeta_ser_$variant" "$logs/signoff_$variant.log"
 }
 
-# Revision A's layout, then the four lanes
+# The eight-lane derivative beside revision A's layout, then the four lanes that start from that layout
 steps=$logs/steps.txt
 : > "$steps"
 : > "$logs/eco_steps.txt"
 : > "$logs/fast_steps.txt"
 : > "$logs/ring2_steps.txt"
+: > "$logs/lanes8_steps.txt"
 rm -f "$logs/handoff.done"
+lane_variant lanes8 "${SIGNOFF_LANES8_CONFIG:-signoff/gaeta_ser_lanes8.toml}" 0 > "$logs/lane_lanes8.out" 2>&1 &
+steps=$logs/steps.txt
 step gds "${make_cmd[@]}" gds
 
 lane_a > "$logs/lane_a.out" 2>&1 &
 lane_b > "$logs/lane_b.out" 2>&1 &
-lane_variant fast "${SIGNOFF_FAST_CONFIG:-signoff/gaeta_ser_fast.toml}" > "$logs/lane_fast.out" 2>&1 &
-lane_variant ring2 "${SIGNOFF_RING2_CONFIG:-signoff/gaeta_ser_ring2.toml}" > "$logs/lane_ring2.out" 2>&1 &
+lane_variant fast "${SIGNOFF_FAST_CONFIG:-signoff/gaeta_ser_fast.toml}" 1 > "$logs/lane_fast.out" 2>&1 &
+lane_variant ring2 "${SIGNOFF_RING2_CONFIG:-signoff/gaeta_ser_ring2.toml}" 1 > "$logs/lane_ring2.out" 2>&1 &
 wait
 
 status=0
@@ -194,4 +202,6 @@ summary "1.2 GHz grade" "$logs/fast_steps.txt" "$logs/signoff_fast.log" "${SIGNO
   "$logs/summary_fast.txt"
 summary "Derivative with two ring RAMs" "$logs/ring2_steps.txt" "$logs/signoff_ring2.log" \
   "${SIGNOFF_RING2_CONFIG:-signoff/gaeta_ser_ring2.toml}" "$logs/summary_ring2.txt"
+summary "Eight-lane derivative" "$logs/lanes8_steps.txt" "$logs/signoff_lanes8.log" \
+  "${SIGNOFF_LANES8_CONFIG:-signoff/gaeta_ser_lanes8.toml}" "$logs/summary_lanes8.txt"
 exit $status
