@@ -369,3 +369,71 @@ worked and hold. W1 and W2 are the faults shown.
        apart from the logic's.
      - The power goal of ``signoff/gaeta_ser_ring2.toml``, with the RAM share in the derivative's
        power report, in run signoff-thirteenth
+
+Eight-lane derivative
+---------------------
+
+The eight-lane derivative (the specification's section Eight-lane derivative) was reviewed by a
+reviewer who had no part in it and was given the requirements and the derivative's plan. The
+reviewer worked its budgets of pins, outline, timing, throughput, goals and IR drop. The IR drop
+(about 2.7%), the clock insertion, the scan chains and hold were worked and hold. L1 to L5 are the
+faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 643 west pins fit at three M4 tracks only if the area estimate is exact. At 0.144 um
+       they span 92.45 um. Bounded 2 um below the prefix RAMs as in revision A, the band of the
+       estimated outline ends at 94.46 um, 12 nm of margin, so a trial netlist 0.01% smaller
+       forces pins two tracks apart.
+     - High
+     - At the west edge the band is bounded by the ring row, 2 um below its keep-out, and every
+       pin on a side edge keeps at least three M4 tracks from the next (``WEST_PIN_TOP`` and
+       ``PIN_MIN_TRACKS``). M6 joins M4 off the reserved tracks only if the router cannot reach
+       the pins.
+     - The floorplan check of the derivative (pin band, layers, pitch), with a failing case for
+       each, and the trial's global route, with no overflow and the west band at 45.7% of M4 in
+       the congestion map (run lanes8-trial). M6 was not needed.
+   * - L2
+     - The small-field workload would be a thirteenth bench run, and the bench already has the
+       twelve runs that sign-off allows.
+     - High
+     - The small-field window goes into an existing run other than the workload run, so the power
+       activity does not change.
+     - The derivative's bench check with its run count, and the figure in its sign-off
+   * - L3
+     - Partial last beats leave the small-field window below 32,000. A record whose field count is
+       not a multiple of eight ends on a partial beat of fewer than 32 bytes. Modelled with records
+       of 4 to 16 beats and last beats of one to eight lanes, the front end's accept rule gives
+       about 30,900 bytes per 1,000 cycles.
+     - High
+     - In the window every beat carries eight valid lanes and every record is 4 to 16 full beats
+       of 4- and 5-byte fields, so each beat brings 32 to 40 bytes.
+     - The derivative's sign-off goal on ``bench_small_out_bytes_per_kcycle``, and the same window
+       on revision B's six lanes, recorded once
+   * - L4
+     - Every growth figure compared two RTL snapshots. The first synthesis's eight-lane run came
+       from an older splice and scope stack. The splice does not grow with the lane count, so a
+       change of 1,000 of its cells moves the cell growth by 1.6 points, about 1,150 instances on
+       the goal, and 1% of area moves the outline fifty times the pin margin of L1.
+     - High
+     - The trial synthesizes revision B's sources at six and eight lanes with one script, and every
+       growth figure (area, cells, per-unit power, timing) comes from that pair.
+     - The trial's synthesis pair (``make VARIANT=lanes8 synth-pair``), with the goals' derivation
+       in the specification and the derivative's configuration (run lanes8-trial)
+   * - L5
+     - "Growth" was read two ways in the goals. Read as a ratio in the power sentence, revision
+       B's power plus each unit's share times its growth gives about 187 mW, a goal that cannot
+       fail. Read as the increase in the area sentence, the goal is 527 um2.
+     - Medium
+     - Growth is the eight-lane figure over the six-lane one. The power goal is revision B's power
+       plus each unit's share times its growth less one, plus 2%. Cell area and placed instances
+       are revision B's goals times their growth.
+     - The derivative's sign-off goals, with the derivation stated in the specification
