@@ -19,6 +19,32 @@ if {[info exists ::env(ARRIVAL_TARGET_SLOW)] && $::env(ARRIVAL_TARGET_SLOW) ne "
   source flow/arrival_trim.tcl
 }
 
+# Clock roots at their pins
+# Where a setting names clock pins, the root buffer that each drives is moved beside its pin, so the port
+# net is a short wire. The eight-lane derivative's hclk root stood 20 um from its pin, whose 6.1 fF of
+# wire the timing model can only give as pin capacitance, and the model then read the AHB ports 2.1 to
+# 2.7 ps optimistic against flat timing. Detailed placement below finds the buffer a legal site.
+if {[info exists ::env(ROOT_AT_PIN)] && $::env(ROOT_AT_PIN) ne ""} {
+  set block [ord::get_db_block]
+  set core_bottom [[$block getCoreArea] yMin]
+  foreach port $::env(ROOT_AT_PIN) {
+    set bterm [$block findBTerm $port]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "cts: clock pin $port drives [llength $loads] cells, not one root buffer"
+    }
+    set root [[lindex $loads 0] getInst]
+    set pin_box [$bterm getBBox]
+    if {[$pin_box yMax] > $core_bottom} {
+      error "cts: clock pin $port is not on the south edge"
+    }
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+    $root setLocation $x $core_bottom
+    $root setPlacementStatus PLACED
+    puts "cts: [$root getName] moved beside clock pin $port"
+  }
+}
+
 # Trunk layers
 # Every net that drives a clock buffer, inverter or gate is held to the clock layers, with the lower
 # layers left for pin access.
