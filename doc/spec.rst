@@ -1037,6 +1037,222 @@ Power goal                       at most 89.49 mW                    at most 71.
 The ports, pins, outline, power grid, bumps and the limits of the targets are those of revision B,
 and so are the prefix RAMs, the clocks and the port budgets.
 
+Eight-lane derivative
+---------------------
+
+The accelerator's full-rate part feeds every tile eight leaf values a beat. For it the block is
+implemented again as ``gaeta_ser_lanes8``, which is revision B's function with ``LANES`` = 8. The
+ring keeps its eight ``fakeram_256x64``, the registers and the output are revision B's, STATE reads
+REVISION 1, and the Gaeta-SER interface document already gives every port for ``LANES`` from 6 to
+8. The derivative runs ``clk`` at 909 ps and ``hclk`` at 2.5 ns with revision A's port budgets and
+constraints, is signed off with ``signoff/gaeta_ser_lanes8.toml`` and builds in ``build/lanes8``
+(``make VARIANT=lanes8``).
+
+The part sits in another chip, so the derivative has an outline and pins of its own, and its mean
+clk arrival is not held to revision A's. Every target of this specification applies to it, with
+the goals given below in place of the release goals.
+
+What differs from revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ==================================  ==================================
+Item                             Revision B                          Derivative
+===============================  ==================================  ==================================
+Encoder lanes                    6                                   8 (``lanes8/lanes.patch`` sets
+                                                                     ``LANES`` in the top and the
+                                                                     bench copy's lane count)
+Stream input                     ``s_axis_tdata[383:0]``,            ``s_axis_tdata[511:0]``,
+                                 ``s_axis_tuser[95:0]``, 483 pins    ``s_axis_tuser[127:0]``, 643 pins
+Outline                          229.77 x 143.64 um                  235.602 x 147.150 um
+West pin band                    2 um to 2 um below the prefix       2 um to 2 um below the ring row's
+                                 RAMs, about 0.18 um apart           keep-out, three M4 tracks apart
+Placement                        timing-driven                       timing- and routability-driven
+hclk root buffer                 where the tree builder puts it      beside the hclk pin
+Testbench                        revision B's                        revision B's at eight lanes, with
+                                                                     the small-field window
+                                                                     (``lanes8/window.patch``)
+Goals                            89.49 mW, 11,200 um2, 70,000        92.6 mW, 11,750 um2, 75,400
+                                 placed instances                    placed instances, die 34,669 um2
+===============================  ==================================  ==================================
+
+The RAMs, their floorplan, the power grid's pitch and widths, the bump assumption, the clocks, the
+constraints and the limits of the targets are those of revision A.
+
+Synthesis pair
+~~~~~~~~~~~~~~
+
+Every growth figure of the derivative comes from one pair of synthesis runs with one script and one
+set of constraints: revision B's sources at six lanes (the ECO stage's synthesis in the derivative's
+folder) and the derivative's at eight (``make VARIANT=lanes8 synth-pair``). Synthesis keeps the
+hierarchical name only on registers, so ``scripts/unit_cells.py`` gives every other gate to the
+units whose registers, RAMs or output ports it feeds, shared equally where it feeds several. Growth
+is the eight-lane figure over the six-lane one.
+
+====================  =======  =======  ======  ========  ========
+Unit                  Cells 6  Cells 8  Growth  Area 6    Area 8
+====================  =======  =======  ======  ========  ========
+Ingest                1,006    1,330    1.322   288.5     382.9
+Descriptor table      4,166    5,155    1.238   740.4     914.7
+Encoder lanes         4,353    5,796    1.331   636.6     848.6
+Level tracker         1,900    2,707    1.425   213.1     296.5
+Scope stack           5,646    6,325    1.120   894.1     1,010.1
+Record-end FIFO       1,530    1,526    0.997   394.5     393.9
+Byte packer           22,764   23,365   1.026   3,236.5   3,295.5
+Ring, 8 RAMs          1,318    1,314    0.997   5,842.7   5,842.5
+Prefix slots, 2 RAMs  437      429      0.981   246.0     245.6
+Splice                13,589   13,538   0.996   1,924.7   1,918.0
+Egress                2,036    2,035    1.000   283.9     284.1
+AHB slave, control    2,213    2,206    0.997   309.0     309.2
+Clock gates           168      176      1.048   46.5      48.8
+Scan outputs          16       16       1.005   1.2       1.2
+Total                 61,142   65,919   1.078   15,057.7  15,791.4
+====================  =======  =======  ======  ========  ========
+
+Areas are in um2 and count the RAMs at their LEF size. Synthesis reports 14,918.511 and
+15,652.191 um2, with a smaller area for the RAMs, so the area growth is 1.04918 and the cell growth
+1.07813. Most of the growth is in the units that take the lanes' values: the ingest register, the
+descriptor table's read ports, the lanes and the level tracker. The packer grows by only 2.6%,
+because its merge levels, staging register and queue are sized for eight lanes at any lane count.
+
+Outline
+~~~~~~~
+
+The outline is derived as revision A's was (section Outline), from the trial's netlist with every
+flop at its scan twin's area, and is fixed from the trial on (``FROZEN_CORE`` in
+``flow/lanes8.mk``):
+
+===========================  ===================  =========================================
+Item                         Value                Derivation
+===========================  ===================  =========================================
+Standard cells after scan    11,142.5 um2         65,919 cells, flops at their scan size
+RAMs                         5,793.5 um2          eight ring RAMs and two prefix RAMs
+Core area                    33,872 um2           (11,142.5 + 5,793.5) / 0.5
+Die height                   147.25 um            1.6:1 die around the core, 1.08 um margin
+Core                         233.442 x 144.990    on the site and row grids
+Die                          235.602 x 147.150    34,669 um2
+Start utilization            50.04%               the floorplan check, at most 51%
+===========================  ===================  =========================================
+
+The ring row is revision A's, four R180 and MX pairs along the north edge, with its bottom at
+104.04 um and the prefix RAMs at 97.56 um. The wider core gives each channel between the RAMs of a
+pair 24.4 um.
+
+Pins
+~~~~
+
+The 643 input pins must stand below the ring row, whose RAMs block M4 at the west edge. Bounded 2 um
+below the prefix RAMs as revision A's pins are, the band would end at 95.56 um and hold the pins at
+three M4 tracks with 3 um to spare. At the west edge the band is bounded instead by the ring row
+itself, 2 um below its keep-out: from 2 um to 104.04 - 1.08 - 2 = 100.96 um. The pins are placed at
+least three M4 tracks (0.144 um) apart (``PIN_MIN_TRACKS``), so the 643 need 92.6 um of the
+98.96 um band. The pin placer put them from 2.03 to 98.94 um, 625 of the 642 gaps at three tracks
+and the rest wider. The east band and the south edge keep revision A's rules, and all pins stay on
+M4 (west and east) and M5 (south). M6 was not needed: global routing had no overflow, and the west
+band used 45.7% of the M4 tracks (run lanes8-trial).
+
+Small-field window
+~~~~~~~~~~~~~~~~~~
+
+At six lanes a beat brings at most 72 bytes, so the output stays full only while fields average
+at least 5.3 bytes. Eight lanes keep it full down to 4 bytes a field. The derivative's bench checks
+this in a window at the end of ``test=directed``, which keeps the workload run's activity for the
+power figure and the bench at eight runs. The window sends 120 records of 4 to 16 beats at the full
+input rate. Every lane of every beat is valid and holds a top-level varint field of one tag byte and
+three or four value bytes (one field in eight is the longer one), and no record ends on a partial
+beat. Every beat therefore brings 32 to 40 bytes. The output is idle before and after the window.
+
+The window's figure ``small_out_bytes_per_kcycle`` counts the bytes of the output beats from the
+cycle in which its first beat is taken to the cycle in which its last full beat is taken, both
+counted, over those cycles. The beat that ends the last record is left out when it is partial,
+because the input stops there. The bench also checks that the window's output holds exactly the
+bytes of its records.
+
+==========================================  ================================================
+Run                                         ``small_out_bytes_per_kcycle``
+==========================================  ================================================
+Derivative, eight lanes                     32,000 (39,232 bytes in 1,226 cycles)
+Revision B, six lanes, same window          24,721 (recorded once, run lanes8-trial)
+Eight lanes, last beats of one to 7 lanes   31,337 (a scratch copy: the goal fails)
+Eight lanes, six valid lanes a beat         24,758 (a scratch copy: the goal fails)
+==========================================  ================================================
+
+Six lanes give about 6 x 4.1 bytes a cycle here, the input rate. With only three-byte varints the
+eight-lane window also reads 32,000, so the derivative keeps the output full at exactly 32 bytes a
+beat.
+
+Goals
+~~~~~
+
+The goals are revision B's scaled by the growth of the synthesis pair. The power goal is revision
+B's workload power plus, for each unit, its share of revision B's power report times its cell growth
+less one, plus 2% for the layout. A unit that does not grow adds nothing. Revision B's power by unit
+comes from its routed netlist and power report in run signoff-thirteenth, with the IR analysis's 26 mW
+of RAM power in the ring and prefix slots as the sign-off figure has it.
+
+====================  ==================  ======  ============
+Unit                  Revision B, mW      Growth  Added, mW
+====================  ==================  ======  ============
+Ingest                1.197               1.322   0.385
+Descriptor table      1.144               1.238   0.272
+Encoder lanes         1.989               1.331   0.659
+Level tracker         0.171               1.425   0.073
+Scope stack           1.883               1.120   0.227
+Byte packer           9.424               1.026   0.249
+Clock tree            5.673               1.048   0.270
+Others                67.228              1.000   0.000
+Total                 88.709                      2.134
+====================  ==================  ======  ============
+
+=====================================  ==========================================  ============
+Goal                                   Derivation                                  Limit
+=====================================  ==========================================  ============
+Power on the workload, TT              (88.709 + 2.134) x 1.02 = 92.660 mW         at most 92.6 mW
+Cell area                              11,200 x 1.04918 = 11,750.8 um2             at most 11,750 um2
+Placed instances                       70,000 x 1.07813 = 75,469                   at most 75,400
+Die area                               the outline above                           at most 34,669 um2
+Start utilization                      the floorplan check                         at most 51%
+=====================================  ==========================================  ============
+
+The clock tree is counted apart, with the clock gates' growth, since synthesis has no tree. Note that
+the area growth counts the RAMs, whose area does not grow, while the cell area goal counts standard
+cells alone, whose synthesized area grows by 1.0792. The goal therefore asks the derivative's logic
+and layout to grow by 4.9% over revision B's goal, where synthesis grew them by 7.9% (run
+lanes8-closure).
+
+Power and IR drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid keeps revision A's straps, pitches and via stacks, laid by the same script on the
+wider die, and the IR analysis feeds it from bumps 40 um apart as in revision A
+(``signoff/gaeta_ser_lanes8.power.toml``, ``make VARIANT=lanes8 power-sources``). The RAMs keep 3 mW
+each for the ring and 1 mW for the prefix slots. On the workload the derivative draws 89.90 mW
+(run lanes8-closure), of which 57.14 mW are the RAMs with the IR analysis's 26 mW, as in revision
+B, and 32.76 mW the logic, against 31.57 mW in revision B. The logic grew by 3.8% where its cells
+grew by 8.4%, because the added lanes carry no more bytes on the same workload. The static drop is
+2.10% on VDD and 2.32% on VSS, both at a prefix RAM, against the specification's 3%. Both figures
+are estimates, since the RAMs have a typical view only.
+
+Timing
+~~~~~~
+
+The paths that grow with the lane count are the scope stack's lane byte sums and change position,
+the packer's third merge level and the descriptor table's reads. At the trial's placement with
+ideal clocks (SS, 5% OCV, 27 ps uncertainty) they compare with revision A's as follows, with the
+worst register path of each (``make path-classes``):
+
+============================  ==========  ==========  ==============================================
+Class                         Rev. A, ps  Deriv., ps  Worst path of the derivative
+============================  ==========  ==========  ==============================================
+Register to register, clk     +20.9       +18.4       descriptor table to the level tracker's steps
+Descriptor reads              +25.4       +18.4       the same
+Scope stack lane sums         +61.7       +38.1       lane counts into the step parents
+Scope stack change position   +46.0       +42.9       cursor lane into the step parents
+Packer third merge level      +196.0      +162.7      quad counts into the octet bytes
+Ring read into the splice     +314.7      +283.7      ring read data into the splice lines
+============================  ==========  ==========  ==============================================
+
+No class came near failing, so the derivative needs no RTL change and no added latency.
+
 Sizes and margins
 -----------------
 
