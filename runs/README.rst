@@ -389,3 +389,23 @@ decap and fill.
      - 0
      - as in signoff-thirteenth
      - `release-1.6.rst <release-1.6.rst>`_
+   * - lanes8-trial
+     - 9cb89ff, scripts of 461d559
+     - the eight-lane derivative: synthesis pair at six and eight lanes, outline, floorplan with the west pin band, placement (first without, then with routability-driven placement) and global route; path classes against revision A and the congestion map of the descriptor table, the packer and the west pins
+     - +21.8, then +18.4 (placement estimate)
+     - 0
+     - +12.0 FF (global route)
+     - 7 tracks over the adjusted capacity on 7 edges, then none
+     -
+     - 65,919 cells, 15,652 um2 synthesized; die 235.602 x 147.150 um at 50.04%; descriptor table at 82% of its M3 tracks
+     - `lanes8-trial.rst <lanes8-trial.rst>`_
+   * - lanes8-closure
+     - 461d559 to 64243a7
+     - the eight-lane derivative from its first route to its first sign-off: hclk root at its pin for the timing model comparison, four attempts at the cell area goal, first sign-off (cell area goal and record failed)
+     - +22.3 (router, first route) to +27.2 (sign-off)
+     - 0
+     - +8.7 FF (sign-off)
+     - none short
+     - 0
+     - 74,770 cells, 11,983 um2 (goal 11,750, pending), 89.90 mW
+     - `lanes8-closure.rst <lanes8-closure.rst>`_
