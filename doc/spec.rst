@@ -1135,16 +1135,16 @@ Start utilization            50.04%               the floorplan check, at most 5
 
 The ring row is revision A's, four R180 and MX pairs along the north edge, with its bottom at
 104.04 um and the prefix RAMs at 97.56 um. The wider core gives each channel between the RAMs of a
-pair 24.4 um.
+pair 23.27 um, against 21.82 um in revision A.
 
 Pins
 ~~~~
 
 The 643 input pins must stand below the ring row, whose RAMs block M4 at the west edge. Bounded 2 um
 below the prefix RAMs as revision A's pins are, the band would end at 95.56 um and hold the pins at
-three M4 tracks with 3 um to spare. At the west edge the band is bounded instead by the ring row
+three M4 tracks with 1.1 um to spare. At the west edge the band is bounded instead by the ring row
 itself, 2 um below its keep-out: from 2 um to 104.04 - 1.08 - 2 = 100.96 um. The pins are placed at
-least three M4 tracks (0.144 um) apart (``PIN_MIN_TRACKS``), so the 643 need 92.6 um of the
+least three M4 tracks (0.144 um) apart (``PIN_MIN_TRACKS``), so the 643 need 92.45 um of the
 98.96 um band. The pin placer put them from 2.03 to 98.94 um, 625 of the 642 gaps at three tracks
 and the rest wider. The east band and the south edge keep revision A's rules, and all pins stay on
 M4 (west and east) and M5 (south). M6 was not needed: global routing had no overflow, and the west
@@ -1172,7 +1172,7 @@ Run                                         ``small_out_bytes_per_kcycle``
 ==========================================  ================================================
 Derivative, eight lanes                     32,000 (39,232 bytes in 1,226 cycles)
 Revision B, six lanes, same window          24,721 (recorded once, run lanes8-trial)
-Eight lanes, last beats of one to 7 lanes   31,337 (a scratch copy: the goal fails)
+Eight lanes, last beats of 1 to 7 lanes     31,337 (a scratch copy: the goal fails)
 Eight lanes, six valid lanes a beat         24,758 (a scratch copy: the goal fails)
 ==========================================  ================================================
 
