@@ -448,19 +448,22 @@ same shapes and layers, and the same obstructed area on each of 13 layers, the r
 tracks open in the same places. Sign-off's [frozen] table holds the ports, pin shapes, pin order and
 outline equal to revision A's routed DEF.
 
-=====  ======  =========  =================  ==========
-Clock  Corner  Mean       Revision A's mean  Difference
-=====  ======  =========  =================  ==========
-clk    SS      230.50 ps  232.8 ps           -2.30 ps
-clk    FF      141.69 ps  140.4 ps           +1.29 ps
-hclk   SS      59.87 ps   73.9 ps            -14.0 ps
-hclk   FF      35.27 ps   45.1 ps            -9.8 ps
-=====  ======  =========  =================  ==========
+=====  ======  ===================  =========  =================  ==========
+Clock  Corner  Earliest to latest   Mean       Revision A's mean  Difference
+=====  ======  ===================  =========  =================  ==========
+clk    SS      200.0 to 260.0 ps    230.51 ps  232.8 ps           -2.29 ps
+clk    FF      114.8 to 165.2 ps    141.66 ps  140.4 ps           +1.26 ps
+hclk   SS      53.7 to 66.0 ps      59.86 ps   73.9 ps            -14.0 ps
+hclk   FF      31.7 to 39.0 ps      35.27 ps   45.1 ps            -9.8 ps
+=====  ======  ===================  =========  =================  ==========
 
-The means are on the reference of section Clocks, as the derivative's stand-alone SDC files name
-them, and sign-off's clock check reads 230.51 ps and 141.66 ps for clk. ``make clock-table`` was not
-run on the derivative's hand-off, so its earliest and latest arrivals are not given here. The latest
-clk register of the route stage's clock report is at 238.8 ps at SS and 152.0 ps at FF. The clk mean
+The figures are on the reference of section Clocks, from ``make VARIANT=ring2 clock-table`` on the
+derivative's hand-off in the build of run signoff-fourteenth, whose routed DEF is that of run
+signoff-thirteenth, over 14,576 clk registers and 121 hclk registers. The stand-alone SDC files
+name means of 230.50 ps and 141.69 ps for clk, and sign-off's clock check reads 230.51 ps and
+141.66 ps. The latest clk register of the route stage's clock report is at 238.8 ps at SS and
+152.0 ps at FF. The clk arrivals spread wider than revision A's (60.0 ps at SS against 56.2 ps,
+50.4 ps at FF against 39.1 ps). The clk mean
 is 2.30 ps early at SS, inside the 5 ps bar but nearer to it than the grade's 0.20 ps. Sign-off's
 clock check found every port register within 11.7 ps of the mean at SS and 17.2 ps at FF (a
 register of lane 0, early), where revision A's lie within 8.6 ps, and the timing models carry these
@@ -520,6 +523,104 @@ With the bumps and pads of section Supplies, the static drop on the workload was
 2.42% on VSS (run signoff-thirteenth), against 2.53% and 2.14% for revision A and the
 specification's 3%. The worst VDD point is at prefix RAM 0 (125.9, 54.9 um) and the worst VSS point
 at a clock leaf buffer below bank 1 (167.8, 57.2 um).
+
+Eight-lane derivative
+---------------------
+
+``gaeta_ser_lanes8`` is the block implemented again for the accelerator's full-rate part, with
+eight encoder lanes (the specification's section Eight-lane derivative). Its function is revision
+B's (STATUS.OVERRUN, STATE.REVISION reads 1), and it runs ``clk`` at 909 ps and ``hclk`` at 2.5 ns
+with revision A's constraints and port budgets. It has an outline, pins, grid and clock tree of its
+own, so the chip places it as a new block. ``make signoff`` builds its hand-off views in
+``build/lanes8/handoff/`` with the same names as the revisions' (run signoff-fourteenth), and every
+figure below comes from that run unless another is named.
+
+==============  ==========================================================================
+Item            Derivative
+==============  ==========================================================================
+Die             235.602 x 147.150 um, the core 1.08 um inside it
+Ports           revision B's, with ``s_axis_tdata[511:0]`` and ``s_axis_tuser[127:0]``
+Pins            west 643 on M4, east 324 on M4, south 132 on M5, 1,099 in all
+Grid            revision A's straps and pitches on M8 and M9, VDD and VSS pins on M9
+Views           the same files as revision A's, in ``build/lanes8/handoff/``
+==============  ==========================================================================
+
+The west edge holds the stream input from 2.03 to 98.94 um, three M4 tracks (0.144 um) apart or
+more, and ``gaeta_ser_pins.csv`` gives the order of every pin. The pin placer chose the order for
+short wires, so the lanes lie in bands from north to south, with their column ids and levels
+spread over the lower half:
+
+================================  =====  =================
+Pins                              Count  From y to y (um)
+================================  =====  =================
+``s_axis_tdata`` lane 0 (0-63)    64     89.87 to 98.94
+lane 1                            64     79.64 to 89.44
+lane 2                            64     68.41 to 78.64
+lane 3                            64     57.76 to 67.12
+lane 4                            64     43.07 to 52.14
+lane 5                            64     32.41 to 41.48
+lane 6                            64     23.20 to 32.27
+lane 7                            64     14.70 to 52.86
+``s_axis_tuser``, all lanes       128    2.03 to 57.47
+``s_axis_tvalid``                 1      57.61
+``s_axis_tready``                 1      18.88
+``s_axis_tlast``                  1      18.44
+================================  =====  =================
+
+The east edge holds ``m_axis_*`` from 48.97 to 95.48 um as in revision A's band, and the south edge
+the AHB port, the clocks, resets and scan pins, with ``clk`` at the middle (x = 117.8 um) and
+``hclk`` at x = 108.9 um. The hclk root buffer stands beside its pin, so the pin carries 2.6 fF.
+
+=====  ======  ===================  ========
+Clock  Corner  Earliest to latest   Mean
+=====  ======  ===================  ========
+clk    SS      210.9 to 274.1 ps    242.9 ps
+clk    FF      124.3 to 162.8 ps    144.2 ps
+hclk   SS      64.5 to 83.3 ps      74.2 ps
+hclk   FF      40.8 to 54.5 ps      48.0 ps
+=====  ======  ===================  ========
+
+The figures are on the reference of section Clocks, from ``make VARIANT=lanes8 clock-table`` on the
+hand-off, over 15,673 clk registers and 121 hclk registers. The part sits in another chip, so its
+clk arrival is not held to revision A's: the column reader and the DMA must be balanced to 242.9 ps
+at SS and 144.2 ps at FF. Sign-off's clock check found every port register within 11.5 ps of the clk
+mean at SS. The clk insertion delay of the latest register in the route stage's clock report is
+253.6 ps at SS and 149.0 ps at FF, under the specification's 350 ps.
+
+The four timing models are compared with flat timing as revision A's are (section Model
+comparison), with the same bars:
+
+===========  ===================  ===================  ===================  ===================
+Check        functional SS        functional FF        shift SS             shift FF
+===========  ===================  ===================  ===================  ===================
+setup        -0.52 to +1.08 ps    -0.49 to +0.55 ps    -0.83 to +1.08 ps    -1.71 to +0.55 ps
+hold         -0.61 to +1.03 ps    -0.48 to +0.45 ps    -0.62 to +1.03 ps    -0.48 to +0.45 ps
+===========  ===================  ===================  ===================  ===================
+
+The scan chains keep revision A's ports and clocks, with 1,113 or 1,114 flops on each clk chain and
+58 or 59 on each hclk chain. The spare grid is revision A's, 40 groups of the same 19 cells, with
+every logic cell within 19.5 um of a group, and a fix works as in section Spare gates. Decap fills
+60.0% of the free row area, 9,037 um2 in 50,243 cells, about 142 pF by the estimate of section
+Decoupling. The SLVT share is 7.51% of cells, and there are 74,770 placed instances.
+
+Power and leakage, estimates as in section Power:
+
+=============================================  ================  ================
+Figure                                         Derivative        Revision B
+=============================================  ================  ================
+Power on the workload, TT                      89.90 mW          88.71 mW
+of which the RAMs                              57.14 mW          57.14 mW
+of which the logic                             32.76 mW          31.57 mW
+of these, the clock network                    5.76 mW           5.67 mW
+Leakage, TT, on the workload run               1.44 mW           1.42 mW
+Leakage, SS                                    2.51 mW           2.34 mW
+Leakage, FF                                    1.37 mW           1.36 mW
+=============================================  ================  ================
+
+The workload keeps revision B's traffic, so the added lanes switch little on it, and the logic draws
+3.8% more than revision B's. A chip that feeds eight full lanes every cycle will draw more. With
+bumps 40 um apart on the derivative's own grid, as in section Supplies, the static drop on the
+workload was 2.10% on VDD and 2.32% on VSS, both at a prefix RAM, against the specification's 3%.
 
 Power
 -----
@@ -589,6 +690,8 @@ What was not checked
     are sums of many small terms (the count of the 32 TKEEP bits and the step count over the lanes),
     which synthesis builds as adder trees of another shape, and the comparison's SAT sweep left them
     undecided within its conflict limit (run signoff-eleventh). The same held in releases 1.0 to 1.3.
+    The eight-lane derivative's check leaves 15 of its 15,701 registers' next states to the same
+    random runs, from ``u_egress.head_bytes`` on (run lanes8-closure).
   * ``make equiv`` (and CI) compares the placed netlist, before the clock tree and routing, with
     the RTL, with ``scan_en`` held at 0 and the scan outputs left out, on both clocks with the rule
     on glitches and crossings off. It proves functional mode only, and says nothing of the

@@ -409,3 +409,13 @@ decap and fill.
      - 0
      - 74,770 cells, 11,983 um2 (goal 11,750, pending), 89.90 mW
      - `lanes8-closure.rst <lanes8-closure.rst>`_
+   * - signoff-fourteenth
+     - 64243a7
+     - make signoff from an empty build folder with five lanes, the eight-lane derivative beside revision A's layout: SIGNOFF PASS for revision A, revision B, the grade and the two-RAM derivative, SIGNOFF OPEN for the eight-lane derivative (cell area goal pending), 133.8 minutes
+     - +44.4 (A, B), +18.6 (grade), +36.5 (ring2), +27.2 (lanes8)
+     - 0
+     - +8.4 FF (A, B), +10.1 FF (grade), +10.5 FF (ring2), +8.7 FF (lanes8)
+     - none short
+     - 0
+     - first four as in signoff-thirteenth; lanes8 74,770 cells, 11,983 um2 (goal 11,750), 89.90 mW
+     - `signoff-fourteenth.rst <signoff-fourteenth.rst>`_

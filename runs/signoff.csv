@@ -50,6 +50,24 @@ gaeta_ser_fast,setup_slack_ns,0.018614
 gaeta_ser_fast,synth_cells,61120
 gaeta_ser_fast,timed_endpoints,60240
 gaeta_ser_fast,wire_length_um,548326
+gaeta_ser_lanes8,bench_cycles,4638
+gaeta_ser_lanes8,bench_out_bytes_per_kcycle,32000
+gaeta_ser_lanes8,bench_small_out_bytes_per_kcycle,32000
+gaeta_ser_lanes8,bench_window_end_ns,4491
+gaeta_ser_lanes8,bench_window_start_ns,437
+gaeta_ser_lanes8,cell_area_um2,11983.5
+gaeta_ser_lanes8,core_area_um2,33846.8
+gaeta_ser_lanes8,die_area_um2,34668.8
+gaeta_ser_lanes8,excepted_endpoints,24966
+gaeta_ser_lanes8,exceptions,20
+gaeta_ser_lanes8,hold_slack_ns,0.008719
+gaeta_ser_lanes8,max_delays_ns,8.409
+gaeta_ser_lanes8,period_ns,0.909
+gaeta_ser_lanes8,power_mw,89.8955
+gaeta_ser_lanes8,setup_slack_ns,0.027247
+gaeta_ser_lanes8,synth_cells,65909
+gaeta_ser_lanes8,timed_endpoints,65112
+gaeta_ser_lanes8,wire_length_um,610878
 gaeta_ser_ring2,bench_cycles,4117
 gaeta_ser_ring2,bench_out_bytes_per_kcycle,32000
 gaeta_ser_ring2,bench_window_end_ns,4020

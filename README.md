@@ -20,48 +20,52 @@ Revision A is the block as released in 1.2, and revision B the metal-only change
 outline, pins, grid and clock arrival, for the accelerator's faster part. The derivative with two
 ring RAMs of release 1.6, `gaeta_ser_ring2`, is revision B's function with each ring bank in one
 256x256 RAM in place of four 256x64 RAMs, implemented again for `clk` at 909 ps in the same
-footprint, for the next accelerator. The first three columns come from run signoff-twelfth at
+footprint, for the next accelerator. The eight-lane derivative of release 1.7, `gaeta_ser_lanes8`,
+is revision B's function with eight encoder lanes and the 512-bit stream input, implemented again
+for `clk` at 909 ps in an outline of its own (235.602 x 147.150 um), for the accelerator's full-rate
+part. The first three columns come from run signoff-twelfth at
 commit ce2eb97, which rebuilt revision A from an empty build folder, made revision B from it, built
 the grade, and built and checked the hand-off views of all three. The derivative's column comes
 from run signoff-thirteenth at commit b82008d, which rebuilt all four levels from an empty build
-folder, the first three to the same routed DEFs.
+folder, the first three to the same routed DEFs. The eight-lane derivative's column comes from run
+signoff-fourteenth at commit 64243a7, which rebuilt all five levels from an empty build folder.
 
-| Target | Limit | Revision A | Revision B | 1.2 GHz grade | Derivative (ring2) | State |
-| --- | --- | --- | --- | --- | --- | --- |
-| Setup at SS with 5% OCV, clk 909 ps (grade 833 ps) | >= 0 | +44.4 ps | +44.4 ps | +18.6 ps | +36.5 ps | met |
-| Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | +29.2 ps SS, +10.1 ps FF | +21.9 ps SS, +10.5 ps FF | met |
-| Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | +653.3 ps, +10.1 ps | +734.2 ps, +10.5 ps | met |
-| SLVT share of cells | <= 25% | 6.04% | 6.04% | 6.59% | 5.35% | met |
-| clk insertion delay, latest register (see below) | <= 350 ps | 238.8 ps SS, 146.7 ps FF | 238.8 ps SS, 146.7 ps FF | 273.9 ps SS, 161.7 ps FF | 238.8 ps SS, 152.0 ps FF | met |
-| Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | 2.53% VDD, 2.14% VSS | 2.69% VDD, 2.31% VSS | 2.08% VDD, 2.42% VSS | met |
-| Shapes on reserved M6/M7 tracks | 0 | 0 | 0 | 0 | 0 | met |
-| Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | the same | 50.5 um, all within 0.16 um of a pin | 33.6 um, all within 0.11 um of a pin | met |
-| Padding on pin-dense cells | one site each side | 41,582 cells, none without | the same | 41,629 cells, none without | 41,750 cells, none without | met |
-| Router violations and DRC | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
-| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | 32,000 | 32,000 | 32,000 | met |
-| Mutants caught | 85% all, 70% control | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | met |
-| Line and branch coverage | 90% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | met |
-| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | the same | 33,004 um2, the same outline | 33,004 um2, the same outline | met |
-| Start utilization (grade: at most 53%; derivative: at most 51%) | 50% | 49.94% | the same | 50.09% | 49.92% | met |
-| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | 36 complete, 19 cells of 4 groups used; worst 44.4 um to a complete group | 40 groups of 19 cells, worst 19.0 um | 56 groups of 19 cells, worst 19.0 um | met in A, the grade and the derivative; B reported |
-| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | the same | 60.0%, 8,549 um2, about 135 pF (estimate) | 60.0%, 8,825 um2, about 140 pF (estimate) | met |
-| Cell area (release 1.1 goal, also the derivative's; grade goal <= 11,700 um2) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | 11,162 um2 | 11,105 um2 | met |
-| Power on the workload (release 1.1 goal; grade goal <= 99.5 mW; derivative goal <= 71.4 mW) | < 89.5 mW | 88.707 mW, estimate | 88.709 mW, estimate | 94.30 mW at 1.2 GHz, estimate | 69.49 mW, estimate | met |
-| Placed instances (release 1.1 goal, also the derivative's; grade goal <= 74,000) | <= 70,000 | 68,963 with 760 spares | 68,963 | 70,496 with 760 spares | 69,642 with 1,064 spares | met |
-| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 | 83 of 2,421 | 66 of 2,507 | 65 of 2,833 | met |
-| Cells added, removed, moved, resized (release 1.3 goal) | 0 |  | 0, 0, 0, 0 |  |  | met |
-| Nets rerouted (release 1.3 goal) | <= 80 |  | 45 |  |  | met |
-| Masks changed (release 1.3) | none above M5 and V4 |  | M2 to M5, V1 to V4 | all (new masks) | all (new masks) | met |
-| Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.55 to +1.08 ps, hold -0.65 to +1.00 ps | setup -0.43 to +1.02 ps, hold -0.51 to +1.03 ps | met |
-| Timing model against flat timing, functional FF | the same | setup -1.54 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -0.56 to +0.64 ps, hold -0.52 to +0.45 ps | setup -0.49 to +0.51 ps, hold -0.36 to +0.52 ps | met |
-| Timing model against flat timing, scan shift SS | the same | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.79 to +1.08 ps, hold -0.66 to +1.00 ps | setup -0.86 to +1.02 ps, hold -0.51 to +1.03 ps | met |
-| Timing model against flat timing, scan shift FF | the same | setup -1.72 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -1.75 to +0.62 ps, hold -0.52 to +0.46 ps | setup -1.71 to +0.51 ps, hold -0.36 to +0.52 ps | met |
-| Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,660; capacitance up to 0.78 fF on 2,339 nets beside the new wires, equal on all with the changed wires taken out |  |  |  | resistance met; capacitance differs by the new wires' coupling alone |
-| Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 232.81 ps (sign-off 232.83 ps) | 232.75 ps |  |  | met |
-| Outline, ports, pin shapes and pin order against revision A (release 1.5) | unchanged |  |  | unchanged ([frozen] 4 of 4) | unchanged ([frozen] 4 of 4) | met |
-| Abstract against revision A: size, pins, supply pins, obstructions (release 1.5) | equal |  |  | equal | equal | met |
-| Mean clk arrival against revision A, hand-off at SS and FF (release 1.5) | within 5 ps of 232.8 and 140.4 ps | 232.8 ps, 140.4 ps |  | 232.60 ps, 139.60 ps (sign-off 232.59, 139.56 ps) | 230.50 ps, 141.69 ps (sign-off 230.51, 141.66 ps) | met |
-| Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | 70,496 | 69,642 | over, see below |
+| Target | Limit | Revision A | Revision B | 1.2 GHz grade | Derivative (ring2) | Eight-lane derivative (lanes8) | State |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS with 5% OCV, clk 909 ps (grade 833 ps) | >= 0 | +44.4 ps | +44.4 ps | +18.6 ps | +36.5 ps | +27.2 ps | met |
+| Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | +29.2 ps SS, +10.1 ps FF | +21.9 ps SS, +10.5 ps FF | +25.9 ps SS, +8.7 ps FF | met |
+| Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | +653.3 ps, +10.1 ps | +734.2 ps, +10.5 ps | +733.6 ps, +8.7 ps | met |
+| SLVT share of cells | <= 25% | 6.04% | 6.04% | 6.59% | 5.35% | 7.51% | met |
+| clk insertion delay, latest register (see below) | <= 350 ps | 238.8 ps SS, 146.7 ps FF | 238.8 ps SS, 146.7 ps FF | 273.9 ps SS, 161.7 ps FF | 238.8 ps SS, 152.0 ps FF | 253.6 ps SS, 149.0 ps FF | met |
+| Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | 2.53% VDD, 2.14% VSS | 2.69% VDD, 2.31% VSS | 2.08% VDD, 2.42% VSS | 2.10% VDD, 2.32% VSS | met |
+| Shapes on reserved M6/M7 tracks | 0 | 0 | 0 | 0 | 0 | 0 | met |
+| Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | the same | 50.5 um, all within 0.16 um of a pin | 33.6 um, all within 0.11 um of a pin | 43.4 um, all within 0.10 um of a pin | met |
+| Padding on pin-dense cells | one site each side | 41,582 cells, none without | the same | 41,629 cells, none without | 41,750 cells, none without | 44,558 cells, none without | met |
+| Router violations and DRC | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
+| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | 32,000 | 32,000 | 32,000 | 32,000; small-field window 32,000 (goal >= 32,000) | met |
+| Mutants caught | 85% all, 70% control | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | 86.7%, 100% | met |
+| Line and branch coverage | 90% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | 99.6%, 99.3% | met |
+| Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | the same | 33,004 um2, the same outline | 33,004 um2, the same outline | 34,669 um2 (235.602 x 147.150 um), its own outline (goal <= 34,669 um2) | met |
+| Start utilization (grade: at most 53%; derivative: at most 51%) | 50% | 49.94% | the same | 50.09% | 49.92% | 50.04% | met |
+| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | 36 complete, 19 cells of 4 groups used; worst 44.4 um to a complete group | 40 groups of 19 cells, worst 19.0 um | 56 groups of 19 cells, worst 19.0 um | 40 groups of 19 cells, worst 19.5 um | met in A, the grade and the derivative; B reported |
+| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | the same | 60.0%, 8,549 um2, about 135 pF (estimate) | 60.0%, 8,825 um2, about 140 pF (estimate) | 60.0%, 9,037 um2, about 142 pF (estimate) | met |
+| Cell area (release 1.1 goal, also the derivative's; grade goal <= 11,700 um2) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | 11,162 um2 | 11,105 um2 | **11,983 um2 against its goal of 11,750 um2, pending** | met but in the eight-lane derivative, pending there |
+| Power on the workload (release 1.1 goal; grade goal <= 99.5 mW; derivative goal <= 71.4 mW) | < 89.5 mW | 88.707 mW, estimate | 88.709 mW, estimate | 94.30 mW at 1.2 GHz, estimate | 69.49 mW, estimate | 89.90 mW, estimate (goal <= 92.6 mW) | met |
+| Placed instances (release 1.1 goal, also the derivative's; grade goal <= 74,000) | <= 70,000 | 68,963 with 760 spares | 68,963 | 70,496 with 760 spares | 69,642 with 1,064 spares | 74,770 with 760 spares (goal <= 75,400) | met |
+| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 | 83 of 2,421 | 66 of 2,507 | 65 of 2,833 | 74 of 2,464 | met |
+| Cells added, removed, moved, resized (release 1.3 goal) | 0 |  | 0, 0, 0, 0 |  |  | | met |
+| Nets rerouted (release 1.3 goal) | <= 80 |  | 45 |  |  | | met |
+| Masks changed (release 1.3) | none above M5 and V4 |  | M2 to M5, V1 to V4 | all (new masks) | all (new masks) | all (new masks) | met |
+| Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.55 to +1.08 ps, hold -0.65 to +1.00 ps | setup -0.43 to +1.02 ps, hold -0.51 to +1.03 ps | setup -0.52 to +1.08 ps, hold -0.61 to +1.03 ps | met |
+| Timing model against flat timing, functional FF | the same | setup -1.54 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -0.56 to +0.64 ps, hold -0.52 to +0.45 ps | setup -0.49 to +0.51 ps, hold -0.36 to +0.52 ps | setup -0.49 to +0.55 ps, hold -0.48 to +0.45 ps | met |
+| Timing model against flat timing, scan shift SS | the same | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.79 to +1.08 ps, hold -0.66 to +1.00 ps | setup -0.86 to +1.02 ps, hold -0.51 to +1.03 ps | setup -0.83 to +1.08 ps, hold -0.62 to +1.03 ps | met |
+| Timing model against flat timing, scan shift FF | the same | setup -1.72 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -1.75 to +0.62 ps, hold -0.52 to +0.46 ps | setup -1.71 to +0.51 ps, hold -0.36 to +0.52 ps | setup -1.71 to +0.55 ps, hold -0.48 to +0.45 ps | met |
+| Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,660; capacitance up to 0.78 fF on 2,339 nets beside the new wires, equal on all with the changed wires taken out |  |  |  | | resistance met; capacitance differs by the new wires' coupling alone |
+| Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 232.81 ps (sign-off 232.83 ps) | 232.75 ps |  |  | | met |
+| Outline, ports, pin shapes and pin order against revision A (release 1.5) | unchanged |  |  | unchanged ([frozen] 4 of 4) | unchanged ([frozen] 4 of 4) | its own (1,099 pins) | met |
+| Abstract against revision A: size, pins, supply pins, obstructions (release 1.5) | equal |  |  | equal | equal | its own | met |
+| Mean clk arrival against revision A, hand-off at SS and FF (release 1.5) | within 5 ps of 232.8 and 140.4 ps | 232.8 ps, 140.4 ps |  | 232.60 ps, 139.60 ps (sign-off 232.59, 139.56 ps) | 230.50 ps, 141.69 ps (sign-off 230.51, 141.66 ps) | 242.9 ps, 144.2 ps (not held) | met |
+| Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | 70,496 | 69,642 | 74,770 at LANES = 8 | over, see below |
 
 The timing model rows give the model's slack minus flat timing's, over every port and both
 load variants of the comparison; a positive figure is optimism.
@@ -95,16 +99,95 @@ pins, pin order and outline against revision A's routed DEF and its six goals. R
 and the grade's routed DEFs in that run are byte for byte those of run signoff-twelfth, so their
 figures are unchanged. The run took 123.0 minutes.
 
+The eight-lane derivative is not signed off. `make signoff` at commit 64243a7 (run
+signoff-fourteenth) built it beside revision A's layout and checked it with its own configuration,
+`signoff/gaeta_ser_lanes8.toml`. Every check and every own check passed but one goal: its cell area
+is 11,983 um2 against the goal of 11,750 um2 that the specification derives from the synthesis pair,
+and four attempts came no nearer than 11,919 um2 (run lanes8-closure). The miss stands in
+`signoff/pending`, so its sign-off reads SIGNOFF OPEN. Setup, hold, IR drop, the small-field window
+and its other goals are met. The other four levels kept SIGNOFF PASS in the same run.
+
 The RTL was frozen in commit 3c86ee1 and changed after it only in the splice, twice, each for a
-failing bench case (run bench-splice). Revision B, the grade and the derivative change no file of
+failing bench case (run bench-splice). Revision B, the grade and the derivatives change no file of
 revision A's RTL, bench or model: their changes are the patches in `eco/` and, for the
-derivative's ring, in `ring2/`.
+two-RAM derivative's ring, in `ring2/`, and for the eight-lane derivative's lane count and bench
+window, in `lanes8/`.
 
 The documents are the [Gaeta-SER specification](doc/spec.rst), the
 [Gaeta-SER interface](doc/interface.rst) with the ports and registers, the
 [design review](doc/design_review.rst) with its findings and tests, and the
 [integration notes](doc/integration.rst) for the chip team. Runs are listed in
 [runs/README.rst](runs/README.rst).
+
+## Releases
+
+Each release is one commit. To rebuild one, clone the repository at that commit, make `build/` an
+empty folder (or a link to one) and run `make signoff SIGNOFF_ARGS="--record -j 8"`, which builds
+every level of that release from its sources and signs each off. The run named beside it is the
+release's sign-off record, with the figures to expect.
+
+| Version | Commit | What it adds | Sign-off record |
+| --- | --- | --- | --- |
+| 1.7 | see the section below | the eight-lane derivative `gaeta_ser_lanes8` | signoff-fourteenth, release-1.7 |
+| 1.6 | 8857c06 | the derivative with two ring RAMs `gaeta_ser_ring2` | signoff-thirteenth, release-1.6 |
+| 1.5 | 119b52c | the 1.2 GHz grade `gaeta_ser_fast` | signoff-twelfth, release-1.5 |
+| 1.4 | 38c5c28 | hand-off timing models and their comparison with flat timing | signoff-eleventh, release-1.4 |
+| 1.3 | 96adbd7 | revision B, the metal-only ECO (`make signoff` also builds it) | signoff-tenth, release-1.3 |
+| 1.2 | 232bcef | spare gates and decap | signoff-ninth, release-1.2 |
+| 1.1 | 645a02f | the release goals of power, cell area and instances | signoff-eighth, release-1.1 |
+| 1.0 | 5f71c94 | revision A | signoff-seventh, release-1.0 |
+
+## Release 1.7 (the eight-lane derivative)
+
+Release 1.7 adds `gaeta_ser_lanes8`, revision B's function with `LANES` = 8 and the 512-bit stream
+input, implemented again for `clk` at 909 ps in an outline of its own for the accelerator's
+full-rate part. Its design and flow are those of commit 64243a7 (run signoff-fourteenth, 133.8
+minutes for all five levels); the commits after it add a test, the tools list, the run records, the
+documents and this section. The other four levels are as released in 1.6: their routed DEFs in that
+run are byte for byte those of run signoff-thirteenth. The derivative is not signed off: its cell area goal is
+pending (section Status), so its sign-off reads SIGNOFF OPEN and its release bars fail on that one
+item. What changed:
+
+- `signoff/gaeta_ser_lanes8.toml` checks the derivative: the locked limits of
+  `signoff/gaeta_ser_lanes8.limits.toml` (revision A's, without its die area, with a goal of 32,000
+  bytes per 1,000 cycles on the small-field window), revision B's sources and bench at eight lanes
+  (`signoff/gaeta_ser_lanes8.design.json`), revision A's constraints, the IR feed points of its own
+  grid (`signoff/gaeta_ser_lanes8.power.toml`), and its goals from the synthesis pair: at most
+  92.6 mW on the workload, 11,750 um2 of cells, 75,400 placed instances and the die of its outline.
+- `lanes8/` holds the derivative's patches: `lanes.patch` sets `LANES` to 8 in the top and the
+  bench copy's lane count, and `window.patch` adds the small-field window to the bench's directed
+  run (every beat eight valid lanes of 4- and 5-byte top-level fields, records of 4 to 16 full
+  beats, `FIGURE small_out_bytes_per_kcycle`). Make copies revision B's patched sources to
+  `build/lanes8/src` and applies them there (`make VARIANT=lanes8 lanes8-src`), so `rtl/`, `tb/`,
+  `model/` and `eco/` stay as released. The window reads 32,000 at eight lanes and 24,721 at six.
+- `make VARIANT=lanes8 synth-pair` synthesizes revision B's sources at six and eight lanes with one
+  script and gives the growth by unit (`scripts/unit_cells.py` gives each gate to the units whose
+  registers it feeds) and the goals (`scripts/lanes_goals.py`): cells grow by 1.07813 and the
+  synthesized area by 1.04918.
+- `make VARIANT=lanes8` builds the derivative in `build/lanes8`. Every setting that differs is in
+  `flow/lanes8.mk` with its reason: its sources, its outline fixed at the trial (core 233.442 x
+  144.990 um, 50.04% start utilization), the west pin band bounded by the ring row with pins three
+  M4 tracks apart or more (`WEST_PIN_TOP`, `PIN_MIN_TRACKS`), routability-driven placement against
+  the descriptor table's congestion (`PLACE_ROUTABILITY`), the hclk root buffer beside its pin
+  (`ROOT_AT_PIN`), the regions of its congestion map and the bounds of its own checks.
+- `make VARIANT=lanes8 check-floorplan` also holds the west pins to their band and every side edge
+  to its pitch, and `make test` sees it fail on pins too close and on a pin above the band.
+- `make path-classes` also lists the paths that grow with the lane count: the descriptor reads, the
+  scope stack's lane sums and change position, and the packer's third merge level (run
+  lanes8-trial).
+- `make signoff` starts the derivative's lane at once, beside revision A's layout, since it needs no
+  pins of revision A's, and it has no footprint check. CI also runs its sources' sign-off checks with
+  the window, its flow through placement, the equivalence of its placed netlist with its RTL, its
+  early sign-off and its floorplan check.
+- From the review of release 1.6: the two-RAM derivative's channel count is corrected in the
+  specification and design review row W1, its clock table is in the integration notes, and the
+  footprint check's messages name the level checked.
+
+The derivative's routed block below uses the colours of the first picture. The ring row and the
+prefix RAMs stand as in revision A. The descriptor table (magenta) sits below the packer, and the
+lanes beside the 643 west pins.
+
+![Routed layout of the eight-lane derivative, cells coloured by unit](runs/lanes8-routed.png)
 
 ## Release 1.6 (the derivative with two ring RAMs)
 
@@ -434,6 +517,22 @@ are estimates.
 - The wide RAM has 523 pins on one edge at a 0.144 um pitch. In the trial's global route the
   tightest area of the block lay in the channel beside bank 1's pin edge, at 104% of what detailed
   routing can fill (run ring2-trial), so a metal-only fix there has few free tracks.
+- The eight-lane derivative misses its cell area goal: 11,983 um2 against 11,750 um2. The goal
+  scales revision B's 11,200 um2 by the growth of the synthesized area with the RAMs, which do not
+  grow, so it asks the standard cells to grow 4.9% where synthesis grew them 7.9%. The best of four
+  attempts read 11,919 um2 (run lanes8-closure).
+- The eight-lane derivative's trial layout ran on through detailed routing before its goals were
+  written into its configuration. The goals rest only on the synthesis pair and revision B's
+  sign-off, which the layout does not change.
+- The derivative's workload is revision B's traffic, which the added lanes barely use, so its
+  89.90 mW says little about a chip that feeds eight full lanes every cycle. The small-field window
+  has no power figure.
+- The eight-lane derivative's west pins follow the pin placer's order: the data lanes lie in bands,
+  but lane 7's data and every lane's column ids and levels are spread over the lower 58 um of the
+  edge. The column reader's pins must follow that order (`gaeta_ser_pins.csv`).
+- The eight-lane derivative's descriptor table still routes at 82% of its M3 tracks by the
+  congestion map, against 46% over the die, after the routability-driven placement; the router
+  needed no overflow, but a metal-only fix there has few free tracks (run lanes8-trial).
 
 ## Building and testing
 
@@ -449,8 +548,11 @@ equivalence proof of its placed netlist against revision B's RTL, its early sign
 floorplan check. For the derivative with two ring RAMs it runs the sign-off command's lock, design
 and bench checks of `signoff/gaeta_ser_ring2.toml`, the lock-step simulation against revision B,
 the derivative's flow through placement with its checks, the equivalence proof of its placed
-netlist against its RTL, its early sign-off and its floorplan check. `.ci/run` installs what the
-run needs and calls `make ci`.
+netlist against its RTL, its early sign-off and its floorplan check. For the eight-lane derivative
+it runs the sign-off command's lock, design and bench checks of `signoff/gaeta_ser_lanes8.toml`
+with the small-field window, the derivative's flow through placement with its checks, the
+equivalence proof of its placed netlist against its RTL, its early sign-off and its floorplan check
+with the pin band. `.ci/run` installs what the run needs and calls `make ci`.
 
 | Target | What it does |
 |---|---|
@@ -459,7 +561,7 @@ run needs and calls `make ci`.
 | `make check-pdn` | stack pads on M8 against their own net's straps, from the grid database |
 | `make place` | global placement, scan stitch, repair, spare gates and detailed placement |
 | `make check-place` | constraints, timed endpoints, legal placement and supplies, in each mode |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops, layers; with `VARIANT=ring2` also the ring pair, its channel and the prefix RAMs |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops, layers; with `VARIANT=ring2` also the ring pair, its channel and the prefix RAMs; with `VARIANT=lanes8` also the west pin band and the pin pitch |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make equiv-cts` | equivalence of the clock tree stage's netlist with the RTL, which global routing waits for |
 | `make cts`, `make route`, `make gds` | clock tree with the scan chains stitched again in tree order, decap, routing and the GDS |
@@ -478,8 +580,9 @@ run needs and calls `make ci`.
 | `make path-classes` | the worst setup paths of each class and of every port on a saved stage (`PATH_DB`, `PATH_STAGE`) |
 | `make check-footprint` | with `VARIANT=fast` or `VARIANT=ring2`, the level's abstract and mean clk arrival at SS and FF against revision A's hand-off |
 | `make ring2-lockstep` | with `VARIANT=ring2`, revision B's tile and the derivative simulated side by side from the same inputs, outputs and RAM images compared in every cycle |
+| `make synth-pair` | with `VARIANT=lanes8`, revision B's sources at six and eight lanes synthesized with one script, the growth by unit and the derivative's goals |
 | `make congestion-map` | routing demand against track capacity per gcell and layer from a first global route of the clock tree stage, for the regions that `CONGESTION_REGIONS` names, with a picture |
-| `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for revision A, revision B, the 1.2 GHz grade and the derivative |
+| `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for revision A, revision B, the 1.2 GHz grade and the two derivatives |
 | `make test` | the Python tests |
 | `make ci` | the CI sequence |
 
@@ -487,7 +590,9 @@ run needs and calls `make ci`.
 inputs changes. `make VARIANT=fast TARGET` runs any of the layout, hand-off and check targets for
 the 1.2 GHz grade in `build/fast`, with the settings of `flow/fast.mk`, and `make VARIANT=ring2
 TARGET` for the derivative in `build/ring2`, with those of `flow/ring2.mk`. Both read revision A's
-floorplan for their pins, so revision A's floorplan is built first. Without a variant, the
+floorplan for their pins, so revision A's floorplan is built first. `make VARIANT=lanes8 TARGET`
+builds the eight-lane derivative in `build/lanes8` with the settings of `flow/lanes8.mk`, from its
+own floorplan. Without a variant, the
 hand-off, rule report and own-check targets read revision A unless `FINAL`, `CHAIN_LIST`,
 `ROUTE_REPORT`, `SPARE_FIX` and `HANDOFF` name revision B's folders under `build/eco`, as
 `make signoff` does.
