@@ -419,3 +419,13 @@ decap and fill.
      - 0
      - first four as in signoff-thirteenth; lanes8 74,770 cells, 11,983 um2 (goal 11,750), 89.90 mW
      - `signoff-fourteenth.rst <signoff-fourteenth.rst>`_
+   * - release-1.7
+     - fae641d
+     - sign-off with the release bars on all five levels, on the signoff-fourteenth build: SIGNOFF PASS for revision A, revision B, the grade and the two-RAM derivative; SIGNOFF FAIL for the eight-lane derivative on its pending cell area goal alone
+     - +44.4 (A, B), +18.6 (grade), +36.5 (ring2), +27.2 (lanes8)
+     - 0
+     - +8.4 FF (A, B), +10.1 FF (grade), +10.5 FF (ring2), +8.7 FF (lanes8)
+     - none short
+     - 0
+     - as in signoff-fourteenth
+     - `release-1.7.rst <release-1.7.rst>`_

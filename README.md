@@ -128,7 +128,7 @@ release's sign-off record, with the figures to expect.
 
 | Version | Commit | What it adds | Sign-off record |
 | --- | --- | --- | --- |
-| 1.7 | see the section below | the eight-lane derivative `gaeta_ser_lanes8` | signoff-fourteenth, release-1.7 |
+| 1.7 | fae641d | the eight-lane derivative `gaeta_ser_lanes8` (its cell area goal pending) | signoff-fourteenth, release-1.7 |
 | 1.6 | 8857c06 | the derivative with two ring RAMs `gaeta_ser_ring2` | signoff-thirteenth, release-1.6 |
 | 1.5 | 119b52c | the 1.2 GHz grade `gaeta_ser_fast` | signoff-twelfth, release-1.5 |
 | 1.4 | 38c5c28 | hand-off timing models and their comparison with flat timing | signoff-eleventh, release-1.4 |
@@ -139,14 +139,17 @@ release's sign-off record, with the figures to expect.
 
 ## Release 1.7 (the eight-lane derivative)
 
-Release 1.7 adds `gaeta_ser_lanes8`, revision B's function with `LANES` = 8 and the 512-bit stream
+Version 1.7 is commit fae641d. It adds `gaeta_ser_lanes8`, revision B's function with `LANES` = 8 and the 512-bit stream
 input, implemented again for `clk` at 909 ps in an outline of its own for the accelerator's
 full-rate part. Its design and flow are those of commit 64243a7 (run signoff-fourteenth, 133.8
 minutes for all five levels); the commits after it add a test, the tools list, the run records, the
 documents and this section. The other four levels are as released in 1.6: their routed DEFs in that
 run are byte for byte those of run signoff-thirteenth. The derivative is not signed off: its cell area goal is
 pending (section Status), so its sign-off reads SIGNOFF OPEN and its release bars fail on that one
-item. What changed:
+item. The sign-off command with its release bars on the release commit, on the signoff-fourteenth
+build, is run release-1.7: SIGNOFF PASS for revision A (29 checks passed) and for revision B, the
+grade and the two-RAM derivative (30 each), and SIGNOFF FAIL for the eight-lane derivative on its
+cell area goal alone (28 passed, record 20 of 20). What changed:
 
 - `signoff/gaeta_ser_lanes8.toml` checks the derivative: the locked limits of
   `signoff/gaeta_ser_lanes8.limits.toml` (revision A's, without its die area, with a goal of 32,000
