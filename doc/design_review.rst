@@ -377,7 +377,7 @@ The eight-lane derivative (the specification's section Eight-lane derivative) wa
 reviewer who had no part in it and was given the requirements and the derivative's plan. The
 reviewer worked its budgets of pins, outline, timing, throughput, goals and IR drop. The IR drop
 (about 2.7%), the clock insertion, the scan chains and hold were worked and hold. L1 to L5 are the
-faults shown.
+faults shown. L6 was found by the derivative's first sign-off (run signoff-fourteenth).
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +437,19 @@ faults shown.
        plus each unit's share times its growth less one, plus 2%. Cell area and placed instances
        are revision B's goals times their growth.
      - The derivative's sign-off goals, with the derivation stated in the specification
+   * - L6
+     - The cell area goal scaled standard cells by the growth of an area that holds the RAMs. The
+       cell area figure counts standard cells alone, but the goal took the growth of the
+       synthesized area with the ten RAMs (1.04918), whose 5,654 um2 does not grow: 11,200 x
+       1.04918 = 11,750 um2 asked the logic to grow 4.9% where the pair grew it 7.9%. The layout,
+       which adds 7.5% to its scan netlist as revision A's adds 7.3%, read 11,983 um2 against
+       11,750, and four attempts reached 11,919 um2 at best (runs signoff-fourteenth and
+       lanes8-closure).
+     - Medium
+     - Cell area is revision B's goal times the growth of the pair's standard-cell area without
+       the RAMs, 9,997.9 / 9,264.2 = 1.07919, so 12,086 um2 rounded down
+       (``scripts/lanes_goals.py`` takes the RAMs' area off both sides of the pair). Power, placed
+       instances and die area stand.
+     - The cell area goal of ``signoff/gaeta_ser_lanes8.toml`` and the specification's goals
+       table, in the derivative's sign-off of run signoff-fifteenth; ``make test`` holds the
+       derivation on a pair whose two growths differ

@@ -1071,7 +1071,7 @@ hclk root buffer                 where the tree builder puts it      beside the 
 Testbench                        revision B's                        revision B's at eight lanes, with
                                                                      the small-field window
                                                                      (``lanes8/window.patch``)
-Goals                            89.49 mW, 11,200 um2, 70,000        92.6 mW, 11,750 um2, 75,400
+Goals                            89.49 mW, 11,200 um2, 70,000        92.6 mW, 12,086 um2, 75,400
                                  placed instances                    placed instances, die 34,669 um2
 ===============================  ==================================  ==================================
 
@@ -1109,8 +1109,9 @@ Total                 61,142   65,919   1.078   15,057.7  15,791.4
 ====================  =======  =======  ======  ========  ========
 
 Areas are in um2 and count the RAMs at their LEF size. Synthesis reports 14,918.511 and
-15,652.191 um2, with a smaller area for the RAMs, so the area growth is 1.04918 and the cell growth
-1.07813. Most of the growth is in the units that take the lanes' values: the ingest register, the
+15,652.191 um2, with a smaller area for the RAMs (5,654.262 um2 at both lane counts), so the area
+growth is 1.04918 and the cell growth 1.07813; without the RAMs the standard cells grow from 9,264.2
+to 9,997.9 um2, by 1.07919. Most of the growth is in the units that take the lanes' values: the ingest register, the
 descriptor table's read ports, the lanes and the level tracker. The packer grows by only 2.6%,
 because its merge levels, staging register and queue are sized for eight lanes at any lane count.
 
@@ -1207,17 +1208,19 @@ Total                 88.709                      2.134
 Goal                                   Derivation                                  Limit
 =====================================  ==========================================  ============
 Power on the workload, TT              (88.709 + 2.134) x 1.02 = 92.660 mW         at most 92.6 mW
-Cell area                              11,200 x 1.04918 = 11,750.8 um2             at most 11,750 um2
+Cell area                              11,200 x 1.07919 = 12,086.9 um2             at most 12,086 um2
 Placed instances                       70,000 x 1.07813 = 75,469                   at most 75,400
 Die area                               the outline above                           at most 34,669 um2
 Start utilization                      the floorplan check                         at most 51%
 =====================================  ==========================================  ============
 
-The clock tree is counted apart, with the clock gates' growth, since synthesis has no tree. Note that
-the area growth counts the RAMs, whose area does not grow, while the cell area goal counts standard
-cells alone, whose synthesized area grows by 1.0792. The goal therefore asks the derivative's logic
-and layout to grow by 4.9% over revision B's goal, where synthesis grew them by 7.9% (run
-lanes8-closure).
+The clock tree is counted apart, with the clock gates' growth, since synthesis has no tree. The cell
+area figure counts standard cells alone, and the ten RAMs do not grow with the lane count, so the cell
+area goal scales revision B's by the growth of the synthesized standard-cell area without the RAMs
+(1.07919), not by that of the whole synthesized area (1.04918), and is rounded down to the um2 as the
+other goals are rounded down to their steps. Until release 1.7 the goal took the growth with the RAMs,
+11,750 um2, which asked the logic to grow 4.9% where synthesis grew it 7.9%; the layout read 11,983
+um2 and four attempts reached 11,919 um2 at best (run lanes8-closure, design review row L6).
 
 Power and IR drop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,15 +23,19 @@ gds = "build/lanes8/final/gaeta_ser.gds"
 # the derivative's at eight, one script, growth the eight-lane figure over the six-lane one. Power is
 # revision B's workload power in run signoff-thirteenth (88.709 mW), plus each unit's share of its power
 # report times that unit's cell growth less one (2.134 mW; units that do not grow add nothing), plus 2%:
-# 92.660 mW, rounded down. Cell area and placed instances are revision B's goals times the growth of the
-# synthesized area (1.04918) and cell count (1.07813). The die is the outline fixed at the trial.
+# 92.660 mW, rounded down. Cell area is revision B's goal times the growth of the synthesized
+# standard-cell area without the ten RAMs (9,997.9 / 9,264.2 um2 = 1.07919): the figure counts standard
+# cells alone and the RAMs do not grow, so 11,200 x 1.07919 = 12,086.9 um2, rounded down (design review
+# row L6; until release 1.7 it took the growth with the RAMs, 1.04918, and read 11,750). Placed instances
+# are revision B's goal times the growth of the cell count (1.07813). The die is the outline fixed at the
+# trial.
 [[goal]]
 figure = "power_mw"
 max = 92.6
 
 [[goal]]
 figure = "cell_area_um2"
-max = 11750
+max = 12086
 
 [[goal]]
 figure = "placed_cells"
