@@ -1438,3 +1438,137 @@ the skid entry behind the stale head, so it reaches the ring a cycle later and t
 one line write. The splice then reads its lines in other cycles, and later beats leave a few
 cycles earlier or later. The interface leaves the timing of beats free within the flush bound,
 so the testbench has nothing to compare there.
+
+Known weaknesses
+----------------
+
+- The hold slack at FF is 8.4 ps, the thinnest margin of the block, at a RAM address input. The
+  router's extraction reads it at the 12 ps repair margin, and sign-off 3.7 ps lower. A chip that
+  times the block flat should expect a few ps less again.
+- Sign-off's comparison of the RTL with the routed netlist is not a full proof: 15 of its 44,763
+  compare points, ``u_egress.head_bytes`` and ``u_egress.spare_bytes`` bits 0 to 4 and
+  ``u_level_track.e1_steps`` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles without a
+  difference. They are sums of many small terms that synthesis builds as adder trees of another
+  shape, and the comparison left them undecided within its conflict limit. This held in 1.0,
+  1.1 and 1.2 too, and holds for revision B (15 of 44,766) and the derivative (15 of 44,700).
+- The IR figure rests on bumps every 40 um with 16 um pads, which the chip must provide. Fed from
+  a single point a bump, the grid's drop reads about 4% (run ir-bumps).
+- Every RAM type, the derivative's wide ring RAM too, has a typical timing view only, derated by
+  10%, and no layout, so every figure through a RAM is an estimate and the GDS holds them as empty
+  cells. Their 50 ps hold time takes about 810 of revision A's hold cells.
+- The stream input ports' minimum delay of 0 against a capture clock with the late derate and no
+  shared clock path takes about 970 hold cells in front of the ingest registers.
+- The deck checks a fifth of the die's 10 um windows in each run. The grid's stack pads, which
+  broke M8.S.4 before, are counted over the whole grid from the database instead.
+- The workload's throughput figure is measured in two steady windows, one for each traffic mix.
+  When the first submessage arrives after a long run of flat records, the output stops for four
+  cycles while the prefix record reaches the splice; that change-over lies outside both windows.
+- Counters are only tested below 2^32, so their upper 16 bits and the COUNT_HI carry are checked
+  by reasoning and not by simulation. Two mutants there survive, with two more judged
+  equivalent by reading and one (``head_valid`` in the packer) that changes only when beats leave
+  (section Verification).
+- The planned 50,000 placed instances are exceeded even at the smallest lane count, because the
+  packer and the splice are much larger than the plan estimated (section Sizes and margins).
+- The timing models leave out the crossing bounds and the reset bounds that count without clock
+  latency; the chip applies them (the Gaeta-SER integration notes, section Timing models). The
+  models give the resets a setup arc with the clock tree inside instead.
+- The comparison of models with flat timing runs at one clock slew (20 ps), two wire loads and
+  one context with ideal top-level wires. The rest of each table rests on the timer's
+  measurements at its points and interpolation between them. The worst figure, 1.47 ps
+  optimistic on AHB inputs at the high load, is near the 2 ps bar.
+- In functional mode the comparison counts ``scan_en`` and ``test_mode``, held by case analysis, as
+  agreeing at a slack of 0.000 in both views, which is the timer's figure for a constant pin; they
+  have no arcs there.
+- The models keep their early clock-to-output arcs apart by an ``sdf_cond`` on them, which OpenSTA
+  honours; a timer that does not may take the two arcs for one.
+- Each model takes 6 to 7 minutes of the static timer's time, two sessions side by side, and the
+  comparison two flat sessions of about a minute: the hand-off of both revisions adds about half
+  an hour to ``make signoff``.
+- The abstract's M9 obstruction covers the supply straps, as the layout tool's abstract writer
+  makes it, and the implant layers are obstructed over the whole block.
+- The stand-alone SDC files lose the common clock path credit on output paths, which makes them
+  10.2 ps (setup and hold) more pessimistic than sign-off at SS (run signoff-ninth).
+- No dynamic drop analysis was run with the decap. The decap's capacitance and leakage are
+  estimates, since the kit's Liberty gives neither.
+- Revision B's STATE read term was found by simulating revision A's read data decode, not derived
+  from it. A first map of five terms also matched words 6, 7 and 11, which only the equivalence
+  check caught (run eco-trials). The map of six terms passes that check, which is the proof.
+- After revision B, four spare groups are no longer complete, and the cells around them are up to
+  44.4 um from a complete group (19.0 um before). The spares check reports that distance after a
+  fix and does not hold it to the 20 um of release 1.2.
+- Revision B's capacitance differs from revision A's on 2,339 unchanged nets, by up to 0.78 fF,
+  because the new wires run beside them. Only 984 of them carry a listed coupling to a changed net;
+  the others' coupling lies under the extraction's 0.1 fF threshold. That all of them come from the
+  changed wires rests on the two extractions with those wires taken out, which agree exactly.
+- The scan patterns of revision A do not fit revision B: chain 9 is one flop longer.
+- The sign-off's mutant draw put no mutant in revision B's new logic. 17 hand-made mutants of it,
+  run on scratch copies, were all caught by the bench, but they are not part of any check that
+  make runs.
+- The spare flops are clocked by the tree from the start, which costs about 0.26 mW of clock
+  power, and a fix in the hclk domain away from group 03 would have to move a spare flop's clock
+  pin to an hclk net by a metal change.
+- Most standard cells lose their unit's name in synthesis, so the picture gives each such cell
+  the unit of most of its neighbours, starting from the named registers. Its colours show where
+  each unit lies only approximately.
+- The bench's cases where a complete record must leave while the next one waits always start
+  with the output drained, so a first record whose end lands in a full beat is not run there.
+- Two attempts to clock the RAMs earlier than their data registers, to meet their hold with fewer
+  cells, were tried and not kept: one made the RAMs later, the other cost more setup repair than
+  it saved (run hold-paths).
+- The grade's setup margin is 18.6 ps at sign-off, on the level tracker's step registers, and
+  rests on two clock buffers of useful skew there; its hold margin at FF is 10.1 ps, at a RAM data
+  input as in the revisions.
+- The grade's mean clk arrival is held to revision A's by choosing among fifteen candidate trees
+  and trimming the root on placement estimates right after the tree, against revision A's figures
+  at the same point. The tree builder's arrival moves by up to 30 ps between placements, and its
+  fall from that point to sign-off differs by a few ps between trees, so the result is known only
+  from the hand-off's footprint check (0.20 and 0.80 ps from revision A's in run signoff-twelfth).
+  The candidate trees add about a minute and a half to the grade's layout with four side by side.
+- No check holds the hclk arrival of the grade or of the derivative to revision A's: the grade's
+  is 15 ps earlier at SS and 11 ps at FF, the derivative's 14.0 ps and 9.8 ps (the Gaeta-SER
+  integration notes, sections 1.2 GHz grade and Derivative with two ring RAMs).
+- CI proves only the placed netlist equal to the RTL. The clock tree stage's netlist, after the
+  chain restitch, is proved before global routing in ``make route``, ``make gds`` and
+  ``make signoff``, which caught the grade's restitch fault on a rebuilt tree (run restitch-proof),
+  but not in CI.
+  The repair after routing, the decap and the fill are covered only by sign-off's checks of the
+  routed netlist.
+- The scan chains of the grade and of the derivative follow their own trees, so revision B's scan
+  patterns fit neither.
+- The derivative's placed instances are 69,642, 358 under its goal of 70,000. Its hold buffers
+  changed by 525 between two placements that differed only in the spare grid (run ring2-closure),
+  so a small change of the floorplan or of the hold margin can cross the goal.
+- The derivative's mean clk arrival at SS is 2.30 ps early of revision A's against the 5 ps bar
+  (1.29 ps late at FF). Every candidate tree came late, and the trim reached the figure with SLVT
+  buffers at the root and with targets that add the derivative's own fall from the tree to the
+  routes, measured on two earlier layouts (12.8 and 14.3 ps at SS, against 10.3 ps for revision A).
+  That fall moved by 1.5 ps between those layouts, so a change of the placement can move the
+  arrival by as much, and only the hand-off's footprint check shows the result.
+- The derivative's port registers spread wider around the mean clk arrival than revision A's: in
+  sign-off's clock check the farthest is 17.2 ps early at FF (a lane register) and 11.7 ps at SS,
+  against 8.6 ps in revision A, within the check's bar of 45.5 ps.
+- The derivative's power rests on the kit's view of the wide RAM, which gives it the clock energy
+  and leakage of the 64-bit RAM. Its two ring RAMs draw 6.45 mW on the workload against 24.94 mW
+  for revision B's eight, and a RAM four times as wide can be expected to draw more on each access
+  than its view says. The power goal of 71.4 mW rests on the same view, and so does the IR
+  analysis's 12 mW for each wide RAM, which is four narrow RAMs' assumed power rather than a figure
+  of the RAM.
+- The wide RAM has 523 pins on one edge at a 0.144 um pitch. In the trial's global route the
+  tightest area of the block lay in the channel beside bank 1's pin edge, at 104% of what detailed
+  routing can fill (run ring2-trial), so a metal-only fix there has few free tracks.
+- The eight-lane derivative misses its cell area goal: 11,983 um2 against 11,750 um2. The goal
+  scales revision B's 11,200 um2 by the growth of the synthesized area with the RAMs, which do not
+  grow, so it asks the standard cells to grow 4.9% where synthesis grew them 7.9%. The best of four
+  attempts read 11,919 um2 (run lanes8-closure).
+- The eight-lane derivative's trial layout ran on through detailed routing before its goals were
+  written into its configuration. The goals rest only on the synthesis pair and revision B's
+  sign-off, which the layout does not change.
+- The derivative's workload is revision B's traffic, which the added lanes barely use, so its
+  89.90 mW says little about a chip that feeds eight full lanes every cycle. The small-field window
+  has no power figure.
+- The eight-lane derivative's west pins follow the pin placer's order: the data lanes lie in bands,
+  but lane 7's data and every lane's column ids and levels are spread over the lower 58 um of the
+  edge. The column reader's pins must follow that order (``gaeta_ser_pins.csv``).
+- The eight-lane derivative's descriptor table still routes at 82% of its M3 tracks by the
+  congestion map, against 46% over the die, after the routability-driven placement; the router
+  needed no overflow, but a metal-only fix there has few free tracks (run lanes8-trial).
