@@ -210,6 +210,9 @@ include tools/fourstate.mk
 # Lock-step simulation of revision B's ring against the derivative's
 include tools/lockstep.mk
 
+# Power estimates for the chip's budget
+include flow/power.mk
+
 # Targets of the routed layout that the sign-off command does not measure
 .PHONY: own-checks check-utilization check-slvt check-insertion check-instances check-hold-buffers check-spares \
   check-decap check-chains signoff
