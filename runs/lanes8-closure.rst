@@ -110,3 +110,14 @@ figure, 11,918.6 um2, still misses by 169 um2, and the signed layout keeps mediu
 of the synthesis pair, and its margin. The goal stays in ``signoff/pending`` with its figure and
 cause. Counted without the RAMs, synthesis grew the standard cells by 1.07919, which would give a
 goal of 12,087 um2, and the layout would meet it. The goal was left as derived.
+
+Corrected goal
+--------------
+
+The attempts above were judged against 11,750 um2. That goal was wrong, not missed: the cell area
+figure counts standard cells alone, while the goal scaled revision B's 11,200 um2 by the growth of
+the synthesized area with the ten RAMs (1.04918), whose 5,654 um2 of synthesized area is the same at
+both lane counts. Scaled by the standard cells' own growth in the pair (9,997.9 / 9,264.2 um2 =
+1.07919), the goal is 12,086 um2, rounded down, and the signed layout's 11,983 um2 meets it by
+103 um2 (design review row L6). The layout was not changed for it: run signoff-fifteenth signs the
+same routed DEF off against the corrected goal.
