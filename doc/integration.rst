@@ -421,6 +421,7 @@ Figure                                         Grade, 1.2 GHz    Revision B
 Power on the workload, TT                      94.30 mW          88.71 mW
 of which the RAMs                              59.87 mW          57.14 mW
 of which the clock network                     6.32 mW           5.67 mW
+Idle, TT, sign-off's basis (section Power)     64.3 mW           61.4 mW
 Leakage, TT, on the workload run               1.42 mW           1.42 mW
 Leakage, SS                                    2.39 mW           2.34 mW
 Leakage, FF                                    1.36 mW           1.36 mW
@@ -508,6 +509,7 @@ of these, the prefix RAM instances             6.20 mW           6.20 mW
 of these, the IR analysis's fixed RAM power    26 mW             26 mW
 of which the logic                             30.85 mW          31.57 mW
 of these, the clock network                    5.24 mW           5.67 mW
+Idle, TT, sign-off's basis (section Power)     42.6 mW           61.4 mW
 Leakage, TT, on the workload run               0.64 mW           1.42 mW
 Leakage, SS                                    1.55 mW           2.34 mW
 Leakage, FF                                    0.58 mW           1.36 mW
@@ -612,13 +614,25 @@ Power on the workload, TT                      89.90 mW          88.71 mW
 of which the RAMs                              57.14 mW          57.14 mW
 of which the logic                             32.76 mW          31.57 mW
 of these, the clock network                    5.76 mW           5.67 mW
+Small-field window, TT, sign-off's basis       96.8 mW
+of which the RAMs                              57.00 mW
+of which the logic                             39.81 mW
+of these, the clock network                    7.38 mW
+Idle, TT, sign-off's basis (section Power)     61.4 mW           61.4 mW
 Leakage, TT, on the workload run               1.44 mW           1.42 mW
 Leakage, SS                                    2.51 mW           2.34 mW
 Leakage, FF                                    1.37 mW           1.36 mW
 =============================================  ================  ================
 
 The workload keeps revision B's traffic, so the added lanes switch little on it, and the logic draws
-3.8% more than revision B's. A chip that feeds eight full lanes every cycle will draw more. With
+3.8% more than revision B's. The workload figure therefore understates the part on the traffic it is
+made for. On the small-field window, where all eight lanes carry a field every cycle, the static
+timer gives 70.80 mW from the activity of the directed run on the routed netlist, 7.1 mW more than
+the 63.68 mW that the same method gives for the whole workload run (sign-off reads 63.90 mW for that
+run before the RAMs' fixed power). With the IR analysis's 26 mW of RAM power, as sign-off adds it,
+that is about 96.8 mW, 4.2 mW above the power goal of 92.6 mW, which is set on the workload (run
+power-budget). Of the 7.1 mW, 5.5 mW are registers and logic, in the lanes, the descriptor reads and
+the scope stack's lane sums, and 1.6 mW the clock network, since the lanes' data gates stay open. With
 bumps 40 um apart on the derivative's own grid, as in section Supplies, the static drop on the
 workload was 2.10% on VDD and 2.32% on VSS, both at a prefix RAM, against the specification's 3%.
 
@@ -646,6 +660,34 @@ and FF is the static timer's power report on the routed netlist and SPEF at that
 work folder); it needs no activity. The RAMs' typical views give 1.29 mW of leakage at every
 corner, most of the total. The decap cells have no Liberty view and are left out; their leakage
 is below 1 uW.
+
+Idle power
+~~~~~~~~~~
+
+With both clocks running at their functional periods, after reset and the descriptor table's
+configuration, and with no traffic, each level draws the figures below (run power-budget, TT). They
+are estimates for the chip's budget and carry no goal. The static timer reads the clock network's
+activity from the quiet spans of the bench's directed run on the routed netlist and holds every data
+input, so each clock gate runs as the design leaves it when idle (``make power-budget``). The kit's
+RAM views charge their energy on every clock edge whatever the enables, so the RAMs draw in idle
+what they draw on the workload. The last column adds the IR analysis's fixed RAM power (26 mW at
+every level), as sign-off's workload figure does.
+
+==================  ===========  ==============  ===========  ===========  ==================
+Level               RAMs         Clock network   The rest     Total        Sign-off's basis
+==================  ===========  ==============  ===========  ===========  ==================
+Revision A and B    30.88 mW     2.22 mW         2.28 mW      35.38 mW     61.4 mW
+1.2 GHz grade       33.58 mW     2.25 mW         2.48 mW      38.31 mW     64.3 mW
+Two-RAM derivative  12.35 mW     1.87 mW         2.34 mW      16.56 mW     42.6 mW
+Eight-lane          30.88 mW     2.18 mW         2.36 mW      35.42 mW     61.4 mW
+==================  ===========  ==============  ===========  ===========  ==================
+
+The ten RAMs alone draw 30.88 mW in idle, a third of revision A's 88.71 mW on the workload and 87%
+of its idle figure. In
+idle, 24 of revision A's 168 clock gates stay open: the lanes' and the level tracker's control
+gates, the descriptor table's control gate and seven of the splice's gates, whose enables follow
+the front end's advance rather than a valid beat. With every gate open the idle figures would be
+10.7 to 12.1 mW higher (the timer's clock-only estimate, in the run record).
 
 Decoupling
 ----------

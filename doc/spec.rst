@@ -1564,8 +1564,18 @@ Known weaknesses
   written into its configuration. The goals rest only on the synthesis pair and revision B's
   sign-off, which the layout does not change.
 - The derivative's workload is revision B's traffic, which the added lanes barely use, so its
-  89.90 mW says little about a chip that feeds eight full lanes every cycle. The small-field window
-  has no power figure.
+  89.90 mW understates a chip that feeds eight full lanes every cycle. On the small-field window the
+  static timer gives about 96.8 mW on the sign-off's basis, 4.2 mW above the power goal of 92.6 mW,
+  which is set on the workload alone (run power-budget). That figure is an estimate from one window
+  of 1,189 cycles and was not judged by sign-off.
+- In idle, 24 of revision A's 168 clock gates (26 of the eight-lane derivative's 176) stay open,
+  because their enables follow the front end's advance, which is high whenever the output is not
+  held, rather than a valid beat. The registers behind them are clocked with nothing to do. Idle
+  still draws 2.2 mW in the clock network and 2.3 mW in registers and logic beside the RAMs' 30.9 mW
+  (run power-budget), and what a valid-qualified enable would save was not measured.
+- The idle figures rest on the kit's RAM views, which charge the RAMs on every clock edge whatever
+  their enables, and on 26 to 29 quiet spans of 10 to 48 cycles in the directed run. No idle state
+  longer than that was simulated.
 - The eight-lane derivative's west pins follow the pin placer's order: the data lanes lie in bands,
   but lane 7's data and every lane's column ids and levels are spread over the lower 58 um of the
   edge. The column reader's pins must follow that order (``gaeta_ser_pins.csv``).
