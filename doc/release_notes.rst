@@ -45,8 +45,15 @@ file that builds a layout changed in 1.8. What changed:
   goals table derives it. ``scripts/lanes_goals.py`` takes the RAMs' area off both sides of the
   synthesis pair, and its test holds a pair whose two growths differ and fails on a RAM missing
   from the cell usage. The row of the old goal left ``signoff/pending``.
-- The integration notes give the idle power of every level and the eight-lane derivative's power on
-  the small-field window (figures TBD, run power-budget).
+- ``make power-budget`` (``power-budget-eco`` for revision B) estimates power for the chip's budget
+  with the static timer at TT, from gate-level runs of the bench's directed and workload tests on the
+  routed netlist (run power-budget). Idle, with both clocks running after reset and configuration
+  and no traffic, is 35.38 mW in revision A and B, 38.31 mW in the grade, 16.56 mW in the two-RAM
+  derivative and 35.42 mW in the eight-lane derivative, of which the RAMs draw 30.88, 33.58, 12.35
+  and 30.88 mW; sign-off's basis adds 26 mW of fixed RAM power to each. On the small-field window the
+  eight-lane derivative draws 70.80 mW (RAMs 31.00, clock network 7.38, the rest 32.43), against
+  63.68 mW on its workload by the same method, about 96.8 mW on sign-off's basis. The integration
+  notes give these figures in section Power and each level's section. The figures carry no goal.
 - The README is shortened to the design, the targets, the status, the releases and the build. The
   release sections moved into these notes, and the known weaknesses into the Gaeta-SER
   specification, section Known weaknesses.

@@ -429,3 +429,13 @@ decap and fill.
      - 0
      - as in signoff-fourteenth
      - `release-1.7.rst <release-1.7.rst>`_
+   * - power-budget
+     - 8489a97, on the signoff-fourteenth build
+     - idle power of every level and the eight-lane derivative's small-field window, by the static timer at TT from gate-level runs of the directed and workload tests
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 35.38 mW (A, B), 38.31 (grade), 16.56 (ring2), 35.42 (lanes8), 26 mW more on the sign-off's basis; lanes8 window 70.80 mW, workload 63.68 mW by the same method
+     - `power-budget.rst <power-budget.rst>`_
