@@ -1556,10 +1556,6 @@ Known weaknesses
 - The wide RAM has 523 pins on one edge at a 0.144 um pitch. In the trial's global route the
   tightest area of the block lay in the channel beside bank 1's pin edge, at 104% of what detailed
   routing can fill (run ring2-trial), so a metal-only fix there has few free tracks.
-- The eight-lane derivative misses its cell area goal: 11,983 um2 against 11,750 um2. The goal
-  scales revision B's 11,200 um2 by the growth of the synthesized area with the RAMs, which do not
-  grow, so it asks the standard cells to grow 4.9% where synthesis grew them 7.9%. The best of four
-  attempts read 11,919 um2 (run lanes8-closure).
 - The eight-lane derivative's trial layout ran on through detailed routing before its goals were
   written into its configuration. The goals rest only on the synthesis pair and revision B's
   sign-off, which the layout does not change.
