@@ -439,3 +439,13 @@ decap and fill.
      - 
      - idle 35.38 mW (A, B), 38.31 (grade), 16.56 (ring2), 35.42 (lanes8), 26 mW more on the sign-off's basis; lanes8 window 70.80 mW, workload 63.68 mW by the same method
      - `power-budget.rst <power-budget.rst>`_
+   * - signoff-fifteenth
+     - 6c87b8e
+     - make signoff from an empty build folder with five lanes, the eight-lane derivative's cell area goal corrected to 12,086 um2: SIGNOFF PASS for all five levels, 117.8 minutes; routed DEFs byte for byte those of signoff-fourteenth
+     - +44.4 (A, B), +18.6 (grade), +36.5 (ring2), +27.2 (lanes8)
+     - 0
+     - +8.4 FF (A, B), +10.1 FF (grade), +10.5 FF (ring2), +8.7 FF (lanes8)
+     - none short
+     - 0
+     - as in signoff-fourteenth; lanes8 11,983 um2 against its goal of 12,086
+     - `signoff-fifteenth.rst <signoff-fifteenth.rst>`_

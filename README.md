@@ -27,7 +27,7 @@ at 909 ps in an outline of its own (235.602 x 147.150 um), for the accelerator's
 
 | Target | Limit | Revision A | Revision B | 1.2 GHz grade | Derivative (ring2) | Eight-lane derivative (lanes8) | State |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Run, commit |  | signoff-twelfth, ce2eb97 | signoff-twelfth, ce2eb97 | signoff-twelfth, ce2eb97 | signoff-thirteenth, b82008d | signoff-fourteenth, 64243a7; signoff-fifteenth, 6c87b8e, judges the corrected cell area goal |  |
+| Run, commit |  | signoff-twelfth, ce2eb97 | signoff-twelfth, ce2eb97 | signoff-twelfth, ce2eb97 | signoff-thirteenth, b82008d | signoff-fourteenth, 64243a7; corrected cell area goal in signoff-fifteenth, 6c87b8e |  |
 | Setup at SS with 5% OCV, clk 909 ps (grade 833 ps) | >= 0 | +44.4 ps | +44.4 ps | +18.6 ps | +36.5 ps | +27.2 ps | met |
 | Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | +29.2 ps SS, +10.1 ps FF | +21.9 ps SS, +10.5 ps FF | +25.9 ps SS, +8.7 ps FF | met |
 | Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | +653.3 ps, +10.1 ps | +734.2 ps, +10.5 ps | +733.6 ps, +8.7 ps | met |
@@ -45,7 +45,7 @@ at 909 ps in an outline of its own (235.602 x 147.150 um), for the accelerator's
 | Start utilization (grade: at most 53%; derivatives: at most 51%) | 50% | 49.94% | the same | 50.09% | 49.92% | 50.04% | met |
 | Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | 36 complete, 19 cells of 4 groups used; worst 44.4 um to a complete group | 40 groups of 19 cells, worst 19.0 um | 56 groups of 19 cells, worst 19.0 um | 40 groups of 19 cells, worst 19.5 um | met in A, the grade and both derivatives; B reported |
 | Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | the same | 60.0%, 8,549 um2, about 135 pF (estimate) | 60.0%, 8,825 um2, about 140 pF (estimate) | 60.0%, 9,037 um2, about 142 pF (estimate) | met |
-| Cell area (release 1.1 goal, also ring2's; grade goal <= 11,700 um2; lanes8 goal <= 12,086 um2) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | 11,162 um2 | 11,105 um2 | 11,983 um2 (goal <= 12,086 um2) | met in A, B, the grade and ring2; lanes8 TBD |
+| Cell area (release 1.1 goal, also ring2's; grade goal <= 11,700 um2; lanes8 goal <= 12,086 um2) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | 11,162 um2 | 11,105 um2 | 11,983 um2 (goal <= 12,086 um2) | met |
 | Power on the workload (release 1.1 goal; grade goal <= 99.5 mW; ring2 goal <= 71.4 mW) | < 89.5 mW | 88.707 mW, estimate | 88.709 mW, estimate | 94.30 mW at 1.2 GHz, estimate | 69.49 mW, estimate | 89.90 mW, estimate (goal <= 92.6 mW) | met |
 | Placed instances (release 1.1 goal, also ring2's; grade goal <= 74,000) | <= 70,000 | 68,963 with 760 spares | 68,963 | 70,496 with 760 spares | 69,642 with 1,064 spares | 74,770 with 760 spares (goal <= 75,400) | met |
 | Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 | 83 of 2,421 | 66 of 2,507 | 65 of 2,833 | 74 of 2,464 | met |
@@ -59,12 +59,12 @@ at 909 ps in an outline of its own (235.602 x 147.150 um), for the accelerator's
 | Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 232.81 ps (sign-off 232.83 ps) | 232.75 ps |  |  |  | met |
 | Outline, ports, pin shapes, pin order and abstract (size, pins, supply pins, obstructions) against revision A (release 1.5) | unchanged, abstract equal |  |  | unchanged ([frozen] 4 of 4), abstract equal | unchanged ([frozen] 4 of 4), abstract equal | its own (1,099 pins) | met |
 | Mean clk arrival against revision A, hand-off at SS and FF (release 1.5) | within 5 ps of 232.8 and 140.4 ps | 232.8 ps, 140.4 ps |  | 232.60 ps, 139.60 ps (sign-off 232.59, 139.56 ps) | 230.50 ps, 141.69 ps (sign-off 230.51, 141.66 ps) | 242.9 ps, 144.2 ps (not held) | met |
+| Idle power, TT, both clocks running, no traffic (estimate for the budget, run power-budget) | none | 35.38 mW (61.4 mW on sign-off's basis) | 35.38 mW (61.4 mW) | 38.31 mW (64.3 mW) | 16.56 mW (42.6 mW) | 35.42 mW (61.4 mW); small-field window 70.80 mW (96.8 mW) | reported |
 | Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | 70,496 | 69,642 | 74,770 at LANES = 8 | over, see the specification's known weaknesses |
 
-Runs signoff-thirteenth and signoff-fourteenth rebuilt the earlier levels to the same routed
-DEFs. Run signoff-fifteenth at 6c87b8e rebuilds all five from an empty build folder, with its
-routed DEFs expected byte for byte those of signoff-fourteenth, since no file that builds a layout
-changed. Its verdicts are TBD. The timing model rows give the model's slack minus flat timing's,
+Run signoff-fifteenth at 6c87b8e rebuilt all five levels from an empty build folder to routed
+DEFs byte for byte those of signoff-fourteenth (and, for the first four, of signoff-thirteenth),
+so the figures above stand, and signed each off. The timing model rows give the model's slack minus flat timing's,
 over every port and both load variants of the comparison, so a positive figure is optimism.
 
 The clk insertion delay is the clock arrival of the latest register in the route stage's clock
@@ -76,28 +76,19 @@ the bare pin.
 
 ## Status
 
-Revision A, revision B, the 1.2 GHz grade and the derivative with two ring RAMs are signed off.
-`make signoff` at commit ce2eb97 (run signoff-twelfth) rebuilt revision A from an empty build
-folder to GDS with its hand-off views and own checks (SIGNOFF PASS, 28 checks passed), made
-revision B by the ECO stage (SIGNOFF PASS for `signoff/gaeta_ser_eco.toml`, 29 checks passed, its
-[frozen] table and eleven goals among them), and built the grade, checked its footprint against
-revision A's hand-off and passed every own check on it (SIGNOFF PASS for
-`signoff/gaeta_ser_fast.toml`, 29 checks passed, its [frozen] table of ports, pins, pin order and
-outline and its six goals among them). Revision A's and B's figures equal those of runs
-signoff-eleventh and signoff-tenth, since their layouts are as released in 1.3. `make signoff` at
-commit b82008d (run signoff-thirteenth, 123.0 minutes) rebuilt all four levels and ended in SIGNOFF
-PASS for each, the derivative with 29 checks passed: its layout, hand-off views, footprint check
-and own checks, and `signoff/gaeta_ser_ring2.toml` with its [frozen] table against revision A's
-routed DEF and its six goals. Run signoff-fourteenth kept SIGNOFF PASS on all four.
+All five levels are signed off. `make signoff` at commit 6c87b8e (run signoff-fifteenth,
+117.8 minutes) rebuilt revision A, revision B, the 1.2 GHz grade, the derivative with two ring
+RAMs and the eight-lane derivative from an empty build folder, with their hand-off views and every
+own check passing, and ended in SIGNOFF PASS for each configuration: revision A with 28 checks
+passed, revision B, the grade and the two-RAM derivative with 29 each (their [frozen] tables and
+goals among them), and the eight-lane derivative with 28, its goals 7 of 7. `signoff/pending` is
+empty. The release bars (`--release`) on the release commit are run release-1.8. Revision A's and B's layouts are as released in 1.3, the grade's as in 1.5
+and the two-RAM derivative's as in 1.6: each run since rebuilt the same routed DEFs.
 
-The eight-lane derivative is not signed off yet. In run signoff-fourteenth at commit 64243a7 it
-was built beside revision A's layout and checked with `signoff/gaeta_ser_lanes8.toml`. Every check
-and own check passed but the cell area goal, then 11,750 um2, against 11,983 um2 (four attempts
-reached 11,919 um2 at best, run lanes8-closure), so it read SIGNOFF OPEN. That goal scaled revision
-B's cell area by the growth of the synthesized area with the RAMs, which do not grow. Release 1.8
-takes the standard cells' growth alone, for a goal of 12,086 um2 (design review row L6), and
-`signoff/pending` is empty. `make signoff` at commit 6c87b8e (run signoff-fifteenth) judges the
-corrected goal, and its verdicts are TBD.
+The eight-lane derivative's cell area goal was 11,750 um2 in release 1.7. It scaled revision B's
+cell area by the growth of the synthesized area with the RAMs, which do not grow, so the derivative
+read SIGNOFF OPEN on that goal alone in run signoff-fourteenth. Release 1.8 takes the standard
+cells' own growth, for a goal of 12,086 um2 (design review row L6), which its 11,983 um2 meets.
 
 The RTL was frozen in commit 3c86ee1 and changed after it only in the splice, twice, each for a
 failing bench case (run bench-splice). Revision B, the grade and the derivatives change no file of
@@ -123,7 +114,7 @@ release's run builds and which commands build one level alone.
 
 | Version | Commit | What it adds | Sign-off record |
 | --- | --- | --- | --- |
-| 1.8 | TBD | the eight-lane derivative's corrected cell area goal, idle and small-field window power in the integration notes, this shorter README | signoff-fifteenth (TBD), release-1.8 (TBD) |
+| 1.8 | the commit "Release 1.8" | the eight-lane derivative signed off on its corrected cell area goal, idle and small-field window power in the integration notes, this shorter README | signoff-fifteenth, release-1.8 |
 | 1.7 | fae641d | the eight-lane derivative `gaeta_ser_lanes8` (its cell area goal pending) | signoff-fourteenth, release-1.7 |
 | 1.6 | 8857c06 | the derivative with two ring RAMs `gaeta_ser_ring2` | signoff-thirteenth, release-1.6 |
 | 1.5 | 119b52c | the 1.2 GHz grade `gaeta_ser_fast` | signoff-twelfth, release-1.5 |
@@ -175,8 +166,8 @@ its pin band.
 | `make synth-pair` | with `VARIANT=lanes8`, revision B's sources at six and eight lanes synthesized with one script, the growth by unit and the derivative's goals |
 | `make congestion-map` | routing demand against track capacity per gcell and layer from a first global route of the clock tree stage, for the regions that `CONGESTION_REGIONS` names, with a picture |
 | `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for all five levels |
-| `make test` | the Python tests |
-| `make ci` | the CI sequence |
+| `make power-budget` | idle power and, with `VARIANT=lanes8`, the small-field window's power by the static timer from gate-level runs (`make power-budget-eco` for revision B) |
+| `make test`, `make ci` | the Python tests, and the CI sequence |
 
 `build/` holds every result and is not committed. A stage reruns only when the content of its
 inputs changes. `make VARIANT=fast TARGET`, `make VARIANT=ring2 TARGET` and
