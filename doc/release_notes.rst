@@ -58,14 +58,17 @@ file that builds a layout changed in 1.8. What changed:
   release sections moved into these notes, and the known weaknesses into the Gaeta-SER
   specification, section Known weaknesses.
 
-Version 1.8 is the commit titled "Release 1.8". Its design and flow are those of commit 6c87b8e: ``make
-signoff`` there (run signoff-fifteenth, 117.8 minutes) rebuilt all five levels from an empty
-build folder to routed DEFs byte for byte those of run signoff-fourteenth, passed every own check,
-and ended in SIGNOFF PASS for all five configurations: revision A with 28 checks passed, revision
-B, the grade and the two-RAM derivative with 29 each, and the eight-lane derivative with 28, its
-goals 7 of 7 (cell area 11,983 um2 against 12,086 um2). The figures of every level are therefore
-those of release 1.7. The commits after 6c87b8e add the power estimates, the run records and the
-documents. The sign-off command with its release bars on the release commit, on the signoff-fifteenth build, is run release-1.8.
+Version 1.8 is commit f1d1ca3. Its design and flow are those of commit 6c87b8e: ``make signoff``
+there (run signoff-fifteenth, 117.8 minutes) rebuilt all five levels from an empty build folder to
+routed DEFs byte for byte those of run signoff-fourteenth, passed every own check, and ended in
+SIGNOFF PASS for all five configurations: revision A with 28 checks passed, revision B, the grade
+and the two-RAM derivative with 29 each, and the eight-lane derivative with 28, its goals 7 of 7
+(cell area 11,983 um2 against 12,086 um2). The figures of every level are therefore those of release
+1.7. The commits after 6c87b8e add the power estimates, the run records and the documents. The
+sign-off command with its release bars on the release commit, on the signoff-fifteenth build, is run
+release-1.8: SIGNOFF PASS for all five, revision A with 29 checks passed, revision B, the grade, the
+two-RAM derivative and the eight-lane derivative with 30, 30, 30 and 29, every record check within
+its bars.
 
 Release 1.7 (the eight-lane derivative)
 ---------------------------------------

@@ -449,3 +449,13 @@ decap and fill.
      - 0
      - as in signoff-fourteenth; lanes8 11,983 um2 against its goal of 12,086
      - `signoff-fifteenth.rst <signoff-fifteenth.rst>`_
+   * - release-1.8
+     - f1d1ca3
+     - sign-off with the release bars on all five levels, on the signoff-fifteenth build: SIGNOFF PASS for revision A, revision B, the grade, the two-RAM derivative and the eight-lane derivative
+     - +44.4 (A, B), +18.6 (grade), +36.5 (ring2), +27.2 (lanes8)
+     - 0
+     - +8.4 FF (A, B), +10.1 FF (grade), +10.5 FF (ring2), +8.7 FF (lanes8)
+     - none short
+     - 0
+     - as in signoff-fifteenth
+     - `release-1.8.rst <release-1.8.rst>`_

@@ -62,10 +62,11 @@ at 909 ps in an outline of its own (235.602 x 147.150 um), for the accelerator's
 | Idle power, TT, both clocks running, no traffic (estimate for the budget, run power-budget) | none | 35.38 mW (61.4 mW on sign-off's basis) | 35.38 mW (61.4 mW) | 38.31 mW (64.3 mW) | 16.56 mW (42.6 mW) | 35.42 mW (61.4 mW); small-field window 70.80 mW (96.8 mW) | reported |
 | Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | 70,496 | 69,642 | 74,770 at LANES = 8 | over, see the specification's known weaknesses |
 
-Run signoff-fifteenth at 6c87b8e rebuilt all five levels from an empty build folder to routed
-DEFs byte for byte those of signoff-fourteenth (and, for the first four, of signoff-thirteenth),
-so the figures above stand, and signed each off. The timing model rows give the model's slack minus flat timing's,
-over every port and both load variants of the comparison, so a positive figure is optimism.
+Run signoff-fifteenth at 6c87b8e rebuilt all five levels from an empty build folder to routed DEFs
+byte for byte those of signoff-fourteenth (and, for the first four, of signoff-thirteenth), so the
+figures above stand, and signed each off. The timing model rows give the model's slack minus flat
+timing's, over every port and both load variants of the comparison, so a positive figure is
+optimism.
 
 The clk insertion delay is the clock arrival of the latest register in the route stage's clock
 report, on the layout tool's own extraction, with the `BUFx2_ASAP7_75t_L` driver on `clk` and
@@ -76,14 +77,15 @@ the bare pin.
 
 ## Status
 
-All five levels are signed off. `make signoff` at commit 6c87b8e (run signoff-fifteenth,
-117.8 minutes) rebuilt revision A, revision B, the 1.2 GHz grade, the derivative with two ring
-RAMs and the eight-lane derivative from an empty build folder, with their hand-off views and every
-own check passing, and ended in SIGNOFF PASS for each configuration: revision A with 28 checks
-passed, revision B, the grade and the two-RAM derivative with 29 each (their [frozen] tables and
-goals among them), and the eight-lane derivative with 28, its goals 7 of 7. `signoff/pending` is
-empty. The release bars (`--release`) on the release commit are run release-1.8. Revision A's and B's layouts are as released in 1.3, the grade's as in 1.5
-and the two-RAM derivative's as in 1.6: each run since rebuilt the same routed DEFs.
+All five levels are signed off. `make signoff` at commit 6c87b8e (run signoff-fifteenth, 117.8
+minutes) rebuilt revision A, revision B, the 1.2 GHz grade, the derivative with two ring RAMs and
+the eight-lane derivative from an empty build folder, with their hand-off views and every own check
+passing, and ended in SIGNOFF PASS for each configuration: revision A with 28 checks passed,
+revision B, the grade and the two-RAM derivative with 29 each (their [frozen] tables and goals among
+them), and the eight-lane derivative with 28, its goals 7 of 7. `signoff/pending` is empty. The
+release bars (`--release`) on the release commit f1d1ca3 passed on all five (run release-1.8).
+Revision A's and B's layouts are as released in 1.3, the grade's as in 1.5 and the two-RAM
+derivative's as in 1.6: each run since rebuilt the same routed DEFs.
 
 The eight-lane derivative's cell area goal was 11,750 um2 in release 1.7. It scaled revision B's
 cell area by the growth of the synthesized area with the RAMs, which do not grow, so the derivative
@@ -114,7 +116,7 @@ release's run builds and which commands build one level alone.
 
 | Version | Commit | What it adds | Sign-off record |
 | --- | --- | --- | --- |
-| 1.8 | the commit "Release 1.8" | the eight-lane derivative signed off on its corrected cell area goal, idle and small-field window power in the integration notes, this shorter README | signoff-fifteenth, release-1.8 |
+| 1.8 | f1d1ca3 | the eight-lane derivative signed off on its corrected cell area goal, idle and small-field window power in the integration notes, this shorter README | signoff-fifteenth, release-1.8 |
 | 1.7 | fae641d | the eight-lane derivative `gaeta_ser_lanes8` (its cell area goal pending) | signoff-fourteenth, release-1.7 |
 | 1.6 | 8857c06 | the derivative with two ring RAMs `gaeta_ser_ring2` | signoff-thirteenth, release-1.6 |
 | 1.5 | 119b52c | the 1.2 GHz grade `gaeta_ser_fast` | signoff-twelfth, release-1.5 |
