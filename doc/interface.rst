@@ -209,8 +209,10 @@ CTRL
 =====  ==========  ======================================================================
 Bits   Name        Meaning
 =====  ==========  ======================================================================
-0      STREAM_EN   1 lets the stream input accept beats. At 0, ``s_axis_tready`` is held
-                   low from the next beat boundary on.
+0      STREAM_EN   1 lets the stream input accept beats. At 0, no beat is taken from the
+                   fourth rising edge of clk after the hclk edge that ends the write's data
+                   phase (the fifth when a synchronizer takes a cycle more), also inside a
+                   record.
 31:1               Read as 0, ignored on write.
 =====  ==========  ======================================================================
 
@@ -275,7 +277,8 @@ Bits   Name        Meaning
 =====  ==========  ======================================================================
 
 The reset value 0x00007000 has WTYPE 7, so a present lane of a column that was never
-written raises the wire type error.
+written raises the wire type error. FIELD 0 and DEPTH above 16 must not be written. The register
+keeps such a value as written, and the stream's output for that column is then undefined.
 
 The four counters are 48 bits wide, start at 0 after a clk reset and wrap.
 
@@ -325,7 +328,9 @@ The slave answers ERROR in these cases:
 The ERROR response takes two cycles, as AHB-Lite requires: ``ahb_resp`` high with
 ``ahb_readyout`` low, then ``ahb_resp`` high with ``ahb_readyout`` high. An ERROR transfer
 changes no register, and a read that ends in ERROR returns 0. The master may cancel the next
-transfer during the first ERROR cycle.
+transfer during the first ERROR cycle. The first ERROR cycle follows the address phase at once,
+with no wait state, except for a pending clk-domain access that a clk reset cuts, whose wait
+states end in the ERROR.
 
 Clock crossing
 ~~~~~~~~~~~~~~
@@ -403,12 +408,12 @@ A clk reset alone
   request.
 
 An hclk reset alone
-  sets CTRL to 1 (so the stream is enabled again) and SCRATCH to 0, ends any transfer, and
-  drops the request. The clk side finishes an access it has already captured, then drops its
-  acknowledge when it sees the request low. A write cut in this way is applied whole or not at
-  all. STATUS, the descriptors and the counters keep their values, and the streams carry on
-  without a break. After the reset the hclk side waits until it has seen the acknowledge low
-  before it raises a new request.
+  sets CTRL to 1 (so the stream is enabled again) and SCRATCH to 0, ends any transfer with
+  OKAY (a read so cut returns 0), and drops the request. The clk side finishes an access it
+  has already captured, then drops its acknowledge when it sees the request low. A write cut
+  in this way is applied whole or not at all. STATUS, the descriptors and the counters keep
+  their values, and the streams carry on without a break. After the reset the hclk side waits
+  until it has seen the acknowledge low before it raises a new request.
 
 The AHB port takes transfers from the fourth rising edge of hclk after ``hresetn`` rises. A
 transfer presented at an earlier edge is ignored and sees OKAY with no wait state. If

@@ -115,7 +115,9 @@ Limits and errors
 
 A limit holds the input back while progress is still possible and raises an error when it is
 not. The ring and slot rules depend on how far the splice has got. Byte positions are 15 bits
-everywhere (14 bits and a wrap bit), and ring lines are 10 bits with wrap.
+everywhere (14 bits and a wrap bit), and ring lines are 10 bits with wrap. After a clk reset the
+write position is 0, and every byte written takes the next position, the dropped bytes of a cut
+record included.
 
 =======================================================  =======================================
 Case                                                     Outcome
@@ -147,8 +149,9 @@ bytes (a prefix position at the end of its line). From there to 16,383 bytes it 
 where in its line the prefix falls.
 
 The ring and slot checks are made before a step and the size check after it. When one step
-fails both ways, the ring or slot overflow is reported. The bytes of the step that raised the
-size error stay in the ring behind the cut position and are never sent.
+fails both ways, the ring or slot overflow is reported. When it fails both the ring and the slot
+check, the ring overflow is reported. The bytes of the step that raised the size error stay in
+the ring behind the cut position and are never sent.
 
 Each error cuts the record. The tile drops the rest of the record's input up to and including
 the beat with ``s_axis_tlast``, drops the ring bytes from the oldest open prefix position on
