@@ -70,9 +70,10 @@ set_output_delay {*}$ahb_clock -max 1000 [get_ports {scan_out[14] scan_out[15]}]
 set_output_delay {*}$ahb_clock -min 0 [get_ports {scan_out[14] scan_out[15]}]
 
 # Resets
-# rst_n and hresetn are asynchronous at the pins and only reach the reset synchronizers' clear pins here.
-# A bound of one period keeps each reset's wire short, and hold is not checked because the release
-# is resynchronized.
+# rst_n and hresetn are asynchronous at the pins and only reach the reset synchronizers here, rst_n the
+# data pin of its first flop and hresetn the clear pins. A bound of one period keeps each reset's wire
+# short, and hold is not checked because both edges of rst_n and the release of hresetn are
+# resynchronized.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]

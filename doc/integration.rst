@@ -159,7 +159,8 @@ AHB-Lite                       hclk    1.1 ns            1.1 ns
 =============================  ======  ================  ===============
 
 The minimum delay of every port is 0. ``rst_n`` and ``hresetn`` are asynchronous. Each reaches
-only its reset synchronizer, within one period of its clock.
+only its reset synchronizer, within one period of its clock: ``rst_n`` the data pin of its first
+flop, ``hresetn`` the clear pins of both.
 
 The stand-alone constraint files turn each port delay into numbers from the register nearest the
 mean arrival, early for minimum and late for maximum delays, so they lose the common clock path
@@ -224,8 +225,8 @@ latency. The chip applies them itself:
   on one clock and reaches an arc of the other at a model pin is such a path.
 - ``rst_n`` and ``hresetn``: the block's constraints bound each by a maximum delay from the pin
   without clock latency (909 ps and 2.5 ns in functional mode, 5 ns in shift mode) and check no
-  hold. The models give each instead a setup (recovery) arc to its clock, with the clock tree
-  inside, and no hold arc. A chip that keeps the block's bound applies it on its own wire up to
+  hold. The models give each instead a setup arc (a recovery arc for ``hresetn``) to its clock,
+  with the clock tree inside, and no hold arc. A chip that keeps the block's bound applies it on its own wire up to
   the pin.
 
 Model comparison
@@ -267,7 +268,8 @@ pins. Each must stay low for at least 16 clk cycles and 4 hclk cycles, so that t
 sees the reset and brings its side of the register handshake to idle before the reset ends.
 
 A clk reset alone clears the stream path, STATUS, the descriptors and the counters. Records in
-flight are lost, and ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the clk domain leaves
+flight are lost. ``s_axis_tready`` and ``m_axis_tvalid`` fall at the clk edge at which the clk
+domain enters reset, the second or third after ``rst_n`` falls, and stay low until it leaves
 reset. AHB accesses to clk-domain registers get ERROR meanwhile. An hclk reset alone restores CTRL
 and SCRATCH and ends any AHB transfer, while the streams carry on. The AHB port takes transfers
 from the fourth rising edge of hclk after ``hresetn`` rises. The Gaeta-SER interface document,

@@ -399,13 +399,16 @@ A clk reset alone
   returns the whole stream path to its reset state and clears STATUS, every descriptor (to
   0x00007000), every counter and snapshot, and the clk side of the handshake. Records in
   flight are lost, and the output may stop inside a record without an end indication. While
-  the clk domain is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low. Afterwards the
-  first beat is taken when ``s_axis_tready`` rises, and it starts a new record. The descriptors
-  must be written again before columns are used. ID, CTRL and SCRATCH keep their values.
-  STATE.CLK_RESET reads 1 from two or three hclk cycles after ``rst_n`` falls until two or
-  three hclk cycles after the clk domain leaves reset. Every clk-domain access in that time
-  gets ERROR, and a pending one is cut with ERROR, after which the hclk side drops its
-  request.
+  the clk domain is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low. The clk domain
+  enters reset at the second rising edge of clk after ``rst_n`` falls (the third when the
+  synchronizer takes a cycle more), and both outputs are low from that edge on, so they change
+  only at clk edges and no beat is taken at an edge at which the clk domain is in reset.
+  Afterwards the first beat is taken when ``s_axis_tready`` rises, and it starts a new record.
+  The descriptors must be written again before columns are used. ID, CTRL and SCRATCH keep
+  their values. STATE.CLK_RESET reads 1 from the second to the fifth hclk edge after ``rst_n``
+  falls until two or three hclk cycles after the clk domain leaves reset. Every clk-domain
+  access in that time gets ERROR, and a pending one is cut with ERROR, after which the hclk
+  side drops its request.
 
 An hclk reset alone
   sets CTRL to 1 (so the stream is enabled again) and SCRATCH to 0, ends any transfer with

@@ -81,7 +81,8 @@ The scope stack takes one step a cycle, and each step carries at most one event 
 open, a replace or an error). A beat with at most one event is one step, so it runs at full
 rate, and each further event costs a cycle. A step ends with its event and holds the lane
 bytes since the previous event of the beat. The last step of a beat also holds the bytes
-after its event. Lanes ahead of an event therefore belong to the old innermost scope and
+after its event, unless that event closes the outermost submessage while the ring is nearly full
+(section Limits and errors). Lanes ahead of an event therefore belong to the old innermost scope and
 lanes after it to the new one. The tag of an opening lane belongs to the parent.
 
 An error step writes nothing, so the lanes from the previous event up to the failing lane are
@@ -128,6 +129,10 @@ Ring does not fit, no scope open or the splice not yet   stall until the splice 
 at the oldest open prefix position
 Ring does not fit, a scope open and free_ptr at the      ring overflow error
 oldest open prefix position
+Step that closes the outermost open submessage (a close  b counts only the bytes ahead of the
+to D = 0 or a replace at D = 1)                          close, and the bytes after it (a
+                                                         replace's tag included) follow as a
+                                                         step at D = 0
 Open with 128 slots in use, head slot closed             stall
 Open with 128 slots in use, head slot open               slot overflow error
 Replace with 128 slots in use                            the close is done alone as one step,
@@ -147,6 +152,10 @@ With an output that never stalls, this means that the outermost open submessage 
 when its bytes in the ring, from its prefix position to the newest byte, span at most 16,353
 bytes (a prefix position at the end of its line). From there to 16,383 bytes it depends on
 where in its line the prefix falls.
+
+A step that closes the outermost open submessage is split at the close only when more than 505
+ring lines were in use a cycle earlier, and the split costs a cycle. Otherwise the whole step
+fits.
 
 The ring and slot checks are made before a step and the size check after it. When one step
 fails both ways, the ring or slot overflow is reported. When it fails both the ring and the slot
@@ -306,9 +315,12 @@ handshake whose fields are held steady while sampled, and the static levels (STR
 clk reset state) go through two-flop synchronizers (``ser_sync``).
 
 ``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each enters its domain
-through ``ser_reset_sync`` (asynchronous assert, two-stage synchronous release) and is then used
-synchronously, because ASAP7 scan flops have no asynchronous reset. ``test_mode`` bypasses the
-synchronized reset with the pin for scan.
+through ``ser_reset_sync`` and is then used synchronously, because ASAP7 scan flops have no
+asynchronous reset. The synchronizer releases the reset at the second clock edge. ``hresetn``
+asserts at once, through the flops' asynchronous clear. ``rst_n`` asserts at the second clk edge
+as well, through two plain flops, because the clk reset masks ``s_axis_tready`` and
+``m_axis_tvalid``, which must change only at clk edges. ``test_mode`` bypasses the synchronized
+reset with the pin for scan.
 
 ``rst_n`` must stay low for at least 16 clk cycles and 4 hclk cycles, and ``hresetn`` for at
 least 4 hclk cycles and 16 clk cycles. Both lengths let the other domain see the reset through
@@ -1382,7 +1394,9 @@ Port                        Budget    Period    Left      Consequence
                                                           with no logic ahead of it
 ``m_axis_*`` outputs        450 ps    909 ps    350 ps    every output straight from an
                                                           egress flop at the east pins,
-                                                          ``s_axis_tready`` included
+                                                          ``s_axis_tready`` included, but
+                                                          for the two handshakes' reset
+                                                          gate
 ``ahb_*`` in and out        1.1 ns    2.5 ns    1.2 ns    one level of decode on each side
 ==========================  ========  ========  ========  ================================
 
@@ -1401,6 +1415,15 @@ assumes an output that never stalls for the ring and slot limits. Its directed c
 ``tests/test_model.py`` runs them. The testbench checks the tile against the same rules. Its
 runs are ``test=workload`` (sustained traffic, throughput and activity for power),
 ``test=random``, ``test=errors``, ``test=ahb``, ``test=resets`` and ``test=directed``.
+``test=errors`` also closes outermost submessages of 16,353 to 16,383 bytes with a depth-0 field, a
+replace or a null lane in the same beat, and raises the slot overflow with the outermost submessage
+at slots 0 to 255 since the last reset or cut, with a timeout that turns a hang into a failure.
+``test=directed`` ends with two throughput windows at full rate: records of 74 beats that each
+carry one large top-level submessage closed at ``s_axis_tlast``, and flat records of about 2,000
+bytes that end with a small submessage (``large_out_bytes_per_kcycle`` and
+``flat_out_bytes_per_kcycle``). Every cycle of both windows must take a full beat. ``test=resets``
+drops ``rst_n`` at six points inside a clk period and fails on any change of ``s_axis_tready`` or
+``m_axis_tvalid`` between clk edges.
 Revision B's bench, a patch in ``eco/`` like its model, keeps every run with STATUS and STATE
 checked in full and adds ``test=overrun``. That run finds the cycle in which a clearing write
 lands by sweeping the error's beat over eleven offsets from the write, then runs each meeting row
@@ -1464,8 +1487,10 @@ Known weaknesses
 - The deck checks a fifth of the die's 10 um windows in each run. The grid's stack pads, which
   broke M8.S.4 before, are counted over the whole grid from the database instead.
 - The workload's throughput figure is measured in two steady windows, one for each traffic mix.
-  When the first submessage arrives after a long run of flat records, the output stops for four
-  cycles while the prefix record reaches the splice; that change-over lies outside both windows.
+  When the splice has already sent every byte up to a prefix whose submessage has only just
+  closed, the output stops for about four cycles while the length is read, because no byte may
+  leave ahead of its prefix. This happens at most once a record, and only where the output has
+  caught up with the input, as at the first submessage after a long run of flat records.
 - Counters are only tested below 2^32, so their upper 16 bits and the COUNT_HI carry are checked
   by reasoning and not by simulation. Two mutants there survive, with two more judged
   equivalent by reading and one (``head_valid`` in the packer) that changes only when beats leave

@@ -9,7 +9,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Plain flops become SDFH scan flops of the same size, Vt and name, since the pin sets differ and
 # swapMaster refuses them. Both have only QN, so the stored value
 # keeps its sense. SI takes the flop's own D until the chains are stitched, so shifting changes nothing
-# before then. The reset synchronizers' flops have an asynchronous clear, have no scan twin and stay out.
+# before then. The hclk reset synchronizer's flops have an asynchronous clear, have no scan twin and stay out.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

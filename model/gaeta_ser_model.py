@@ -16,7 +16,11 @@ up, and then:
 
 * ring overflow happens on a step of b > 0 bytes exactly when a scope is open
   and the newest byte of the step lies 512 or more lines past the line that
-  holds the outermost open submessage's prefix position;
+  holds the outermost open submessage's prefix position. When the step closes
+  the outermost submessage (a close, or the close half of a replace), only the
+  bytes ahead of the close count, since those behind it belong to depth 0 and
+  can wait for room. So the outermost submessage always fits when it spans at
+  most 16,353 bytes of the ring;
 * slot overflow happens on an open, or the open half of a replace, exactly when
   128 slots are in use with the oldest one open, which is when 128 slots have
   been allocated since the outermost open submessage's own slot, itself
@@ -307,8 +311,11 @@ class Serializer:
         count = len(step.ahead) + len(step.middle) + len(step.after)
 
         # Ring room, with the splice held at the outermost open prefix
-        if count and self.stack:
-            newest = self.write_position + count - 1
+        counted = count
+        if step.event in (CLOSE, REPLACE) and len(self.stack) == 1:
+            counted = len(step.ahead)
+        if counted and self.stack:
+            newest = self.write_position + counted - 1
             if line_of(newest) - line_of(self.stack[0].position) >= RING_LINES:
                 raise StepFailed(RING_OVERFLOW)
 

@@ -51,7 +51,10 @@ module gaeta_ser #(
   logic rst;
   logic hrst;
 
-  ser_reset_sync u_clk_reset (
+  // The clk reset asserts on a clock edge, because it masks the stream handshakes at the pins
+  ser_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_clk_reset (
     .clk       (clk),
     .rst_n_pin (rst_n),
     .test_mode (test_mode),

@@ -118,8 +118,8 @@ module ser_egress (
     end
   end
 
-  // The synchronized reset asserts between clock edges, so it also masks the valid flop to
-  // keep tvalid low from the moment the reset starts.
+  // The valid flop clears one edge after the reset asserts, so the reset also masks it to keep
+  // tvalid low in the cycle in between.
   assign m_axis_tvalid = head_valid & ~rst;
   assign {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata} = head_entry;
 

@@ -44,8 +44,8 @@ module ser_ingest #(
   assign accept[0] = s_axis_tvalid & write_select[0];
   assign accept[1] = s_axis_tvalid & write_select[1];
 
-  // The synchronized reset asserts between clock edges, so it also masks the
-  // ready register to keep tready low from the moment the reset starts.
+  // The ready register clears one edge after the reset asserts, so the reset also masks it to
+  // keep tready low in the cycle in between.
   assign s_axis_tready = ready & ~rst;
 
   // Entries

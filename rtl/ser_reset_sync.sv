@@ -1,5 +1,7 @@
-// Reset synchronizer: asynchronous assert, synchronous release
-module ser_reset_sync (
+// Reset synchronizer, with a synchronous release and either an asynchronous or a synchronous assert
+module ser_reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic test_mode,
@@ -9,18 +11,27 @@ module ser_reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  always_ff @(posedge clk or negedge rst_n_pin) begin
-    if (!rst_n_pin) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
+  // With SYNC_ASSERT the pin is sampled on both edges, so the reset, and every output that it
+  // masks, changes only on a clock edge. The clock must then run while the pin is low.
+  if (SYNC_ASSERT) begin : g_sync_assert
+    always_ff @(posedge clk) begin
+      stage1_n <= rst_n_pin;
       stage2_n <= stage1_n;
+    end
+  end else begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_n_pin) begin
+      if (!rst_n_pin) begin
+        stage1_n <= 1'b0;
+        stage2_n <= 1'b0;
+      end else begin
+        stage1_n <= 1'b1;
+        stage2_n <= stage1_n;
+      end
     end
   end
 
   // Test mode bypass
-  // Scan drives the reset from the pin, so the synchronizer flops stay out of the chains. The
+  // Scan drives the reset from the pin, so shifting never depends on the synchronizer flops. The
   // select is built from kit cells because synthesis folded a behavioural mux into a cell whose
   // redundant term kept the pin's path live with test_mode held at 0.
   logic pin_reset;

@@ -82,6 +82,7 @@ module ser_scope_stack #(
 
   // Resource margins for the look-ahead enable
   localparam logic [9:0] RING_FAST_USED = 10'd508;
+  localparam logic [9:0] RING_TIGHT_USED = 10'd505;
   localparam logic [9:0] RING_MARGIN_USED = 10'd504;
   localparam logic [5:0] RECEND_STEP_COUNT = 6'd29;
   localparam logic [5:0] RECEND_MARGIN_COUNT = 6'd28;
@@ -99,6 +100,7 @@ module ser_scope_stack #(
   logic                 exact_ready;
   logic [6:0]           held_bytes;
   logic                 held_full;
+  logic                 ring_tight;
 
   logic [14:0]          level_pos [16];
   logic                 oldest_valid;
@@ -108,6 +110,7 @@ module ser_scope_stack #(
   // Size stage state seen by the sequencer
   logic                 cut_active;
   logic [7:0]           dead_until;
+  logic                 dead_valid;
   logic                 step_valid;
   logic [2:0]           step_kind;
   logic [6:0]           step_slot;
@@ -206,6 +209,12 @@ module ser_scope_stack #(
   logic       end_one_close;
   logic [2:0] kind;
   logic       final_step;
+  logic       split_outer;
+  logic       split_close;
+
+  // Bytes after the close of the outermost submessage belong to depth 0 and may only stall. While
+  // the ring is tight such a close is done alone, and the rest of the beat follows as its own step.
+  assign split_outer = ring_tight && (depth == 5'd1);
 
   always_comb begin
     if (cursor_lane == LANE_BITS'(LANES)) begin
@@ -218,14 +227,19 @@ module ser_scope_stack #(
 
     kind = KIND_NONE;
     final_step = 1'b1;
+    split_close = 1'b0;
     if (found) begin
       if (change_closes) begin
-        if (change_one_close && change_open && !slots_full) begin
+        if (change_one_close && change_open && !slots_full && !split_outer) begin
           kind = KIND_REPLACE;
           final_step = !later_change && !end_closes_left;
         end else begin
           kind = KIND_CLOSE;
           final_step = change_one_close && !change_open && !change_err && !later_change && !end_closes_left;
+          split_close = change_one_close && (change_open || (final_step && split_outer));
+          if (split_outer) begin
+            final_step = 1'b0;
+          end
         end
       end else if (change_err) begin
         kind = KIND_ERROR;
@@ -359,7 +373,7 @@ module ser_scope_stack #(
   logic       ring_stall;
   logic       head_closed;
   logic       head_dead;
-  logic [7:0] dead_distance;
+  logic       dead_reached;
   logic       slot_error;
   logic       slot_stall;
   logic       recend_ok;
@@ -386,9 +400,10 @@ module ser_scope_stack #(
   assign ring_error = ring_known && !ring_fit && (depth != 5'd0) && (free_ptr == level_pos[0]);
   assign ring_stall = !ring_known || (!ring_fit && !ring_error);
 
-  // Head slot closed, counting closes still in flight and slots of cut records
-  assign dead_distance = dead_until - head_ptr;
-  assign head_dead = (dead_distance != 8'd0) && (dead_distance <= 8'd128);
+  // Head slot closed, counting closes still in flight and slots of cut records. Every slot short
+  // of dead_until belongs to an ended record while dead_valid is set.
+  assign dead_reached = (head_ptr == dead_until);
+  assign head_dead = dead_valid && !dead_reached;
   assign head_closed = closed[head_ptr[6:0]]
                     || (slot_we && (slot_index == head_ptr[6:0]))
                     || (step_valid && ((step_kind == KIND_CLOSE) || (step_kind == KIND_REPLACE)) && (step_slot == head_ptr[6:0]))
@@ -455,9 +470,6 @@ module ser_scope_stack #(
   logic [4:0]           depth_next;
   logic                 finishes;
   logic                 front_en_next;
-  logic                 split_close;
-
-  assign split_close = found && change_closes && change_one_close && change_open && slots_full;
 
   always_comb begin
     cursor_lane_next = cursor_lane;
@@ -478,7 +490,7 @@ module ser_scope_stack #(
         dropping_next = 1'b1;
       end
     end else if (go) begin
-      // The close of a replace split for want of a slot is a step the tracker did not count
+      // A close split off its replace or its last step is a step the tracker did not count
       if (!split_close) begin
         steps_done_next = steps_done + 6'd1;
       end
@@ -567,6 +579,7 @@ module ser_scope_stack #(
       exact_ready <= 1'b0;
       held_bytes <= '0;
       held_full <= 1'b0;
+      ring_tight <= 1'b0;
       oldest_valid <= 1'b0;
       oldest_pos <= '0;
       beat_base <= '0;
@@ -585,6 +598,10 @@ module ser_scope_stack #(
       exact_ready <= active && !drop_now && !go && !front_en;
       held_bytes <= bytes_step;
       held_full <= slots_full;
+      // A step adds at most three lines, so a fill at or below RING_TIGHT_USED leaves the next
+      // step a fast fit. It also stays below the look-ahead margin, so no split meets a beat let
+      // in early.
+      ring_tight <= (ring_used > RING_TIGHT_USED);
       oldest_valid <= (depth_next != 5'd0);
       // A replace of the outermost submessage opens a new oldest slot as well
       if (emit && (((kind == KIND_OPEN) && (depth == 5'd0)) || ((kind == KIND_REPLACE) && (depth == 5'd1)))) begin
@@ -1006,7 +1023,7 @@ module ser_scope_stack #(
 
   ser_clock_gate u_gate_cut (
     .clk       (clk),
-    .enable    (step_valid || cut_active || err_valid || rec_end || rst),
+    .enable    (step_valid || cut_active || err_valid || rec_end || (dead_valid && dead_reached) || rst),
     .scan_en   (scan_en),
     .gated_clk (cut_clk)
   );
@@ -1016,6 +1033,7 @@ module ser_scope_stack #(
       cut_active <= 1'b0;
       held_cut_pos <= '0;
       dead_until <= '0;
+      dead_valid <= 1'b0;
       err_valid <= 1'b0;
       err_cause <= '0;
       rec_end <= 1'b0;
@@ -1027,6 +1045,9 @@ module ser_scope_stack #(
       end
       if (recend_push && recend_cut) begin
         dead_until <= recend_slot_next;
+        dead_valid <= 1'b1;
+      end else if (dead_reached) begin
+        dead_valid <= 1'b0;
       end
       err_valid <= push_error;
       err_cause <= push_cause;

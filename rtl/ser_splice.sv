@@ -124,10 +124,13 @@ module ser_splice #(
   logic [7:0]  read_slot;
 
   // Snapshot of the scope stack and packer exports, all taken in the same cycle
-  // The written and open positions are kept as saturated distances from the read pointer.
+  // The written and open positions are kept as distances from the read pointer, saturated and
+  // in full.
   logic [14:0] written_q;
   logic [5:0]  dist_written;
+  logic [14:0] written_dist;
   logic [5:0]  dist_open;
+  logic [14:0] open_dist;
   logic        slot_at_alloc;
   logic [7:0]  read_slot_after;
   logic        open_valid_q;
@@ -153,8 +156,8 @@ module ser_splice #(
   always_ff @(posedge snapshot_clk) begin
     if (rst) begin
       written_q <= '0;
-      dist_written <= '0;
-      dist_open <= '0;
+      {dist_written, written_dist} <= '0;
+      {dist_open, open_dist} <= '0;
       slot_at_alloc <= 1'b1;
       open_valid_q <= 1'b0;
       recend_seen_q <= 1'b0;
@@ -162,8 +165,8 @@ module ser_splice #(
       snap_ok <= 1'b0;
     end else begin
       written_q <= written_ptr;
-      dist_written <= saturated_after(written_ptr - read_ptr, step);
-      dist_open <= saturated_after(open_pos - read_ptr, step);
+      {dist_written, written_dist} <= advance(written_ptr - read_ptr, step);
+      {dist_open, open_dist} <= advance(open_pos - read_ptr, step);
       slot_at_alloc <= read_slot_after == alloc_ptr;
       open_valid_q <= open_valid;
       recend_seen_q <= recend_valid;
@@ -505,11 +508,63 @@ module ser_splice #(
   assign f_open = ~(|slot_pending) & snap_ok & ~slot_at_alloc & ~closed_sel_q;
   assign f_unknown = ~f_free & ~f_open;
 
+  // Bound for the first slot not in the queue
+  // While that slot's record is being read, or open_pos still shows an older slot, S1 goes on up
+  // to a bound. Slots take ring positions in allocation order, so the bound is the slot's own
+  // open position (exact), the written position seen before it was allocated or the newest
+  // record taken into the queue. The last two lie strictly before it, because the packer trails
+  // P1 and a prefix follows its own LEN tag. Between captures the bound only rises, so it is
+  // never behind the newest queue entry.
+  logic [14:0] bound_dist;
+  logic [5:0]  dist_bound;
+  logic        bound_exact;
+  logic        open_exact;
+  logic        open_beyond;
+  logic        bound_behind;
+  logic        written_beyond;
+  logic [14:0] bound_source;
+
+  // Both distances often read 63, so the written position is compared in full. An older open
+  // position only helps after a cut, where the saturated compare will do.
+  assign open_exact = f_open & open_valid_q;
+  assign open_beyond = f_open & ~open_valid_q & (dist_open > dist_bound);
+  assign bound_behind = bound_dist[14] & (|bound_dist[13:0]);
+  assign written_beyond = f_free & (bound_behind | (written_dist > bound_dist));
+
+  always_comb begin
+    if (slot_capture) begin
+      bound_source = fresh_capture;
+    end else if (open_exact || open_beyond) begin
+      bound_source = open_dist;
+    end else if (written_beyond) begin
+      bound_source = written_dist;
+    end else begin
+      bound_source = bound_dist;
+    end
+  end
+
+  // A jump leaves the bound at the new read pointer, as exact, until the snapshot is valid again
+  always_ff @(posedge distance_clk) begin
+    if (rst) begin
+      {dist_bound, bound_dist} <= '0;
+      bound_exact <= 1'b1;
+    end else if (jump_now) begin
+      {dist_bound, bound_dist} <= '0;
+      bound_exact <= 1'b1;
+    end else begin
+      {dist_bound, bound_dist} <= advance(bound_source, step);
+      if (slot_capture || written_beyond) begin
+        bound_exact <= 1'b0;
+      end else if (open_exact || open_beyond) begin
+        bound_exact <= 1'b1;
+      end
+    end
+  end
+
   // Slot limits, with the head prefix taken (1) or not (0)
   logic       q_has1;
   logic       q_has2;
-  logic [5:0] limit_f1;
-  logic [5:0] limit_f0;
+  logic [5:0] limit_f;
   logic [5:0] slot_limit1;
   logic [5:0] slot_limit0;
   logic       strict1;
@@ -521,19 +576,20 @@ module ser_splice #(
   assign q_has2 = queue_count > 3'd1;
 
   // After a cut open_valid is low but open_pos still holds the cut position, which is where
-  // the oldest skipped slot sits, so open_pos bounds an open slot in both cases.
-  assign limit_f1 = f_free ? 6'd63 : (f_open ? dist_open : dist_slot0);
-  assign limit_f0 = f_free ? 6'd63 : (f_open ? dist_open : 6'd0);
-  assign slot_limit1 = q_has2 ? dist_slot1 : limit_f1;
-  assign slot_limit0 = q_has1 ? dist_slot0 : limit_f0;
+  // the oldest skipped slot sits. The bound takes it over a cycle later.
+  assign limit_f = f_free ? 6'd63 : (open_exact ? dist_open : dist_bound);
+  assign slot_limit1 = q_has2 ? dist_slot1 : limit_f;
+  assign slot_limit0 = q_has1 ? dist_slot0 : limit_f;
 
   // A prefix at a record's end position belongs to that record, since a later record's prefix
   // follows its own LEN tag. The end entry can arrive before the slot's closed bit, so an end
   // at a slot that is really open waits for the close. A skipped slot of a cut record never
-  // closes, but open_valid is low for it, so the cut end is taken there.
+  // closes, but open_valid is low for it, so the cut end is taken there. A slot whose record is
+  // still being read can sit at an exact bound, so an end there waits too. With the queue empty
+  // every bound counts, because a bound that S1 has already passed reads as 0.
   assign hold1 = ~q_has2 & f_open & open_valid_q;
   assign hold0 = ~q_has1 & f_open & open_valid_q;
-  assign strict1 = q_has2 | hold1;
+  assign strict1 = q_has2 | hold1 | (f_unknown & bound_exact);
   assign strict0 = q_has1 | f_unknown | hold0;
 
   // Byte count and events for both choices

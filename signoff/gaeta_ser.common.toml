@@ -13,6 +13,11 @@ reason = "scan chains are stitched by location after the first global placement,
 figure = "clock_latency_ns"
 max = 0.35
 
+# One full output beat a cycle in the directed run's window of records with one large top-level submessage each
+[[goal]]
+figure = "bench_large_out_bytes_per_kcycle"
+min = 32000
+
 # Port drivers and budgets in functional mode
 # The interface budgets are locked. Clocks, resets and test pins get the same driver as every other input.
 [[timing.port]]

@@ -172,6 +172,14 @@ package gaeta_ser_tb_pkg;
     bit ring_pos_known;
     int last_cause;
     bit setup_error;
+    // Ring and slot rules, taken with an output that always runs again: the outermost open prefix's
+    // ring position and slot, the slots allocated so far, and where the current step's bytes begin
+    longint outer_pos;
+    longint outer_slot;
+    longint slot_alloc;
+    longint step_from;
+    longint last_step_from;
+    bit ring_unsure;
 
     // coverage of the random runs
     bit len_seen[71];
@@ -195,6 +203,7 @@ package gaeta_ser_tb_pkg;
       for (int i = 0; i < 6; i++)
         cause_seen[i] = 0;
       reset();
+      ring_unsure = 0;
     endfunction
 
     function void reset();
@@ -215,6 +224,11 @@ package gaeta_ser_tb_pkg;
       ring_pos = 0;
       ring_pos_known = 1;
       last_cause = -1;
+      outer_pos = 0;
+      outer_slot = 0;
+      slot_alloc = 0;
+      step_from = 0;
+      last_step_from = 0;
     endfunction
 
     function void end_record(bit cut_flag);
@@ -277,6 +291,28 @@ package gaeta_ser_tb_pkg;
       cut(cause, last);
     endfunction
 
+    // A step of bytes overflows the ring when its newest byte lies 512 or more lines past the line
+    // of the outermost open prefix. Called with the scope state from before the step's event, so
+    // bytes behind the close of the outermost submessage are never counted.
+    function bit ring_overflows();
+      if (depth == 0 || ring_pos == step_from)
+        return 0;
+      if (!ring_pos_known && ring_pos - outer_pos > 16353)
+        ring_unsure = 1;
+      return ((ring_pos - 1) >> 5) - (outer_pos >> 5) >= 512;
+    endfunction
+
+    // Ends the current step at an event
+    function void end_step();
+      last_step_from = step_from;
+      step_from = ring_pos;
+    endfunction
+
+    function void ring_cut(bit last, longint restart);
+      ring_pos = restart;
+      cut(CAUSE_RING, last);
+    endfunction
+
     function void process_beat(beat_t b);
       int grp;
       int event_mark;
@@ -297,6 +333,8 @@ package gaeta_ser_tb_pkg;
         grp = grp_next;
       end
       event_mark = stack_bytes.size();
+      step_from = ring_pos;
+      last_step_from = ring_pos;
       for (int k = 0; k < lanes; k++) begin
         logic [15:0] u;
         logic [4:0] col;
@@ -328,6 +366,10 @@ package gaeta_ser_tb_pkg;
         while (depth > int'(rep)) begin
           bit replace;
           closes++;
+          if (ring_overflows()) begin
+            ring_cut(b.last, step_from);
+            return;
+          end
           if (level_size(depth) >= SIZE_LIMIT) begin
             cut(CAUSE_SIZE, b.last);
             return;
@@ -336,6 +378,10 @@ package gaeta_ser_tb_pkg;
           event_mark = stack_bytes.size();
           // the parent is the innermost scope after a close step, unless the lane opens again
           replace = (depth == int'(rep)) && def > c && depth == int'(c) && wt == 3'd2 && c != 5'd16;
+          // a replace is one step with the open that follows, unless the slots are full and the
+          // close goes alone
+          if (!replace || (depth > 0 && slot_alloc - outer_slot >= 128))
+            end_step();
           if (!replace && depth > 0 && level_size(depth) >= SIZE_LIMIT) begin
             cut(CAUSE_SIZE, b.last);
             return;
@@ -369,6 +415,22 @@ package gaeta_ser_tb_pkg;
           stack_bytes.push_back({(va[i] != vb[i]) ? grp[15:0] : 16'd0, vb[i], va[i]});
         ring_pos += va.size();
         if (wt == 3'd2) begin
+          if (ring_overflows()) begin
+            ring_cut(b.last, step_from);
+            return;
+          end
+          // 128 slots in use with the outermost one open
+          if (depth > 0 && slot_alloc - outer_slot >= 128) begin
+            ring_pos = step_from;
+            cut(CAUSE_SLOT, b.last);
+            return;
+          end
+          if (depth == 0) begin
+            outer_pos = ring_pos;
+            outer_slot = slot_alloc;
+          end
+          slot_alloc++;
+          end_step();
           depth++;
           level_start[depth] = stack_bytes.size();
           event_mark = stack_bytes.size();
@@ -378,18 +440,28 @@ package gaeta_ser_tb_pkg;
             max_depth = depth;
         end
       end
-      // the last step of the beat holds the bytes after its event
+      // the last step of the beat holds the bytes after its event; with TLAST they are the first
+      // close's step instead
+      if (ring_overflows()) begin
+        ring_cut(b.last, b.last ? step_from : last_step_from);
+        return;
+      end
       if (depth > 0 && level_size(depth) >= SIZE_LIMIT) begin
         cut(CAUSE_SIZE, b.last);
         return;
       end
       if (b.last) begin
         while (depth > 0) begin
+          if (ring_overflows()) begin
+            ring_cut(1'b1, step_from);
+            return;
+          end
           if (level_size(depth) >= SIZE_LIMIT) begin
             cut(CAUSE_SIZE, 1'b1);
             return;
           end
           void'(close_scope());
+          end_step();
           if (depth > 0 && level_size(depth) >= SIZE_LIMIT) begin
             cut(CAUSE_SIZE, 1'b1);
             return;
@@ -829,11 +901,14 @@ module gaeta_ser_tb;
     return out;
   endfunction
 
+  // The clk domain enters reset at the second rising edge of clk after rst_n falls, so the
+  // handshake outputs are checked from the third edge on, which samples their values after the
+  // second
   always @(posedge clk) begin : output_monitor
     if (bench_ready) begin
       if (!rst_n) begin
         rst_low_edges++;
-        if (checks_on && rst_low_edges >= 2) begin
+        if (checks_on && rst_low_edges >= 3) begin
           if (s_axis_tready)
             fail("s_axis_tready high while the clk domain is in reset");
           if (m_axis_tvalid)
@@ -875,6 +950,32 @@ module gaeta_ser_tb;
         end
       end
     end
+  end
+
+  // Handshake outputs change only at rising edges of clk, also when rst_n falls (test mode takes
+  // the reset straight from the pin and is left out)
+
+  bit edge_watch = 1'b0;
+
+  // The cast rounds to the nearest ps
+  function automatic longint sim_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint since_clk_rise(longint t);
+    longint phase;
+    phase = (t - longint'(clk_low_ps)) % longint'(clk_period_ps);
+    if (phase < 0)
+      phase += clk_period_ps;
+    return phase;
+  endfunction
+
+  always @(s_axis_tready or m_axis_tvalid) begin : handshake_edges
+    if (edge_watch && checks_on && !test_mode && since_clk_rise(sim_ps()) != 0)
+      fail($sformatf("s_axis_tready %0d, m_axis_tvalid %0d changed %0d ps after a rising clk edge, rst_n %0d",
+                     s_axis_tready, m_axis_tvalid, since_clk_rise(sim_ps()), rst_n));
   end
 
   // AHB-Lite master with a second, idle slave behind the same HREADY
@@ -1978,6 +2079,101 @@ module gaeta_ser_tb;
       wait_quiet("scattered lanes");
       check_counters("directed");
       check_status("directed");
+
+      large_record_windows();
+      check_counters("directed windows");
+      check_status("directed windows");
+    endtask
+
+    // Output bytes per 1,000 cycles from the cycle in which the given number of records have ended
+    // at the output until the input's last beat is taken. The output must be the bottleneck all
+    // along, so every cycle of the window must take a full beat.
+    static task steady_window(longint from_records, string what, output longint figure);
+      longint start;
+      longint cycles;
+      int shorts;
+      start = cycle;
+      while (sb_records < from_records && cycle - start < 20000)
+        @(posedge clk);
+      window_bytes = 0;
+      shorts = window_short;
+      window_on = 1'b1;
+      start = cycle;
+      while (!input_idle() && cycle - start < 40000)
+        @(posedge clk);
+      window_on = 1'b0;
+      cycles = cycle - start;
+      if (!input_idle() || cycles < 1000) begin
+        fail($sformatf("%s: bench setup: a window of %0d cycles, %0d beats still to take", what, cycles, in_q.size()));
+        figure = 0;
+        return;
+      end
+      figure = (window_bytes * 1000) / cycles;
+      note($sformatf("%s: %0d output bytes in %0d cycles, %0d bytes per 1,000 cycles, %0d cycles without a full beat",
+                     what, window_bytes, cycles, figure, window_short - shorts));
+      if (figure < 32000)
+        fail($sformatf("%s: %0d output bytes per 1,000 cycles, below 32,000: %0d cycles of the window took no full beat",
+                       what, figure, window_short - shorts));
+    endtask
+
+    // Sustained output with large records. First 64 records of 74 beats, each one top-level
+    // submessage opened by lane 0 of its first beat and closed by its TLAST, with I64 fields of
+    // depth 1 in every other lane, so no beat has more than one level change. Then 60 flat records of
+    // about 2,000 bytes, each ending in a small submessage that TLAST closes.
+    static task large_record_windows();
+      longint figure;
+      int flat_beats;
+      note("directed: large-record windows");
+      wait_quiet("large-record windows");
+      desc_write(0, mkdesc(3, 2, 1'b0, 0));
+      for (int n = 1; n <= 8; n++)
+        desc_write(n, mkdesc(n, 1, 1'b0, 1));
+      desc_write(9, mkdesc(9, 1, 1'b0, 0));
+      tbl_index();
+      tbl_saved = tbl;
+      ready_pct = 100;
+      valid_pct = 100;
+
+      for (int r = 0; r < 64; r++) begin
+        for (int i = 0; i < 74; i++) begin
+          beat_t b;
+          b = '0;
+          for (int k = 0; k < lanes; k++) begin
+            b.data[64*k +: 64] = gen_rng.next();
+            if (i == 0 && k == 0)
+              b.user[15:0] = lane_user(0, 0, 1);
+            else
+              b.user[16*k +: 16] = lane_user(1 + (i + k) % 8, 1, 2);
+          end
+          b.last = (i == 73);
+          in_q.push_back(b);
+        end
+      end
+      steady_window(sb_records + 4, "large-submessage window", figure);
+      $display("FIGURE large_out_bytes_per_kcycle %0d", figure);
+      wait_quiet("large-submessage window");
+
+      flat_beats = 1944 / (9 * lanes);
+      for (int r = 0; r < 60; r++) begin
+        for (int i = 0; i <= flat_beats; i++) begin
+          beat_t b;
+          b = '0;
+          for (int k = 0; k < lanes; k++) begin
+            b.data[64*k +: 64] = gen_rng.next();
+            if (i < flat_beats)
+              b.user[16*k +: 16] = lane_user(9, 0, 1);
+            else if (k == 0)
+              b.user[15:0] = lane_user(0, 0, 1);
+            else
+              b.user[16*k +: 16] = lane_user(k, 1, 2);
+          end
+          b.last = (i == flat_beats);
+          in_q.push_back(b);
+        end
+      end
+      steady_window(sb_records + 4, "flat-record window", figure);
+      $display("FIGURE flat_out_bytes_per_kcycle %0d", figure);
+      wait_quiet("flat-record window");
     endtask
 
     // Sustained workload at full input rate
@@ -2512,6 +2708,11 @@ module gaeta_ser_tb;
 
       check_counters("errors");
       check_status("errors");
+
+      ring_close_cases();
+      slot_head_cases();
+      check_counters("ring and slot cases");
+      check_status("ring and slot cases");
     endtask
 
     // Review cases S1 to S6
@@ -3575,6 +3776,215 @@ module gaeta_ser_tb;
       check_status("S6");
     endtask
 
+    // Table of the ring and slot cases: column 0 is field 3 LEN (tag 1A), column 3 field 4 VARINT
+    // (tag 20) and column 7 field 6 I64 (tag 31), all at depth 0; column 2 is field 2 VARINT (tag 10),
+    // column 8 field 7 I64 (tag 39) and column 5 field 9 LEN (tag 4A), all at depth 1
+    static task program_ring_slot_table();
+      logic [31:0] t[32];
+      for (int n = 0; n < 32; n++)
+        t[n] = DESC_RESET;
+      t[0] = mkdesc(3, 2, 1'b0, 0);
+      t[2] = mkdesc(2, 0, 1'b0, 1);
+      t[3] = mkdesc(4, 0, 1'b0, 0);
+      t[5] = mkdesc(9, 2, 1'b0, 1);
+      t[7] = mkdesc(6, 1, 1'b0, 0);
+      t[8] = mkdesc(7, 1, 1'b0, 1);
+      program_table(t, 1'b0);
+      tbl_saved = t;
+    endtask
+
+    // A record whose outermost submessage has its prefix position at byte offset of its ring line and
+    // a body of the given size, then a last beat whose first lane closes it: a depth-0 field (closing
+    // 0), the next element's LEN lane (1, a replace), a null lane ahead of a depth-0 field (2), or a
+    // null lane alone with the depth-0 field in a beat of its own (3). With body_last the last body
+    // lane moves into that beat, ahead of the close. A record 20 05 follows.
+    static task ring_close_case(int offset, int body, int closing, bit body_last, bit fits);
+      lane_t lq[$];
+      lane_t last_body;
+      longint cuts_before;
+      int pad;
+      int errors_before;
+      string what;
+      string kinds[4];
+      string where;
+      kinds = '{"a depth-0 field", "a replace", "a null lane and a depth-0 field", "a null lane, the field a beat later"};
+      where = "";
+      if (body_last)
+        where = " ending in the closing beat";
+      what = $sformatf("ring: prefix at line byte %0d, body of %0d bytes%s, closed by %s", offset, body, where,
+                       kinds[closing]);
+      case_start(what);
+      errors_before = err_count;
+      wait_quiet(what);
+      if (!model.ring_pos_known)
+        fail($sformatf("%s: bench setup: the ring position is not known", what));
+      cuts_before = model.cuts;
+      pad = (offset - 1 - int'(model.ring_pos % 32) + 64) % 32;
+      if (pad == 1)
+        pad = 33;
+      lq.delete();
+      if (pad > 0)
+        exact_lanes(lq, pad, 7, 9, 3, 0, 1);
+      lq.push_back(mk_lane(0, 0, 1, 64'd0));
+      exact_lanes(lq, body, 8, 9, 2, 1, 2);
+      if (body_last)
+        last_body = lq.pop_back();
+      queue_open(lq);
+      lq.delete();
+      if (body_last)
+        lq.push_back(last_body);
+      case (closing)
+        0: lq.push_back(mk_lane(3, 0, 1, 64'd9));
+        1: begin
+          lq.push_back(mk_lane(0, 0, 1, 64'd0));
+          lq.push_back(mk_lane(8, 1, 2, gen_rng.next()));
+        end
+        default: lq.push_back(mk_lane(3, 0, 0, 64'd0));
+      endcase
+      if (closing == 2)
+        lq.push_back(mk_lane(3, 0, 1, 64'd9));
+      in_q.push_back(lanes_beat(lq, closing != 3));
+      if (closing == 3) begin
+        lq.delete();
+        lq.push_back(mk_lane(3, 0, 1, 64'd9));
+        in_q.push_back(lanes_beat(lq, 1'b1));
+      end
+      lq.delete();
+      lq.push_back(mk_lane(3, 0, 1, 64'd5));
+      in_q.push_back(lanes_beat(lq, 1'b1));
+      wait_quiet(what);
+      if (fits && model.cuts != cuts_before)
+        fail($sformatf("%s: bench setup: the model cut the record", what));
+      if (!fits && (model.cuts != cuts_before + 1 || model.last_cause != CAUSE_RING))
+        fail($sformatf("%s: bench setup: the model gives no ring overflow", what));
+      check_status(what);
+      clear_status();
+      drain_or_recover(1000, errors_before, what);
+    endtask
+
+    // The outermost submessage always fits when its bytes in the ring span at most 16,353 bytes, and
+    // up to 16,383 when its prefix lies further back in its line. The bytes of the step that closes
+    // it belong to depth 0 and never count against it.
+    static task ring_close_cases();
+      note("errors: ring, outermost submessages that fit, closed by a step with depth-0 bytes");
+      start_from_reset();
+      program_ring_slot_table();
+      ready_pct = 100;
+      valid_pct = 100;
+      for (int closing = 0; closing < 3; closing++) begin
+        ring_close_case(31, 16353, closing, 1'b0, 1'b1);
+        ring_close_case(16, 16368, closing, 1'b0, 1'b1);
+        ring_close_case(1, 16383, closing, 1'b0, 1'b1);
+      end
+      ring_close_case(31, 16353, 3, 1'b0, 1'b1);
+      ring_close_case(1, 16383, 0, 1'b1, 1'b1);
+      note("errors: ring, bodies one byte past the ring");
+      ring_close_case(31, 16354, 0, 1'b1, 1'b0);
+      ring_close_case(16, 16369, 0, 1'b0, 1'b0);
+      ring_close_case(31, 16360, 1, 1'b1, 1'b0);
+    endtask
+
+    // The tile must raise the slot overflow on the 128th child of an outermost submessage, which
+    // finds 128 slots in use with the head slot (the outermost itself) open, wherever the outermost
+    // lies among the 256 slot numbers. closed top-level submessages are closed and sent ahead of it
+    // since the last cut or reset. The children open by replace, or by open after a closing null
+    // lane. The record 20 01 1A ... must end cut after 1A, and the record 20 02 behind it must follow.
+    static task slot_head_case(int closed, bit by_open, bit held, bit reset_first);
+      lane_t lq[$];
+      longint cuts_before;
+      longint start;
+      int errors_before;
+      bit hang;
+      string what;
+      string since;
+      string children;
+      string output_text;
+      since = "cut";
+      if (reset_first)
+        since = "reset";
+      children = "replace";
+      if (by_open)
+        children = "open";
+      output_text = "running";
+      if (held)
+        output_text = "held";
+      what = $sformatf("slots: outermost submessage %0d slots after the last %s, children by %s, output %s", closed,
+                       since, children, output_text);
+      case_start(what);
+      errors_before = err_count;
+      if (reset_first) begin
+        start_from_reset();
+        program_table(tbl_saved, 1'b1);
+      end
+      for (int n = closed; n > 0; n -= 32) begin
+        lq.delete();
+        for (int i = 0; i < ((n > 32) ? 32 : n); i++)
+          lq.push_back(mk_lane(0, 0, 1, 64'd0));
+        pack_record(lq, 0, 1'b0, -1, 0);
+      end
+      wait_quiet(what);
+      cuts_before = model.cuts;
+      if (held)
+        ready_pct = 0;
+      lq.delete();
+      lq.push_back(mk_lane(3, 0, 1, 64'd1));
+      lq.push_back(mk_lane(0, 0, 1, 64'd0));
+      for (int c = 0; c < 128; c++) begin
+        if (by_open && c > 0)
+          lq.push_back(mk_lane(5, 1, 1, 64'd0));
+        lq.push_back(mk_lane(5, 1, 2, 64'd0));
+      end
+      pack_record(lq, 0, 1'b0, -1, 0);
+      lq.delete();
+      lq.push_back(mk_lane(3, 0, 1, 64'd2));
+      pack_record(lq, 0, 1'b0, -1, 0);
+
+      // a hang shows as an input that never drains or records that never end
+      start = cycle;
+      if (held) begin
+        while (!input_idle() && cycle - start < 1000)
+          @(posedge clk);
+        clk_wait(100);
+        ready_pct = 100;
+      end
+      start = cycle;
+      while ((!input_idle() || model.out_q.size() > 0) && cycle - start < 3000)
+        @(posedge clk);
+      hang = !input_idle() || model.out_q.size() > 0;
+      if (hang)
+        fail($sformatf("%s: the tile hangs: 3,000 cycles after the output runs, %0d beats still wait at the input and %0d records are not out, %0d bytes of record %0d out",
+                       what, in_q.size() + (cur_valid ? 1 : 0), model.out_q.size(), sb_pos,
+                       (model.out_q.size() > 0) ? model.out_q[0].id : model.rec_id));
+      if (model.cuts != cuts_before + 1 || model.last_cause != CAUSE_SLOT)
+        fail($sformatf("%s: bench setup: the model gives no slot overflow", what));
+      check_status(what);
+      if (hang) begin
+        note($sformatf("%s: resetting the tile to go on with the next cases", what));
+        start_from_reset();
+        program_table(tbl_saved, 1'b1);
+        return;
+      end
+      clear_status();
+      drain_or_recover(1000, errors_before, what);
+    endtask
+
+    static task slot_head_cases();
+      note("errors: slot overflow with the outermost submessage at every part of the slot numbers");
+      start_from_reset();
+      program_ring_slot_table();
+      ready_pct = 100;
+      valid_pct = 100;
+      slot_head_case(0, 1'b0, 1'b0, 1'b1);
+      slot_head_case(128, 1'b0, 1'b0, 1'b0);
+      slot_head_case(0, 1'b1, 1'b0, 1'b1);
+      slot_head_case(0, 1'b0, 1'b0, 1'b0);
+      slot_head_case(127, 1'b1, 1'b0, 1'b1);
+      slot_head_case(128, 1'b1, 1'b0, 1'b1);
+      slot_head_case(128, 1'b0, 1'b0, 1'b1);
+      slot_head_case(200, 1'b0, 1'b1, 1'b1);
+      slot_head_case(255, 1'b1, 1'b0, 1'b1);
+    endtask
+
     // Control port
 
     static task ahb_check_bit0(logic [11:0] addr, bit expected, string what);
@@ -3913,6 +4323,76 @@ module gaeta_ser_tb;
       end
     endtask
 
+    // rst_n falls at a given point of a clk period in which both s_axis_tready and m_axis_tvalid
+    // are high. Both must hold their values until the next rising edge, and be low after the third
+    // at the latest. The first beats of the next record wait on s_axis through the reset, so
+    // s_axis_tready high at a later edge would take a beat with the clk domain in reset.
+    static task reset_inside_period(int round);
+      real fractions[6];
+      longint rise;
+      longint offset;
+      logic [1:0] held;
+      logic [1:0] seen;
+      int edges;
+      bit found;
+      string what;
+      fractions = '{0.03, 0.2, 0.4, 0.55, 0.75, 0.95};
+      offset = longint'(fractions[round] * real'(clk_period_ps));
+      what = $sformatf("rst_n falling %0d ps after a rising clk edge", offset);
+      case_start($sformatf("resets: %s", what));
+      queue_traffic(40);
+      ready_pct = 100;
+      valid_pct = 100;
+      wait_accepted(12);
+      found = 1'b0;
+      for (int i = 0; i < 2000 && !found; i++) begin
+        @(posedge clk);
+        rise = sim_ps();
+        #(0.005);
+        found = s_axis_tready && m_axis_tvalid;
+      end
+      if (!found)
+        fail($sformatf("%s: bench setup: no cycle with s_axis_tready and m_axis_tvalid both high", what));
+      held = {s_axis_tready, m_axis_tvalid};
+      #(real'(rise + offset - sim_ps()) / 1000.0);
+      rst_n = 1'b0;
+      clk_domain_reset_seen();
+      queue_first_beats();
+      #(0.001);
+      seen = {s_axis_tready, m_axis_tvalid};
+      if (seen != held)
+        fail($sformatf("%s: s_axis_tready %0d to %0d and m_axis_tvalid %0d to %0d within 1 ps of rst_n, between clk edges",
+                       what, held[1], seen[1], held[0], seen[0]));
+      #(real'(rise + clk_period_ps - 5 - sim_ps()) / 1000.0);
+      seen = {s_axis_tready, m_axis_tvalid};
+      if (seen != held)
+        fail($sformatf("%s: s_axis_tready %0d to %0d and m_axis_tvalid %0d to %0d before the next rising clk edge",
+                       what, held[1], seen[1], held[0], seen[0]));
+
+      // low after the second or third rising edge, and no beat taken once the domain is in reset
+      edges = 0;
+      while (sim_ps() - rise - offset < longint'(rst_min_ns * 1000.0)) begin
+        @(posedge clk);
+        edges++;
+        if (edges >= 4 && s_axis_tvalid && s_axis_tready)
+          fail($sformatf("%s: a beat is taken at rising clk edge %0d after rst_n fell, with the clk domain in reset",
+                         what, edges));
+        if (edges >= 4 && m_axis_tvalid && m_axis_tready)
+          fail($sformatf("%s: m_axis_tvalid high at rising clk edge %0d after rst_n fell, with the clk domain in reset",
+                         what, edges));
+        #(0.005);
+        seen = {s_axis_tready, m_axis_tvalid};
+        if (edges == 3 && seen != 2'b00)
+          fail($sformatf("%s: s_axis_tready %0d and m_axis_tvalid %0d after the third rising clk edge after rst_n fell",
+                         what, seen[1], seen[0]));
+      end
+      off_edge();
+      rst_n = 1'b1;
+      recover(1'b1, 1'b0, what);
+      wait_quiet(what);
+      check_counters(what);
+    endtask
+
     static task test_resets();
       int waits[3];
 
@@ -3941,6 +4421,7 @@ module gaeta_ser_tb;
         end
       join
       checks_on = 1'b1;
+      edge_watch = 1'b1;
       queue_first_beats();
       valid_pct = 100;
       ready_pct = 100;
@@ -4025,6 +4506,10 @@ module gaeta_ser_tb;
         wait_quiet("after rst_n");
         check_counters("after rst_n");
       end
+
+      note("resets: rst_n falls at points inside a clk period, both streams busy");
+      for (int round = 0; round < 6; round++)
+        reset_inside_period(round);
 
       note("resets: hresetn alone in mid-traffic");
       for (int round = 0; round < 3; round++) begin
@@ -4238,6 +4723,8 @@ module gaeta_ser_tb;
     endcase
     if (model.out_q.size() > 0)
       fail($sformatf("%0d records never came out", model.out_q.size()));
+    if (model.ring_unsure)
+      fail("bench setup: the ring rule was applied near its limit with the ring position unknown");
     note($sformatf("done: %0d records, %0d cut, %0d bytes out, %0d beats in", sb_records, sb_cuts, sb_bytes,
                    model.beats_in));
     if (err_count == 0)
