@@ -453,3 +453,49 @@ faults shown. L6 was found by the derivative's first sign-off (run signoff-fourt
      - The cell area goal of ``signoff/gaeta_ser_lanes8.toml`` and the specification's goals
        table, in the derivative's sign-off of run signoff-fifteenth; ``make test`` holds the
        derivation on a pair whose two growths differ
+
+Faults found after release 1.8
+------------------------------
+
+Four faults of the released RTL, F1 to F4, were shown by input sequences at the ports after
+release 1.8. Every level took the fix in release 1.9 (run rtl-repair).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - An outermost submessage of 16,353 bytes, closed by a lane that writes a depth-0 field in
+       the same beat (or by a replace, or by a null lane ahead of a depth-0 lane), is cut with
+       RING_OVERFLOW. The step counted the bytes behind the close against the ring.
+     - High
+     - With more than 505 ring lines in use, such a close is a step of its own and the rest of
+       the beat follows at depth 0, where it can only stall.
+     - ``ring_close_depth0.json``, test=errors (14 ring cases, bodies of 16,353 to 16,384 bytes)
+   * - F2
+     - With the outermost submessage at slot 128 to 255 counted since the last cut, its 128th
+       child takes the slot stall instead of the slot overflow, and the tile hangs until a clk
+       reset. ``dead_until`` kept the last cut's slot for ever.
+     - High
+     - ``dead_valid`` marks the skipped slots of a cut only until the head reaches them.
+     - test=errors (9 slot cases, outermost at slots 0 to 255, each with a timeout)
+   * - F3
+     - Records of 74 beats that each carry one large top-level submessage closed at TLAST leave
+       31,489 bytes per 1,000 cycles instead of 32,000. The splice took no byte for four cycles
+       while the first slot outside its queue was read.
+     - Medium
+     - S1 goes on up to a registered bound that lies before that slot's prefix.
+     - test=directed, its large-submessage and flat-record windows, and the sign-off goal on
+       ``bench_large_out_bytes_per_kcycle``
+   * - F4
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall a few gate delays after ``rst_n``, between
+       clk edges, where a neighbour's flops can capture them changing.
+     - Medium
+     - The clk reset synchronizer samples ``rst_n`` on both edges, so the domain enters reset at
+       the second clk edge and both outputs change only at edges.
+     - test=resets (``rst_n`` falling at six points of a clk period)

@@ -459,3 +459,13 @@ decap and fill.
      - 0
      - as in signoff-fifteenth
      - `release-1.8.rst <release-1.8.rst>`_
+   * - rtl-repair
+     - 0f1c317
+     - four RTL faults mended (false ring overflow at a close, hang on the slot overflow, four cycles a record at the splice, handshakes falling at rst_n), each with a bench test that fails on the old RTL; every level laid out to the routed database; revision B's gate map found again on the new netlist
+     - +27.9 (A), +28.8 (grade), +28.9 (ring2), +15.8 (lanes8), the layout's own timing after routing
+     - 0
+     - +26.8 SS (A), +29.4 SS (grade), +25.9 SS (ring2), +27.3 SS (lanes8)
+     - none short
+     - not run
+     - 
+     - `rtl-repair.rst <rtl-repair.rst>`_
