@@ -464,7 +464,7 @@ decap and fill.
      - four RTL faults mended (false ring overflow at a close, hang on the slot overflow, four cycles a record at the splice, handshakes falling at rst_n), each with a bench test that fails on the old RTL; every level laid out to the routed database; revision B's gate map found again on the new netlist
      - +27.9 (A), +28.8 (grade), +28.9 (ring2), +15.8 (lanes8), the layout's own timing after routing
      - 0
-     - +26.8 SS (A), +29.4 SS (grade), +25.9 SS (ring2), +27.3 SS (lanes8)
+     - +12.0 FF (A), +12.1 FF (grade), +12.0 FF (ring2), +12.1 FF (lanes8), the layout's own timing
      - none short
      - not run
      - 
