@@ -38,8 +38,3 @@ export PLACE_ROUTABILITY := 0.75
 
 # Own check of the placed instance goal, from the synthesis pair
 PLACED_INSTANCES_MAX := 75400
-
-# Clock tree
-# The hclk pin stands apart from the AHB slave that the tree builder centres its root on, so the root
-# buffer is moved beside the pin (run lanes8-closure).
-export ROOT_AT_PIN := hclk

@@ -8,6 +8,12 @@ BUILD ?= build
 # arrival.
 export CTS_MAX_SKEW := 40
 
+# The hclk pin stands apart from the AHB slave that the tree builder centres its root on, so the root
+# buffer is moved beside the pin. Left where the builder puts it, the port net's wire reaches the timing
+# model only as pin capacitance, and the model read the AHB ports just over 2 ps optimistic against flat
+# timing (runs lanes8-closure and signoff-sixteenth).
+export ROOT_AT_PIN := hclk
+
 # Hold repair margin, in ps
 # The router's extraction reads hold about 3 ps better than sign-off, and timing the block flat in a
 # chip reads it a few ps worse again, so the repair aims at 12 ps. With 5 ps, sign-off read 2.1 ps at FF.
