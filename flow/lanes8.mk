@@ -38,3 +38,13 @@ export PLACE_ROUTABILITY := 0.75
 
 # Own check of the placed instance goal, from the synthesis pair
 PLACED_INSTANCES_MAX := 75400
+
+# Synthesis at high effort
+# At medium effort the layout of release 1.9's RTL placed 75,760 instances, 764 more hold cells than
+# release 1.8's, most on one-gate paths from the lanes' stage registers into the scope stack and from
+# the ingest into the descriptor table, whose capture clocks the tree put 24 to 31 ps late. A tighter
+# skew bound, smaller leaf clusters and later clocks on the lanes' stage registers each left it above
+# the goal (75,451 at best). High effort gives 74,946 with +6.0 ps of setup on the router's extraction
+# (run signoff-sixteenth). The synthesis pair then also runs at high effort, and the goals stand as
+# derived at medium effort.
+SYNTH_EFFORT := high
