@@ -469,3 +469,13 @@ decap and fill.
      - not run
      - 
      - `rtl-repair.rst <rtl-repair.rst>`_
+   * - signoff-sixteenth
+     - a7bdbc9
+     - make signoff of the mended RTL, stopped after 61 minutes: revision A SIGNOFF PASS, but revision A's and B's timing models 2.03 to 2.15 ps optimistic on 41 AHB ports (hclk root away from its pin), the eight-lane derivative 75,760 placed instances against 75,400, and one M4 clock piece in the two-RAM derivative; trials of each fix
+     - +33.1 (A, sign-off); +15.8 (lanes8, router)
+     - 0
+     - +9.9 FF (A, sign-off)
+     - none short
+     - 0
+     - A 11,091 um2, 68,744 instances, 89.27 mW
+     - `signoff-sixteenth.rst <signoff-sixteenth.rst>`_
