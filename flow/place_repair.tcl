@@ -47,6 +47,31 @@ foreach inst $port_buffers {
 }
 puts "place_repair: [llength $port_buffers] port buffers kept"
 
+# A repair buffer kept as a port's buffer can stand far from the pin, and the port net's wire then
+# reaches the timing model only as pin capacitance. In one eight-lane layout a buffer stood 80 um away
+# and the model read the port's hold 3.1 ps optimistic. Such a buffer moves into the core beside its
+# pin, where detailed placement finds it a site, and drives the long wire itself.
+set core [[ord::get_db_block] getCoreArea]
+set moved 0
+foreach inst $port_buffers {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set pin [$bterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set box [$inst getBBox]
+      if {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y) <= 10000} continue
+      set master [$inst getMaster]
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "place_repair: $moved port buffers more than 10 um from their pins moved beside them"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
