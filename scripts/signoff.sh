@@ -168,22 +168,29 @@ lane_variant() {
   run_signoff "$config" "$build/signoff/gaeta_ser_$variant" "$logs/signoff_$variant.log"
 }
 
+# Levels to run: all five unless SIGNOFF_LEVELS names some of a, b, fast, ring2 and lanes8. A partial run
+# goes with SIGNOFF_CLEAN=0 on the build of a whole run, whose other levels, revision A's hand-off
+# mark and step lists it keeps, and each named level reruns the stages whose inputs changed.
+levels=" ${SIGNOFF_LEVELS:-a b fast ring2 lanes8} "
+level() {
+  [[ $levels == *" $1 "* ]]
+}
+
 # The eight-lane derivative beside revision A's layout, then the four lanes that start from that layout
 steps=$logs/steps.txt
-: > "$steps"
-: > "$logs/eco_steps.txt"
-: > "$logs/fast_steps.txt"
-: > "$logs/ring2_steps.txt"
-: > "$logs/lanes8_steps.txt"
-rm -f "$logs/handoff.done"
-lane_variant lanes8 "${SIGNOFF_LANES8_CONFIG:-signoff/gaeta_ser_lanes8.toml}" 0 > "$logs/lane_lanes8.out" 2>&1 &
+level a && : > "$steps" && rm -f "$logs/handoff.done"
+level b && : > "$logs/eco_steps.txt"
+level fast && : > "$logs/fast_steps.txt"
+level ring2 && : > "$logs/ring2_steps.txt"
+level lanes8 && : > "$logs/lanes8_steps.txt"
+level lanes8 && lane_variant lanes8 "${SIGNOFF_LANES8_CONFIG:-signoff/gaeta_ser_lanes8.toml}" 0 > "$logs/lane_lanes8.out" 2>&1 &
 steps=$logs/steps.txt
-step gds "${make_cmd[@]}" gds
+level a && step gds "${make_cmd[@]}" gds
 
-lane_a > "$logs/lane_a.out" 2>&1 &
-lane_b > "$logs/lane_b.out" 2>&1 &
-lane_variant fast "${SIGNOFF_FAST_CONFIG:-signoff/gaeta_ser_fast.toml}" 1 > "$logs/lane_fast.out" 2>&1 &
-lane_variant ring2 "${SIGNOFF_RING2_CONFIG:-signoff/gaeta_ser_ring2.toml}" 1 > "$logs/lane_ring2.out" 2>&1 &
+level a && lane_a > "$logs/lane_a.out" 2>&1 &
+level b && lane_b > "$logs/lane_b.out" 2>&1 &
+level fast && lane_variant fast "${SIGNOFF_FAST_CONFIG:-signoff/gaeta_ser_fast.toml}" 1 > "$logs/lane_fast.out" 2>&1 &
+level ring2 && lane_variant ring2 "${SIGNOFF_RING2_CONFIG:-signoff/gaeta_ser_ring2.toml}" 1 > "$logs/lane_ring2.out" 2>&1 &
 wait
 
 status=0
