@@ -546,58 +546,66 @@ first trial the scan enable net at the chosen chain position had a via to M6, wh
 check of the sign-off found, so the stage now chooses among chain positions by added wire and
 takes the first whose link and enable lie below V5.
 
-The new logic, in revision A's signals, with the spares of run ``signoff-tenth``:
+The new logic, in revision A's signals, with the spares of run ``signoff-seventeenth``:
 
 =================  =======  =========  ===================================================
 Net                Cell     Spare      Function
 =================  =======  =========  ===================================================
-state_low_n        NOR2     g03        !a & !b, two terms of the STATE read decode
-state_high_n       NOR2     g03        !c & !f (f holds address bits 4 and 5)
+state_low_n        NOR2     g03        !a & !b: a local transfer, address bits 4, 5, 10 and
+                                       11 clear
+state_high_n       NOR2     g03        !c & !f: bit 3 set with bits 6 to 9 clear, a read
+                                       transfer
 state_select_n     NAND2    g03        !(state_low_n & state_high_n)
-state_enable_n     NAND2    g03        !(d & !hrst)
+state_enable_n     INV      g03        !g, g the next ``phase_word[0]`` (address bit 2 as
+                                       loaded, 0 under hrst)
 state_other_n      INV      g03        !d4, the D input of ``ahb_rdata[4]`` in revision A
 state_bit4         OAI21    g03        d4 | T, the new D input of ``ahb_rdata[4]``
-status_low_a_n     NOR2     g04        !(status[0] | status[1])
-status_low_b_n     NOR2     g04        !(status[2] | status[3])
-status_low         NAND2    g04        status[0] | ... | status[3]
-status_high        NAND2    g04        status[4] | status[5], from the flops' QN
+status_low_a       NAND2    g04        status[0] | status[1], from the flops' QN
+status_low_b       NAND2    g04        status[2] | status[3], from the flops' QN
+status_low_n       NOR2     g04        !(status[0] | ... | status[3])
+status_low         INV      g04        status[0] | ... | status[3]
+status_high        NAND2    g12        status[4] | status[5], from the flops' QN
 overrun_set_n      OAI21    g04        !(error_event & any of STATUS bits 5:0)
 overrun            INV      g04        OVERRUN, from the register's QN
 overrun_hold_n     OAI21    g12        !(OVERRUN & !(STATUS write with bit 6 at 1))
-reset              INV      g04        rst, from the reset net of the STATUS flops
+reset              INV      g12        rst, from a term of the STATUS flops' reset logic
 overrun_next       AOI21    g04        !rst & (set | hold)
 overrun_n          SDFH     g04        the OVERRUN register, on clk, QN out
-read_status_n      NAND2    g11        !(busy & !access_write & access_word == STATUS)
-read_other_n       INV      g11        !d6, the D input of ``cross_rdata[6]`` in revision A
-read_bit6          OAI21    g11        d6 | (STATUS read & OVERRUN)
+read_status        NOR2     g04        busy & !access_write & access_word == STATUS, from
+                                       the read mux's decode and read terms
+read_status_n      NAND2    g12        !(STATUS read & OVERRUN)
+read_other_n       INV      g12        !d6, the D input of ``cross_rdata[6]`` in revision A
+read_bit6          NAND2    g11        d6 | (STATUS read & OVERRUN)
 =================  =======  =========  ===================================================
 
-T, the condition under which a local STATE read loads ``ahb_rdata``, is the product of six
-existing terms of the synthesized read data decode. They were found by simulating the cone of
-the read data registers against the RTL with random and biased inputs. A first map took five
-terms, which also held for words 6, 7 and 11 (offsets 0x018, 0x01C and 0x02C), so the equivalence
-check failed on ``ahb_rdata[4]``. The sixth term brings in address bits 4 and 5, and the check
-then passed. Both ``d4`` and ``d6`` read 0 in revision A in the cases that the new terms add,
-which is why an OR is enough.
+T, the condition under which a local STATE read loads ``ahb_rdata``, is the product of five
+existing terms of the synthesized address decode. The map names every source by a path from a
+register through the cells that drive it, so it holds for one netlist only and is found again
+whenever synthesis changes revision A. ``scripts/eco_remap.py`` simulates the old and the new
+netlist from the same random inputs, also with inputs that lean toward a STATE read and a STATUS
+access, proposes paths by logic function, and compares the three new flop inputs of a new map with
+those of the old map. For release 1.9 the STATE read term had no equal net in the new netlist and
+was rebuilt from five terms, and two STATUS flops had lost the inverters that the old map tapped,
+so the bits are ORed by NAND from their QN pins. The sign-off's equivalence check proves the
+result. Both ``d4`` and ``d6`` read 0 in revision A in the cases that the new terms add, which is
+why an OR is enough. The map of releases 1.3 to 1.8 is kept as ``eco/gates_1_8.tcl``, outside the
+build.
 
 The overrun register is the spare flop ``spare_g04_sdfh_0``, already on the clk tree. It joins
-scan chain 9, one of the three clk chains of 1,032 flops, at the place that adds the least wire
-(6.4 um), so the clk chains have 1,032 or 1,033 flops. Its scan enable is that of the flop after
-it, and the chain list that ships follows. Its scan input needs no hold cell: the hold slack
-there is 14.7 ps at FF on extracted wires, above the 12 ps that repair gave every register. In
-an earlier position with a longer link it was 7.8 ps, and the stage can take the group's spare
-hold cell for the link when the map asks for it.
+scan chain 6, one of the three clk chains of the shortest length, at the place that adds the least
+wire (30.4 um). Its scan enable is that of the flop after it, and the chain list that ships follows.
+Its scan input needs no hold cell, and the stage can take the group's spare hold cell for the link
+when the map asks for it.
 
-Groups 03, 04, 11 and 12 are used, 19 cells in all, and the other 36 groups stay complete. The change
-touches 45 nets: 19 new ones, the four tie nets and 22 existing nets that gain or lose a pin,
-all of whose wires lay below V5 in revision A. The router drew 825 um of wire on M2 to M5.
+Groups 03, 04, 11 and 12 are used, 21 cells in all, and the other 36 groups stay complete. The change
+touches 46 nets: 21 new ones, the four tie nets and 21 existing nets that gain or lose a pin, all of
+whose wires lay below V5 in revision A. The router drew 849 um of wire on M2 to M5.
 
-The new paths have wide margins. On extracted wires in the ECO stage, setup at SS is +91.4 ps
-into ``cross_rdata[6]``, whose read mux lies 22 um away in group 11, +245.0 ps into the overrun
-register and +904.9 ps into ``ahb_rdata[4]`` (hclk). Hold at FF is +14.7 ps on the overrun
-register's scan input, +25.1 ps on the link out of it, +40.4 ps into its D input, +47.8 ps into
-``cross_rdata[6]`` and +37.1 ps into ``ahb_rdata[4]``. The worst slacks of the block are those
-of revision A.
+On extracted wires in the ECO stage, setup at SS is +25.1 ps into ``cross_rdata[6]``, the worst
+path of revision B, because the read term is formed in group 04 and passes through groups 12 and
+11, about 55 um of wire, to the read mux, and +916.1 ps into ``ahb_rdata[4]`` (hclk). Hold at FF is +10.2 ps on the scan
+link out of the overrun register, whose next flop's clock comes later, and +32.4 ps into
+``ahb_rdata[4]``.
 
 Speed grade at 1.2 GHz
 ----------------------

@@ -56,7 +56,6 @@ eco_gate read_other_n     inv1  read {A {u_ctrl_clk.cross_rdata[6]/D}}
 eco_gate read_bit6        nand2 read {A read_status_n B read_other_n}
 eco_move u_ctrl_clk.cross_rdata[6]/D read_bit6
 
-# The overrun register shifts on clk, in the shortest chain of that clock. Its scan input needs no
-# spare hold cell: on extracted wires its hold slack at FF is 14.9 ps without one, above the 12 ps
-# that repair gave every register of revision A (eco_scan takes a hold role as a third word).
+# The overrun register shifts on clk, in the shortest chain of that clock. Its scan input takes no
+# spare hold cell (eco_scan takes a hold role as a third word).
 eco_scan overrun_n clk

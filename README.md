@@ -13,9 +13,9 @@ The picture shows the routed block with each unit's cells in one colour, the ten
 outlines along the north edge and the pins as markers on the west, east and south edges.
 Supply straps and wires are hidden.
 
-The block is built at five levels. Revision A is the block as released in 1.2, and revision B
-the metal-only change of release 1.3 (STATUS.OVERRUN and STATE.REVISION) made with its spare
-gates. The other three implement revision B's function again. The 1.2 GHz grade of release 1.5,
+The block is built at five levels. Revision A is the block of release 1.2 with the four RTL
+faults mended in release 1.9, and revision B the metal-only change of release 1.3
+(STATUS.OVERRUN and STATE.REVISION), made with revision A's spare gates on its routed database. The other three implement revision B's function again. The 1.2 GHz grade of release 1.5,
 `gaeta_ser_fast`, runs `clk` at 833 ps in revision A's outline, pins, grid and clock arrival, for
 the accelerator's faster part. The derivative with two ring RAMs of release 1.6,
 `gaeta_ser_ring2`, holds each ring bank in one 256x256 RAM in place of four 256x64 RAMs, with
@@ -92,10 +92,15 @@ cell area by the growth of the synthesized area with the RAMs, which do not grow
 read SIGNOFF OPEN on that goal alone in run signoff-fourteenth. Release 1.8 takes the standard
 cells' own growth, for a goal of 12,086 um2 (design review row L6), which its 11,983 um2 meets.
 
-The RTL was frozen in commit 3c86ee1 and changed after it only in the splice, twice, each for a
-failing bench case (run bench-splice). Revision B, the grade and the derivatives change no file of
-revision A's RTL, bench or model. Their changes are patches in `eco/`, in `ring2/` for the two-RAM
-derivative's ring and in `lanes8/` for the eight-lane derivative's lane count and bench window.
+The RTL was frozen in commit 3c86ee1 and changed after it in the splice, twice, each for a failing
+bench case (run bench-splice), and in release 1.9 in the scope stack, the splice and the clk reset
+synchronizer, for four faults that each have a bench test that failed before the mend (run
+rtl-repair, design review rows F1 to F4). Revision B, the grade and the derivatives change no file
+of revision A's RTL, bench or model. Their changes are patches in `eco/`, in `ring2/` for the
+two-RAM derivative's ring and in `lanes8/` for the eight-lane derivative's lane count and bench
+window. Revision B's gate map names nets of revision A's synthesized netlist, so it was found again
+for release 1.9. The map of releases 1.3 to 1.8 stays in `eco/gates_1_8.tcl`, outside the build
+and CI, and runs with the ECO stage at commit f1d1ca3.
 
 What each release changed, with its commits, figures and runs, is in the
 [Gaeta-SER release notes](doc/release_notes.rst), one section per release, the latest in
