@@ -1476,15 +1476,15 @@ so the testbench has nothing to compare there.
 Known weaknesses
 ----------------
 
-- The hold slack at FF is 8.4 ps, the thinnest margin of the block, at a RAM address input. The
-  router's extraction reads it at the 12 ps repair margin, and sign-off 3.7 ps lower. A chip that
-  times the block flat should expect a few ps less again.
-- Sign-off's comparison of the RTL with the routed netlist is not a full proof: 15 of its 44,763
-  compare points, ``u_egress.head_bytes`` and ``u_egress.spare_bytes`` bits 0 to 4 and
-  ``u_level_track.e1_steps`` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles without a
-  difference. They are sums of many small terms that synthesis builds as adder trees of another
-  shape, and the comparison left them undecided within its conflict limit. This held in 1.0,
-  1.1 and 1.2 too, and holds for revision B (15 of 44,766) and the derivative (15 of 44,700).
+- The hold slack at FF is 9.8 ps in revision A (8.3 ps in the two-RAM derivative), the thinnest
+  margin of the block, at a RAM data input (run signoff-seventeenth). The router's extraction reads
+  it at the 12 ps repair margin, and sign-off a few ps lower. A chip that times the block flat
+  should expect a few ps less again.
+- Sign-off's comparison of the RTL with the routed netlist is not a full proof: the next states of
+  15 of revision A's 14,631 registers rest on 64 random runs of 20,000 cycles without a difference
+  (run signoff-seventeenth), as in every release and at every level. They are sums of many small
+  terms that synthesis builds as adder trees of another shape, and the comparison left them
+  undecided within its conflict limit.
 - The IR figure rests on bumps every 40 um with 16 um pads, which the chip must provide. Fed from
   a single point a bump, the grid's drop reads about 4% (run ir-bumps).
 - Every RAM type, the derivative's wide ring RAM too, has a typical timing view only, derated by
@@ -1526,17 +1526,28 @@ Known weaknesses
   10.2 ps (setup and hold) more pessimistic than sign-off at SS (run signoff-ninth).
 - No dynamic drop analysis was run with the decap. The decap's capacitance and leakage are
   estimates, since the kit's Liberty gives neither.
-- Revision B's STATE read term was found by simulating revision A's read data decode, not derived
-  from it. A first map of five terms also matched words 6, 7 and 11, which only the equivalence
-  check caught (run eco-trials). The map of six terms passes that check, which is the proof.
+- Revision B's gate map names nets of revision A's synthesized netlist by their paths, so it must
+  be found again whenever synthesis changes revision A, as in release 1.9. Its terms were found by
+  simulating both netlists from random and biased inputs, not derived, and only the equivalence
+  check proves them (in run eco-trials a first map of release 1.3 matched three more words).
 - After revision B, four spare groups are no longer complete, and the cells around them are up to
-  44.4 um from a complete group (19.0 um before). The spares check reports that distance after a
+  44.3 um from a complete group (19.0 um before). The spares check reports that distance after a
   fix and does not hold it to the 20 um of release 1.2.
-- Revision B's capacitance differs from revision A's on 2,339 unchanged nets, by up to 0.78 fF,
-  because the new wires run beside them. Only 984 of them carry a listed coupling to a changed net;
+- Revision B's capacitance differs from revision A's on 2,215 unchanged nets, by up to 0.97 fF,
+  because the new wires run beside them. Only 986 of them carry a listed coupling to a changed net;
   the others' coupling lies under the extraction's 0.1 fF threshold. That all of them come from the
-  changed wires rests on the two extractions with those wires taken out, which agree exactly.
-- The scan patterns of revision A do not fit revision B: chain 9 is one flop longer.
+  changed wires rests on the two extractions with those wires taken out, which agree exactly (run
+  signoff-seventeenth).
+- The scan patterns of revision A do not fit revision B: chain 6 is one flop longer.
+- Revision B's worst setup path is its own: +25.1 ps on the router's extraction into
+  ``cross_rdata[6]``, through three spare groups. Its hold on the scan link out of the overrun
+  register is +10.2 ps there, because the next flop's clock comes later.
+- Revision A's mean clk arrival moved with the new layout of release 1.9, to 248.4 ps at SS and
+  147.6 ps at FF in the stand-alone constraints, from 232.8 ps and 140.4 ps in releases 1.4 to 1.8
+  (run signoff-seventeenth). A chip that balanced the column reader and the DMA to the old figure
+  must balance them again for revisions A and B. The grade and the two-RAM derivative are still
+  held within 5 ps of the old figure, so they no longer take revision A's place without that
+  change. Revision A's tree was not held to the old figure, as the grade's is.
 - The sign-off's mutant draw put no mutant in revision B's new logic. 17 hand-made mutants of it,
   run on scratch copies, were all caught by the bench, but they are not part of any check that
   make runs.
@@ -1551,18 +1562,18 @@ Known weaknesses
 - Two attempts to clock the RAMs earlier than their data registers, to meet their hold with fewer
   cells, were tried and not kept: one made the RAMs later, the other cost more setup repair than
   it saved (run hold-paths).
-- The grade's setup margin is 18.6 ps at sign-off, on the level tracker's step registers, and
-  rests on two clock buffers of useful skew there; its hold margin at FF is 10.1 ps, at a RAM data
-  input as in the revisions.
+- The grade's setup margin is 28.5 ps at sign-off and rests on two clock buffers of useful skew on
+  the level tracker's step registers; its hold margin at FF is 6.7 ps, the thinnest of the five
+  levels (run signoff-eighteenth).
 - The grade's mean clk arrival is held to revision A's by choosing among fifteen candidate trees
   and trimming the root on placement estimates right after the tree, against revision A's figures
   at the same point. The tree builder's arrival moves by up to 30 ps between placements, and its
   fall from that point to sign-off differs by a few ps between trees, so the result is known only
-  from the hand-off's footprint check (0.20 and 0.80 ps from revision A's in run signoff-twelfth).
+  from the hand-off's footprint check (2.78 and 2.09 ps later than revision A's figures of releases
+  1.4 to 1.8 in run signoff-eighteenth).
   The candidate trees add about a minute and a half to the grade's layout with four side by side.
-- No check holds the hclk arrival of the grade or of the derivative to revision A's: the grade's
-  is 15 ps earlier at SS and 11 ps at FF, the derivative's 14.0 ps and 9.8 ps (the Gaeta-SER
-  integration notes, sections 1.2 GHz grade and Derivative with two ring RAMs).
+- No check holds the hclk arrival of the grade or of the derivatives to revision A's (the Gaeta-SER
+  integration notes give each level's hclk arrival).
 - CI proves only the placed netlist equal to the RTL. The clock tree stage's netlist, after the
   chain restitch, is proved before global routing in ``make route``, ``make gds`` and
   ``make signoff``, which caught the grade's restitch fault on a rebuilt tree (run restitch-proof),
@@ -1571,18 +1582,18 @@ Known weaknesses
   routed netlist.
 - The scan chains of the grade and of the derivative follow their own trees, so revision B's scan
   patterns fit neither.
-- The derivative's placed instances are 69,642, 358 under its goal of 70,000. Its hold buffers
+- The derivative's placed instances are 69,727, 273 under its goal of 70,000 (run
+  signoff-seventeenth). Its hold buffers
   changed by 525 between two placements that differed only in the spare grid (run ring2-closure),
   so a small change of the floorplan or of the hold margin can cross the goal.
-- The derivative's mean clk arrival at SS is 2.30 ps early of revision A's against the 5 ps bar
-  (1.29 ps late at FF). Every candidate tree came late, and the trim reached the figure with SLVT
-  buffers at the root and with targets that add the derivative's own fall from the tree to the
-  routes, measured on two earlier layouts (12.8 and 14.3 ps at SS, against 10.3 ps for revision A).
-  That fall moved by 1.5 ps between those layouts, so a change of the placement can move the
-  arrival by as much, and only the hand-off's footprint check shows the result.
+- The derivative's mean clk arrival at SS is 4.11 ps later than revision A's figure of releases 1.4
+  to 1.8, against the 5 ps bar (2.42 ps later at FF, run signoff-seventeenth). The trim aims with
+  targets that add the derivative's own fall from the tree to the routes, measured on two earlier
+  layouts (12.8 and 14.3 ps at SS, against 10.3 ps for revision A). That fall moves with the
+  placement, and only the hand-off's footprint check shows the result.
 - The derivative's port registers spread wider around the mean clk arrival than revision A's: in
-  sign-off's clock check the farthest is 17.2 ps early at FF (a lane register) and 11.7 ps at SS,
-  against 8.6 ps in revision A, within the check's bar of 45.5 ps.
+  sign-off's clock check the farthest is 10.5 ps from the mean at SS and 10.0 ps at FF, against
+  7.8 ps in revision A, within the check's bar of 45.5 ps (run signoff-seventeenth).
 - The derivative's power rests on the kit's view of the wide RAM, which gives it the clock energy
   and leakage of the 64-bit RAM. Its two ring RAMs draw 6.45 mW on the workload against 24.94 mW
   for revision B's eight, and a RAM four times as wide can be expected to draw more on each access
