@@ -170,7 +170,8 @@ lane_variant() {
 
 # Levels to run: all five unless SIGNOFF_LEVELS names some of a, b, fast, ring2 and lanes8. A partial run
 # goes with SIGNOFF_CLEAN=0 on the build of a whole run, whose other levels, revision A's hand-off
-# mark and step lists it keeps, and each named level reruns the stages whose inputs changed.
+# mark and step lists it keeps, and each named level reruns the stages whose inputs changed. Only the
+# named levels are summed up.
 levels=" ${SIGNOFF_LEVELS:-a b fast ring2 lanes8} "
 level() {
   [[ $levels == *" $1 "* ]]
@@ -202,13 +203,13 @@ summary() {
     --pending signoff/pending --config "$config" --build "$build" | tee "$out"
   [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
 }
-summary "Revision A" "$logs/steps.txt" "$logs/signoff.log" "${SIGNOFF_CONFIG:-signoff/gaeta_ser.toml}" "$logs/summary.txt"
-summary "Revision B" "$logs/eco_steps.txt" "$logs/signoff_eco.log" "${SIGNOFF_ECO_CONFIG:-signoff/gaeta_ser_eco.toml}" \
+level a && summary "Revision A" "$logs/steps.txt" "$logs/signoff.log" "${SIGNOFF_CONFIG:-signoff/gaeta_ser.toml}" "$logs/summary.txt"
+level b && summary "Revision B" "$logs/eco_steps.txt" "$logs/signoff_eco.log" "${SIGNOFF_ECO_CONFIG:-signoff/gaeta_ser_eco.toml}" \
   "$logs/summary_eco.txt"
-summary "1.2 GHz grade" "$logs/fast_steps.txt" "$logs/signoff_fast.log" "${SIGNOFF_FAST_CONFIG:-signoff/gaeta_ser_fast.toml}" \
+level fast && summary "1.2 GHz grade" "$logs/fast_steps.txt" "$logs/signoff_fast.log" "${SIGNOFF_FAST_CONFIG:-signoff/gaeta_ser_fast.toml}" \
   "$logs/summary_fast.txt"
-summary "Derivative with two ring RAMs" "$logs/ring2_steps.txt" "$logs/signoff_ring2.log" \
+level ring2 && summary "Derivative with two ring RAMs" "$logs/ring2_steps.txt" "$logs/signoff_ring2.log" \
   "${SIGNOFF_RING2_CONFIG:-signoff/gaeta_ser_ring2.toml}" "$logs/summary_ring2.txt"
-summary "Eight-lane derivative" "$logs/lanes8_steps.txt" "$logs/signoff_lanes8.log" \
+level lanes8 && summary "Eight-lane derivative" "$logs/lanes8_steps.txt" "$logs/signoff_lanes8.log" \
   "${SIGNOFF_LANES8_CONFIG:-signoff/gaeta_ser_lanes8.toml}" "$logs/summary_lanes8.txt"
 exit $status
