@@ -78,10 +78,10 @@ straps, so the chip's grid must connect to pins under an obstruction.
 The IR analysis assumes that the chip feeds each net from bumps every 40 um in x and y, on a grid
 centred on the die, with the VSS bumps 20 um from the VDD bumps in both directions, and that each
 bump reaches the block through a 16 um pad on the nearest full M9 strap of its net. The chip must
-provide at least that. With it, the static drop at the workload's power was 2.53% on VDD and 2.14%
-on VSS (run signoff-ninth), against the specification's 3% for the block. In a chip the block's drop
-adds to the drop of the chip's own grid, so the chip's share of the limit is what is left. Fed from
-a single point a bump, the same grid read about 4% (run ir-bumps).
+provide at least that. With it, the static drop at the workload's power was 2.52% on VDD and 2.27%
+on VSS (run signoff-seventeenth), against the specification's 3% for the block. In a chip the
+block's drop adds to the drop of the chip's own grid, so the chip's share of the limit is what is
+left. Fed from a single point a bump, the same grid read about 4% on the layout of run ir-bumps.
 
 Reserved tracks
 ---------------
@@ -96,8 +96,8 @@ Clocks
 ------
 
 ``clk`` (909 ps) and ``hclk`` (2.5 ns) are asynchronous. Both enter on the south edge, clk at
-x = 114.9 um near the middle and hclk at x = 98.7 um. The clk tree runs on M5 to M7 and reaches
-14,549 registers, 78 spare flops among them, and the ten RAM clock pins. The hclk tree reaches 121
+x = 114.9 um near the middle and hclk at x = 98.6 um. The clk tree runs on M5 to M7 and reaches
+14,603 registers, 78 spare flops among them, and the ten RAM clock pins. The hclk tree reaches 121
 registers, two of them spare flops.
 
 The arrival at the registers is given from the source of a ``BUFx2_ASAP7_75t_L`` that drives the
@@ -106,39 +106,40 @@ clock pin, as the block's constraints and sign-off take it:
 =====  ======  ===================  ========  ===================
 Clock  Corner  Earliest to latest   Mean      Added by the driver
 =====  ======  ===================  ========  ===================
-clk    SS      204.9 to 261.1 ps    232.8 ps  11.4 ps
-clk    FF      122.3 to 161.4 ps    140.4 ps  5.8 ps
-hclk   SS      67.0 to 81.0 ps      73.9 ps   16.8 ps
-hclk   FF      40.9 to 49.4 ps      45.1 ps   8.0 ps
+clk    SS      211.6 to 276.2 ps    248.4 ps  7.3 ps
+clk    FF      125.9 to 165.8 ps    147.6 ps  3.6 ps
+hclk   SS      63.7 to 83.1 ps      72.5 ps   11.5 ps
+hclk   FF      39.7 to 53.2 ps      45.6 ps   5.9 ps
 =====  ======  ===================  ========  ===================
 
 The earliest arrival has the early derate and the latest the late derate, over all registers of
 the clock, the RAM clock pins not among them. The mean is taken over each register's arrival
 midway between early and late. The last column is what the driver adds to the mean against an
-ideal edge of 0 ps slew on the pin: its own delay of 4 to 10 ps and the later switching of the
-first clock buffer under its slower edge. ``make clock-table`` measures the first three columns
-with the static timer on the hand-off netlist and SPEF with the stand-alone constraints of
-functional mode (here those of run signoff-eleventh), and the means agree with the figures that
-those files name. Revision A's hand-off read
-232.81 ps for clk at SS, revision B's 232.75 ps, and sign-off's clock check 232.83 ps.
+ideal edge of 0 ps slew on the pin: its own delay and the later switching of the first clock buffer
+under its slower edge. ``make clock-table`` measures the first three columns with the static timer
+on the hand-off netlist and SPEF with the stand-alone constraints of functional mode (here those of
+run signoff-seventeenth), and the means agree with the figures that those files name. The last
+column is the same measurement with the driver taken off the pin. Revision A's hand-off read
+248.37 ps for clk at SS, revision B's 248.41 ps, and sign-off's clock check 248.42 ps.
 
 The timing models count from the block's pin and hold no driver, since the chip's own tree drives
-the pin. At a 20 ps slew on the pin their minimum and maximum clock tree path arcs read 200.8 to
-254.1 ps for clk at SS and 121.0 to 159.0 ps at FF, and 57.9 to 68.4 ps and 38.1 to 45.2 ps for
-hclk (run signoff-eleventh). These are again the earliest arrival with the early derate and the
+the pin. At a 20 ps slew on the pin their minimum and maximum clock tree path arcs read 210.8 to
+274.0 ps for clk at SS and 126.7 to 166.0 ps at FF, and 59.6 to 75.9 ps and 39.0 to 51.3 ps for
+hclk (run signoff-seventeenth). These are again the earliest arrival with the early derate and the
 latest with the late derate, and the arcs give them over clock slews of 5 to 80 ps. The clk
-insertion delay in the README's table, 238.8 ps at SS and 146.7 ps at FF in run signoff-eleventh,
+insertion delay in the README's table, 254.5 ps at SS and 152.7 ps at FF in run signoff-seventeenth,
 is another figure: the arrival of the latest register midway between early and late, so without
 the derate, with the driver, as the clock report of the route stage reads it on the layout tool's
 own extraction.
 
-The column reader and DMA tiles are balanced to the same clk arrival. Balance them against the
-mean, because every port budget below counts from it. The stream port registers lie within 8 ps
-of that mean, and sign-off's clock check found every port register (the scan chain ends among
-them) within 8.6 ps of it. The tree of release 1.1 was 25 ps longer, so a chip balanced to 1.1
-must be balanced again. Release 1.3's stand-alone SDC files read 230.6 ps (revision A) and
-235.4 ps (revision B) for the same tree, from parasitics that the layout tool extracted
-differently (run handoff-extraction); those of 1.4 read sign-off's figure.
+The column reader and DMA tiles are balanced to the same clk arrival. Balance them against the mean,
+because every port budget below counts from it. Sign-off's clock check found every port register
+(the scan chain ends among them) within 7.8 ps of it (run signoff-seventeenth). The tree of release
+1.8 arrived 15.6 ps earlier at SS (232.8 ps) and 7.2 ps earlier at FF (140.4 ps), and that of
+release 1.1 about 25 ps later than 1.8's, so a chip balanced to an earlier release must be balanced
+again. Release 1.3's stand-alone SDC files read 230.6 ps (revision A) and 235.4 ps (revision B) for
+the same tree, from parasitics that the layout tool extracted differently (run handoff-extraction);
+those of 1.4 read sign-off's figure.
 
 Port budgets
 ------------
@@ -242,16 +243,16 @@ that each driver and load sits on the routed wire. Both views are timed with the
 at two variants of wire load, 2 fF and 12 fF on every input and output net, which give input slews
 of about 16 to 29 ps and 56 to 89 ps at SS. A port fails when its setup or hold slack through the
 model is more than 5 ps from flat or more than 2 ps better. The worst
-figures of run signoff-eleventh, model slack minus flat slack (positive where the model is
+figures of run signoff-seventeenth, model slack minus flat slack (positive where the model is
 optimistic), over all 937 signal ports and both variants:
 
 ===========  ==================  ==================  ==================  ==================
 Revision     functional SS       functional FF       shift SS            shift FF
 ===========  ==================  ==================  ==================  ==================
-A, setup     -1.51 to +1.47 ps   -1.54 to +1.12 ps   -1.51 to +1.47 ps   -1.72 to +1.12 ps
-A, hold      -1.46 to +1.18 ps   -1.25 to +1.18 ps   -1.46 to +1.18 ps   -1.25 to +1.18 ps
-B, setup     -1.51 to +1.47 ps   -1.54 to +1.12 ps   -1.51 to +1.47 ps   -1.72 to +1.12 ps
-B, hold      -1.46 to +1.18 ps   -1.25 to +1.18 ps   -1.46 to +1.18 ps   -1.25 to +1.18 ps
+A, setup     -0.69 to +1.07 ps   -0.55 to +0.61 ps   -0.79 to +1.06 ps   -1.72 to +0.60 ps
+A, hold      -0.64 to +1.04 ps   -0.50 to +0.58 ps   -0.64 to +1.04 ps   -0.50 to +0.58 ps
+B, setup     -0.69 to +1.06 ps   -0.55 to +0.61 ps   -0.79 to +1.07 ps   -1.72 to +0.61 ps
+B, hold      -0.64 to +1.04 ps   -0.50 to +0.58 ps   -0.64 to +1.04 ps   -0.50 to +0.58 ps
 ===========  ==================  ==================  ==================  ==================
 
 Forty port checks are untimed in both views in each mode: both checks of the nine inputs that
@@ -286,17 +287,17 @@ held at 0.
 =======  =========  ==================  ======================================================
 Chains   Clock      Length              Ports
 =======  =========  ==================  ======================================================
-0 to 13  clk        1,032 or 1,033      ``scan_in[0]`` to ``scan_in[13]``, ``scan_out[0]`` to
+0 to 13  clk        1,036 or 1,037      ``scan_in[0]`` to ``scan_in[13]``, ``scan_out[0]`` to
                                         ``scan_out[13]``
 14, 15   hclk       58 and 59           ``scan_in[14]``, ``scan_in[15]``, ``scan_out[14]``,
                                         ``scan_out[15]``
 =======  =========  ==================  ======================================================
 
 Each link is taken from a flop's inverted output, so a chain of odd length delivers its bits
-inverted. ``gaeta_ser_scan.txt`` lists each chain's flops in order from ``scan_in``. The scan
-shift simulation passed a pattern through every chain of the routed netlist in run
-signoff-ninth. No test patterns are delivered, and shift timing is the sign-off's shift mode at
-SS and FF, with 739 ps of setup and 8.4 ps of hold slack.
+inverted. ``gaeta_ser_scan.txt`` lists each chain's flops in order from ``scan_in``. The scan shift
+simulation passed a pattern through every chain of the routed netlist in run signoff-seventeenth. No
+test patterns are delivered, and shift timing is the sign-off's shift mode at SS and FF, with 716 ps
+of setup and 9.8 ps of hold slack.
 
 The chains follow the clock tree, not the floorplan. They are stitched by location after the first
 placement and again once the tree is built, so that the flops of one leaf buffer stand together
@@ -312,7 +313,7 @@ Spare gates
 
 The block carries 40 groups of spare cells for fixes that change only the metal layers, one
 on each point of a grid of about 28 by 25 um, and two in each channel between the ring RAMs. Every
-logic cell is within 19.0 um of the centre of a group (run signoff-ninth). A group holds two
+logic cell is within 19.0 um of the centre of a group (run signoff-seventeenth). A group holds two
 INVx1, an INVx3, two BUFx2, a BUFx3, an HB1xp67 hold cell, two NAND2x1, two NOR2x1, an AOI21x1,
 an OAI21x1, an XOR2x2, an XNOR2x2, two SDFHx1 scan flops, a TIELOx1 and a TIEHIx1.
 ``gaeta_ser_spares.csv`` lists them, and the specification's section Spare gates gives the
@@ -344,58 +345,62 @@ clock tree are those of revision A, and so are its masks from V5 up. A chip that
 revision A replaces, for revision B:
 
 * the GDS, and in the chip's mask set only the layers that ``gaeta_ser_masks.txt`` names as
-  changed, which are M2, M3, M4, M5 and V1 to V4 (run signoff-tenth),
+  changed, which are M2, M3, M4, M5 and V1 to V4 (run signoff-seventeenth),
 * the netlists with and without physical cells, the SPEF at SS and FF and the four timing
   models, whose pins and arcs are unchanged but whose figures on the changed paths moved (the
-  AHB inputs into the new read terms lose up to 84 ps of setup slack at SS, and keep at least
-  795 ps in the comparison's context),
-* the scan chain description, since chain 9 now has 1,033 flops and every bit behind the overrun
+  AHB inputs into the new read terms lose up to 76 ps of setup slack at SS, and keep at least
+  819 ps in the comparison's context),
+* the scan chain description, since chain 6 now has 1,037 flops and every bit behind the overrun
   register leaves one cycle later and inverted once more, so scan patterns of revision A do not
   fit revision B,
-* the list of spares, which marks the 19 cells that the fix uses by the name of their gate.
+* the list of spares, which marks the 21 cells that the fix uses by the name of their gate.
 
 The LEF abstract and the pin order are written again from revision B's database and read back,
 but their content is that of revision A: the reserved tracks, pins and obstructions above M5 did
 not change. The stand-alone SDC files differ only in the clock arrivals they name, by at most
-0.6 ps (run signoff-eleventh). Revision B's SPEF equals revision A's in resistance on every net
-that the change did not rewire, and in capacitance except on 2,339 nets beside the new wires (up
-to 0.78 fF). Software tells the two revisions apart by STATE bits
-7:4.
+0.3 ps (run signoff-seventeenth). Revision B's SPEF equals revision A's in resistance on every net
+but the 46 that the change rewired, and in capacitance except on 2,215 nets near the new wires (up
+to 0.97 fF). Software tells the two revisions apart by STATE bits 7:4.
 
 1.2 GHz grade
 -------------
 
 ``gaeta_ser_fast`` is the block implemented again for ``clk`` at 833 ps, for the accelerator's
 faster part. Its function is revision B's (STATUS.OVERRUN, STATE.REVISION reads 1), and the chip
-takes it in revision A's place: the outline, every pin's shape, layer and place, the pin order,
-the power grid and the supply pins are revision A's, and its mean clk arrival lies within 5 ps of
-revision A's at SS and at FF. ``make signoff`` builds its hand-off views in ``build/fast/handoff/``
-with the same names as the revisions' (run signoff-twelfth), and every figure below comes from that
-run. The chip's constraints change only in the clk period, 833 ps, and the bounds that equal it
-(the rst_n bound and the crossing bounds).
+takes it in revision A's place: the outline, every pin's shape, layer and place, the pin order, the
+power grid and the supply pins are revision A's. Its mean clk arrival is held within 5 ps of
+232.8 ps at SS and 140.4 ps at FF, revision A's means of release 1.8, and not to revision A's tree
+of this release, which arrives later (section Clocks). ``make signoff`` builds its hand-off views in
+``build/fast/handoff/`` with the same names as the revisions' (run signoff-eighteenth), and every
+figure below comes from that run unless another is named. The chip's constraints change only in the
+clk period, 833 ps, and the bounds that equal it (the rst_n bound and the crossing bounds).
 
 The abstract is compared with revision A's by ``make check-footprint``: the same size, the same
 939 signal pins and two supply pins with the same shapes and layers, and the same obstructed area
 on each of 13 layers, the reserved M6 and M7 tracks open in the same places. Sign-off's [frozen]
-table holds the ports, pin shapes, pin order and outline equal to revision A's routed DEF.
+table holds the ports, pin shapes, pin order and outline equal to revision A's routed DEF. The
+grade's rule report passes: no shape on the reserved tracks, padding beside every pin-dense cell,
+and clock trunk wire off M5 to M7 only within 0.15 um of a pin.
 
 =====  ======  ===================  ========  =========================
 Clock  Corner  Earliest to latest   Mean      Revision A's mean
 =====  ======  ===================  ========  =========================
-clk    SS      193.8 to 297.4 ps    232.6 ps  232.8 ps
-clk    FF      117.9 to 175.2 ps    139.6 ps  140.4 ps
-hclk   SS      52.5 to 65.1 ps      58.8 ps   73.9 ps
-hclk   FF      30.6 to 37.5 ps      34.0 ps   45.1 ps
+clk    SS      205.3 to 299.7 ps    235.6 ps  248.4 ps
+clk    FF      122.7 to 176.2 ps    142.5 ps  147.6 ps
+hclk   SS      50.7 to 66.7 ps      59.0 ps   72.5 ps
+hclk   FF      29.9 to 40.4 ps      35.5 ps   45.6 ps
 =====  ======  ===================  ========  =========================
 
 The figures are on the same reference as section Clocks, from ``make clock-table`` on the grade's
-hand-off. The latest clk register is one of the level tracker's six step registers
-(``u_level_track.e1_steps``), which the grade clocks about 35 ps after their leaf net on purpose
-(useful skew); none of them is a port register, and the port registers lie within 9.4 ps of the
-mean in sign-off's clock check. The hclk tree arrives about 15 ps earlier than revision A's.
-Only the clk arrival is held to revision A's, since the column reader and the DMA are balanced to
-it; the AHB budgets keep over 900 ps of setup slack, and an AHB output leaves up to 11 ps earlier
-at FF, which a chip that times its AHB fabric's hold to revision A must allow for.
+hand-off. The grade clocks the level tracker's six step registers (``u_level_track.e1_steps``) about
+35 ps after their leaf net on purpose (useful skew), and none of them is a port register. The port
+registers lie within 10.6 ps of the mean at SS in sign-off's clock check. The grade's clk mean is
+2.8 ps above the 232.8 ps that it is held to at SS and 2.1 ps above 140.4 ps at FF, but 12.8 ps
+below revision A's at SS and 5.2 ps at FF, so a chip balanced to revision A's arrival must be
+balanced again to take the grade. The hclk tree arrives 13.5 ps earlier than
+revision A's at SS, and nothing holds it. The AHB inputs keep at least 891 ps of setup slack in the
+comparison's context, and an AHB output leaves up to 10 ps earlier at FF than revision A's, which a
+chip that times its AHB fabric's hold to revision A must allow for.
 
 The four timing models are compared with flat timing as revision A's are (section Model
 comparison), with the same bars:
@@ -403,16 +408,16 @@ comparison), with the same bars:
 ===========  ===================  ===================  ===================  ===================
 Check        functional SS        functional FF        shift SS             shift FF
 ===========  ===================  ===================  ===================  ===================
-setup        -0.55 to +1.08 ps    -0.56 to +0.64 ps    -0.79 to +1.08 ps    -1.75 to +0.62 ps
-hold         -0.65 to +1.00 ps    -0.52 to +0.45 ps    -0.66 to +1.00 ps    -0.52 to +0.46 ps
+setup        -0.45 to +1.06 ps    -0.54 to +0.58 ps    -0.81 to +1.06 ps    -1.72 to +0.57 ps
+hold         -0.63 to +1.05 ps    -0.42 to +0.48 ps    -0.63 to +1.05 ps    -0.42 to +0.48 ps
 ===========  ===================  ===================  ===================  ===================
 
 Against revision B, a chip that takes the grade replaces every view: the GDS and all masks, the
 netlists, the SPEF, the models, the stand-alone SDC files, the scan chain description and the list
 of spares. The grade's scan chains are stitched in the order of its own clock tree, so revision B's
 scan patterns do not fit it. Its spare groups stand in the same grid as revision A's, with cells
-of their own. Its SLVT share is 6.59% of cells against 6.04%, and it has 70,496 placed
-instances against 68,963.
+of their own. Its SLVT share is 8.56% of cells against 5.07%, and it has 69,960 placed
+instances against 68,718.
 
 Power and leakage of the grade, estimates as in section Power. Sign-off times the workload at the
 grade's clk period of 833 ps, so the RAMs and the clock draw more than in revision B:
@@ -420,13 +425,13 @@ grade's clk period of 833 ps, so the RAMs and the clock draw more than in revisi
 =============================================  ================  ================
 Figure                                         Grade, 1.2 GHz    Revision B
 =============================================  ================  ================
-Power on the workload, TT                      94.30 mW          88.71 mW
-of which the RAMs                              59.87 mW          57.14 mW
-of which the clock network                     6.32 mW           5.67 mW
-Idle, TT, sign-off's basis (section Power)     64.3 mW           61.4 mW
-Leakage, TT, on the workload run               1.42 mW           1.42 mW
-Leakage, SS                                    2.39 mW           2.34 mW
-Leakage, FF                                    1.36 mW           1.36 mW
+Power on the workload, TT                      94.55 mW          89.27 mW
+of which the RAMs                              59.88 mW          57.14 mW
+of which the clock network                     6.29 mW           6.09 mW
+Idle, TT, sign-off's basis, release 1.8        64.3 mW           61.4 mW
+Leakage, TT, on the workload run               1.44 mW           1.41 mW
+Leakage, SS                                    2.47 mW           2.31 mW
+Leakage, FF                                    1.37 mW           1.35 mW
 =============================================  ================  ================
 
 Derivative with two ring RAMs
@@ -437,10 +442,11 @@ one ``fakeram7_256x256`` in place of four ``fakeram_256x64`` (the specification'
 Derivative with two ring RAMs). Its function is revision B's (STATUS.OVERRUN, STATE.REVISION reads
 1), and it runs ``clk`` at 909 ps and ``hclk`` at 2.5 ns like the revisions. The chip takes it in
 revision A's place: the outline, every pin's shape, layer and place, the pin order, the power grid,
-the bumps and the supply pins are revision A's, and its mean clk arrival lies within 5 ps of
-revision A's at SS and at FF. ``make signoff`` builds its hand-off views in ``build/ring2/handoff/``
-with the same names as the revisions' (run signoff-thirteenth), and every figure below comes from
-that run. The chip's constraints do not change.
+the bumps and the supply pins are revision A's. Its mean clk arrival is held within 5 ps of
+revision A's means of release 1.8, as the grade's is (section 1.2 GHz grade). ``make signoff``
+builds its hand-off views in ``build/ring2/handoff/`` with the same names as the revisions' (run
+signoff-seventeenth), and every figure below comes from that run unless another is named. The
+chip's constraints do not change.
 
 Inside the block the two ring RAMs stand level on the north edge on either side of an 18 um channel,
 about 62% of the way across from the west, and the prefix RAMs sit below them at the channel's
@@ -454,25 +460,26 @@ outline equal to revision A's routed DEF.
 =====  ======  ===================  =========  =================  ==========
 Clock  Corner  Earliest to latest   Mean       Revision A's mean  Difference
 =====  ======  ===================  =========  =================  ==========
-clk    SS      200.0 to 260.0 ps    230.51 ps  232.8 ps           -2.29 ps
-clk    FF      114.8 to 165.2 ps    141.66 ps  140.4 ps           +1.26 ps
-hclk   SS      53.7 to 66.0 ps      59.86 ps   73.9 ps            -14.0 ps
-hclk   FF      31.7 to 39.0 ps      35.27 ps   45.1 ps            -9.8 ps
+clk    SS      201.3 to 267.3 ps    236.90 ps  248.41 ps          -11.51 ps
+clk    FF      121.4 to 163.8 ps    142.78 ps  147.61 ps          -4.83 ps
+hclk   SS      52.3 to 65.9 ps      59.32 ps   72.50 ps           -13.18 ps
+hclk   FF      31.2 to 39.4 ps      35.23 ps   45.60 ps           -10.37 ps
 =====  ======  ===================  =========  =================  ==========
 
 The figures are on the reference of section Clocks, from ``make VARIANT=ring2 clock-table`` on the
-derivative's hand-off in the build of run signoff-fourteenth, whose routed DEF is that of run
-signoff-thirteenth, over 14,576 clk registers and 121 hclk registers. The stand-alone SDC files
-name means of 230.50 ps and 141.69 ps for clk, and sign-off's clock check reads 230.51 ps and
-141.66 ps. The latest clk register of the route stage's clock report is at 238.8 ps at SS and
-152.0 ps at FF. The clk arrivals spread wider than revision A's (60.0 ps at SS against 56.2 ps,
-50.4 ps at FF against 39.1 ps). The clk mean
-is 2.30 ps early at SS, inside the 5 ps bar but nearer to it than the grade's 0.20 ps. Sign-off's
-clock check found every port register within 11.7 ps of the mean at SS and 17.2 ps at FF (a
-register of lane 0, early), where revision A's lie within 8.6 ps, and the timing models carry these
-arrivals. The hclk tree arrives 14.0 ps earlier than revision A's at SS and 9.8 ps at FF. As for
-the grade, only the clk arrival is held to revision A's, so an AHB output can leave about 10 ps
-earlier at FF, which a chip that times its AHB fabric's hold to revision A must allow for.
+derivative's hand-off, over 14,630 clk registers and 121 hclk registers. The stand-alone SDC files
+name means of 236.91 ps and 142.82 ps for clk, and sign-off's clock check reads 236.91 ps and
+142.79 ps. The latest clk register of the route stage's clock report is at 246.3 ps at SS and
+149.1 ps at FF. The clk arrivals spread a little wider than revision A's (66.0 ps at SS against
+64.6 ps, 42.4 ps at FF against 39.9 ps). The clk mean is 4.1 ps above the 232.8 ps that it is held
+to at SS and 2.4 ps above 140.4 ps at FF, inside the 5 ps bar but nearer to it than the grade's
+2.8 ps, and 11.5 ps below revision A's at SS, so a chip balanced to revision A's arrival must be
+balanced again to take the derivative. Sign-off's clock check found every port register within
+10.5 ps of the mean at SS and 10.0 ps at FF, where revision A's lie within 7.8 ps, and the timing
+models carry these arrivals. The hclk tree arrives 13.2 ps earlier than revision A's at SS and
+10.4 ps at FF. As for the grade, only the clk arrival is held, so an AHB output can leave about
+10 ps earlier at FF than revision A's, which a chip that times its AHB fabric's hold to revision A
+must allow for.
 
 The four timing models are compared with flat timing as revision A's are (section Model
 comparison), with the same bars:
@@ -480,20 +487,20 @@ comparison), with the same bars:
 ===========  ===================  ===================  ===================  ===================
 Check        functional SS        functional FF        shift SS             shift FF
 ===========  ===================  ===================  ===================  ===================
-setup        -0.43 to +1.02 ps    -0.49 to +0.51 ps    -0.86 to +1.02 ps    -1.71 to +0.51 ps
-hold         -0.51 to +1.03 ps    -0.36 to +0.52 ps    -0.51 to +1.03 ps    -0.36 to +0.52 ps
+setup        -0.44 to +1.05 ps    -0.53 to +0.53 ps    -0.81 to +1.05 ps    -1.72 to +0.53 ps
+hold         -0.66 to +1.07 ps    -0.50 to +0.49 ps    -0.66 to +1.07 ps    -0.50 to +0.49 ps
 ===========  ===================  ===================  ===================  ===================
 
 Against revision B, a chip that takes the derivative replaces every view: the GDS and all masks,
 the netlists, the SPEF, the models, the stand-alone SDC files, the scan chain description and the
-list of spares. The scan chains keep their ports, clocks and lengths (1,032 or 1,033 flops on clk,
+list of spares. The scan chains keep their ports, clocks and lengths (1,036 or 1,037 flops on clk,
 58 and 59 on hclk) but follow the derivative's own clock tree, so revision B's scan patterns do not
 fit it. The spare grid spans the whole core, since the ring pair leaves the north edge free beside
 it: 56 groups of the same 19 cells (1,064 spare cells) on 8 by 7 points, the flops of group 03 on
-hclk, and every logic cell within 19.0 um of a group. A fix works as in section Spare gates. Decap
-fills 60.0% of the free row area, 8,825 um2 in 47,270 cells, about 140 pF by the estimate of
-section Decoupling. The derivative's SLVT share is 5.35% of cells against 6.04%, and it has 69,642
-placed instances against 68,963.
+hclk, and every logic cell within 19.2 um of a group. A fix works as in section Spare gates. Decap
+fills 60.0% of the free row area, 8,807 um2 in 47,392 cells, about 139 pF by the estimate of
+section Decoupling. The derivative's SLVT share is 5.56% of cells against 5.07%, and it has 69,727
+placed instances against 68,718.
 
 Power and leakage of the derivative are estimates as in section Power. The kit's view gives the
 wide RAM the clock energy and leakage of the narrow one, so on the workload each wide ring RAM draws
@@ -504,29 +511,28 @@ each RAM that the IR analysis assumes (12 mW for each wide ring RAM and 1 mW for
 =============================================  ================  ================
 Figure                                         Derivative        Revision B
 =============================================  ================  ================
-Power on the workload, TT                      69.49 mW          88.71 mW
+Power on the workload, TT                      70.00 mW          89.27 mW
 of which the RAMs                              38.64 mW          57.14 mW
-of these, the ring RAM instances               6.45 mW (2)       24.94 mW (8)
+of these, the ring RAM instances               6.44 mW (2)       24.94 mW (8)
 of these, the prefix RAM instances             6.20 mW           6.20 mW
 of these, the IR analysis's fixed RAM power    26 mW             26 mW
-of which the logic                             30.85 mW          31.57 mW
-of these, the clock network                    5.24 mW           5.67 mW
-Idle, TT, sign-off's basis (section Power)     42.6 mW           61.4 mW
-Leakage, TT, on the workload run               0.64 mW           1.42 mW
-Leakage, SS                                    1.55 mW           2.34 mW
-Leakage, FF                                    0.58 mW           1.36 mW
+of which the logic                             31.36 mW          32.13 mW
+of these, the clock network                    5.71 mW           6.09 mW
+Idle, TT, sign-off's basis, release 1.8        42.6 mW           61.4 mW
+Leakage, TT, on the workload run               0.64 mW           1.41 mW
+Leakage, SS                                    1.56 mW           2.31 mW
+Leakage, FF                                    0.58 mW           1.35 mW
 =============================================  ================  ================
 
-The instance figures are the per-instance rows of sign-off's power report, and revision B's are
-those of run signoff-twelfth. The RAMs' leakage is 0.52 mW at every corner (four RAMs of 128.9 uW),
-against 1.29 mW for revision B's ten. A RAM four times as wide can be expected to draw more on each
-access than its view says, so the RAM figures, and the total with them, are the least certain
-figures of the derivative.
+The instance figures are the per-instance rows of sign-off's power report. The RAMs' leakage is
+0.52 mW at every corner (four RAMs of 128.9 uW), against 1.29 mW for revision B's ten. A RAM four
+times as wide can be expected to draw more on each access than its view says, so the RAM figures,
+and the total with them, are the least certain figures of the derivative.
 
-With the bumps and pads of section Supplies, the static drop on the workload was 2.08% on VDD and
-2.42% on VSS (run signoff-thirteenth), against 2.53% and 2.14% for revision A and the
-specification's 3%. The worst VDD point is at prefix RAM 0 (125.9, 54.9 um) and the worst VSS point
-at a clock leaf buffer below bank 1 (167.8, 57.2 um).
+With the bumps and pads of section Supplies, the static drop on the workload was 2.28% on VDD and
+2.36% on VSS, against 2.52% and 2.27% for revision A and the specification's 3%. Both worst points
+lie in the channel between the ring RAMs at the height of their lower edge: on VDD a clock leaf
+buffer (149.4, 59.1 um) and on VSS a logic cell (134.6, 58.9 um).
 
 Eight-lane derivative
 ---------------------
@@ -536,7 +542,7 @@ eight encoder lanes (the specification's section Eight-lane derivative). Its fun
 B's (STATUS.OVERRUN, STATE.REVISION reads 1), and it runs ``clk`` at 909 ps and ``hclk`` at 2.5 ns
 with revision A's constraints and port budgets. It has an outline, pins, grid and clock tree of its
 own, so the chip places it as a new block. ``make signoff`` builds its hand-off views in
-``build/lanes8/handoff/`` with the same names as the revisions' (run signoff-fourteenth), and every
+``build/lanes8/handoff/`` with the same names as the revisions' (run signoff-eighteenth), and every
 figure below comes from that run unless another is named.
 
 ==============  ==========================================================================
@@ -546,95 +552,99 @@ Die             235.602 x 147.150 um, the core 1.08 um inside it
 Ports           revision B's, with ``s_axis_tdata[511:0]`` and ``s_axis_tuser[127:0]``
 Pins            west 643 on M4, east 324 on M4, south 132 on M5, 1,099 in all
 Grid            revision A's straps and pitches on M8 and M9, VDD and VSS pins on M9
-Views           the same files as revision A's, in ``build/lanes8/handoff/``
+Views           revision A's files, in ``build/lanes8/handoff/``
 ==============  ==========================================================================
 
-The west edge holds the stream input from 2.03 to 98.94 um, three M4 tracks (0.144 um) apart or
+The west edge holds the stream input from 2.03 to 98.08 um, three M4 tracks (0.144 um) apart or
 more, and ``gaeta_ser_pins.csv`` gives the order of every pin. The pin placer chose the order for
 short wires, so the lanes lie in bands from north to south, with their column ids and levels
-spread over the lower half:
+spread over the lower two thirds:
 
 ================================  =====  =================
 Pins                              Count  From y to y (um)
 ================================  =====  =================
-``s_axis_tdata`` lane 0 (0-63)    64     89.87 to 98.94
-lane 1                            64     79.64 to 89.44
-lane 2                            64     68.41 to 78.64
-lane 3                            64     57.76 to 67.12
-lane 4                            64     43.07 to 52.14
-lane 5                            64     32.41 to 41.48
-lane 6                            64     23.20 to 32.27
-lane 7                            64     14.70 to 52.86
-``s_axis_tuser``, all lanes       128    2.03 to 57.47
-``s_axis_tvalid``                 1      57.61
-``s_axis_tready``                 1      18.88
-``s_axis_tlast``                  1      18.44
+``s_axis_tdata`` lane 0 (0-63)    64     89.00 to 98.08
+lane 1                            64     78.35 to 88.43
+lane 2                            64     66.11 to 76.48
+lane 3                            64     55.02 to 64.38
+lane 4                            64     40.19 to 49.26
+lane 5                            64     29.82 to 39.18
+lane 6                            64     20.32 to 29.68
+lane 7                            64     11.10 to 20.17
+``s_axis_tuser``, all lanes       128    2.17 to 70.57
+``s_axis_tvalid``                 1      2.03
+``s_axis_tready``                 1      10.81
+``s_axis_tlast``                  1      10.96
 ================================  =====  =================
 
 The east edge holds ``m_axis_*`` from 48.97 to 95.48 um as in revision A's band, and the south edge
 the AHB port, the clocks, resets and scan pins, with ``clk`` at the middle (x = 117.8 um) and
-``hclk`` at x = 108.9 um. The hclk root buffer stands beside its pin, so the pin carries 2.6 fF.
+``hclk`` at x = 105.4 um. The hclk root buffer stands beside its pin, so the pin carries 2.6 fF.
 
 =====  ======  ===================  ========
 Clock  Corner  Earliest to latest   Mean
 =====  ======  ===================  ========
-clk    SS      210.9 to 274.1 ps    242.9 ps
-clk    FF      124.3 to 162.8 ps    144.2 ps
-hclk   SS      64.5 to 83.3 ps      74.2 ps
-hclk   FF      40.8 to 54.5 ps      48.0 ps
+clk    SS      204.7 to 270.2 ps    239.4 ps
+clk    FF      121.4 to 162.6 ps    143.5 ps
+hclk   SS      65.4 to 82.2 ps      73.9 ps
+hclk   FF      41.7 to 53.0 ps      47.5 ps
 =====  ======  ===================  ========
 
 The figures are on the reference of section Clocks, from ``make VARIANT=lanes8 clock-table`` on the
-hand-off, over 15,673 clk registers and 121 hclk registers. The part sits in another chip, so its
-clk arrival is not held to revision A's: the column reader and the DMA must be balanced to 242.9 ps
-at SS and 144.2 ps at FF. Sign-off's clock check found every port register within 11.5 ps of the clk
+hand-off, over 15,727 clk registers and 121 hclk registers. The part sits in another chip, so its
+clk arrival is not held to revision A's: the column reader and the DMA must be balanced to 239.4 ps
+at SS and 143.5 ps at FF. Sign-off's clock check found every port register within 8.9 ps of the clk
 mean at SS. The clk insertion delay of the latest register in the route stage's clock report is
-253.6 ps at SS and 149.0 ps at FF, under the specification's 350 ps.
+248.4 ps at SS and 148.1 ps at FF, under the specification's 350 ps.
 
 The four timing models are compared with flat timing as revision A's are (section Model
-comparison), with the same bars:
+comparison), with the same bars, over all 1,097 signal ports, and every port is within them:
 
 ===========  ===================  ===================  ===================  ===================
 Check        functional SS        functional FF        shift SS             shift FF
 ===========  ===================  ===================  ===================  ===================
-setup        -0.52 to +1.08 ps    -0.49 to +0.55 ps    -0.83 to +1.08 ps    -1.71 to +0.55 ps
-hold         -0.61 to +1.03 ps    -0.48 to +0.45 ps    -0.62 to +1.03 ps    -0.48 to +0.45 ps
+setup        -0.76 to +1.27 ps    -0.82 to +0.74 ps    -0.81 to +1.27 ps    -1.73 to +0.74 ps
+hold         -0.75 to +0.78 ps    -0.54 to +0.61 ps    -0.75 to +0.78 ps    -0.54 to +0.61 ps
 ===========  ===================  ===================  ===================  ===================
 
-The scan chains keep revision A's ports and clocks, with 1,113 or 1,114 flops on each clk chain and
+The input port buffers stand beside their pins, so no input pin carries more than 3.4 fF in the
+models.
+
+The scan chains keep revision A's ports and clocks, with 1,117 or 1,118 flops on each clk chain and
 58 or 59 on each hclk chain. The spare grid is revision A's, 40 groups of the same 19 cells, with
-every logic cell within 19.5 um of a group, and a fix works as in section Spare gates. Decap fills
-60.0% of the free row area, 9,037 um2 in 50,243 cells, about 142 pF by the estimate of section
-Decoupling. The SLVT share is 7.51% of cells, and there are 74,770 placed instances.
+every logic cell within 19.6 um of a group, and a fix works as in section Spare gates. Decap fills
+60.0% of the free row area, 9,041 um2 in 49,676 cells, about 143 pF by the estimate of section
+Decoupling. The SLVT share is 6.09% of cells, and there are 74,422 placed instances.
 
 Power and leakage, estimates as in section Power:
 
 =============================================  ================  ================
 Figure                                         Derivative        Revision B
 =============================================  ================  ================
-Power on the workload, TT                      89.90 mW          88.71 mW
-of which the RAMs                              57.14 mW          57.14 mW
-of which the logic                             32.76 mW          31.57 mW
-of these, the clock network                    5.76 mW           5.67 mW
-Small-field window, TT, sign-off's basis       96.8 mW
+Power on the workload, TT                      90.16 mW          89.27 mW
+of which the RAMs                              57.13 mW          57.14 mW
+of which the logic                             33.03 mW          32.13 mW
+of these, the clock network                    5.92 mW           6.09 mW
+Small-field window, 1.8, sign-off's basis      96.8 mW
 of which the RAMs                              57.00 mW
 of which the logic                             39.81 mW
 of these, the clock network                    7.38 mW
-Idle, TT, sign-off's basis (section Power)     61.4 mW           61.4 mW
-Leakage, TT, on the workload run               1.44 mW           1.42 mW
-Leakage, SS                                    2.51 mW           2.34 mW
-Leakage, FF                                    1.37 mW           1.36 mW
+Idle, TT, sign-off's basis, release 1.8        61.4 mW           61.4 mW
+Leakage, TT, on the workload run               1.43 mW           1.41 mW
+Leakage, SS                                    2.45 mW           2.31 mW
+Leakage, FF                                    1.37 mW           1.35 mW
 =============================================  ================  ================
 
 The workload keeps revision B's traffic, so the added lanes switch little on it, and the logic draws
-3.8% more than revision B's. The workload figure therefore understates the part on the traffic it is
+2.8% more than revision B's. The workload figure therefore understates the part on the traffic it is
 made for. On the small-field window, where all eight lanes carry a field every cycle, the static
-timer gives 70.80 mW from the activity of the directed run on the routed netlist, 7.1 mW more than
-the 63.68 mW that the same method gives for the whole workload run (sign-off reads 63.90 mW for that
-run before the RAMs' fixed power). With the IR analysis's 26 mW of RAM power, as sign-off adds it,
-that is about 96.8 mW, 4.2 mW above the power goal of 92.6 mW, which is set on the workload (run
-power-budget). Of the 7.1 mW, 5.5 mW are registers and logic, in the lanes, the descriptor reads and
-the scope stack's lane sums, and 1.6 mW the clock network, since the lanes' data gates stay open. With
+timer gave 70.80 mW on the layout of release 1.8 from the activity of the directed run on the routed
+netlist, 7.1 mW more than the 63.68 mW that the same method gave for the whole workload run
+(sign-off read 63.90 mW for that run before the RAMs' fixed power). With the IR analysis's 26 mW of
+RAM power, as sign-off adds it, that is about 96.8 mW, 4.2 mW above the power goal of 92.6 mW, which
+is set on the workload (run power-budget). Of the 7.1 mW, 5.5 mW were registers and logic, in the
+lanes, the descriptor reads and the scope stack's lane sums, and 1.6 mW the clock network, since the
+lanes' data gates stay open. The window was not measured again on the layout of release 1.9. With
 bumps 40 um apart on the derivative's own grid, as in section Supplies, the static drop on the
 workload was 2.10% on VDD and 2.32% on VSS, both at a prefix RAM, against the specification's 3%.
 
@@ -647,16 +657,16 @@ only source of cell power.
 =============================================  ================  ================  =============
 Figure                                         Revision A        Revision B        Source
 =============================================  ================  ================  =============
-Power on the workload, TT (0.7 V, 25 C)        88.71 mW          88.71 mW          sign-off
+Power on the workload, TT (0.7 V, 25 C)        89.27 mW          89.27 mW          sign-off
 of which the RAMs                              57.14 mW          57.14 mW          sign-off
-of which the clock network                     5.67 mW           5.67 mW           sign-off
-Leakage, TT, on the workload run               1.42 mW           1.42 mW           sign-off
-Leakage, SS (0.63 V, 100 C)                    2.34 mW           2.34 mW           hand-off
-Leakage, FF (0.77 V, 0 C)                      1.36 mW           1.36 mW           hand-off
+of which the clock network                     6.09 mW           6.09 mW           sign-off
+Leakage, TT, on the workload run               1.41 mW           1.41 mW           sign-off
+Leakage, SS (0.63 V, 100 C)                    2.31 mW           2.31 mW           hand-off
+Leakage, FF (0.77 V, 0 C)                      1.35 mW           1.35 mW           hand-off
 =============================================  ================  ================  =============
 
 Sign-off's power check times the routed netlist at TT with the activity of the bench's workload
-run (``test=workload``) at the functional clock periods (run signoff-eleventh). The leakage at SS
+run (``test=workload``) at the functional clock periods (run signoff-seventeenth). The leakage at SS
 and FF is the static timer's power report on the routed netlist and SPEF at that corner alone
 (``flow/handoff_leakage.tcl``, files ``leakage_ss.txt`` and ``leakage_ff.txt`` in the hand-off's
 work folder); it needs no activity. The RAMs' typical views give 1.29 mW of leakage at every
@@ -667,37 +677,41 @@ Idle power
 ~~~~~~~~~~
 
 With both clocks running at their functional periods, after reset and the descriptor table's
-configuration, and with no traffic, each level draws the figures below (run power-budget, TT). They
-are estimates for the chip's budget and carry no goal. The static timer reads the clock network's
-activity from the quiet spans of the bench's directed run on the routed netlist and holds every data
-input, so each clock gate runs as the design leaves it when idle (``make power-budget``). The kit's
-RAM views charge their energy on every clock edge whatever the enables, so the RAMs draw in idle
-what they draw on the workload. The last column adds the IR analysis's fixed RAM power (26 mW at
-every level), as sign-off's workload figure does.
+configuration, and with no traffic, each level draws the figures below at TT. The first row is
+revision A on its layout of run signoff-seventeenth, and the rows marked 1.8 are of the layouts of
+release 1.8 (run power-budget), which were not measured again. They are estimates for the chip's
+budget and carry no goal. The static timer reads the clock network's activity from the quiet spans
+of the bench's directed run on the routed netlist and holds every data input, so each clock gate
+runs as the design leaves it when idle (``make power-budget``). The kit's RAM views charge their
+energy on every clock edge whatever the enables, so the RAMs draw in idle what they draw on the
+workload. The last column adds the IR analysis's fixed RAM power (26 mW at every level), as
+sign-off's workload figure does.
 
 ==================  ===========  ==============  ===========  ===========  ==================
 Level               RAMs         Clock network   The rest     Total        Sign-off's basis
 ==================  ===========  ==============  ===========  ===========  ==================
-Revision A and B    30.88 mW     2.22 mW         2.28 mW      35.38 mW     61.4 mW
-1.2 GHz grade       33.58 mW     2.25 mW         2.48 mW      38.31 mW     64.3 mW
-Two-RAM derivative  12.35 mW     1.87 mW         2.34 mW      16.56 mW     42.6 mW
-Eight-lane          30.88 mW     2.18 mW         2.36 mW      35.42 mW     61.4 mW
+Revision A          30.88 mW     2.28 mW         2.01 mW      35.18 mW     61.2 mW
+A and B, 1.8        30.88 mW     2.22 mW         2.28 mW      35.38 mW     61.4 mW
+Grade, 1.8          33.58 mW     2.25 mW         2.48 mW      38.31 mW     64.3 mW
+Two-RAM, 1.8        12.35 mW     1.87 mW         2.34 mW      16.56 mW     42.6 mW
+Eight-lane, 1.8     30.88 mW     2.18 mW         2.36 mW      35.42 mW     61.4 mW
 ==================  ===========  ==============  ===========  ===========  ==================
 
-The ten RAMs alone draw 30.88 mW in idle, a third of revision A's 88.71 mW on the workload and 87%
-of its idle figure. In
-idle, 24 of revision A's 168 clock gates stay open: the lanes' and the level tracker's control
-gates, the descriptor table's control gate and seven of the splice's gates, whose enables follow
-the front end's advance rather than a valid beat. With every gate open the idle figures would be
-10.7 to 12.1 mW higher (the timer's clock-only estimate, in the run record).
+The ten RAMs alone draw 30.88 mW in idle, about a third of revision A's power on the workload and
+88% of its idle figure. On the layouts of release 1.8, 24 of revision A's 168 clock gates stayed
+open in idle: the lanes' and the level tracker's control gates, the descriptor table's control gate
+and seven of the splice's gates, whose enables follow the front end's advance rather than a valid
+beat. With every gate open the idle figures would have been 10.7 to 12.1 mW higher (the timer's
+clock-only estimate, in the run record).
 
 Decoupling
 ----------
 
-Decap cells fill 60% of the free row area, about 8,600 um2 in 46,434 cells of the kit's L
-flavour, placed where the timer's estimate of the switching power is highest (the clock tree's
-leaves, the packer and the lanes). Their capacitance is estimated at 136 pF between VDD and VSS
-at TT by circuit simulation of the kit's cells, since the kit's Liberty gives none. The chip's
+Decap cells fill 60% of the free row area, about 8,600 um2 in 47,188 cells of the kit's L
+flavour (run signoff-seventeenth), placed where the timer's estimate of the switching power is
+highest (the clock tree's leaves, the packer and the lanes). Their capacitance is estimated at
+135 pF between VDD and VSS at TT by circuit simulation of the kit's cells, since the kit's Liberty
+gives none. The chip's
 dynamic drop analysis can take that figure, as an estimate. The decap cells' leakage is below
 1 uW, and they carry no Liberty view, so the power figures leave them out.
 
@@ -715,7 +729,7 @@ What was not checked
 - The IR figures assume the bump and pad feed given above. Electromigration was not checked, as
   the kit gives no current limits.
 - The timing of the block inside a chip, with the chip's own clock tree and wires, is for the
-  chip's flat timing run. The block's hold slack at FF is 8.4 ps (run signoff-ninth), and a
+  chip's flat timing run. The block's hold slack at FF is 9.8 ps (run signoff-seventeenth), and a
   flat run that reads a few ps less at the block's ports or registers should be expected.
 - The deck checked a fifth of the die's 10 um windows, drawn at random, in each sign-off run.
 - No dynamic drop analysis was run with the decap. The decap's capacitance and leakage are
@@ -724,47 +738,51 @@ What was not checked
 
   * sign-off's equiv check compares the routed netlist with the synthesized netlist (the patched
     RTL's, for revision B): the same port bits, and every output (358), every register's next
-    state, clock and reset (14,580) and every RAM input (674) proved equal, with ``scan_en`` at 0
-    and without the scan outputs (run signoff-eleventh).
+    state, clock and reset (14,634 in revision A, 14,635 in revision B) and every RAM input (674)
+    proved equal, with ``scan_en`` at 0 and without the scan outputs (run signoff-seventeenth).
   * sign-off's rtl check compares the routed netlist with the RTL, with ``scan_en`` at 0 and without
-    the scan outputs, and proves all other outputs, RAM inputs, clocks and resets and 14,562 of
-    14,577 registers' next states. Fifteen register bits,
-    ``u_egress.head_bytes`` and ``u_egress.spare_bytes`` bits 0 to 4 and ``u_level_track.e1_steps``
-    bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles with no difference. Their next states
-    are sums of many small terms (the count of the 32 TKEEP bits and the step count over the lanes),
-    which synthesis builds as adder trees of another shape, and the comparison's SAT sweep left them
-    undecided within its conflict limit (run signoff-eleventh). The same held in releases 1.0 to 1.3.
-    The eight-lane derivative's check leaves 15 of its 15,701 registers' next states to the same
-    random runs, from ``u_egress.head_bytes`` on (run lanes8-closure).
+    the scan outputs, and proves all other outputs, RAM inputs, clocks and resets and 14,616 of
+    14,631 registers' next states in revision A (14,617 of 14,632 in revision B). Fifteen register
+    bits, ``u_egress.head_bytes`` and ``u_egress.spare_bytes`` bits 0 to 4 and
+    ``u_level_track.e1_steps`` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles with no
+    difference. Their next states are sums of many small terms (the count of the 32 TKEEP bits and
+    the step count over the lanes), which synthesis builds as adder trees of another shape, and the
+    comparison's SAT sweep left them undecided within its conflict limit (run signoff-seventeenth).
+    The same held in releases 1.0 to 1.3. The eight-lane derivative's check leaves the same 15 of
+    its 15,755 registers' next states to the same random runs (run signoff-eighteenth).
   * ``make equiv`` (and CI) compares the placed netlist, before the clock tree and routing, with
     the RTL, with ``scan_en`` held at 0 and the scan outputs left out, on both clocks with the rule
     on glitches and crossings off. It proves functional mode only, and says nothing of the
     routed netlist or of scan.
   * ``make equiv-cts`` compares the clock tree stage's netlist, after the tree, the hold buffers and
     the chain restitch, with the RTL in the same way, and global routing waits for its pass at every
-    level that builds a tree (run restitch-proof). It does not see the repair after routing, the
-    decap or the fill, and CI does not run it.
+    level that builds a tree (run restitch-proof). It passed at all four such levels in run
+    signoff-seventeenth, and on the eight-lane derivative's new tree in run signoff-eighteenth. It
+    does not see the repair after routing, the decap or the fill, and CI does not run it.
 
   None of the four proves the scan paths; the scan shift simulation of every chain on the routed
   netlist stands in for them.
-  For the 1.2 GHz grade the same hold (run signoff-twelfth): the equiv check proves all 14,581
-  registers against the grade's synthesized netlist, the rtl check leaves 15 register bits to the
-  random runs, and ``make equiv`` proves the grade's placed netlist against revision B's RTL.
-  ``make equiv-cts`` proves the clock tree netlists of revision A and of the grade as released
-  (run restitch-proof). In one trial of the grade the chain restitch rewired shared repair buffers,
-  which sign-off's checks caught then (run fast-closure) and ``make equiv-cts`` now stops before
-  routing.
-  For the derivative the same hold (run signoff-thirteenth): the equiv check proves all 14,581
-  registers and 608 RAM inputs against its synthesized netlist, the rtl check proves 14,563 of
-  14,578 registers' next states and leaves the same 15 bits to the random runs, and ``make equiv``
-  and ``make equiv-cts`` prove its placed and clock tree netlists against its own RTL, revision B's
-  with the ring patch.
-- The grade's mean clk arrival is held to revision A's on placement estimates right after its
-  tree and checked on the hand-off at both corners; no check holds its hclk arrival to revision
-  A's, and it is 15 ps earlier at SS.
-- The derivative's mean clk arrival is held to revision A's in the same way, on targets that add
+  For the 1.2 GHz grade the same held on its layout of run signoff-eighteenth: the equiv check
+  proved all 14,635 registers and 674 RAM inputs against the grade's synthesized netlist, and the
+  rtl check proved 14,617 of 14,632 registers' next states and left the same 15 bits to the random
+  runs. ``make equiv`` compares the grade's placed netlist with revision B's RTL, and
+  ``make equiv-cts`` proved the grade's clock tree netlist in run signoff-seventeenth, which run
+  signoff-eighteenth kept. In one trial of the grade the chain restitch rewired shared repair
+  buffers, which sign-off's checks caught then (run fast-closure) and ``make equiv-cts`` now stops
+  before routing.
+  For the derivative the same hold (run signoff-seventeenth): the equiv check proves all 14,635
+  registers and 608 RAM inputs against its synthesized netlist, the rtl check proves 14,617 of
+  14,632 registers' next states and leaves the same 15 bits to the random runs, and
+  ``make equiv-cts`` proves its clock tree netlist against its own RTL, revision B's with the ring
+  patch. ``make equiv`` compares its placed netlist with the same RTL.
+- The grade's mean clk arrival is held to revision A's means of release 1.8 (232.8 ps at SS and
+  140.4 ps at FF) on placement estimates right after its tree, and checked against them on the
+  hand-off at both corners. No check holds it to revision A's tree of release 1.9, which arrives
+  12.8 ps later at SS and 5.2 ps later at FF, and none holds its hclk arrival, which is 13.5 ps
+  earlier than revision A's at SS.
+- The derivative's mean clk arrival is held to the same figures in the same way, on targets that add
   the fall from the tree to the routes measured on its own earlier layouts (run ring2-closure), and
-  checked on the hand-off. Its hclk arrival is 14.0 ps earlier than revision A's at SS, which no
-  check holds, and its earliest and latest arrivals were not measured.
+  checked on the hand-off. It is 11.5 ps earlier than revision A's at SS and 4.8 ps at FF, and its
+  hclk arrival 13.2 ps earlier at SS, and no check holds either to revision A's.
 - The derivative's RAM power, in the power figure and in the IR analysis, rests on the kit's view
   of the wide RAM, which gives it the narrow RAM's clock energy and leakage.

@@ -15,7 +15,9 @@ figures to expect. What that run builds grew with the releases:
 - from 1.5 on, also the 1.2 GHz grade after them,
 - from 1.6 on, revision A's layout first and then revision A's hand-off, revision B, the grade and
   the derivative with two ring RAMs side by side,
-- from 1.7 on, also the eight-lane derivative, beside revision A's layout from the start.
+- from 1.7 on, also the eight-lane derivative, beside revision A's layout from the start,
+- from 1.9 on, only the levels that ``SIGNOFF_LEVELS`` names, when it is set (with
+  ``SIGNOFF_CLEAN=0``, on the build of a whole run).
 
 A single level of a release is built with that release's own commands: the grade is
 ``make GRADE=fast`` in 1.5 and ``make VARIANT=fast`` from 1.6 on, the derivative with two ring RAMs
@@ -30,6 +32,64 @@ stand-alone SDC for each mode and corner, the scan chain description and the lis
 Each view is read back, and each timing model compared with flat timing, before the target passes.
 The integration notes say what each one rests on. Figures of the timing models and of sign-off on
 paths through a RAM rest on the RAMs' typical-only views and are estimates.
+
+Release 1.9
+-----------
+
+Version 1.9 mends four faults of the RTL (design review rows F1 to F4, run rtl-repair) and lays every
+level out again from the mended RTL:
+
+- A submessage that fits the ring is no longer cut with a ring overflow when the lane that closes it
+  writes a depth-0 field, or when a replace or a null lane closes it. The bytes behind the close of
+  the outermost submessage belong to depth 0 and can only stall.
+- The tile raises the slot overflow instead of hanging when the outermost submessage sits at slot 128
+  to 255 counted since the last cut.
+- The splice no longer stops four cycles in each record that carries one large top-level submessage,
+  so the output keeps one full beat a cycle in that traffic.
+- ``s_axis_tready`` and ``m_axis_tvalid`` change only at clk edges when ``rst_n`` falls. The clk domain
+  enters reset at the second clk edge after ``rst_n`` falls (the third when the synchronizer takes a
+  cycle more).
+
+Each fault has a test in the bench that failed on the RTL of 1.8. The directed run measures two new
+windows at full rate, records of 74 beats with one large submessage each and flat records of about
+2,000 bytes, and every level has the sign-off goal ``bench_large_out_bytes_per_kcycle`` of at least
+32,000. Both reference models count the bytes behind such a close at depth 0. The interface and the
+specification now also state the stream enable latency, the ring's first write position, the
+response of a transfer that an hclk reset cuts, when the first ERROR cycle comes, which DESC values
+must not be written and which cause a step reports when it fails both the ring and the slot check.
+
+The layouts changed with the RTL, and the flow with them:
+
+- Revision B's gate map names nets of revision A's synthesized netlist and was found again for the
+  new netlist (``scripts/eco_remap.py``). The map of 1.3 to 1.8 is kept as ``eco/gates_1_8.tcl``
+  outside the build, and runs at commit f1d1ca3.
+- The hclk root buffer stands beside its pin at every level, as in the eight-lane derivative, since
+  revision A's timing models otherwise read 41 AHB port checks just over 2 ps optimistic (run
+  signoff-sixteenth).
+- The eight-lane derivative is synthesized at high effort, which keeps its placed instances under
+  the goal of 75,400 (run signoff-sixteenth).
+- Placement repair moves a port buffer that stands more than 10 um from its pin beside it, and the
+  router routes again a clock trunk that leaves its layers more than 0.5 um from a pin (run
+  signoff-seventeenth). Neither changes revision A's, revision B's or the two-RAM derivative's layout.
+- ``make signoff`` takes ``SIGNOFF_LEVELS`` for a partial run on the build of a whole one.
+
+Run signoff-seventeenth (``make signoff`` at bb54dcf, 125 minutes) signed off revision A, revision
+B and the two-RAM derivative, and run signoff-eighteenth the grade and the eight-lane derivative at
+94164c2 on the same build; the first three levels' routed DEFs at 94164c2 are byte for byte those
+of signoff-seventeenth. At sign-off, setup at SS is +32.3 ps in revision A, +32.6 ps in revision B,
++28.5 ps in the grade, +36.2 ps in the two-RAM derivative and +14.6 ps in the eight-lane
+derivative, and hold at FF +9.8, +9.8, +6.7, +8.3 and +9.3 ps. Power on the workload is 89.272
+mW in revision A (goal 89.49 mW), 94.55 mW in the grade, 69.995 mW in the two-RAM derivative and
+90.16 mW (goal 92.6 mW) in the eight-lane derivative; cell area 11,090, 11,150, 11,140 and 11,976 um2;
+placed instances 68,718, 69,960, 69,727 and 74,422 (goal 75,400). Revision B reroutes 46 nets and changes
+no cell. Every level passes the new large-submessage and flat-record windows at 32,000 bytes per
+1,000 cycles.
+
+Revision A's mean clk arrival moved with the new layout to 248.4 ps at SS and 147.6 ps at FF (232.8
+and 140.4 ps in 1.4 to 1.8), so a chip must balance the column reader and the DMA again for
+revisions A and B, and the grade and the two-RAM derivative, still held to the old figure, no longer
+take revision A's place as they stand (the specification's known weaknesses). The release bars
+were not run on 1.9.
 
 Release 1.8
 -----------

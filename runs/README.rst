@@ -479,3 +479,23 @@ decap and fill.
      - 0
      - A 11,091 um2, 68,744 instances, 89.27 mW
      - `signoff-sixteenth.rst <signoff-sixteenth.rst>`_
+   * - signoff-seventeenth
+     - bb54dcf
+     - make signoff from an empty build folder, release 1.9: SIGNOFF PASS and every own check for revision A, revision B and the two-RAM derivative, 125 minutes; the grade's rule report (one M4 trunk jog) and the eight-lane derivative's hand-off (one port 2.82 ps optimistic) failed
+     - +32.3 (A), +32.6 (B), +36.2 (ring2)
+     - 0
+     - +9.8 FF (A, B), +8.3 FF (ring2)
+     - none short
+     - 0
+     - A 11,090 um2, 68,718 instances, 89.27 mW; ring2 11,140 um2, 69,727, 70.00 mW
+     - `signoff-seventeenth.rst <signoff-seventeenth.rst>`_
+   * - signoff-eighteenth
+     - 94164c2
+     - make signoff of the grade and the eight-lane derivative only, on signoff-seventeenth's build, after the port buffer and trunk fixes: SIGNOFF PASS and every own check for both
+     - +28.5 (grade), +14.6 (lanes8)
+     - 0
+     - +6.7 FF (grade), +9.3 FF (lanes8)
+     - none short
+     - 0
+     - grade 11,150 um2, 69,960 instances, 94.55 mW; lanes8 11,976 um2, 74,422 instances, 90.16 mW
+     - `signoff-eighteenth.rst <signoff-eighteenth.rst>`_

@@ -27,70 +27,77 @@ at 909 ps in an outline of its own (235.602 x 147.150 um), for the accelerator's
 
 | Target | Limit | Revision A | Revision B | 1.2 GHz grade | Derivative (ring2) | Eight-lane derivative (lanes8) | State |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Run, commit |  | signoff-twelfth, ce2eb97 | signoff-twelfth, ce2eb97 | signoff-twelfth, ce2eb97 | signoff-thirteenth, b82008d | signoff-fourteenth, 64243a7; corrected cell area goal in signoff-fifteenth, 6c87b8e |  |
-| Setup at SS with 5% OCV, clk 909 ps (grade 833 ps) | >= 0 | +44.4 ps | +44.4 ps | +18.6 ps | +36.5 ps | +27.2 ps | met |
-| Hold at SS and FF | >= 0 | +26.5 ps SS, +8.4 ps FF | +26.5 ps SS, +8.4 ps FF | +29.2 ps SS, +10.1 ps FF | +21.9 ps SS, +10.5 ps FF | +25.9 ps SS, +8.7 ps FF | met |
-| Scan shift at 100 MHz, setup and hold | >= 0 | +739.1 ps, +8.4 ps | +703.7 ps, +8.4 ps | +653.3 ps, +10.1 ps | +734.2 ps, +10.5 ps | +733.6 ps, +8.7 ps | met |
-| SLVT share of cells | <= 25% | 6.04% | 6.04% | 6.59% | 5.35% | 7.51% | met |
-| clk insertion delay, latest register (see below) | <= 350 ps | 238.8 ps SS, 146.7 ps FF | 238.8 ps SS, 146.7 ps FF | 273.9 ps SS, 161.7 ps FF | 238.8 ps SS, 152.0 ps FF | 253.6 ps SS, 149.0 ps FF | met |
-| Static IR drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (40 um bumps) | 2.53% VDD, 2.14% VSS | 2.69% VDD, 2.31% VSS | 2.08% VDD, 2.42% VSS | 2.10% VDD, 2.32% VSS | met |
+| Run, commit |  | signoff-seventeenth, bb54dcf | signoff-seventeenth, bb54dcf | signoff-eighteenth, 94164c2 | signoff-seventeenth, bb54dcf | signoff-eighteenth, 94164c2 |  |
+| Setup at SS with 5% OCV, clk 909 ps (grade 833 ps) | >= 0 | +32.3 ps | +32.6 ps | +28.5 ps | +36.2 ps | +14.6 ps | met |
+| Hold at SS and FF | >= 0 | +27.5 ps SS, +9.8 ps FF | +27.5 ps SS, +9.8 ps FF | +20.4 ps SS, +6.7 ps FF | +19.5 ps SS, +8.3 ps FF | +18.3 ps SS, +9.3 ps FF | met |
+| Scan shift at 100 MHz, setup and hold | >= 0 | +715.8 ps, +9.8 ps | +696.6 ps, +9.8 ps | +665.0 ps, +6.7 ps | +732.2 ps, +8.3 ps | +757.7 ps, +9.3 ps | met |
+| SLVT share of cells | <= 25% | 5.07% | 5.07% | 8.56% | 5.56% | 6.09% | met |
+| clk insertion delay, latest register (see below) | <= 350 ps | 254.5 ps SS, 152.7 ps FF | 254.5 ps SS, 152.7 ps FF | 276.5 ps SS, 162.8 ps FF | 246.3 ps SS, 149.1 ps FF | 248.4 ps SS, 148.1 ps FF | met |
+| Static IR drop per rail | <= 3% | 2.52% VDD, 2.27% VSS (40 um bumps) | 2.52% VDD, 2.27% VSS | 2.68% VDD, 2.16% VSS | 2.28% VDD, 2.36% VSS | 2.10% VDD, 2.32% VSS | met |
 | Shapes on reserved M6/M7 tracks | 0 | 0 | 0 | 0 | 0 | 0 | met |
-| Clock trunk wire off M5 to M7 | pin access only | 47.2 um, all within 0.12 um of a pin | the same | 50.5 um, all within 0.16 um of a pin | 33.6 um, all within 0.11 um of a pin | 43.4 um, all within 0.10 um of a pin | met |
-| Padding on pin-dense cells | one site each side | 41,582 cells, none without | the same | 41,629 cells, none without | 41,750 cells, none without | 44,558 cells, none without | met |
+| Clock trunk wire off M5 to M7 | pin access only | 46.39 um, all within 0.15 um of a pin | 46.39 um, all within 0.15 um of a pin | 46.35 um, all within 0.15 um of a pin | 58.29 um, all within 0.38 um of a pin | 45.73 um, all within 0.12 um of a pin | met |
+| Padding on pin-dense cells | one site each side | 42,036 cells, none without | 42,036 cells, none without | 41,745 cells, none without | 42,013 cells, none without | 44,995 cells, none without | met |
 | Router violations and DRC | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
-| Sustained output | 32,000 bytes per 1,000 cycles | 32,000 | 32,000 | 32,000 | 32,000 | 32,000; small-field window 32,000 (goal >= 32,000) | met |
+| Sustained output: workload; large-submessage and flat-record windows (lanes8 also small-field) | 32,000 bytes per 1,000 cycles | 32,000; large 32,000, flat 32,000 | 32,000; large 32,000, flat 32,000 | 32,000; large 32,000, flat 32,000 | 32,000; large 32,000, flat 32,000 | 32,000; large 32,000, flat 32,000, small 32,000 | met |
 | Mutants caught | 85% all, 70% control | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | 86.7%, 95% | 86.7%, 100% | met |
 | Line and branch coverage | 90% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | 99.0%, 98.9% | 99.6%, 99.3% | met |
 | Die area at freeze | <= 33,005 um2 | 33,004 um2 (229.77 x 143.64 um) | the same | 33,004 um2, the same outline | 33,004 um2, the same outline | 34,669 um2 (235.602 x 147.150 um), its own outline (goal <= 34,669 um2) | met |
-| Start utilization (grade: at most 53%; derivatives: at most 51%) | 50% | 49.94% | the same | 50.09% | 49.92% | 50.04% | met |
-| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups of 19 cells, worst 19.0 um | 36 complete, 19 cells of 4 groups used; worst 44.4 um to a complete group | 40 groups of 19 cells, worst 19.0 um | 56 groups of 19 cells, worst 19.0 um | 40 groups of 19 cells, worst 19.5 um | met in A, the grade and both derivatives; B reported |
-| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,617 um2, about 136 pF (estimate) | the same | 60.0%, 8,549 um2, about 135 pF (estimate) | 60.0%, 8,825 um2, about 140 pF (estimate) | 60.0%, 9,037 um2, about 142 pF (estimate) | met |
-| Cell area (release 1.1 goal, also ring2's; grade goal <= 11,700 um2; lanes8 goal <= 12,086 um2) | <= 11,200 um2 | 11,042 um2 | 11,042 um2 | 11,162 um2 | 11,105 um2 | 11,983 um2 (goal <= 12,086 um2) | met |
-| Power on the workload (release 1.1 goal; grade goal <= 99.5 mW; ring2 goal <= 71.4 mW) | < 89.5 mW | 88.707 mW, estimate | 88.709 mW, estimate | 94.30 mW at 1.2 GHz, estimate | 69.49 mW, estimate | 89.90 mW, estimate (goal <= 92.6 mW) | met |
-| Placed instances (release 1.1 goal, also ring2's; grade goal <= 74,000) | <= 70,000 | 68,963 with 760 spares | 68,963 | 70,496 with 760 spares | 69,642 with 1,064 spares | 74,770 with 760 spares (goal <= 75,400) | met |
-| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 83 of 2,421 | 83 of 2,421 | 66 of 2,507 | 65 of 2,833 | 74 of 2,464 | met |
-| Cells added, removed, moved, resized, and nets rerouted (release 1.3 goals) | 0, and at most 80 nets |  | 0, 0, 0, 0, and 45 nets |  |  |  | met |
+| Start utilization (grade: at most 53%; derivatives: at most 51%) | 50% | 50.13% | 50.13% | 50.26% | 50.13% | 49.93% | met |
+| Spare gate groups (release 1.2) | >= 30, every logic cell within 20 um of one | 40 groups, 40 complete, worst 19.004 um | 40 groups, 36 complete, worst 44.333 um | 40 groups, 40 complete, worst 19.086 um | 56 groups, 56 complete, worst 19.150 um | 40 groups, 40 complete, worst 19.581 um | met in A, the grade and both derivatives; B reported |
+| Decap on the free row area (release 1.2) | >= 40% | 60.0%, 8,586 um2, about 135 pF | 60.0%, 8,586 um2, about 135 pF | 60.0%, 8,549 um2, about 135 pF | 60.0%, 8,807 um2, about 139 pF | 60.0%, 9,041 um2, about 143 pF | met |
+| Cell area (release 1.1 goal, also ring2's; grade goal <= 11,700 um2; lanes8 goal <= 12,086 um2) | <= 11,200 um2 | 11,090 um2 | 11,090 um2 | 11,150 um2 | 11,140 um2 | 11,976 um2 | met |
+| Power on the workload (release 1.1 goal; grade goal <= 99.5 mW; ring2 goal <= 71.4 mW; lanes8 goal <= 92.6 mW) | < 89.5 mW | 89.272 mW, estimate | 89.273 mW, estimate | 94.552 mW, estimate | 69.995 mW, estimate | 90.160 mW, estimate | met |
+| Placed instances (release 1.1 goal, also ring2's; grade goal <= 74,000; lanes8 goal <= 75,400) | <= 70,000 | 68,718 | 68,718 | 69,960 | 69,727 | 74,422 | met |
+| Hold buffers serving only scan inputs (release 1.1 goal) | <= 500 | 74 of 2,105 | 74 of 2,105 | 295 of 2,334 | 76 of 1,889 | 77 of 2,628 | met |
+| Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -0.69 to +1.07 ps, hold -0.64 to +1.04 ps | setup -0.69 to +1.06 ps, hold -0.64 to +1.04 ps | setup -0.45 to +1.06 ps, hold -0.63 to +1.05 ps | setup -0.44 to +1.05 ps, hold -0.66 to +1.07 ps | setup -0.76 to +1.27 ps, hold -0.75 to +0.78 ps | met |
+| Timing model against flat timing, functional FF | the same | setup -0.55 to +0.61 ps, hold -0.50 to +0.58 ps | setup -0.55 to +0.61 ps, hold -0.50 to +0.58 ps | setup -0.54 to +0.58 ps, hold -0.42 to +0.48 ps | setup -0.53 to +0.53 ps, hold -0.50 to +0.49 ps | setup -0.82 to +0.74 ps, hold -0.54 to +0.61 ps | met |
+| Timing model against flat timing, scan shift SS | the same | setup -0.79 to +1.06 ps, hold -0.64 to +1.04 ps | setup -0.79 to +1.07 ps, hold -0.64 to +1.04 ps | setup -0.81 to +1.06 ps, hold -0.63 to +1.05 ps | setup -0.81 to +1.05 ps, hold -0.66 to +1.07 ps | setup -0.81 to +1.27 ps, hold -0.75 to +0.78 ps | met |
+| Timing model against flat timing, scan shift FF | the same | setup -1.72 to +0.60 ps, hold -0.50 to +0.58 ps | setup -1.72 to +0.61 ps, hold -0.50 to +0.58 ps | setup -1.72 to +0.57 ps, hold -0.42 to +0.48 ps | setup -1.72 to +0.53 ps, hold -0.50 to +0.49 ps | setup -1.73 to +0.74 ps, hold -0.54 to +0.61 ps | met |
+| Cells added, removed, moved, resized, and nets rerouted (release 1.3 goals) | 0, and at most 80 nets |  | 0, 0, 0, 0, and 46 nets |  |  |  | met |
 | Masks changed (release 1.3) | none above M5 and V4 |  | M2 to M5, V1 to V4 | all (new masks) | all (new masks) | all (new masks) | met |
 | Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.55 to +1.08 ps, hold -0.65 to +1.00 ps | setup -0.43 to +1.02 ps, hold -0.51 to +1.03 ps | setup -0.52 to +1.08 ps, hold -0.61 to +1.03 ps | met |
 | Timing model against flat timing, functional FF | the same | setup -1.54 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -0.56 to +0.64 ps, hold -0.52 to +0.45 ps | setup -0.49 to +0.51 ps, hold -0.36 to +0.52 ps | setup -0.49 to +0.55 ps, hold -0.48 to +0.45 ps | met |
 | Timing model against flat timing, scan shift SS | the same | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.79 to +1.08 ps, hold -0.66 to +1.00 ps | setup -0.86 to +1.02 ps, hold -0.51 to +1.03 ps | setup -0.83 to +1.08 ps, hold -0.62 to +1.03 ps | met |
 | Timing model against flat timing, scan shift FF | the same | setup -1.72 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -1.75 to +0.62 ps, hold -0.52 to +0.46 ps | setup -1.71 to +0.51 ps, hold -0.36 to +0.52 ps | setup -1.71 to +0.55 ps, hold -0.48 to +0.45 ps | met |
-| Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,660; capacitance up to 0.78 fF on 2,339 nets beside the new wires, equal on all with the changed wires taken out |  |  |  |  | resistance met; capacitance differs by the new wires' coupling alone |
-| Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 232.81 ps (sign-off 232.83 ps) | 232.75 ps |  |  |  | met |
+| Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,347; capacitance up to 0.97 fF on 2,215 nets beside the new wires, equal on all with the changed wires taken out |  |  |  |  | resistance met; capacitance differs by the new wires' coupling alone |
+| Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 248.37 ps | 248.41 ps |  |  |  | met |
 | Outline, ports, pin shapes, pin order and abstract (size, pins, supply pins, obstructions) against revision A (release 1.5) | unchanged, abstract equal |  |  | unchanged ([frozen] 4 of 4), abstract equal | unchanged ([frozen] 4 of 4), abstract equal | its own (1,099 pins) | met |
-| Mean clk arrival against revision A, hand-off at SS and FF (release 1.5) | within 5 ps of 232.8 and 140.4 ps | 232.8 ps, 140.4 ps |  | 232.60 ps, 139.60 ps (sign-off 232.59, 139.56 ps) | 230.50 ps, 141.69 ps (sign-off 230.51, 141.66 ps) | 242.9 ps, 144.2 ps (not held) | met |
-| Idle power, TT, both clocks running, no traffic (estimate for the budget, run power-budget) | none | 35.38 mW (61.4 mW on sign-off's basis) | 35.38 mW (61.4 mW) | 38.31 mW (64.3 mW) | 16.56 mW (42.6 mW) | 35.42 mW (61.4 mW); small-field window 70.80 mW (96.8 mW) | reported |
-| Placed instances (plan) | about 50,000 | 68,963 at LANES = 6 | 68,963 | 70,496 | 69,642 | 74,770 at LANES = 8 | over, see the specification's known weaknesses |
+| Mean clk arrival against revision A's figures of releases 1.4 to 1.8, hand-off at SS and FF (release 1.5) | within 5 ps of 232.8 and 140.4 ps | 248.4 ps, 147.6 ps (moved with the 1.9 layout) |  | 235.58 ps, 142.49 ps | 236.91 ps, 142.82 ps | 239.40 ps, 143.54 ps (not held) | met by the grade and the two-RAM derivative; revision A itself open, see the status |
+| Idle power, TT, both clocks running, no traffic (estimate for the budget, run power-budget; revision A measured again on its 1.9 layout) | none | 35.18 mW (61.2 mW on sign-off's basis) | 35.38 mW (61.4 mW), release 1.8 layout | 38.31 mW (64.3 mW), release 1.8 layout | 16.56 mW (42.6 mW), release 1.8 layout | 35.42 mW (61.4 mW), release 1.8 layout; small-field window 70.80 mW (96.8 mW) | reported; B, the grade and the derivatives not measured on their 1.9 layouts |
+| Placed instances (plan) | about 50,000 | 68,718 at LANES = 6 | 68,718 | 69,960 | 69,727 | 74,422 at LANES = 8 | over, see the specification's known weaknesses |
 
-Run signoff-fifteenth at 6c87b8e rebuilt all five levels from an empty build folder to routed DEFs
-byte for byte those of signoff-fourteenth (and, for the first four, of signoff-thirteenth), so the
-figures above stand, and signed each off. The timing model rows give the model's slack minus flat
-timing's, over every port and both load variants of the comparison, so a positive figure is
-optimism.
+The figures of revision A, revision B and the two-RAM derivative come from run signoff-seventeenth
+at bb54dcf, and those of the grade and the eight-lane derivative from run signoff-eighteenth at
+94164c2. At the later commit the first three levels' routed DEFs are byte for byte those of the
+earlier run. The timing model rows give the model's slack minus flat timing's, over every port and
+both load variants of the comparison, so a positive figure is optimism.
 
 The clk insertion delay is the clock arrival of the latest register in the route stage's clock
 report, on the layout tool's own extraction, with the `BUFx2_ASAP7_75t_L` driver on `clk` and
 midway between the early and late arrival, so without the 5% derates. The
 [Gaeta-SER integration notes](doc/integration.rst#clocks), section Clocks, give the latest arrival
-with the late derate, 261.1 ps at SS with the driver and 254.1 ps in the timing models' arc from
-the bare pin.
+with the late derate and in the timing models' arc from the bare pin.
 
 ## Status
 
-All five levels are signed off. `make signoff` at commit 6c87b8e (run signoff-fifteenth, 117.8
-minutes) rebuilt revision A, revision B, the 1.2 GHz grade, the derivative with two ring RAMs and
-the eight-lane derivative from an empty build folder, with their hand-off views and every own check
-passing, and ended in SIGNOFF PASS for each configuration: revision A with 28 checks passed,
-revision B, the grade and the two-RAM derivative with 29 each (their [frozen] tables and goals among
-them), and the eight-lane derivative with 28, its goals 7 of 7. `signoff/pending` is empty. The
-release bars (`--release`) on the release commit f1d1ca3 passed on all five (run release-1.8).
-Revision A's and B's layouts are as released in 1.3, the grade's as in 1.5 and the two-RAM
-derivative's as in 1.6: each run since rebuilt the same routed DEFs.
+Release 1.9 mends four RTL faults (run rtl-repair), and every level is laid out again from the
+mended RTL and signed off. `make signoff` at commit bb54dcf (run signoff-seventeenth, 125 minutes)
+rebuilt all five levels from an empty build folder. Revision A (28 checks passed), revision B and
+the two-RAM derivative (29 each, their [frozen] tables and goals among them) passed every own check
+and ended in SIGNOFF PASS. The grade's rule report found one clock trunk jog on M4 and the
+eight-lane derivative's timing models read one port 2.82 ps optimistic, so the flow now routes such a
+trunk again and moves a port buffer that stands far from its pin beside it. Neither fix changes
+revision A's, revision B's or the two-RAM derivative's routed DEF (each rebuilt and compared byte
+for byte). Run signoff-eighteenth redid the grade and the eight-lane derivative on that build at
+commit 94164c2 (`SIGNOFF_CLEAN=0 SIGNOFF_LEVELS="fast lanes8" make signoff`), with every own check
+passing and SIGNOFF PASS for both (29 and 28 checks passed). `signoff/pending` is empty.
 
-The eight-lane derivative's cell area goal was 11,750 um2 in release 1.7. It scaled revision B's
-cell area by the growth of the synthesized area with the RAMs, which do not grow, so the derivative
-read SIGNOFF OPEN on that goal alone in run signoff-fourteenth. Release 1.8 takes the standard
-cells' own growth, for a goal of 12,086 um2 (design review row L6), which its 11,983 um2 meets.
+Open after 1.9: revision A's mean clk arrival moved to 248.4 ps at SS and 147.6 ps at FF with the
+new layout, from 232.8 ps and 140.4 ps in releases 1.4 to 1.8, so a chip must balance the column
+reader and the DMA again for revisions A and B. The grade and the two-RAM derivative are still held
+within 5 ps of the old figure, and so no longer take revision A's place as they stand. Revision A's
+tree is not trimmed to a target as the grade's is; that change, with a new sign-off of revisions A
+and B, was not made in this release. The release bars (`--release`) were not run on 1.9.
 
 The RTL was frozen in commit 3c86ee1 and changed after it in the splice, twice, each for a failing
 bench case (run bench-splice), and in release 1.9 in the scope stack, the splice and the clk reset
@@ -104,7 +111,7 @@ and CI, and runs with the ECO stage at commit f1d1ca3.
 
 What each release changed, with its commits, figures and runs, is in the
 [Gaeta-SER release notes](doc/release_notes.rst), one section per release, the latest in
-[section Release 1.8](doc/release_notes.rst#release-1-8). The known weaknesses of every level are
+[section Release 1.9](doc/release_notes.rst#release-1-9). The known weaknesses of every level are
 in the [Gaeta-SER specification, section Known weaknesses](doc/spec.rst#known-weaknesses). The
 other documents are the [Gaeta-SER interface](doc/interface.rst) with the ports and registers,
 the [design review](doc/design_review.rst) with its findings and tests, and the
