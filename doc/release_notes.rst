@@ -91,6 +91,10 @@ revisions A and B, and the grade and the two-RAM derivative, still held to the o
 take revision A's place as they stand (the specification's known weaknesses). The release bars
 were not run on 1.9.
 
+Version 1.9 is commit ccf07a7. Its design and flow are those of commit 94164c2, and the commits
+between change only documents, run records, the summary of a partial ``make signoff`` and a comment
+of revision B's gate map, with which revision B's routed DEF and GDS were rebuilt unchanged.
+
 Release 1.8
 -----------
 

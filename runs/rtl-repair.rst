@@ -91,20 +91,19 @@ Figures
 The tests were run with ``signoff run signoff/gaeta_ser.toml --only design,bench`` on the old RTL
 and the new, and the mended RTL also with coverage and mutants.
 
-=========================================  =====================  =====================
-Figure                                     Old RTL                Mended RTL
-=========================================  =====================  =====================
-Bench runs passing                         8 of 11                11 of 11
-Ring cases at 16,353 to 16,384 bytes       10 of 14 fail          all pass
-Slot overflow cases                        5 of 9 hang            all pass
-Large-submessage window (bytes/kcycle)     31,530 (lanes8 31,513) 32,000
-Flat-record window (bytes/kcycle)          31,692 (lanes8 31,703) 32,000
-Workload window (bytes/kcycle)             32,000                 32,000
-Workload run, cycles                       4,117                  4,113
-Reset fall points with a change off an     6 of 6                 none
-edge
-Mutant survivors                           5                      the same 5
-=========================================  =====================  =====================
+=========================================  ======================  =====================
+Figure                                     Old RTL                 Mended RTL
+=========================================  ======================  =====================
+Bench runs passing                         8 of 11                 11 of 11
+Ring cases at 16,353 to 16,384 bytes       10 of 14 fail           all pass
+Slot overflow cases                        5 of 9 hang             all pass
+Large-submessage window (bytes/kcycle)     31,530 (lanes8 31,513)  32,000
+Flat-record window (bytes/kcycle)          31,692 (lanes8 31,703)  32,000
+Workload window (bytes/kcycle)             32,000                  32,000
+Workload run, cycles                       4,117                   4,113
+Reset fall points changing off an edge     6 of 6                  none
+Mutant survivors                           5                       the same 5
+=========================================  ======================  =====================
 
 The workload run is four cycles shorter because the change-over from flat records to records with
 submessages no longer stops the splice. The windows of the issue's traffic, run outside the
