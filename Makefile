@@ -210,6 +210,9 @@ include tools/fourstate.mk
 # Lock-step simulation of revision B's ring against the derivative's
 include tools/lockstep.mk
 
+# Where full output rate ends for a large outermost submessage, simulated at the RTL
+include tools/rate_sim.mk
+
 # Power estimates for the chip's budget
 include flow/power.mk
 

@@ -2287,6 +2287,110 @@ module gaeta_ser_tb;
       check_status("workload");
     endtask
 
+    // Where full output rate ends with one large outermost submessage in every record. A
+    // measurement, not one of sign-off's tests: make rate-edge runs it for each body size. Records
+    // go back to back, each of +rate_beats=L beats of exactly 32 bytes with one-byte tags: lane 0 of
+    // beat 0 opens a submessage of field 3 (column 0, LEN, depth 0), every other lane is a varint
+    // field of depth 1 (columns 1 to 8, fields 1 to 8), and TLAST closes the submessage. Each beat
+    // so has at most one level change, the input brings 32 bytes a cycle and the body is 32L - 1
+    // bytes. The output is measured over +rate_records=N records (8 by default) that end at the
+    // output after the first four have; the input must still offer beats when the last of them ends.
+    // The scoreboard checks every byte as in every other test.
+    static function int rate_field_bytes(int index, int fields, int total);
+      // fields share total bytes, the last (total % fields) of them one byte longer
+      return total / fields + ((index >= fields - total % fields) ? 1 : 0);
+    endfunction
+
+    static task test_rate_edge();
+      int body_beats;
+      int measured;
+      int records;
+      longint base;
+      longint c0;
+      longint b0;
+      longint short0;
+      longint hold0;
+      longint prev;
+      longint cycles;
+      longint figure;
+      string per_record;
+      body_beats = 495;
+      measured = 8;
+      void'($value$plusargs("rate_beats=%d", body_beats));
+      void'($value$plusargs("rate_records=%d", measured));
+      if (body_beats < 2 || 32 * body_beats - 1 > 16353 || measured < 1 || 32 / lanes > 9) begin
+        fail($sformatf("bench setup: rate_beats %0d, rate_records %0d on %0d lanes", body_beats, measured, lanes));
+        return;
+      end
+      note($sformatf("rate edge: records of %0d beats, body %0d bytes, %0d measured", body_beats,
+                     32 * body_beats - 1, measured));
+      start_from_reset();
+      desc_write(0, mkdesc(3, 2, 1'b0, 0));
+      for (int n = 1; n <= 8; n++)
+        desc_write(n, mkdesc(n, 0, 1'b0, 1));
+      tbl_index();
+      ready_pct = 100;
+      valid_pct = 100;
+      base = sb_records;
+      records = 4 + measured + 3;
+      for (int r = 0; r < records; r++) begin
+        for (int i = 0; i < body_beats; i++) begin
+          beat_t b;
+          b = '0;
+          for (int k = 0; k < lanes; k++) begin
+            int col;
+            int bytes;
+            if (i == 0 && k == 0) begin
+              b.data[63:0] = gen_rng.next();
+              b.user[15:0] = lane_user(0, 0, 1);
+            end else begin
+              col = 1 + (i + k) % 8;
+              bytes = (i == 0) ? rate_field_bytes(k - 1, lanes - 1, 31) : rate_field_bytes(k, lanes, 32);
+              b.data[64*k +: 64] = value_for(col, bytes - 1);
+              b.user[16*k +: 16] = lane_user(col, 1, 2);
+            end
+          end
+          b.last = (i == body_beats - 1);
+          in_q.push_back(b);
+        end
+      end
+
+      while (sb_records < base + 4)
+        @(posedge clk);
+      c0 = cycle;
+      b0 = sb_bytes;
+      short0 = window_short;
+      hold0 = tready_low_while_valid;
+      window_on = 1'b1;
+      prev = c0;
+      per_record = "";
+      for (int m = 1; m <= measured; m++) begin
+        while (sb_records < base + 4 + m) begin
+          if (input_idle()) begin
+            window_on = 1'b0;
+            fail($sformatf("bench setup: the input ran dry before record %0d of the window ended", m));
+            return;
+          end
+          @(posedge clk);
+        end
+        per_record = {per_record, $sformatf(" %0d", cycle - prev)};
+        prev = cycle;
+      end
+      window_on = 1'b0;
+      cycles = cycle - c0;
+      figure = ((sb_bytes - b0) * 1000) / cycles;
+      $display("FIGURE rate_body_bytes %0d", 32 * body_beats - 1);
+      $display("FIGURE rate_out_bytes_per_kcycle %0d", figure);
+      $display("FIGURE rate_cycles_per_record_x10 %0d", (cycles * 10) / measured);
+      $display("FIGURE rate_output_short_cycles_per_record_x10 %0d", ((window_short - short0) * 10) / measured);
+      $display("FIGURE rate_input_held_cycles_per_record_x10 %0d", ((tready_low_while_valid - hold0) * 10) / measured);
+      note($sformatf("rate edge: %0d bytes in %0d cycles; cycles of each record:%s", sb_bytes - b0, cycles,
+                     per_record));
+      wait_quiet("rate edge");
+      check_counters("rate edge");
+      check_status("rate edge");
+    endtask
+
     // Random records, nesting, lane valids and handshakes
 
     static task shake(int phase);
@@ -4719,6 +4823,7 @@ module gaeta_ser_tb;
       "ahb": tb_seq::test_ahb();
       "resets": tb_seq::test_resets();
       "directed": tb_seq::test_directed();
+      "rate_edge": tb_seq::test_rate_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (model.out_q.size() > 0)
