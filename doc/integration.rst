@@ -169,7 +169,7 @@ credit that sign-off takes on output paths. At SS in run signoff-ninth that made
 setup slack and the worst output hold slack 10.2 ps smaller than signed off in functional mode,
 and at FF 12.5 ps and 5.5 ps. A path from a reset
 pin to an output, which only a maximum delay bounds, reads one clock arrival better than signed off.
-The only such path is ``rst_n`` to ``s_axis_tready`` in shift mode.
+The only such paths are ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` in shift mode.
 
 Timing models
 -------------

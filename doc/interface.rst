@@ -142,7 +142,9 @@ covers a full ring of 512 lines ahead of the record, one beat for each of up to 
 ends in the record-end FIFO, and the pipeline.
 
 The output runs at one full beat a cycle (35.2 GB/s) when the input supplies at least 32 bytes
-a cycle under the conditions above.
+a cycle under the conditions above and the outermost open submessage spans at most 15,839 bytes.
+With records back to back that each hold one larger outermost submessage, every record takes
+cycles more (the Gaeta-SER specification, sections Throughput and Known weaknesses).
 
 Errors
 ~~~~~~

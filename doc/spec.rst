@@ -276,8 +276,12 @@ Throughput
 
 The tile sends one 32-byte beat a cycle (35.2 GB/s at 1.1 GHz) when the input supplies at
 least 32 bytes a cycle, while each beat has at most one level change and the outermost open
-submessage fits in the ring. It takes up to ``LANES`` values a cycle. Records are packed back
-to back on the output, so short records do not leave partial beats behind them.
+submessage spans at most 15,839 bytes. That size is measured with records back to back that each
+hold one outermost submessage over the whole record and bring exactly 32 bytes a beat (run
+rate-edge, the same at every level). A larger outermost submessage still fits in the ring up to
+16,353 bytes (section Limits and errors), but such records each cost cycles (section Known
+weaknesses). It takes up to ``LANES`` values a cycle. Records are packed back to back on the
+output, so short records do not leave partial beats behind them.
 
 The packer accepts a beat whenever the beat's actual byte count fits in the staging register
 after that cycle's line write. A line then leaves every cycle whenever 32 bytes are held.
@@ -1429,9 +1433,11 @@ at slots 0 to 255 since the last reset or cut, with a timeout that turns a hang 
 ``test=directed`` ends with two throughput windows at full rate: records of 74 beats that each
 carry one large top-level submessage closed at ``s_axis_tlast``, and flat records of about 2,000
 bytes that end with a small submessage (``large_out_bytes_per_kcycle`` and
-``flat_out_bytes_per_kcycle``). Every cycle of both windows must take a full beat. ``test=resets``
-drops ``rst_n`` at six points inside a clk period and fails on any change of ``s_axis_tready`` or
-``m_axis_tvalid`` between clk edges.
+``flat_out_bytes_per_kcycle``). Every cycle of both windows must take a full beat.
+``test=rate_edge``, which sign-off does not run, measures where full rate ends: ``make rate-edge``
+runs it for records of 490 to 511 beats that each hold one outermost submessage, at the RTL of the
+level that it is given. ``test=resets`` drops ``rst_n`` at six points inside a clk period and fails
+on any change of ``s_axis_tready`` or ``m_axis_tvalid`` between clk edges.
 Revision B's bench, a patch in ``eco/`` like its model, keeps every run with STATUS and STATE
 checked in full and adds ``test=overrun``. That run finds the cycle in which a clearing write
 lands by sweeping the error's beat over eleven offsets from the write, then runs each meeting row
@@ -1495,10 +1501,24 @@ Known weaknesses
 - The deck checks a fifth of the die's 10 um windows in each run. The grid's stack pads, which
   broke M8.S.4 before, are counted over the whole grid from the database instead.
 - The workload's throughput figure is measured in two steady windows, one for each traffic mix.
-  When the splice has already sent every byte up to a prefix whose submessage has only just
-  closed, the output stops for about four cycles while the length is read, because no byte may
-  leave ahead of its prefix. This happens at most once a record, and only where the output has
-  caught up with the input, as at the first submessage after a long run of flat records.
+  No byte may leave ahead of its prefix. When the splice has already sent every byte up to a
+  prefix whose submessage has only just closed, the output stops for about four cycles while the
+  length is read. Where the input is not held back, this happens at most once a record, and only
+  where the output has caught up with the input, as at the first submessage after a long run of
+  flat records. Where the ring holds the input back, the splice can reach a prefix before its
+  submessage closes, and the output waits longer (next item).
+- The output stays full only up to an outermost submessage of 15,839 bytes (section Throughput).
+  A body may leave only after its submessage closes, so the ring holds the whole submessage while
+  the previous record drains. With records back to back that each hold a larger one, the front
+  end takes one beat every other cycle once more than 504 of the 512 ring lines are in use, the
+  splice reaches each prefix before its close, and the output stops until the close and the
+  length. Each record then takes 2 cycles more than its beats at 15,871 bytes, 6 at 15,999, 11 at
+  16,159, 20 at 16,319 and 23 at 16,351 bytes (31,875 down to 30,625 bytes per 1,000 cycles; run
+  rate-edge, records of 496 to 511 beats of 32 bytes, the same at every level). No byte is wrong.
+  By reasoning, not simulation of another design: with a body of 16,351 bytes only about one line
+  of the previous record is left to send when the next submessage closes, and the RAMs alone take
+  two cycles to read, so no design with a 16 KiB ring keeps the output full up to the 16,353 bytes
+  that always fit.
 - Counters are only tested below 2^32, so their upper 16 bits and the COUNT_HI carry are checked
   by reasoning and not by simulation. Two mutants there survive, with two more judged
   equivalent by reading and one (``head_valid`` in the packer) that changes only when beats leave
@@ -1510,8 +1530,10 @@ Known weaknesses
   models give the resets a setup arc with the clock tree inside instead.
 - The comparison of models with flat timing runs at one clock slew (20 ps), two wire loads and
   one context with ideal top-level wires. The rest of each table rests on the timer's
-  measurements at its points and interpolation between them. The worst figure, 1.47 ps
-  optimistic on AHB inputs at the high load, is near the 2 ps bar.
+  measurements at its points and interpolation between them. The worst figure is 1.27 ps
+  optimistic, for the setup of a stream data input at the high load in the eight-lane derivative
+  (run signoff-eighteenth), and 1.07 ps in revision A (run signoff-seventeenth), against the 2 ps
+  bar.
 - In functional mode the comparison counts ``scan_en`` and ``test_mode``, held by case analysis, as
   agreeing at a slack of 0.000 in both views, which is the timer's figure for a constant pin; they
   have no arcs there.

@@ -499,3 +499,13 @@ decap and fill.
      - 0
      - grade 11,150 um2, 69,960 instances, 94.55 mW; lanes8 11,976 um2, 74,422 instances, 90.16 mW
      - `signoff-eighteenth.rst <signoff-eighteenth.rst>`_
+   * - rate-edge
+     - 8b93a30
+     - RTL simulation of test=rate_edge at every level: records back to back of 490 to 511 beats, each one outermost submessage; full output rate up to a body of 15,839 bytes, 2 to 23 cycles a record lost above it
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - 
+     - `rate-edge.rst <rate-edge.rst>`_

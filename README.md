@@ -55,10 +55,6 @@ at 909 ps in an outline of its own (235.602 x 147.150 um), for the accelerator's
 | Timing model against flat timing, scan shift FF | the same | setup -1.72 to +0.60 ps, hold -0.50 to +0.58 ps | setup -1.72 to +0.61 ps, hold -0.50 to +0.58 ps | setup -1.72 to +0.57 ps, hold -0.42 to +0.48 ps | setup -1.72 to +0.53 ps, hold -0.50 to +0.49 ps | setup -1.73 to +0.74 ps, hold -0.54 to +0.61 ps | met |
 | Cells added, removed, moved, resized, and nets rerouted (release 1.3 goals) | 0, and at most 80 nets |  | 0, 0, 0, 0, and 46 nets |  |  |  | met |
 | Masks changed (release 1.3) | none above M5 and V4 |  | M2 to M5, V1 to V4 | all (new masks) | all (new masks) | all (new masks) | met |
-| Timing model against flat timing, functional SS (release 1.4) | every port within 5 ps, at most 2 ps optimistic | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.55 to +1.08 ps, hold -0.65 to +1.00 ps | setup -0.43 to +1.02 ps, hold -0.51 to +1.03 ps | setup -0.52 to +1.08 ps, hold -0.61 to +1.03 ps | met |
-| Timing model against flat timing, functional FF | the same | setup -1.54 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -0.56 to +0.64 ps, hold -0.52 to +0.45 ps | setup -0.49 to +0.51 ps, hold -0.36 to +0.52 ps | setup -0.49 to +0.55 ps, hold -0.48 to +0.45 ps | met |
-| Timing model against flat timing, scan shift SS | the same | setup -1.51 to +1.47 ps, hold -1.46 to +1.18 ps | the same | setup -0.79 to +1.08 ps, hold -0.66 to +1.00 ps | setup -0.86 to +1.02 ps, hold -0.51 to +1.03 ps | setup -0.83 to +1.08 ps, hold -0.62 to +1.03 ps | met |
-| Timing model against flat timing, scan shift FF | the same | setup -1.72 to +1.12 ps, hold -1.25 to +1.18 ps | the same | setup -1.75 to +0.62 ps, hold -0.52 to +0.46 ps | setup -1.71 to +0.51 ps, hold -0.36 to +0.52 ps | setup -1.71 to +0.55 ps, hold -0.48 to +0.45 ps | met |
 | Hand-off SPEF, A against B, nets the ECO did not change (release 1.4) | equal | resistance equal on all 69,347; capacitance up to 0.97 fF on 2,215 nets beside the new wires, equal on all with the changed wires taken out |  |  |  |  | resistance met; capacitance differs by the new wires' coupling alone |
 | Hand-off clk arrival at SS, A against B (release 1.4) | within 1 ps | 248.37 ps | 248.41 ps |  |  |  | met |
 | Outline, ports, pin shapes, pin order and abstract (size, pins, supply pins, obstructions) against revision A (release 1.5) | unchanged, abstract equal |  |  | unchanged ([frozen] 4 of 4), abstract equal | unchanged ([frozen] 4 of 4), abstract equal | its own (1,099 pins) | met |
@@ -91,6 +87,10 @@ revision A's, revision B's or the two-RAM derivative's routed DEF (each rebuilt 
 for byte). Run signoff-eighteenth redid the grade and the eight-lane derivative on that build at
 commit 94164c2 (`SIGNOFF_CLEAN=0 SIGNOFF_LEVELS="fast lanes8" make signoff`), with every own check
 passing and SIGNOFF PASS for both (29 and 28 checks passed). `signoff/pending` is empty.
+
+The output stays full only up to an outermost submessage of 15,839 bytes when records back to
+back each hold one (run rate-edge, at every level); above that each record takes 2 to 23 cycles
+more, as the [specification's known weaknesses](doc/spec.rst#known-weaknesses) say.
 
 Open after 1.9: revision A's mean clk arrival moved to 248.4 ps at SS and 147.6 ps at FF with the
 new layout, from 232.8 ps and 140.4 ps in releases 1.4 to 1.8, so a chip must balance the column
@@ -181,6 +181,7 @@ its pin band.
 | `make synth-pair` | with `VARIANT=lanes8`, revision B's sources at six and eight lanes synthesized with one script, the growth by unit and the derivative's goals |
 | `make congestion-map` | routing demand against track capacity per gcell and layer from a first global route of the clock tree stage, for the regions that `CONGESTION_REGIONS` names, with a picture |
 | `make signoff` | a clean rebuild to GDS, the hand-off views, the own checks and the whole sign-off, for all five levels |
+| `make rate-edge` | the bench's `test=rate_edge` at the RTL for records of 490 to 511 beats, each one outermost submessage, into a table of output rate by body size (`RATE_ECO=1` for revision B, `VARIANT=...` for the others) |
 | `make power-budget` | idle power and, with `VARIANT=lanes8`, the small-field window's power by the static timer from gate-level runs (`make power-budget-eco` for revision B) |
 | `make test`, `make ci` | the Python tests, and the CI sequence |
 
