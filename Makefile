@@ -20,6 +20,8 @@ include flow/config.mk
 # Settings of a variant that differ from revision A's, ahead of the stages that read them
 ifneq ($(VARIANT),)
 include flow/$(VARIANT).mk
+else
+include flow/revision_a.mk
 endif
 include tools/tools.mk
 -include flow/route.mk

@@ -70,15 +70,23 @@ proc remove_ahead {added} {
   }
 }
 
+# The root's sizes and the buffers ahead of it come from the tree's buffer list, or from a list of the
+# trim's own where the tree builder chooses its buffers (revision A)
+if {[info exists ::env(ARRIVAL_TRIM_BUFFERS)] && $::env(ARRIVAL_TRIM_BUFFERS) ne ""} {
+  set trim_buffers $::env(ARRIVAL_TRIM_BUFFERS)
+} else {
+  set trim_buffers $::env(CTS_BUFFERS)
+}
+
 trim_try "as built ([$root_master getName])"
-foreach cell $::env(CTS_BUFFERS) {
+foreach cell $trim_buffers {
   $root swapMaster [$db findMaster $cell]
   trim_try "root $cell"
 }
 $root swapMaster $root_master
 
 foreach count {1 2} {
-  foreach cell $::env(CTS_BUFFERS) {
+  foreach cell $trim_buffers {
     set added [add_ahead [lrepeat $count $cell]]
     trim_try "$count $cell ahead of the root"
     remove_ahead $added

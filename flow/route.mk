@@ -76,7 +76,7 @@ $(BUILD)/cts/tree.txt: $(foreach variant,$(CTS_VARIANTS),$(BUILD)/cts/variants/$
 # Clock tree and repair at both corners
 $(BUILD)/cts/cts.sha: FORCE $(BUILD)/place/gaeta_ser.odb $(CTS_TREE)
 	$(call stamp,$(BUILD)/place/gaeta_ser.odb $(BUILD)/place/scan_chains.txt $(BUILD)/rules/rules.tcl flow/cts.tcl \
-	  flow/clock_tree.tcl flow/arrival_trim.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CTS_TREE) $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW)$(if $(CTS_BUFFERS), $(CTS_BUFFERS))$(if $(SKEW_REGISTERS), $(SKEW_REGISTERS) $(SKEW_BUFFERS))$(if $(ARRIVAL_TARGET_SLOW), $(ARRIVAL_TARGET_SLOW) $(ARRIVAL_TARGET_FAST))$(if $(ARRIVAL_TRIM_LEVELS), $(ARRIVAL_TRIM_LEVELS))$(if $(ROOT_AT_PIN), $(ROOT_AT_PIN)))
+	  flow/clock_tree.tcl flow/arrival_trim.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CTS_TREE) $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW)$(if $(CTS_BUFFERS), $(CTS_BUFFERS))$(if $(SKEW_REGISTERS), $(SKEW_REGISTERS) $(SKEW_BUFFERS))$(if $(ARRIVAL_TARGET_SLOW), $(ARRIVAL_TARGET_SLOW) $(ARRIVAL_TARGET_FAST))$(if $(ARRIVAL_TRIM_LEVELS), $(ARRIVAL_TRIM_LEVELS))$(if $(ARRIVAL_TRIM_BUFFERS), $(ARRIVAL_TRIM_BUFFERS))$(if $(ROOT_AT_PIN), $(ROOT_AT_PIN)))
 
 $(BUILD)/cts/gaeta_ser.odb: $(BUILD)/cts/cts.sha
 	LOAD_DB=$(BUILD)/place/gaeta_ser.odb RULES=$(BUILD)/rules/rules.tcl \
