@@ -83,6 +83,8 @@ $(BUILD)/cts/gaeta_ser.odb: $(BUILD)/cts/cts.sha
 	PLACE_CHAIN_FILE=$(BUILD)/place/scan_chains.txt CHAIN_FILE=$(@D)/scan_chains.txt \
 	$(if $(CTS_TREE),CTS_BUFFER_DISTANCE=$$(cut -d_ -f1 $(CTS_TREE) | sed s/default//) \
 	  CTS_CLUSTER_SIZE=$$(cut -d_ -f2 $(CTS_TREE) | sed s/default//)) \
+	ARRIVAL_TARGET_SLOW="$(ARRIVAL_TARGET_SLOW)" ARRIVAL_TARGET_FAST="$(ARRIVAL_TARGET_FAST)" \
+	ARRIVAL_TRIM_BUFFERS="$(ARRIVAL_TRIM_BUFFERS)" \
 	OUT_DB=$@ OUT_DEF=$(@D)/gaeta_ser.def $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
 
 # Global route and repair on the global routes, once the clock tree stage's netlist is proved
