@@ -1,6 +1,9 @@
 # Revision B mapped by hand onto spare cells
-# The paths are those of revision A's routed netlist and must be found again whenever synthesis changes
-# it: scripts/eco_remap.py proposes paths by logic function and compares a new map with the last one.
+# The paths are those of revision A's routed netlist and must be found again whenever synthesis or the
+# layout's repair changes it: scripts/eco_remap.py proposes paths by logic function and compares a new
+# map with the last one. With release 1.10's clock tree the repair swapped the inputs of the gate behind
+# cross_rdata[0], so the STATUS read term's second source moved from its A2 to its A1 (run
+# signoff-nineteenth, whose ECO with the old path failed the equivalence check on cross_rdata[6]).
 #
 # eco_gate NAME ROLE CLUSTER PINS: one spare cell of the role (flow/spare_mix.txt) drives a new net,
 # eco_NAME. A pin's source is another gate of this map, or an existing net given as a path from a
@@ -50,7 +53,7 @@ eco_gate overrun_n        sdfh  overrun {D overrun_next}
 # cross_rdata[6] reads 0 on a STATUS read in revision A, so it takes d6 | (en & acs & ov). en & acs is
 # the NOR of two existing terms, one high unless access_word is STATUS and one high unless a read is
 # performed.
-eco_gate read_status      nor2  read {A {u_ctrl_clk.cross_rdata[1]/D /B2 /A /A2} B {u_ctrl_clk.cross_rdata[0]/D /A2}}
+eco_gate read_status      nor2  read {A {u_ctrl_clk.cross_rdata[1]/D /B2 /A /A2} B {u_ctrl_clk.cross_rdata[0]/D /A1}}
 eco_gate read_status_n    nand2 read {A read_status B overrun}
 eco_gate read_other_n     inv1  read {A {u_ctrl_clk.cross_rdata[6]/D}}
 eco_gate read_bit6        nand2 read {A read_status_n B read_other_n}
