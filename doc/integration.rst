@@ -78,8 +78,8 @@ straps, so the chip's grid must connect to pins under an obstruction.
 The IR analysis assumes that the chip feeds each net from bumps every 40 um in x and y, on a grid
 centred on the die, with the VSS bumps 20 um from the VDD bumps in both directions, and that each
 bump reaches the block through a 16 um pad on the nearest full M9 strap of its net. The chip must
-provide at least that. With it, the static drop at the workload's power was 2.52% on VDD and 2.27%
-on VSS (run signoff-seventeenth), against the specification's 3% for the block. In a chip the
+provide at least that. With it, the static drop at the workload's power was 2.52% on VDD and 2.14%
+on VSS (run signoff-nineteenth), against the specification's 3% for the block. In a chip the
 block's drop adds to the drop of the chip's own grid, so the chip's share of the limit is what is
 left. Fed from a single point a bump, the same grid read about 4% on the layout of run ir-bumps.
 
@@ -106,10 +106,10 @@ clock pin, as the block's constraints and sign-off take it:
 =====  ======  ===================  ========  ===================
 Clock  Corner  Earliest to latest   Mean      Added by the driver
 =====  ======  ===================  ========  ===================
-clk    SS      211.6 to 276.2 ps    248.4 ps  7.3 ps
-clk    FF      125.9 to 165.8 ps    147.6 ps  3.6 ps
-hclk   SS      63.7 to 83.1 ps      72.5 ps   11.5 ps
-hclk   FF      39.7 to 53.2 ps      45.6 ps   5.9 ps
+clk    SS      198.4 to 262.6 ps    232.7 ps  11.5 ps
+clk    FF      119.3 to 160.2 ps    138.5 ps  5.9 ps
+hclk   SS      53.1 to 68.5 ps      61.0 ps   11.5 ps
+hclk   FF      30.7 to 40.1 ps      35.6 ps   5.8 ps
 =====  ======  ===================  ========  ===================
 
 The earliest arrival has the early derate and the latest the late derate, over all registers of
@@ -118,28 +118,32 @@ midway between early and late. The last column is what the driver adds to the me
 ideal edge of 0 ps slew on the pin: its own delay and the later switching of the first clock buffer
 under its slower edge. ``make clock-table`` measures the first three columns with the static timer
 on the hand-off netlist and SPEF with the stand-alone constraints of functional mode (here those of
-run signoff-seventeenth), and the means agree with the figures that those files name. The last
+run signoff-nineteenth), and the means agree with the figures that those files name. The last
 column is the same measurement with the driver taken off the pin. Revision A's hand-off read
-248.37 ps for clk at SS, revision B's 248.41 ps, and sign-off's clock check 248.42 ps.
+232.68 ps for clk at SS, revision B's 232.69 ps, and sign-off's clock check 232.67 ps.
 
 The timing models count from the block's pin and hold no driver, since the chip's own tree drives
-the pin. At a 20 ps slew on the pin their minimum and maximum clock tree path arcs read 210.8 to
-274.0 ps for clk at SS and 126.7 to 166.0 ps at FF, and 59.6 to 75.9 ps and 39.0 to 51.3 ps for
-hclk (run signoff-seventeenth). These are again the earliest arrival with the early derate and the
+the pin. At a 20 ps slew on the pin their minimum and maximum clock tree path arcs read 194.2 to
+255.5 ps for clk at SS and 118.0 to 157.8 ps at FF, and 48.8 to 61.4 ps and 29.4 to 37.7 ps for
+hclk (run signoff-nineteenth). These are again the earliest arrival with the early derate and the
 latest with the late derate, and the arcs give them over clock slews of 5 to 80 ps. The clk
-insertion delay in the README's table, 254.5 ps at SS and 152.7 ps at FF in run signoff-seventeenth,
+insertion delay in the README's table, 239.5 ps at SS and 146.7 ps at FF in run signoff-nineteenth,
 is another figure: the arrival of the latest register midway between early and late, so without
 the derate, with the driver, as the clock report of the route stage reads it on the layout tool's
 own extraction.
 
 The column reader and DMA tiles are balanced to the same clk arrival. Balance them against the mean,
 because every port budget below counts from it. Sign-off's clock check found every port register
-(the scan chain ends among them) within 7.8 ps of it (run signoff-seventeenth). The tree of release
-1.8 arrived 15.6 ps earlier at SS (232.8 ps) and 7.2 ps earlier at FF (140.4 ps), and that of
-release 1.1 about 25 ps later than 1.8's, so a chip balanced to an earlier release must be balanced
-again. Release 1.3's stand-alone SDC files read 230.6 ps (revision A) and 235.4 ps (revision B) for
-the same tree, from parasitics that the layout tool extracted differently (run handoff-extraction);
-those of 1.4 read sign-off's figure.
+(the scan chain ends among them) within 6.7 ps of it (run signoff-nineteenth). From release 1.10
+revision A's tree is trimmed to the clk arrival of releases 1.4 to 1.8 (232.8 ps at SS and 140.4 ps
+at FF), which it meets within 0.2 ps and 1.9 ps. The tree of release 1.9 arrived 15.6 ps and 7.2 ps
+later, and that of release 1.1 about 25 ps later than 1.8's, so a chip balanced to release 1.9 or
+1.1 must be balanced again. The trim's tree also moved hclk: its mean is 11.5 ps earlier at SS and
+10.0 ps earlier at FF than in release 1.9 (72.5 and 45.6 ps), and now within 2.0 ps of the grade's
+and the two-RAM derivative's. The trim's root buffer, a BUFx12f, loads the pin more than release
+1.9's, so the driver adds 11.5 ps where it added 7.3 ps. Release 1.3's stand-alone SDC files read
+230.6 ps (revision A) and 235.4 ps (revision B) for the same tree, from parasitics that the layout
+tool extracted differently (run handoff-extraction); those of 1.4 read sign-off's figure.
 
 Port budgets
 ------------
@@ -234,25 +238,24 @@ Model comparison
 ~~~~~~~~~~~~~~~~
 
 ``make handoff`` compares every model with flat timing of the routed netlist in a small context:
-each input driven by a ``BUFx2_ASAP7_75t_L`` from a top-level port with the stand-alone input
-delay, each output loaded by a ``DFFHQNx1_ASAP7_75t_L`` clocked at the early and late clock arrival
-that the stand-alone constraints name,
-and clk and hclk with 100 ps of source latency and a 20 ps slew. The flat view has the block's
-netlist flattened into the context, with the SPEF's port nodes made the context cells' pins so
-that each driver and load sits on the routed wire. Both views are timed with the same constraints
-at two variants of wire load, 2 fF and 12 fF on every input and output net, which give input slews
-of about 16 to 29 ps and 56 to 89 ps at SS. A port fails when its setup or hold slack through the
-model is more than 5 ps from flat or more than 2 ps better. The worst
-figures of run signoff-seventeenth, model slack minus flat slack (positive where the model is
-optimistic), over all 937 signal ports and both variants:
+each input driven by a ``BUFx2_ASAP7_75t_L`` from a top-level port with the stand-alone input delay,
+each output loaded by a ``DFFHQNx1_ASAP7_75t_L`` clocked at the early and late clock arrival that
+the stand-alone constraints name, and clk and hclk with 100 ps of source latency and a 20 ps slew.
+The flat view has the block's netlist flattened into the context, with the SPEF's port nodes made
+the context cells' pins so that each driver and load sits on the routed wire. Both views are timed
+with the same constraints at two variants of wire load, 2 fF and 12 fF on every input and output
+net, which give input slews of about 16 to 29 ps and 56 to 89 ps at SS. A port fails when its setup
+or hold slack through the model is more than 5 ps from flat or more than 2 ps better. The worst
+figures of run signoff-nineteenth (revision B: run signoff-twenty-first), model slack minus flat
+slack (positive where the model is optimistic), over all 937 signal ports and both variants:
 
 ===========  ==================  ==================  ==================  ==================
 Revision     functional SS       functional FF       shift SS            shift FF
 ===========  ==================  ==================  ==================  ==================
-A, setup     -0.69 to +1.07 ps   -0.55 to +0.61 ps   -0.79 to +1.06 ps   -1.72 to +0.60 ps
-A, hold      -0.64 to +1.04 ps   -0.50 to +0.58 ps   -0.64 to +1.04 ps   -0.50 to +0.58 ps
-B, setup     -0.69 to +1.06 ps   -0.55 to +0.61 ps   -0.79 to +1.07 ps   -1.72 to +0.61 ps
-B, hold      -0.64 to +1.04 ps   -0.50 to +0.58 ps   -0.64 to +1.04 ps   -0.50 to +0.58 ps
+A, setup     -0.60 to +1.16 ps   -0.70 to +0.65 ps   -0.80 to +1.17 ps   -1.71 to +0.65 ps
+A, hold      -0.64 to +0.90 ps   -0.42 to +0.53 ps   -0.64 to +0.90 ps   -0.42 to +0.53 ps
+B, setup     -0.60 to +1.16 ps   -0.69 to +0.65 ps   -0.80 to +1.17 ps   -1.71 to +0.65 ps
+B, hold      -0.64 to +0.90 ps   -0.42 to +0.53 ps   -0.64 to +0.90 ps   -0.42 to +0.53 ps
 ===========  ==================  ==================  ==================  ==================
 
 Forty port checks are untimed in both views in each mode: both checks of the nine inputs that
@@ -295,9 +298,9 @@ Chains   Clock      Length              Ports
 
 Each link is taken from a flop's inverted output, so a chain of odd length delivers its bits
 inverted. ``gaeta_ser_scan.txt`` lists each chain's flops in order from ``scan_in``. The scan shift
-simulation passed a pattern through every chain of the routed netlist in run signoff-seventeenth. No
-test patterns are delivered, and shift timing is the sign-off's shift mode at SS and FF, with 716 ps
-of setup and 9.8 ps of hold slack.
+simulation passed a pattern through every chain of the routed netlist in run signoff-nineteenth. No
+test patterns are delivered, and shift timing is the sign-off's shift mode at SS and FF, with 709 ps
+of setup and 7.2 ps of hold slack.
 
 The chains follow the clock tree, not the floorplan. They are stitched by location after the first
 placement and again once the tree is built, so that the flops of one leaf buffer stand together
@@ -313,7 +316,7 @@ Spare gates
 
 The block carries 40 groups of spare cells for fixes that change only the metal layers, one
 on each point of a grid of about 28 by 25 um, and two in each channel between the ring RAMs. Every
-logic cell is within 19.0 um of the centre of a group (run signoff-seventeenth). A group holds two
+logic cell is within 19.0 um of the centre of a group (run signoff-nineteenth). A group holds two
 INVx1, an INVx3, two BUFx2, a BUFx3, an HB1xp67 hold cell, two NAND2x1, two NOR2x1, an AOI21x1,
 an OAI21x1, an XOR2x2, an XNOR2x2, two SDFHx1 scan flops, a TIELOx1 and a TIEHIx1.
 ``gaeta_ser_spares.csv`` lists them, and the specification's section Spare gates gives the
@@ -345,22 +348,24 @@ clock tree are those of revision A, and so are its masks from V5 up. A chip that
 revision A replaces, for revision B:
 
 * the GDS, and in the chip's mask set only the layers that ``gaeta_ser_masks.txt`` names as
-  changed, which are M2, M3, M4, M5 and V1 to V4 (run signoff-seventeenth),
+  changed, which are M2, M3, M4, M5 and V1 to V4 (run signoff-twenty-first),
 * the netlists with and without physical cells, the SPEF at SS and FF and the four timing
   models, whose pins and arcs are unchanged but whose figures on the changed paths moved (the
-  AHB inputs into the new read terms lose up to 76 ps of setup slack at SS, and keep at least
-  819 ps in the comparison's context),
-* the scan chain description, since chain 6 now has 1,037 flops and every bit behind the overrun
+  AHB inputs into the new read terms lose up to 71 ps of setup slack at SS, and keep at least
+  845 ps in the comparison's context),
+* the scan chain description, since chain 4 now has 1,037 flops and every bit behind the overrun
   register leaves one cycle later and inverted once more, so scan patterns of revision A do not
   fit revision B,
 * the list of spares, which marks the 21 cells that the fix uses by the name of their gate.
 
-The LEF abstract and the pin order are written again from revision B's database and read back,
-but their content is that of revision A: the reserved tracks, pins and obstructions above M5 did
-not change. The stand-alone SDC files differ only in the clock arrivals they name, by at most
-0.3 ps (run signoff-seventeenth). Revision B's SPEF equals revision A's in resistance on every net
-but the 46 that the change rewired, and in capacitance except on 2,215 nets near the new wires (up
-to 0.97 fF). Software tells the two revisions apart by STATE bits 7:4.
+The LEF abstract and the pin order are written again from revision B's database and read back, but
+their content is that of revision A: the reserved tracks, pins and obstructions above M5 did not
+change. The stand-alone SDC files differ only in the clock arrivals they name: the means by 0.01 ps,
+and the early and late arrivals by up to 1.11 ps, because the port delays count from the register
+nearest the mean, which is another register in each revision (run signoff-twenty-first; each
+register's own arrival agrees within 0.003 ps). Revision B's SPEF equals revision A's in resistance
+on every net but the 46 that the change rewired, and in capacitance except on 1,889 nets near the
+new wires (up to 1.50 fF). Software tells the two revisions apart by STATE bits 7:4.
 
 1.2 GHz grade
 -------------
@@ -368,10 +373,10 @@ to 0.97 fF). Software tells the two revisions apart by STATE bits 7:4.
 ``gaeta_ser_fast`` is the block implemented again for ``clk`` at 833 ps, for the accelerator's
 faster part. Its function is revision B's (STATUS.OVERRUN, STATE.REVISION reads 1), and the chip
 takes it in revision A's place: the outline, every pin's shape, layer and place, the pin order, the
-power grid and the supply pins are revision A's. Its mean clk arrival is held within 5 ps of
-232.8 ps at SS and 140.4 ps at FF, revision A's means of release 1.8, and not to revision A's tree
-of this release, which arrives later (section Clocks). ``make signoff`` builds its hand-off views in
-``build/fast/handoff/`` with the same names as the revisions' (run signoff-eighteenth), and every
+power grid and the supply pins are revision A's. Its mean clk arrival is held within 5 ps of 232.8
+ps at SS and 140.4 ps at FF, revision A's means of releases 1.4 to 1.8, to which revision A's own
+tree is trimmed again from release 1.10 (section Clocks). ``make signoff`` builds its hand-off views
+in ``build/fast/handoff/`` with the same names as the revisions' (run signoff-eighteenth), and every
 figure below comes from that run unless another is named. The chip's constraints change only in the
 clk period, 833 ps, and the bounds that equal it (the rst_n bound and the crossing bounds).
 
@@ -385,22 +390,23 @@ and clock trunk wire off M5 to M7 only within 0.15 um of a pin.
 =====  ======  ===================  ========  =========================
 Clock  Corner  Earliest to latest   Mean      Revision A's mean
 =====  ======  ===================  ========  =========================
-clk    SS      205.3 to 299.7 ps    235.6 ps  248.4 ps
-clk    FF      122.7 to 176.2 ps    142.5 ps  147.6 ps
-hclk   SS      50.7 to 66.7 ps      59.0 ps   72.5 ps
-hclk   FF      29.9 to 40.4 ps      35.5 ps   45.6 ps
+clk    SS      205.3 to 299.7 ps    235.6 ps  232.7 ps
+clk    FF      122.7 to 176.2 ps    142.5 ps  138.5 ps
+hclk   SS      50.7 to 66.7 ps      59.0 ps   61.0 ps
+hclk   FF      29.9 to 40.4 ps      35.5 ps   35.6 ps
 =====  ======  ===================  ========  =========================
 
 The figures are on the same reference as section Clocks, from ``make clock-table`` on the grade's
 hand-off. The grade clocks the level tracker's six step registers (``u_level_track.e1_steps``) about
 35 ps after their leaf net on purpose (useful skew), and none of them is a port register. The port
 registers lie within 10.6 ps of the mean at SS in sign-off's clock check. The grade's clk mean is
-2.8 ps above the 232.8 ps that it is held to at SS and 2.1 ps above 140.4 ps at FF, but 12.8 ps
-below revision A's at SS and 5.2 ps at FF, so a chip balanced to revision A's arrival must be
-balanced again to take the grade. The hclk tree arrives 13.5 ps earlier than
-revision A's at SS, and nothing holds it. The AHB inputs keep at least 891 ps of setup slack in the
-comparison's context, and an AHB output leaves up to 10 ps earlier at FF than revision A's, which a
-chip that times its AHB fabric's hold to revision A must allow for.
+2.8 ps above the 232.8 ps that it is held to at SS and 2.1 ps above 140.4 ps at FF, and 2.9 ps
+above revision A's at SS and 4.0 ps at FF (revision A's hand-off of run signoff-nineteenth), so a
+chip balanced to revision A's arrival takes the grade within the same 5 ps. The hclk tree arrives
+2.0 ps earlier than revision A's at SS and 0.1 ps at FF, and nothing holds it. The AHB inputs keep
+at least 891 ps of setup slack in the comparison's context. Against release 1.9's revision A, whose
+hclk arrived about 10 ps later at FF, an AHB output of the grade left up to 10 ps earlier; the
+output timing of the two levels was not compared again on revision A's tree of release 1.10.
 
 The four timing models are compared with flat timing as revision A's are (section Model
 comparison), with the same bars:
@@ -460,10 +466,10 @@ outline equal to revision A's routed DEF.
 =====  ======  ===================  =========  =================  ==========
 Clock  Corner  Earliest to latest   Mean       Revision A's mean  Difference
 =====  ======  ===================  =========  =================  ==========
-clk    SS      201.3 to 267.3 ps    236.90 ps  248.41 ps          -11.51 ps
-clk    FF      121.4 to 163.8 ps    142.78 ps  147.61 ps          -4.83 ps
-hclk   SS      52.3 to 65.9 ps      59.32 ps   72.50 ps           -13.18 ps
-hclk   FF      31.2 to 39.4 ps      35.23 ps   45.60 ps           -10.37 ps
+clk    SS      201.3 to 267.3 ps    236.90 ps  232.66 ps          +4.24 ps
+clk    FF      121.4 to 163.8 ps    142.78 ps  138.54 ps          +4.24 ps
+hclk   SS      52.3 to 65.9 ps      59.32 ps   60.98 ps           -1.66 ps
+hclk   FF      31.2 to 39.4 ps      35.23 ps   35.58 ps           -0.35 ps
 =====  ======  ===================  =========  =================  ==========
 
 The figures are on the reference of section Clocks, from ``make VARIANT=ring2 clock-table`` on the
@@ -471,15 +477,14 @@ derivative's hand-off, over 14,630 clk registers and 121 hclk registers. The sta
 name means of 236.91 ps and 142.82 ps for clk, and sign-off's clock check reads 236.91 ps and
 142.79 ps. The latest clk register of the route stage's clock report is at 246.3 ps at SS and
 149.1 ps at FF. The clk arrivals spread a little wider than revision A's (66.0 ps at SS against
-64.6 ps, 42.4 ps at FF against 39.9 ps). The clk mean is 4.1 ps above the 232.8 ps that it is held
+64.2 ps, 42.4 ps at FF against 40.9 ps). The clk mean is 4.1 ps above the 232.8 ps that it is held
 to at SS and 2.4 ps above 140.4 ps at FF, inside the 5 ps bar but nearer to it than the grade's
-2.8 ps, and 11.5 ps below revision A's at SS, so a chip balanced to revision A's arrival must be
-balanced again to take the derivative. Sign-off's clock check found every port register within
-10.5 ps of the mean at SS and 10.0 ps at FF, where revision A's lie within 7.8 ps, and the timing
-models carry these arrivals. The hclk tree arrives 13.2 ps earlier than revision A's at SS and
-10.4 ps at FF. As for the grade, only the clk arrival is held, so an AHB output can leave about
-10 ps earlier at FF than revision A's, which a chip that times its AHB fabric's hold to revision A
-must allow for.
+2.8 ps, and 4.2 ps above revision A's at both corners (revision A's hand-off of run
+signoff-nineteenth), so a chip balanced to revision A's arrival takes the derivative within the
+same 5 ps. Sign-off's clock check found every port register within 10.5 ps of the mean at SS and
+10.0 ps at FF, where revision A's lie within 6.7 ps, and the timing models carry these arrivals.
+The hclk tree arrives 1.7 ps earlier than revision A's at SS and 0.4 ps at FF; as for the grade,
+only the clk arrival is held.
 
 The four timing models are compared with flat timing as revision A's are (section Model
 comparison), with the same bars:
@@ -657,41 +662,41 @@ only source of cell power.
 =============================================  ================  ================  =============
 Figure                                         Revision A        Revision B        Source
 =============================================  ================  ================  =============
-Power on the workload, TT (0.7 V, 25 C)        89.27 mW          89.27 mW          sign-off
-of which the RAMs                              57.14 mW          57.14 mW          sign-off
-of which the clock network                     6.09 mW           6.09 mW           sign-off
-Leakage, TT, on the workload run               1.41 mW           1.41 mW           sign-off
-Leakage, SS (0.63 V, 100 C)                    2.31 mW           2.31 mW           hand-off
-Leakage, FF (0.77 V, 0 C)                      1.35 mW           1.35 mW           hand-off
+Power on the workload, TT (0.7 V, 25 C)        88.88 mW          88.88 mW           sign-off
+of which the RAMs                              57.14 mW          57.14 mW           sign-off
+of which the clock network                     5.61 mW           5.61 mW            sign-off
+Leakage, TT, on the workload run               1.41 mW           1.41 mW            sign-off
+Leakage, SS (0.63 V, 100 C)                    2.34 mW           2.34 mW            hand-off
+Leakage, FF (0.77 V, 0 C)                      1.36 mW           1.36 mW            hand-off
 =============================================  ================  ================  =============
 
-Sign-off's power check times the routed netlist at TT with the activity of the bench's workload
-run (``test=workload``) at the functional clock periods (run signoff-seventeenth). The leakage at SS
-and FF is the static timer's power report on the routed netlist and SPEF at that corner alone
-(``flow/handoff_leakage.tcl``, files ``leakage_ss.txt`` and ``leakage_ff.txt`` in the hand-off's
-work folder); it needs no activity. The RAMs' typical views give 1.29 mW of leakage at every
-corner, most of the total. The decap cells have no Liberty view and are left out; their leakage
-is below 1 uW.
+Sign-off's power check times the routed netlist at TT with the activity of the bench's workload run
+(``test=workload``) at the functional clock periods (revision A: run signoff-nineteenth; revision B:
+run signoff-twenty-first). The leakage at SS and FF is the static timer's power report on the routed
+netlist and SPEF at that corner alone (``flow/handoff_leakage.tcl``, files ``leakage_ss.txt`` and
+``leakage_ff.txt`` in the hand-off's work folder); it needs no activity. The RAMs' typical views
+give 1.29 mW of leakage at every corner, most of the total. The decap cells have no Liberty view and
+are left out; their leakage is below 1 uW.
 
 Idle power
 ~~~~~~~~~~
 
 With both clocks running at their functional periods, after reset and the descriptor table's
-configuration, and with no traffic, each level draws the figures below at TT. The first row is
-revision A on its layout of run signoff-seventeenth, and the rows marked 1.8 are of the layouts of
-release 1.8 (run power-budget), which were not measured again. They are estimates for the chip's
-budget and carry no goal. The static timer reads the clock network's activity from the quiet spans
-of the bench's directed run on the routed netlist and holds every data input, so each clock gate
-runs as the design leaves it when idle (``make power-budget``). The kit's RAM views charge their
-energy on every clock edge whatever the enables, so the RAMs draw in idle what they draw on the
-workload. The last column adds the IR analysis's fixed RAM power (26 mW at every level), as
-sign-off's workload figure does.
+configuration, and with no traffic, each level draws the figures below at TT. The first two rows are
+revisions A and B on their layouts of release 1.10 (runs signoff-nineteenth and
+signoff-twenty-first), and the rows marked 1.8 are of the layouts of release 1.8 (run power-budget),
+which were not measured again. They are estimates for the chip's budget and carry no goal. The
+static timer reads the clock network's activity from the quiet spans of the bench's directed run on
+the routed netlist and holds every data input, so each clock gate runs as the design leaves it when
+idle (``make power-budget``). The kit's RAM views charge their energy on every clock edge whatever
+the enables, so the RAMs draw in idle what they draw on the workload. The last column adds the IR
+analysis's fixed RAM power (26 mW at every level), as sign-off's workload figure does.
 
 ==================  ===========  ==============  ===========  ===========  ==================
 Level               RAMs         Clock network   The rest     Total        Sign-off's basis
 ==================  ===========  ==============  ===========  ===========  ==================
-Revision A          30.88 mW     2.28 mW         2.01 mW      35.18 mW     61.2 mW
-A and B, 1.8        30.88 mW     2.22 mW         2.28 mW      35.38 mW     61.4 mW
+Revision A          30.88 mW     2.05 mW         2.02 mW      34.95 mW     61.0 mW
+Revision B          30.88 mW     2.05 mW         2.02 mW      34.95 mW     61.0 mW
 Grade, 1.8          33.58 mW     2.25 mW         2.48 mW      38.31 mW     64.3 mW
 Two-RAM, 1.8        12.35 mW     1.87 mW         2.34 mW      16.56 mW     42.6 mW
 Eight-lane, 1.8     30.88 mW     2.18 mW         2.36 mW      35.42 mW     61.4 mW
@@ -702,15 +707,17 @@ The ten RAMs alone draw 30.88 mW in idle, about a third of revision A's power on
 open in idle: the lanes' and the level tracker's control gates, the descriptor table's control gate
 and seven of the splice's gates, whose enables follow the front end's advance rather than a valid
 beat. With every gate open the idle figures would have been 10.7 to 12.1 mW higher (the timer's
-clock-only estimate, in the run record).
+clock-only estimate, in the run record). On the layouts of releases 1.9 and 1.10 that estimate came
+out equal to the idle figure, which cannot be right with gates closed in idle; its cause was not
+found, and it is not used.
 
 Decoupling
 ----------
 
-Decap cells fill 60% of the free row area, about 8,600 um2 in 47,188 cells of the kit's L
-flavour (run signoff-seventeenth), placed where the timer's estimate of the switching power is
+Decap cells fill 60% of the free row area, about 8,600 um2 in 47,212 cells of the kit's L
+flavour (run signoff-nineteenth), placed where the timer's estimate of the switching power is
 highest (the clock tree's leaves, the packer and the lanes). Their capacitance is estimated at
-135 pF between VDD and VSS at TT by circuit simulation of the kit's cells, since the kit's Liberty
+136 pF between VDD and VSS at TT by circuit simulation of the kit's cells, since the kit's Liberty
 gives none. The chip's
 dynamic drop analysis can take that figure, as an estimate. The decap cells' leakage is below
 1 uW, and they carry no Liberty view, so the power figures leave them out.
@@ -729,7 +736,7 @@ What was not checked
 - The IR figures assume the bump and pad feed given above. Electromigration was not checked, as
   the kit gives no current limits.
 - The timing of the block inside a chip, with the chip's own clock tree and wires, is for the
-  chip's flat timing run. The block's hold slack at FF is 9.8 ps (run signoff-seventeenth), and a
+  chip's flat timing run. The block's hold slack at FF is 7.2 ps (run signoff-nineteenth), and a
   flat run that reads a few ps less at the block's ports or registers should be expected.
 - The deck checked a fifth of the die's 10 um windows, drawn at random, in each sign-off run.
 - No dynamic drop analysis was run with the decap. The decap's capacitance and leakage are
@@ -739,7 +746,8 @@ What was not checked
   * sign-off's equiv check compares the routed netlist with the synthesized netlist (the patched
     RTL's, for revision B): the same port bits, and every output (358), every register's next
     state, clock and reset (14,634 in revision A, 14,635 in revision B) and every RAM input (674)
-    proved equal, with ``scan_en`` at 0 and without the scan outputs (run signoff-seventeenth).
+    proved equal, with ``scan_en`` at 0 and without the scan outputs (runs signoff-nineteenth and
+    signoff-twenty-first).
   * sign-off's rtl check compares the routed netlist with the RTL, with ``scan_en`` at 0 and without
     the scan outputs, and proves all other outputs, RAM inputs, clocks and resets and 14,616 of
     14,631 registers' next states in revision A (14,617 of 14,632 in revision B). Fifteen register
@@ -747,7 +755,7 @@ What was not checked
     ``u_level_track.e1_steps`` bits 0 and 2 to 5, rest on 64 random runs of 20,000 cycles with no
     difference. Their next states are sums of many small terms (the count of the 32 TKEEP bits and
     the step count over the lanes), which synthesis builds as adder trees of another shape, and the
-    comparison's SAT sweep left them undecided within its conflict limit (run signoff-seventeenth).
+    comparison's SAT sweep left them undecided within its conflict limit (run signoff-nineteenth).
     The same held in releases 1.0 to 1.3. The eight-lane derivative's check leaves the same 15 of
     its 15,755 registers' next states to the same random runs (run signoff-eighteenth).
   * ``make equiv`` (and CI) compares the placed netlist, before the clock tree and routing, with
@@ -775,14 +783,14 @@ What was not checked
   14,632 registers' next states and leaves the same 15 bits to the random runs, and
   ``make equiv-cts`` proves its clock tree netlist against its own RTL, revision B's with the ring
   patch. ``make equiv`` compares its placed netlist with the same RTL.
-- The grade's mean clk arrival is held to revision A's means of release 1.8 (232.8 ps at SS and
-  140.4 ps at FF) on placement estimates right after its tree, and checked against them on the
-  hand-off at both corners. No check holds it to revision A's tree of release 1.9, which arrives
-  12.8 ps later at SS and 5.2 ps later at FF, and none holds its hclk arrival, which is 13.5 ps
-  earlier than revision A's at SS.
+- The grade's mean clk arrival is held to revision A's means of releases 1.4 to 1.8 (232.8 ps at
+  SS and 140.4 ps at FF) on placement estimates right after its tree, and checked against them on
+  the hand-off at both corners. Revision A's own tree is held to the same figures from release
+  1.10, but no check compares the grade's hand-off with revision A's (2.9 ps later at SS and 4.0 ps
+  at FF in run signoff-nineteenth), and none holds its hclk arrival (2.0 ps earlier at SS).
 - The derivative's mean clk arrival is held to the same figures in the same way, on targets that add
   the fall from the tree to the routes measured on its own earlier layouts (run ring2-closure), and
-  checked on the hand-off. It is 11.5 ps earlier than revision A's at SS and 4.8 ps at FF, and its
-  hclk arrival 13.2 ps earlier at SS, and no check holds either to revision A's.
+  checked on the hand-off. It is 4.2 ps later than revision A's at SS and at FF, and its hclk
+  arrival 1.7 ps earlier at SS, and no check holds either to revision A's hand-off.
 - The derivative's RAM power, in the power figure and in the IR analysis, rests on the kit's view
   of the wide RAM, which gives it the narrow RAM's clock energy and leakage.

@@ -33,6 +33,45 @@ Each view is read back, and each timing model compared with flat timing, before 
 The integration notes say what each one rests on. Figures of the timing models and of sign-off on
 paths through a RAM rest on the RAMs' typical-only views and are estimates.
 
+Release 1.10
+------------
+
+Version 1.10 holds revision A's clock tree to its arrival of releases 1.4 to 1.8 again and states
+where the output's full rate ends:
+
+- Revision A's tree is chosen among fifteen candidate trees and its root trimmed, as the grade's
+  is (``flow/revision_a.mk``), toward revision A's figures of release 1.4 right after the tree. Its
+  mean clk arrival in the stand-alone constraints is 232.7 ps at SS and 138.5 ps at FF (232.8 and
+  140.4 ps in 1.4 to 1.8, 248.4 and 147.6 ps in 1.9), so a chip balanced to releases 1.4 to 1.8
+  takes revisions A and B again without balancing the column reader and the DMA anew, and the
+  grade and the two-RAM derivative, held to the same figures, take their place within 4.3 ps. The
+  tree also moved hclk, to 61.0 ps at SS and 35.6 ps at FF (72.5 and 45.6 ps in 1.9).
+- Revision B's gate map was found again, because the repair after the new tree swapped the inputs
+  of one gate on the map's paths (``scripts/eco_remap.py``).
+- Revision A's clock settings are handed to its own clock tree stage alone; exported, they reached
+  the eight-lane derivative's stage inside ``make signoff`` (run signoff-nineteenth).
+- The specification's Throughput and Known weaknesses, and the interface's Stream output, say that
+  the output stays full only up to an outermost submessage of 15,839 bytes when records back to
+  back each hold one, and what a larger one costs a record (2 to 23 cycles). The bench's
+  ``test=rate_edge`` and ``make rate-edge`` measure it at the RTL (run rate-edge). The integration
+  notes' Port budgets name both reset paths to outputs in shift mode.
+
+Run signoff-nineteenth (``make signoff`` at d0ee004, 152 minutes) signed off revision A, the grade
+and the two-RAM derivative; the grade's and the derivative's routed DEF and GDS are those of 1.9.
+Run signoff-twentieth signed off the eight-lane derivative at 3633c84, whose layout is again that
+of 1.9, and run signoff-twenty-first revision B at 8723923 with the new gate map, each on that build.
+At sign-off, setup at SS is +36.1 ps in revisions A and B, hold at FF +7.2 ps in revision A and
++6.3 ps in revision B (the scan link into its overrun register), power on the workload 88.877 and
+88.879 mW (goal 89.49 mW), cell area 11,078 um2 and placed instances 68,773. Revision B reroutes 46
+nets and changes no cell. The grade, the two-RAM derivative and the eight-lane derivative keep
+their figures of 1.9. Revision B's own check eco-spef fails, since the sign-off helper takes another
+register as the one nearest the mean arrival in each revision, and its early and late arrivals lie
+1.1 ps from revision A's against a 1 ps bar; the check stands in ``signoff/pending``, and revision
+B's summary reads SIGNOFF OPEN (the specification's known weaknesses). The release bars were not
+run on 1.10.
+
+Its design and flow are those of commit 8723923.
+
 Release 1.9
 -----------
 

@@ -550,7 +550,7 @@ first trial the scan enable net at the chosen chain position had a via to M6, wh
 check of the sign-off found, so the stage now chooses among chain positions by added wire and
 takes the first whose link and enable lie below V5.
 
-The new logic, in revision A's signals, with the spares of run ``signoff-seventeenth``:
+The new logic, in revision A's signals, with the spares of run ``signoff-twenty-first``:
 
 =================  =======  =========  ===================================================
 Net                Cell     Spare      Function
@@ -582,34 +582,37 @@ read_other_n       INV      g12        !d6, the D input of ``cross_rdata[6]`` in
 read_bit6          NAND2    g11        d6 | (STATUS read & OVERRUN)
 =================  =======  =========  ===================================================
 
-T, the condition under which a local STATE read loads ``ahb_rdata``, is the product of five
-existing terms of the synthesized address decode. The map names every source by a path from a
-register through the cells that drive it, so it holds for one netlist only and is found again
-whenever synthesis changes revision A. ``scripts/eco_remap.py`` simulates the old and the new
-netlist from the same random inputs, also with inputs that lean toward a STATE read and a STATUS
-access, proposes paths by logic function, and compares the three new flop inputs of a new map with
-those of the old map. For release 1.9 the STATE read term had no equal net in the new netlist and
-was rebuilt from five terms, and two STATUS flops had lost the inverters that the old map tapped,
-so the bits are ORed by NAND from their QN pins. The sign-off's equivalence check proves the
-result. Both ``d4`` and ``d6`` read 0 in revision A in the cases that the new terms add, which is
-why an OR is enough. The map of releases 1.3 to 1.8 is kept as ``eco/gates_1_8.tcl``, outside the
-build.
+T, the condition under which a local STATE read loads ``ahb_rdata``, is the product of five existing
+terms of the synthesized address decode. The map names every source by a path from a register
+through the cells that drive it, so it holds for one netlist only and is found again whenever
+synthesis changes revision A. ``scripts/eco_remap.py`` simulates the old and the new netlist from
+the same random inputs, also with inputs that lean toward a STATE read and a STATUS access, proposes
+paths by logic function, and compares the three new flop inputs of a new map with those of the old
+map. For release 1.9 the STATE read term had no equal net in the new netlist and was rebuilt from
+five terms, and two STATUS flops had lost the inverters that the old map tapped, so the bits are
+ORed by NAND from their QN pins. The map is found again also when the layout's repair changes a
+path: for release 1.10 the repair after revision A's new clock tree swapped the two inputs of the
+gate behind ``cross_rdata[0]``, and the STATUS read term takes the other one. The sign-off's
+equivalence check proves the result, and caught the stale path (run signoff-nineteenth). Both ``d4``
+and ``d6`` read 0 in revision A in the cases that the new terms add, which is why an OR is enough.
+The map of releases 1.3 to 1.8 is kept as ``eco/gates_1_8.tcl``, outside the build.
 
 The overrun register is the spare flop ``spare_g04_sdfh_0``, already on the clk tree. It joins
-scan chain 6, one of the three clk chains of the shortest length, at the place that adds the least
-wire (30.4 um). Its scan enable is that of the flop after it, and the chain list that ships follows.
+scan chain 4, one of the three clk chains of the shortest length, at the place that adds the least
+wire (6.5 um). Its scan enable is that of the flop after it, and the chain list that ships follows.
 Its scan input needs no hold cell, and the stage can take the group's spare hold cell for the link
 when the map asks for it.
 
 Groups 03, 04, 11 and 12 are used, 21 cells in all, and the other 36 groups stay complete. The change
 touches 46 nets: 21 new ones, the four tie nets and 21 existing nets that gain or lose a pin, all of
-whose wires lay below V5 in revision A. The router drew 849 um of wire on M2 to M5.
+whose wires lay below V5 in revision A. The router drew 772 um of wire on M2 to M5 (run
+signoff-twenty-first).
 
-On extracted wires in the ECO stage, setup at SS is +25.1 ps into ``cross_rdata[6]``, the worst
-path of revision B, because the read term is formed in group 04 and passes through groups 12 and
-11, about 55 um of wire, to the read mux, and +916.1 ps into ``ahb_rdata[4]`` (hclk). Hold at FF is +10.2 ps on the scan
-link out of the overrun register, whose next flop's clock comes later, and +32.4 ps into
-``ahb_rdata[4]``.
+On extracted wires in the ECO stage, setup at SS is +45.6 ps into ``cross_rdata[6]``, whose read
+term is formed in group 04 and passes through groups 12 and 11, about 55 um of wire, to the read
+mux, and +926.8 ps into ``ahb_rdata[4]`` (hclk); revision B's worst setup path is revision A's,
++32.1 ps. Hold at FF is +6.8 ps on the scan link into the overrun register, the thinnest of
+revision B at that extraction, +12.5 ps on the link out of it and +33.9 ps into ``ahb_rdata[4]``.
 
 Speed grade at 1.2 GHz
 ----------------------
@@ -745,6 +748,13 @@ judge the arrival on placement estimates right after the tree, against revision 
 the same point (241.0 ps at SS and 144.4 ps at FF in run signoff-eleventh). From there to sign-off
 revision A's mean falls by 8.2 ps at SS and 4.0 ps at FF, and the grade's falls by about as much,
 which the footprint check confirms on the hand-off.
+
+From release 1.10 revision A's own tree is built the same way, with the same targets, since the
+netlist of release 1.9 gave a tree 15.6 ps later at SS. The tree builder keeps its own choice of
+buffers there (all LVT), and the trim tries the same twelve sizes. In run signoff-nineteenth the
+choice took a buffer distance of 100 um with 24 registers on a leaf (241.7 and 141.7 ps right after
+the tree), the trim kept a BUFx12f root (241.1 and 142.6 ps), and the hand-off reads 232.7 ps at SS
+and 138.5 ps at FF.
 
 Goals of the grade
 ~~~~~~~~~~~~~~~~~~
@@ -1482,13 +1492,15 @@ so the testbench has nothing to compare there.
 Known weaknesses
 ----------------
 
-- The hold slack at FF is 9.8 ps in revision A (8.3 ps in the two-RAM derivative), the thinnest
-  margin of the block, at a RAM data input (run signoff-seventeenth). The router's extraction reads
-  it at the 12 ps repair margin, and sign-off a few ps lower. A chip that times the block flat
-  should expect a few ps less again.
+- The hold slack at FF is 7.2 ps in revision A, from the stream input ``s_axis_tuser[83]`` into an
+  ingest register (run signoff-nineteenth), 6.3 ps in revision B on the scan link into its overrun
+  register (run signoff-twenty-first), 8.3 ps in the two-RAM derivative and 6.7 ps in the grade,
+  the thinnest margins of the block. The router's extraction reads them at the 12 ps repair
+  margin, and sign-off a few ps lower. A chip that times the block flat should expect a few ps less
+  again.
 - Sign-off's comparison of the RTL with the routed netlist is not a full proof: the next states of
   15 of revision A's 14,631 registers rest on 64 random runs of 20,000 cycles without a difference
-  (run signoff-seventeenth), as in every release and at every level. They are sums of many small
+  (run signoff-nineteenth), as in every release and at every level. They are sums of many small
   terms that synthesis builds as adder trees of another shape, and the comparison left them
   undecided within its conflict limit.
 - The IR figure rests on bumps every 40 um with 16 um pads, which the chip must provide. Fed from
@@ -1532,7 +1544,7 @@ Known weaknesses
   one context with ideal top-level wires. The rest of each table rests on the timer's
   measurements at its points and interpolation between them. The worst figure is 1.27 ps
   optimistic, for the setup of a stream data input at the high load in the eight-lane derivative
-  (run signoff-eighteenth), and 1.07 ps in revision A (run signoff-seventeenth), against the 2 ps
+  (run signoff-eighteenth), and 1.17 ps in revision A (run signoff-nineteenth), against the 2 ps
   bar.
 - In functional mode the comparison counts ``scan_en`` and ``test_mode``, held by case analysis, as
   agreeing at a slack of 0.000 in both views, which is the timer's figure for a constant pin; they
@@ -1548,28 +1560,40 @@ Known weaknesses
   10.2 ps (setup and hold) more pessimistic than sign-off at SS (run signoff-ninth).
 - No dynamic drop analysis was run with the decap. The decap's capacitance and leakage are
   estimates, since the kit's Liberty gives neither.
-- Revision B's gate map names nets of revision A's synthesized netlist by their paths, so it must
-  be found again whenever synthesis changes revision A, as in release 1.9. Its terms were found by
-  simulating both netlists from random and biased inputs, not derived, and only the equivalence
-  check proves them (in run eco-trials a first map of release 1.3 matched three more words).
+- Revision B's gate map names nets of revision A's routed netlist by their paths, so it must be
+  found again whenever synthesis or the layout's repair changes revision A, as in releases 1.9 and
+  1.10; in 1.10 a stale path made the ECO wrong, and only the sign-off's equivalence check and
+  gate-level simulation caught it (run signoff-nineteenth). Its terms were found by simulating both
+  netlists from random and biased inputs, not derived, and only the equivalence check proves them
+  (in run eco-trials a first map of release 1.3 matched three more words).
 - After revision B, four spare groups are no longer complete, and the cells around them are up to
-  44.3 um from a complete group (19.0 um before). The spares check reports that distance after a
-  fix and does not hold it to the 20 um of release 1.2.
-- Revision B's capacitance differs from revision A's on 2,215 unchanged nets, by up to 0.97 fF,
-  because the new wires run beside them. Only 986 of them carry a listed coupling to a changed net;
+  44.3 um from a complete group (19.0 um before; run signoff-twenty-first). The spares check reports
+  that distance after a fix and does not hold it to the 20 um of release 1.2.
+- Revision B's capacitance differs from revision A's on 1,889 unchanged nets, by up to 1.50 fF,
+  because the new wires run beside them. Only 781 of them carry a listed coupling to a changed net;
   the others' coupling lies under the extraction's 0.1 fF threshold. That all of them come from the
   changed wires rests on the two extractions with those wires taken out, which agree exactly (run
-  signoff-seventeenth).
-- The scan patterns of revision A do not fit revision B: chain 6 is one flop longer.
-- Revision B's worst setup path is its own: +25.1 ps on the router's extraction into
-  ``cross_rdata[6]``, through three spare groups. Its hold on the scan link out of the overrun
-  register is +10.2 ps there, because the next flop's clock comes later.
-- Revision A's mean clk arrival moved with the new layout of release 1.9, to 248.4 ps at SS and
-  147.6 ps at FF in the stand-alone constraints, from 232.8 ps and 140.4 ps in releases 1.4 to 1.8
-  (run signoff-seventeenth). A chip that balanced the column reader and the DMA to the old figure
-  must balance them again for revisions A and B. The grade and the two-RAM derivative are still
-  held within 5 ps of the old figure, so they no longer take revision A's place without that
-  change. Revision A's tree was not held to the old figure, as the grade's is.
+  signoff-twenty-first).
+- Revision B's stand-alone SDC files name clk early and late arrivals 1.09 and 1.11 ps away from
+  revision A's, so the own check eco-spef, which holds them within 1 ps, fails and stands in the
+  pending list. The port delays count from the register nearest the mean arrival, which the
+  sign-off helper picks, and it picks another register in each revision; each register's own
+  arrival agrees within 0.003 ps and the means within 0.01 ps (runs signoff-nineteenth and
+  signoff-twenty-first).
+- The scan patterns of revision A do not fit revision B: chain 4 is one flop longer.
+- Revision B's new read path into ``cross_rdata[6]`` runs through three spare groups and keeps +45.6
+  ps of setup on the router's extraction. Its hold on the scan link into the overrun register is
+  +6.8 ps there and +6.3 ps at sign-off, the thinnest hold margin of any level, because the spare
+  flop's clock comes later than that of the chain's flop before it; the group's spare hold cell is
+  left free for it (run signoff-twenty-first).
+- Revision A's mean clk arrival is held to the figures of releases 1.4 to 1.8 (232.8 ps at SS and
+  140.4 ps at FF) as the grade's is, by candidate trees and a root trim on placement estimates
+  right after the tree, against targets taken at that point in release 1.4. The result is known
+  only from the hand-off: 232.7 ps and 138.5 ps (run signoff-nineteenth), and no own check holds
+  revision A's hand-off to the figures. The tree that the trim chose also moved hclk, to 61.0 ps at
+  SS and 35.6 ps at FF from release 1.9's 72.5 and 45.6 ps, which a chip that balanced the AHB
+  fabric to release 1.9 must follow; nothing holds hclk. Release 1.9's tree arrived 15.6 ps later
+  at SS.
 - The sign-off's mutant draw put no mutant in revision B's new logic. 17 hand-made mutants of it,
   run on scratch copies, were all caught by the bench, but they are not part of any check that
   make runs.
@@ -1585,8 +1609,8 @@ Known weaknesses
   cells, were tried and not kept: one made the RAMs later, the other cost more setup repair than
   it saved (run hold-paths).
 - The grade's setup margin is 28.5 ps at sign-off and rests on two clock buffers of useful skew on
-  the level tracker's step registers; its hold margin at FF is 6.7 ps, the thinnest of the five
-  levels (run signoff-eighteenth).
+  the level tracker's step registers; its hold margin at FF is 6.7 ps, after revision B's 6.3 ps the
+  thinnest of the five levels (run signoff-eighteenth).
 - The grade's mean clk arrival is held to revision A's by choosing among fifteen candidate trees
   and trimming the root on placement estimates right after the tree, against revision A's figures
   at the same point. The tree builder's arrival moves by up to 30 ps between placements, and its
@@ -1615,7 +1639,8 @@ Known weaknesses
   placement, and only the hand-off's footprint check shows the result.
 - The derivative's port registers spread wider around the mean clk arrival than revision A's: in
   sign-off's clock check the farthest is 10.5 ps from the mean at SS and 10.0 ps at FF, against
-  7.8 ps in revision A, within the check's bar of 45.5 ps (run signoff-seventeenth).
+  6.7 ps in revision A, within the check's bar of 45.5 ps (runs signoff-seventeenth and
+  signoff-nineteenth).
 - The derivative's power rests on the kit's view of the wide RAM, which gives it the clock energy
   and leakage of the 64-bit RAM. Its two ring RAMs draw 6.45 mW on the workload against 24.94 mW
   for revision B's eight, and a RAM four times as wide can be expected to draw more on each access

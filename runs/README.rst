@@ -509,3 +509,33 @@ decap and fill.
      - 
      - 
      - `rate-edge.rst <rate-edge.rst>`_
+   * - signoff-nineteenth
+     - d0ee004
+     - make signoff with revision A's clock tree trimmed to its arrival of 1.4 to 1.8: revision A, the grade and the two-RAM derivative SIGNOFF PASS with every own check; revision B wrong on the stale gate map and the eight-lane derivative trimmed by leaked targets, both stopped and redone
+     - +36.1 (A)
+     - 0
+     - +7.2 FF (A)
+     - none short
+     - 0
+     - A 11,078 um2, 68,773 instances, 88.88 mW; clk arrival 232.7/138.5 ps
+     - `signoff-nineteenth.rst <signoff-nineteenth.rst>`_
+   * - signoff-twentieth
+     - 3633c84
+     - make signoff of the eight-lane derivative only, without revision A's targets: its layout of 1.9 again, SIGNOFF PASS and every own check
+     - +14.6 (lanes8)
+     - 0
+     - +9.3 FF (lanes8)
+     - none short
+     - 0
+     - lanes8 11,976 um2, 74,422 instances, 90.16 mW
+     - `signoff-twentieth.rst <signoff-twentieth.rst>`_
+   * - signoff-twenty-first
+     - 8723923
+     - make signoff of revision B only, with the gate map found again: SIGNOFF PASS; every own check but eco-spef (reference register of the stand-alone SDC, pending)
+     - +36.1 (B)
+     - 0
+     - +6.3 FF (B)
+     - none short
+     - 0
+     - B 11,078 um2, 68,773 instances, 88.88 mW, 46 nets rerouted
+     - `signoff-twenty-first.rst <signoff-twenty-first.rst>`_

@@ -5,38 +5,38 @@ gaeta_ser,bench_large_out_bytes_per_kcycle,32000
 gaeta_ser,bench_out_bytes_per_kcycle,32000
 gaeta_ser,bench_window_end_ns,4020
 gaeta_ser,bench_window_start_ns,437
-gaeta_ser,cell_area_um2,11090.2
+gaeta_ser,cell_area_um2,11078.1
 gaeta_ser,core_area_um2,32202.3
 gaeta_ser,die_area_um2,33004.2
 gaeta_ser,excepted_endpoints,23084
 gaeta_ser,exceptions,20
-gaeta_ser,hold_slack_ns,0.009761
+gaeta_ser,hold_slack_ns,0.00715
 gaeta_ser,max_delays_ns,8.409
 gaeta_ser,period_ns,0.909
-gaeta_ser,power_mw,89.2719
-gaeta_ser,setup_slack_ns,0.032343
+gaeta_ser,power_mw,88.8772
+gaeta_ser,setup_slack_ns,0.036078
 gaeta_ser,synth_cells,61090
 gaeta_ser,timed_endpoints,60455
-gaeta_ser,wire_length_um,534061
+gaeta_ser,wire_length_um,533574
 gaeta_ser_eco,bench_cycles,4113
 gaeta_ser_eco,bench_flat_out_bytes_per_kcycle,32000
 gaeta_ser_eco,bench_large_out_bytes_per_kcycle,32000
 gaeta_ser_eco,bench_out_bytes_per_kcycle,32000
 gaeta_ser_eco,bench_window_end_ns,4020
 gaeta_ser_eco,bench_window_start_ns,437
-gaeta_ser_eco,cell_area_um2,11090.2
+gaeta_ser_eco,cell_area_um2,11078.1
 gaeta_ser_eco,core_area_um2,32202.3
 gaeta_ser_eco,die_area_um2,33004.2
 gaeta_ser_eco,excepted_endpoints,23086
 gaeta_ser_eco,exceptions,20
-gaeta_ser_eco,hold_slack_ns,0.009761
+gaeta_ser_eco,hold_slack_ns,0.006315
 gaeta_ser_eco,max_delays_ns,8.409
 gaeta_ser_eco,period_ns,0.909
-gaeta_ser_eco,power_mw,89.2734
-gaeta_ser_eco,setup_slack_ns,0.032559
+gaeta_ser_eco,power_mw,88.8788
+gaeta_ser_eco,setup_slack_ns,0.036078
 gaeta_ser_eco,synth_cells,60662
 gaeta_ser_eco,timed_endpoints,60459
-gaeta_ser_eco,wire_length_um,534704
+gaeta_ser_eco,wire_length_um,534179
 gaeta_ser_fast,bench_cycles,4113
 gaeta_ser_fast,bench_flat_out_bytes_per_kcycle,32000
 gaeta_ser_fast,bench_large_out_bytes_per_kcycle,32000
