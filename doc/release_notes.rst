@@ -70,7 +70,8 @@ register as the one nearest the mean arrival in each revision, and its early and
 B's summary reads SIGNOFF OPEN (the specification's known weaknesses). The release bars were not
 run on 1.10.
 
-Its design and flow are those of commit 8723923.
+Version 1.10 is commit d47fd38. Its design and flow are those of commit 8723923, and the commits
+between add run records, documents and the pending row of revision B's own check eco-spef.
 
 Release 1.9
 -----------

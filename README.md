@@ -135,7 +135,7 @@ release's run builds and which commands build one level alone.
 
 | Version | Commit | What it adds | Sign-off record |
 | --- | --- | --- | --- |
-| 1.10 | the commit that adds this row | revision A's clk arrival of 1.4 to 1.8 again, revision B's gate map found again, where full output rate ends | signoff-nineteenth, signoff-twentieth, signoff-twenty-first |
+| 1.10 | d47fd38 | revision A's clk arrival of 1.4 to 1.8 again, revision B's gate map found again, where full output rate ends | signoff-nineteenth, signoff-twentieth, signoff-twenty-first |
 | 1.9 | ccf07a7 | the four RTL faults of 1.8 mended, every level laid out again, revision B's gate map found again, hclk root at its pin, port buffer and clock trunk fixes | signoff-seventeenth, signoff-eighteenth |
 | 1.8 | f1d1ca3 | the eight-lane derivative signed off on its corrected cell area goal, idle and small-field window power in the integration notes, this shorter README | signoff-fifteenth, release-1.8 |
 | 1.7 | fae641d | the eight-lane derivative `gaeta_ser_lanes8` (its cell area goal pending) | signoff-fourteenth, release-1.7 |
