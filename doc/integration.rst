@@ -422,8 +422,8 @@ Against revision B, a chip that takes the grade replaces every view: the GDS and
 netlists, the SPEF, the models, the stand-alone SDC files, the scan chain description and the list
 of spares. The grade's scan chains are stitched in the order of its own clock tree, so revision B's
 scan patterns do not fit it. Its spare groups stand in the same grid as revision A's, with cells
-of their own. Its SLVT share is 8.56% of cells against 5.07%, and it has 69,960 placed
-instances against 68,718.
+of their own. Its SLVT share is 8.56% of cells against 5.38%, and it has 69,960 placed
+instances against 68,773.
 
 Power and leakage of the grade, estimates as in section Power. Sign-off times the workload at the
 grade's clk period of 833 ps, so the RAMs and the clock draw more than in revision B:
@@ -431,13 +431,13 @@ grade's clk period of 833 ps, so the RAMs and the clock draw more than in revisi
 =============================================  ================  ================
 Figure                                         Grade, 1.2 GHz    Revision B
 =============================================  ================  ================
-Power on the workload, TT                      94.55 mW          89.27 mW
+Power on the workload, TT                      94.55 mW          88.88 mW
 of which the RAMs                              59.88 mW          57.14 mW
-of which the clock network                     6.29 mW           6.09 mW
-Idle, TT, sign-off's basis, release 1.8        64.3 mW           61.4 mW
+of which the clock network                     6.29 mW           5.61 mW
+Idle, TT, sign-off's basis                     64.3 mW (1.8)     61.0 mW (1.10)
 Leakage, TT, on the workload run               1.44 mW           1.41 mW
-Leakage, SS                                    2.47 mW           2.31 mW
-Leakage, FF                                    1.37 mW           1.35 mW
+Leakage, SS                                    2.47 mW           2.34 mW
+Leakage, FF                                    1.37 mW           1.36 mW
 =============================================  ================  ================
 
 Derivative with two ring RAMs
@@ -504,8 +504,8 @@ fit it. The spare grid spans the whole core, since the ring pair leaves the nort
 it: 56 groups of the same 19 cells (1,064 spare cells) on 8 by 7 points, the flops of group 03 on
 hclk, and every logic cell within 19.2 um of a group. A fix works as in section Spare gates. Decap
 fills 60.0% of the free row area, 8,807 um2 in 47,392 cells, about 139 pF by the estimate of
-section Decoupling. The derivative's SLVT share is 5.56% of cells against 5.07%, and it has 69,727
-placed instances against 68,718.
+section Decoupling. The derivative's SLVT share is 5.56% of cells against 5.38%, and it has 69,727
+placed instances against 68,773.
 
 Power and leakage of the derivative are estimates as in section Power. The kit's view gives the
 wide RAM the clock energy and leakage of the narrow one, so on the workload each wide ring RAM draws
@@ -516,17 +516,17 @@ each RAM that the IR analysis assumes (12 mW for each wide ring RAM and 1 mW for
 =============================================  ================  ================
 Figure                                         Derivative        Revision B
 =============================================  ================  ================
-Power on the workload, TT                      70.00 mW          89.27 mW
+Power on the workload, TT                      70.00 mW          88.88 mW
 of which the RAMs                              38.64 mW          57.14 mW
 of these, the ring RAM instances               6.44 mW (2)       24.94 mW (8)
 of these, the prefix RAM instances             6.20 mW           6.20 mW
 of these, the IR analysis's fixed RAM power    26 mW             26 mW
-of which the logic                             31.36 mW          32.13 mW
-of these, the clock network                    5.71 mW           6.09 mW
-Idle, TT, sign-off's basis, release 1.8        42.6 mW           61.4 mW
+of which the logic                             31.36 mW          31.74 mW
+of these, the clock network                    5.71 mW           5.61 mW
+Idle, TT, sign-off's basis                     42.6 mW (1.8)     61.0 mW (1.10)
 Leakage, TT, on the workload run               0.64 mW           1.41 mW
-Leakage, SS                                    1.56 mW           2.31 mW
-Leakage, FF                                    0.58 mW           1.35 mW
+Leakage, SS                                    1.56 mW           2.34 mW
+Leakage, FF                                    0.58 mW           1.36 mW
 =============================================  ================  ================
 
 The instance figures are the per-instance rows of sign-off's power report. The RAMs' leakage is
@@ -626,18 +626,18 @@ Power and leakage, estimates as in section Power:
 =============================================  ================  ================
 Figure                                         Derivative        Revision B
 =============================================  ================  ================
-Power on the workload, TT                      90.16 mW          89.27 mW
+Power on the workload, TT                      90.16 mW          88.88 mW
 of which the RAMs                              57.13 mW          57.14 mW
-of which the logic                             33.03 mW          32.13 mW
-of these, the clock network                    5.92 mW           6.09 mW
+of which the logic                             33.03 mW          31.74 mW
+of these, the clock network                    5.92 mW           5.61 mW
 Small-field window, 1.8, sign-off's basis      96.8 mW
 of which the RAMs                              57.00 mW
 of which the logic                             39.81 mW
 of these, the clock network                    7.38 mW
-Idle, TT, sign-off's basis, release 1.8        61.4 mW           61.4 mW
+Idle, TT, sign-off's basis                     61.4 mW (1.8)     61.0 mW (1.10)
 Leakage, TT, on the workload run               1.43 mW           1.41 mW
-Leakage, SS                                    2.45 mW           2.31 mW
-Leakage, FF                                    1.37 mW           1.35 mW
+Leakage, SS                                    2.45 mW           2.34 mW
+Leakage, FF                                    1.37 mW           1.36 mW
 =============================================  ================  ================
 
 The workload keeps revision B's traffic, so the added lanes switch little on it, and the logic draws
