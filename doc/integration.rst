@@ -140,10 +140,11 @@ at FF), which it meets within 0.2 ps and 1.9 ps. The tree of release 1.9 arrived
 later, and that of release 1.1 about 25 ps later than 1.8's, so a chip balanced to release 1.9 or
 1.1 must be balanced again. The trim's tree also moved hclk: its mean is 11.5 ps earlier at SS and
 10.0 ps earlier at FF than in release 1.9 (72.5 and 45.6 ps), and now within 2.0 ps of the grade's
-and the two-RAM derivative's. The trim's root buffer, a BUFx12f, loads the pin more than release
-1.9's, so the driver adds 11.5 ps where it added 7.3 ps. Release 1.3's stand-alone SDC files read
-230.6 ps (revision A) and 235.4 ps (revision B) for the same tree, from parasitics that the layout
-tool extracted differently (run handoff-extraction); those of 1.4 read sign-off's figure.
+and the two-RAM derivative's. The trim's root buffer, a BUFx12f, puts 2.43 fF on the pin (the
+models' pin capacitance) against 1.36 fF in release 1.9, so the driver adds 11.5 ps where it added
+7.3 ps. Release 1.3's stand-alone SDC files read 230.6 ps (revision A) and 235.4 ps (revision B) for
+the same tree, from parasitics that the layout tool extracted differently (run handoff-extraction);
+those of 1.4 read sign-off's figure.
 
 Port budgets
 ------------
